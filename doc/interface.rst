@@ -1,0 +1,206 @@
+Interface
+=========
+
+The array has one clock, ``clk``, and one reset, ``rst_n``. Soft symbols and
+packets enter on a 64-bit AXI4-Stream slave (``s_axis``). Decoded bits,
+readback columns and error reports leave on a 32-bit AXI4-Stream master
+(``m_axis``). A beat is transferred on a rising edge of ``clk`` where
+``tvalid`` and ``tready`` are both high.
+
+Top-level ports
+---------------
+
+================== ===== ====== ==========================================
+Port               Width Dir    Function
+================== ===== ====== ==========================================
+``clk``            1     in     Clock, 1.111 ns in ``func`` mode
+``rst_n``          1     in     Reset, active low
+``s_axis_tdata``   64    in     Packet data, byte 0 in bits 7:0
+``s_axis_tvalid``  1     in     Beat valid
+``s_axis_tready``  1     out    Beat accepted
+``s_axis_tlast``   1     in     Last beat of a packet
+``m_axis_tdata``   32    out    Output data
+``m_axis_tvalid``  1     out    Output beat valid
+``m_axis_tready``  1     in     Output beat accepted
+``m_axis_tlast``   1     out    Last beat of a block, readback or report
+``m_axis_tuser``   8     out    Beat kind, stream, error flag and tag
+``test_mode``      1     in     Test mode: clock gates on, reset
+                                synchronizer bypassed
+``scan_en``        1     in     Scan shift enable
+``scan_in``        36    in     Scan chain inputs
+``scan_out``       36    out    Scan chain outputs
+================== ===== ====== ==========================================
+
+``test_mode`` and ``scan_en`` are held low in functional operation.
+
+Output sideband
+---------------
+
+========= ====================================================================
+Bits      Meaning of ``m_axis_tuser``
+========= ====================================================================
+1:0       Kind: 0 Viterbi data, 1 turbo data, 2 survivor readback, 3 error
+          report
+2         Stream (Viterbi: 0 or 1) or block (turbo: 0 for A, 1 for B)
+3         The block's input packet was malformed (see below)
+7:4       Tag from the packet header
+========= ====================================================================
+
+Packets
+-------
+
+Every packet starts with a header beat. Bits 63:60 of the header give the
+packet type. All fields are unsigned unless stated otherwise. Bits not listed
+are reserved and must be zero.
+
+Configuration (type 1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is exactly one beat, with ``s_axis_tlast`` high.
+
+======= ==================================================================
+Bits    Field
+======= ==================================================================
+63:60   1
+59:58   Mode: 0 idle, 1 Viterbi, 2 turbo
+57      Turbo algorithm: 1 log-MAP, 0 max-log-MAP
+56:53   Turbo iterations, 1 to 15
+52:46   Viterbi generator polynomial 0 (must not be zero)
+45:39   Generator polynomial 1
+38:32   Generator polynomial 2 (zero for rate 1/2 codes)
+31:29   Puncturing period minus one (period P = 1 to 8)
+28:5    Puncturing mask: bit 5 + 8j + p keeps the symbol of polynomial j
+        at phase p
+4       Forced-label test mode (see the specification)
+======= ==================================================================
+
+The registers take these values at reset: mode 0, max-log-MAP, one iteration,
+polynomials 0o171, 0o133 and 0, period 1, mask bits of polynomials 0 and 1
+set, forced label off. A configuration with mode 3, zero iterations,
+polynomial 0 equal to zero, or a mask that keeps no symbol in some phase, is
+rejected with error code 2 and leaves the registers unchanged.
+
+Viterbi codeword pair (type 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ==================================================================
+Bits    Field
+======= ==================================================================
+63:60   2
+59:56   Tag of stream 0
+55:52   Tag of stream 1
+51:40   N0, trellis steps of stream 0, including the six tail steps
+39:28   N1, the same for stream 1
+======= ==================================================================
+
+A length of zero leaves that stream unused. Otherwise a length must lie
+between 7 and 4095. A header with both lengths zero, or a length from 1 to 6,
+is rejected with error code 3 and the packet is discarded.
+
+The beats after the header carry 8-bit signed soft symbols, eight a beat,
+byte 0 first. A positive symbol favours code bit 0. Punctured symbols are
+not sent. The symbols are ordered by *items*. For a stream of N steps the
+first item is the single step 0 when N is odd; every other item is a pair of
+steps. The packet sends item 0 of stream 0, item 0 of stream 1, item 1 of
+stream 0 and so on, skipping a stream whose items are used up. Inside an item
+the symbols follow step order and, within a step, polynomial order. The
+puncturing phase of step k is k mod P, counted from the stream's own step 0.
+The last beat is padded with zero bytes.
+
+Turbo block pair (type 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ==================================================================
+Bits    Field
+======= ==================================================================
+63:60   3
+59:56   Tag of block A
+55:52   Tag of block B
+51      1 when block B follows block A, 0 for block A alone
+50:46   K / 64, from 4 to 32
+45:35   QPP coefficient f1, odd and less than K
+34:24   QPP coefficient f2, even and less than K
+======= ==================================================================
+
+A header whose K, f1 or f2 is out of range is rejected with error code 3 and
+the packet is discarded. Each block sends, for k = 0 to K-1, the systematic,
+parity-1 and parity-2 symbols of position k (three bytes), then twelve tail
+bytes: x(K), z(K), x(K+1), z(K+1), x(K+2), z(K+2) of encoder 1 and the same
+six of encoder 2. Parity 2 at position k is the second encoder's output at
+interleaved position k. Block B starts at the byte after block A's last tail
+byte. The last beat is padded with zero bytes.
+
+Survivor readback (type 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ==================================================================
+Bits    Field
+======= ==================================================================
+63:60   4
+59      Stream
+58:50   First column, 0 to 511
+48:40   Number of columns minus one
+======= ==================================================================
+
+A readback packet is exactly one beat. Each column leaves as eight beats of
+kind 2. Beat b of a column carries column bits 32b+31 to 32b, and bits
+64t+63 to 64t of the column are the survivor word of tile t. The last beat of
+the readback has ``m_axis_tlast`` high. Columns wrap from 511 to 0.
+
+Errors
+------
+
+A malformed packet produces one beat of kind 3, with ``m_axis_tlast`` high.
+Its data holds the error code in bits 31:28 and header bits 63:36 in bits
+27:0.
+
+==== ======================================================================
+Code Cause
+==== ======================================================================
+1    Unknown packet type; the packet is discarded
+2    Configuration field out of range; the registers are unchanged
+3    Length or turbo header out of range; the packet is discarded
+4    Configuration or readback packet longer than one beat; it is discarded
+==== ======================================================================
+
+A codeword or turbo packet whose ``s_axis_tlast`` comes early is completed
+with zero symbols (erasures). One whose ``s_axis_tlast`` comes late has the
+extra beats discarded. In both cases the outputs of its blocks carry the
+malformed flag (``m_axis_tuser`` bit 3), and no error beat is sent.
+
+Output
+------
+
+A Viterbi codeword of N steps gives N - 6 decoded bits, packed 32 a beat with
+the first bit in bit 0. The last beat is padded with zeros and has
+``m_axis_tlast`` high. Beats of the two streams' codewords can interleave;
+``m_axis_tuser`` tells them apart. A turbo block gives K hard decisions in
+natural order, 32 a beat, block A's beats before block B's. Bit k of the
+block is bit k mod 32 of beat k / 32. A decision is 1 where the last
+half-iteration's a-posteriori value is negative.
+
+Ordering
+--------
+
+Packets take effect in the order in which they arrive. A configuration,
+readback or rejected packet is held at the parser, with ``s_axis_tready``
+low, until every earlier block has left the array: its decoding, traceback
+and output are complete. The configuration then takes effect, or the
+readback or error beats are sent. A codeword pair can follow another pair at
+once, and its decoding overlaps the earlier pair's final traceback. A turbo
+pair can follow another turbo pair at once; its loading overlaps the earlier
+pair's output. Output beats of one stream or block keep their order.
+
+Reset
+-----
+
+``rst_n`` is sampled by two flip-flops on ``clk``, so a reset takes effect
+on the second rising edge after ``rst_n`` falls, and is released on the
+second rising edge after it rises. The ports close first:
+``s_axis_tready`` and ``m_axis_tvalid`` fall from registers on the first of
+those edges and stay low until every tile has left reset. The reset clears
+all packets in flight, the configuration registers, the column pointers and
+the output queue; SRAM contents are kept. ``rst_n`` must stay low for at
+least four clock cycles. After the release, ``s_axis_tready`` rises within
+16 cycles, and the first beat accepted is taken as a header. In
+``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly.

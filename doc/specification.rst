@@ -1,0 +1,378 @@
+Missinaibi-FEC specification
+============================
+
+Missinaibi-FEC is a reconfigurable trellis-decoder array in ASAP7 at 900 MHz.
+It decodes 64-state convolutional codes (K = 7, rates 1/2 and 1/3 with
+puncturing) at two decoded bits a cycle, and 8-state turbo codes with a QPP
+interleaver at eight a-posteriori values (APP) a cycle in each
+half-iteration. The ports and packets are given in :doc:`interface`. The
+array is built from four copies of the partition ``fec_tile`` (``u_tile0`` SW,
+``u_tile1`` SE, ``u_tile2`` NW, ``u_tile3`` NE) around a vertical spine under
+the top level ``fec_array``.
+
+Throughout, P is the path-metric width ``PM_W`` (10 to 13), Q = P - 6 is the
+quantized symbol width, E = P - 5 is the width of extrinsic and combined
+systematic values, and F = 2^(P-4) is the floor offset. All metric arithmetic
+is modulo 2^P. A comparison "a > b" of two metrics means that (a - b) mod 2^P,
+read as a signed P-bit number, is positive.
+
+Symbol quantization
+-------------------
+
+An 8-bit symbol y becomes the Q-bit symbol q = max(y >>> (8 - Q),
+-(2^(Q-1) - 1)), where >>> is an arithmetic shift. Erasures and absent
+polynomials give q = 0.
+
+Viterbi decoding
+----------------
+
+Trellis
+~~~~~~~
+
+A state s is the last six input bits, with the newest in bit 5. Input bit b
+takes state p to s = (b << 5) | (p >> 1). The code bit of polynomial j on
+that branch is the parity of g_j & ((b << 6) | p). A radix-4 update takes two
+steps with inputs b0 then b1, so s = (b1 << 5) | (b0 << 4) | (p >> 2); the
+predecessors of s are 4s mod 64 + x for x = 0 to 3, and the intermediate
+state is m = (b0 << 5) | (p >> 1).
+
+Branch metric of one step, for code bits c_j and quantized symbols q_j:
+bm = sum over j of (c_j ? -q_j : q_j). Metrics are maximized. With the
+forced label (configuration bit 4) the code bits of every branch are replaced:
+for a radix-4 candidate x, every code bit of the first step is x bit 0 and
+every code bit of the second step is x bit 1.
+
+Radix-4 update
+~~~~~~~~~~~~~~
+
+For state s and candidate x, with p = 4s mod 64 + x and m as above:
+cand(x) = pm(p) + bm(first step, p to m) + bm(second step, m to s).
+The compare tree takes the greater of cand(0) and cand(1), and of cand(2) and
+cand(3), keeping the lower index on a tie, then the greater of the two
+winners, again keeping the lower index on a tie. The new pm(s) is the winning
+candidate and the decision of s is its x (two bits).
+
+Start of a codeword
+~~~~~~~~~~~~~~~~~~~
+
+The encoder starts in state 0. For even N the metrics before the first
+update are pm(0) = 0 and pm(s) = -F for every other state. For odd N step 0
+is an initialization: pm(0) = bm(step 0, 0 to 0), pm(32) = bm(step 0, 0 to
+32), and every other state gets -F. No decision is stored for step 0. The
+radix-4 updates then cover steps 1 and 2, 3 and 4 and so on. The last six
+input bits are the zero tail.
+
+Normalization bound
+~~~~~~~~~~~~~~~~~~~
+
+The branch metric of one step spans at most n 2^Q (n symbols of magnitude at
+most 2^(Q-1)). After six steps every state is reachable from every other, so
+the spread of path metrics is at most 6 n 2^Q, and a radix-4 candidate adds
+at most 2 n 2^Q more. Before six steps, the floor adds F. With n = 3 the
+compared values differ by at most 8 x 3 x 2^(P-6) + 2^(P-4) =
+(3/4 + 1/8) 2^(P-1), which is below 2^(P-1) at every P from 10 to 13, so
+the modulo comparison is exact.
+
+======= ===== ==================== ==========================
+P       Q     largest difference   2^(P-1)
+======= ===== ==================== ==========================
+10      4     448                  512
+11      5     896                  1024
+12      6     1792                 2048
+13      7     3584                 4096
+======= ===== ==================== ==========================
+
+Placement of states
+~~~~~~~~~~~~~~~~~~~
+
+Tile T (0 to 3) holds the 16 states s with s mod 4 = T. Its processing
+element PE(u, k), u and k from 0 to 3, holds state s = T + 4u + 16k. Its
+four predecessors 4T + 16u + x lie one in each tile x, at PE(T, u) of that
+tile. So the metrics of PE group u of tile T all go to tile u, over link
+l = u ^ T (0 is the tile itself, 1 ``link_h``, 2 ``link_v``, 3 ``link_d``).
+Bits kP+P-1 to kP of link l's output carry PE(T ^ l, k). On the input side,
+PE(u, k) takes candidate x from slot u of link x ^ T, and its decision is
+the winning x, which is ``tile_index ^ link``.
+
+Survivor words and columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision unit packs two updates of one stream into a 64-bit survivor
+word: bits 32e + 2(4u + k) + 1 to 32e + 2(4u + k) hold the decision of
+PE(u, k) at update e of the pair (e = 0 is the earlier). A column is the
+four tiles' words at one address, 256 bits covering four steps. Column c of
+stream r lies in bank 2r + (c mod 2) at address c / 2, so each stream owns
+512 columns. A stream's column pointer starts at 0 after reset, and each
+codeword takes the next ceil(U / 2) columns, where U = floor(N / 2) is its
+number of updates, wrapping from 511 to 0. A last column with one update has
+its second half zero.
+
+Traceback
+~~~~~~~~~
+
+Updates of a codeword are numbered 0 to U - 1. Sliding traceback number t
+(t = 1, 2, ...) runs while 64(t + 1) < U: it starts in state 0 after update
+64(t + 1) - 1, traces back 64 updates without output, and decodes updates
+64(t - 1) to 64t - 1. The final traceback starts in state 0 after update
+U - 1 and decodes every update not yet decoded, and step 0 of an odd
+codeword. Tracing from state s through a decision x gives the predecessor
+p = 4s mod 64 + x; the update decodes the bits b0 = s bit 4 and b1 = s bit 5,
+in that order. Step 0 of an odd codeword decodes as bit 5 of the state
+reached after update 0. Of the N decoded bits the last six (the tail) are
+dropped.
+
+A traceback depth of 128 steps keeps the truncation loss small up to rate
+5/6. At rate 7/8 the usual rule asks for about 120 steps, so 128 is the
+smallest power of two that serves every rate the puncturing mask can give.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Stream 0 is updated in even cycles and stream 1 in odd cycles, counting only
+cycles in which the array runs. The traceback reads one column a cycle, of
+stream 0 in even cycles and of stream 1 in odd cycles. A tile writes a
+survivor word of stream r in a cycle of the other parity, so a read and a
+write in one cycle always fall in different bank pairs.
+
+Turbo decoding
+--------------
+
+Trellis
+~~~~~~~
+
+Each constituent encoder is the LTE recursive encoder with feedback 1 + D^2 +
+D^3 and feedforward 1 + D + D^3. The state is (r1, r2, r3) = s bits 2, 1, 0.
+With input u, the feedback bit is a = u ^ r2 ^ r3, the parity is
+p = a ^ r1 ^ r3, and the next state is (a, r1, r2). Both encoders start in
+state 0 and are terminated by three tail steps, in which the input equals
+r2 ^ r3 so that a = 0.
+
+QPP interleaver: interleaved position i reads natural position
+pi(i) = (f1 i + f2 i^2) mod K.
+
+Values
+~~~~~~
+
+The systematic and parity symbols are quantized to Q bits as above. The
+combined input of a step is Ls = sat_E(sys + La), where La is the a-priori
+value and sat_E limits to plus and minus (2^(E-1) - 1). The branch metric is
+gamma(u, p) = (u == 0 ? Ls : 0) + (p == 0 ? Lp : 0), where Lp is the parity
+symbol. Metrics are maximized.
+
+max*(a, b) = max(a, b) + f(|a - b|). In log-MAP mode f is 3 at 0, 2 from 1
+to 3, 1 from 4 to 8 and 0 from 9 up; in max-log-MAP mode f is 0. Over more
+than two values max* is a tree: pairs (0, 1), (2, 3) and so on, then their
+results, in index order.
+
+Sub-blocks and windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+A block of K bits is split into eight sub-blocks of W = K / 8 steps; tile t
+holds sub-block 2t in slot 0 (even cycles) and 2t + 1 in slot 1 (odd
+cycles). The window length L is 32 when W is 64 or more and 16 otherwise. A
+sub-block has N = ceil(W / L) windows; the last one is shorter when L does
+not divide W.
+
+Radix-4 steps in turbo mode take, for each end state, the four two-step
+paths in order of their starting state, and for each start state (backward)
+the four paths in order of their end state. A radix-2 step takes the two
+branches in order of the other state.
+
+Forward recursion: alpha at the start of sub-block 0 is 0 for state 0 and -F
+elsewhere; at the start of every other sub-block it is 0 for all states. The
+forward pass runs over the whole sub-block in radix-4 steps
+(alpha(k + 2) from alpha(k)).
+
+Backward recursion: each window runs from its end to its start. Its start
+value at the window's end is, in this order of precedence: the tail value
+at the end of sub-block 7; 0 for all states at the end of any other
+sub-block; the value stored by the previous half-iteration of the same block
+and constituent at that border; 0 for all states in the first half-iteration
+of that constituent. The stored value at border nL keeps, for states 1 to 7, the difference
+d(s) = beta(nL)(s) - beta(nL)(0) (read as a signed P-bit number) as
+sat_6(d >>> 2), limited to plus and minus 31. It is restored as beta(0) = 0
+and beta(s) = stored(s) << 2.
+
+The tail value is beta(K) of the terminated trellis: beta(K + 3) is 0 for
+state 0 and -F elsewhere, and three backward steps with the tail symbols
+(La = 0) give beta(K), the first as a radix-2 step.
+
+APP and extrinsic values: for step k with alpha(k), beta(k + 1) and the
+branch metrics of step k,
+APP(k) = max* over branches with u = 0 of (alpha + gamma + beta) minus
+max* over branches with u = 1 of the same, over the eight branches of each
+kind in order of their starting state. In a radix-4 step alpha(k + 1) and
+beta(k + 1) come from one radix-2 step of each recursion. The extrinsic
+value is Le = APP - Ls, multiplied by 3/4 (as (3 Le) >>> 2) in max-log-MAP
+mode, then limited with sat_E.
+
+Half-iterations
+~~~~~~~~~~~~~~~
+
+Half-iteration 0 of an iteration uses encoder 1 in natural order, with
+parity 1; half-iteration 1 uses encoder 2 in interleaved order, with parity
+2, and reads systematic and a-priori values at pi(i). La is zero in the first
+half-iteration of a block. Blocks A and B alternate: A half 0, B half 0, A
+half 1, B half 1, and so on, for the configured number of iterations. A
+block that is absent leaves its half-iterations idle. The hard decisions come
+from the APP values of the last half-iteration.
+
+Memories and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+=========== ===================================================================
+SRAM        Turbo contents
+=========== ===================================================================
+bank 0      even offsets j: for slot e, sys, parity 1 and parity 2 (Q bits
+            each) at bits Q(3e + f) upward, f = 0, 1, 2; address 128 b + j/2
+            for resident block b
+bank 1      the same for odd offsets
+bank 2      even offsets: extrinsic of slot e at bits E e upward, hard
+            decision of slot e at bit 2E + e
+bank 3      the same for odd offsets
+alpha       one word a radix-4 step for both slots: seven differences
+            alpha(s) - alpha(0), s = 1 to 7, then for each of the two steps
+            Ls and Lp; window slot = window count mod 4, 16 words each
+=========== ===================================================================
+
+The words hold both sub-blocks of a tile at one offset, and QPP maps all
+eight sub-blocks at one step to one common natural offset, so every tile
+reads the same address and the links carry values between sub-blocks.
+
+In each radix-4 step of two cycles, with trellis steps 2j (cycle A) and
+2j + 1 (cycle B): cycle A reads bank 0 at the natural offset of 2j and
+bank 1 at the own offset of 2j + 1; cycle B reads bank 1 at the natural
+offset of 2j + 1 and bank 0 at the own offset of 2j; banks 2 and 3 are read
+for La at the natural offsets in cycles A and B and written with extrinsic
+values in cycles B and A. The alpha SRAM is written once and read once in
+each radix-4 step. No SRAM sees two accesses in one cycle.
+
+Border values are kept in registers of the tile, 28 entries of two 42-bit
+vectors (both slots): 2 blocks x 2 constituents x 7 borders.
+
+Hazard rule: the top keeps at least 24 cycles between the last backward
+command of a block's half-iteration and the first forward command of its next
+half-iteration, and inserts idle cycles where the window schedule gives
+fewer. The tile writes an extrinsic value at most 12 cycles after its
+backward command and reads La in the cycle after its forward command.
+
+Loading
+~~~~~~~
+
+Loading and decoding do not overlap. The top loads positions in natural
+order. A position of slot 0 is written whole, with slot 1's fields zero; a
+position of slot 1 is written by read-modify-write over two cycles, so the
+input is throttled to one slot-1 position every two cycles. A pair of blocks
+of K bits therefore loads in about 3K cycles. Tail symbols go to tile 3,
+which holds sub-block 7, and are kept in registers.
+
+Tile interface
+--------------
+
+Every tile input except the link inputs is registered inside the tile, and
+every tile output comes from a register, except the link outputs, which come
+from the path-metric registers through the mode multiplexer. All commands
+below act only in cycles in which the tile's registered ``ctl_run`` is high.
+
+============== ====== ======= ================================================
+Port           Width  Dir     Function
+============== ====== ======= ================================================
+clk            1      in      Tile clock from the H-tree tap
+rst_n          1      in      Tile reset from the reset pipeline, active low
+tile_index     2      in      {north, east}, tied at the top
+scan_en        1      in      Scan shift enable
+test_mode      1      in      Test mode
+scan_in        8      in      Scan chain inputs
+scan_out       8      out     Scan chain outputs
+link_h_in      4P     in      From the tile across the spine
+link_v_in      4P     in      From the vertical neighbour
+link_d_in      4P     in      From the diagonal neighbour
+link_h_out     4P     out     To the tile across the spine
+link_v_out     4P     out     To the vertical neighbour
+link_d_out     4P     out     To the diagonal neighbour
+cfg_mode       2      in      0 idle, 1 Viterbi, 2 turbo
+cfg_logmap     1      in      Log-MAP correction on
+cfg_poly       21     in      Polynomials 2, 1, 0 from bit 20 down
+cfg_label      1      in      Forced-label test mode
+ctl_run        1      in      Array runs this cycle
+ctl_idle       1      in      Tile may stop its clock
+vit_valid      1      in      A Viterbi update for this cycle's stream
+vit_kind       2      in      0 radix-4, 1 first radix-4 from state 0,
+                              2 initialization step of an odd codeword
+vit_last       1      in      Last update of the codeword
+vit_col        9      in      Column of this update's pair
+sym_data       48     in      Symbols: step a in bytes 0 to 2, step b in
+                              bytes 3 to 5 (Viterbi); sys, p1, p2 in
+                              bytes 0 to 2 (turbo load)
+ld_valid       1      in      Turbo load of one position or tail symbol
+ld_tile        2      in      Tile addressed
+ld_slot        1      in      Slot of the position
+ld_blk         1      in      Resident block
+ld_tail        1      in      Tail symbol; ld_off is its index 0 to 11
+ld_off         8      in      Offset j of the position
+ta_valid       1      in      Forward command for one trellis step
+ta_first       1      in      First radix-4 step of the sub-block
+ta_blk         1      in      Resident block
+ta_half        1      in      Constituent: 0 natural, 1 interleaved
+ta_apriori     1      in      La is read (0: La taken as zero)
+ta_nat         8      in      Natural offset of the step
+ta_own         8      in      Own-order offset of the step
+ta_perm        24     in      Natural sub-block of interleaved sub-block
+                              s in bits 3s+2 to 3s
+ta_addr        6      in      Alpha SRAM word of the radix-4 step
+tx_valid       1      in      Backward command for one trellis step
+tx_blk         1      in      Resident block
+tx_half        1      in      Constituent
+tx_nat         8      in      Natural offset for the step's extrinsic value
+tx_perm        24     in      As ta_perm, for this step
+tx_addr        6      in      Alpha SRAM word to read
+tx_start       1      in      First backward step of a window
+tx_init        2      in      Start value: 0 stored border, 1 zero,
+                              2 tail, 3 zero without storing
+tx_border      5      in      Border entry to load at the start
+tx_save        1      in      Last backward step of a window: store
+tx_save_idx    5      in      Border entry to store
+tx_tail        1      in      Tail step (tile 3, slot 1)
+tx_final       1      in      Last half-iteration: write decisions
+tb_rd_en       1      in      Read for the top
+tb_rd_kind     1      in      0 survivor word, 1 turbo decisions
+tb_rd_addr     10     in      Bank and address (survivor), or block and
+                              offset pair (decisions)
+tb_data        64     out     Survivor word, or four decisions in bits 3:0
+tile_busy      1      out     Turbo or Viterbi pipeline not empty
+============== ====== ======= ================================================
+
+A forward or backward command of a radix-4 step is given in two cycles, the
+even trellis step in cycle A and the odd one in cycle B. The fields that
+belong to the whole radix-4 step (``ta_first``, ``ta_addr``, ``tx_addr``,
+``tx_start``, ``tx_init``, ``tx_border``, ``tx_save``, ``tx_save_idx``) are
+taken in cycle A. The backward command stream lags the forward one by one
+window slot plus 8 cycles, so that the alpha word of a step is written
+before it is read.
+
+A read on ``tb_rd_en`` returns its data on ``tb_data`` exactly four run
+cycles later, and ``tb_data`` holds it until the next read returns. A read
+of turbo decisions at offset pair j (even) of block b returns
+d(slot 0, j), d(slot 1, j), d(slot 0, j + 1), d(slot 1, j + 1) in bits 0 to 3.
+
+Clocking and reset
+------------------
+
+Each tile's tree starts at its tap. Clock gates are ICG cells behind the
+wrapper ``fec_clock_gate``: one at the tile's root, enabled unless
+``ctl_idle`` is high and the tile is idle, one for the turbo engines and the
+extrinsic unit, enabled in turbo mode, and one for each SRAM interface. The
+registers that capture ``ctl_idle`` and ``rst_n`` sit on the ungated clock.
+While the tile's reset is asserted, and for eight cycles after, every gate is
+on. In ``test_mode`` every gate is on.
+
+The top's reset control samples ``rst_n`` in two flip-flops. On the first
+edge that sees it low it closes ``s_axis_tready`` and ``m_axis_tvalid``
+through registers; the internal reset starts one cycle later and passes to
+the tiles through a two-stage pipeline. On release the reset leaves the top
+and then the tiles, and the ports open after a count that covers the
+pipeline and the gates' eight cycles.
+
+Idle gating: the top raises ``ctl_idle`` when the array has had no work for
+16 cycles, and lowers it at least four cycles before it sends the next
+command.
