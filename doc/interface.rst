@@ -97,9 +97,13 @@ A length of zero leaves that stream unused. Otherwise a length must lie
 between 7 and 4095. A header with both lengths zero, or a length from 1 to 6,
 is rejected with error code 3 and the packet is discarded.
 
+A codeword packet while the mode is not Viterbi, or a turbo packet while it
+is not turbo, is rejected with error code 1 and discarded.
+
 The beats after the header carry 8-bit signed soft symbols, eight a beat,
-byte 0 first. A positive symbol favours code bit 0. Punctured symbols are
-not sent. The symbols are ordered by *items*. For a stream of N steps the
+byte 0 first. A positive symbol favours code bit 0. A symbol of polynomial j at
+phase p is sent when g_j is not zero and mask bit 8j + p is set; the others
+are punctured and not sent. The symbols are ordered by *items*. For a stream of N steps the
 first item is the single step 0 when N is odd; every other item is a pair of
 steps. The packet sends item 0 of stream 0, item 0 of stream 1, item 1 of
 stream 0 and so on, skipping a stream whose items are used up. Inside an item

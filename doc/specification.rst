@@ -296,7 +296,8 @@ cfg_poly       21     in      Polynomials 2, 1, 0 from bit 20 down
 cfg_label      1      in      Forced-label test mode
 ctl_run        1      in      Array runs this cycle
 ctl_idle       1      in      Tile may stop its clock
-vit_valid      1      in      A Viterbi update for this cycle's stream
+vit_valid      1      in      A Viterbi update
+vit_stream     1      in      Stream of the update
 vit_kind       2      in      0 radix-4, 1 first radix-4 from state 0,
                               2 initialization step of an odd codeword
 vit_last       1      in      Last update of the codeword
@@ -311,6 +312,7 @@ ld_blk         1      in      Resident block
 ld_tail        1      in      Tail symbol; ld_off is its index 0 to 11
 ld_off         8      in      Offset j of the position
 ta_valid       1      in      Forward command for one trellis step
+ta_odd         1      in      Cycle B of the radix-4 step
 ta_first       1      in      First radix-4 step of the sub-block
 ta_blk         1      in      Resident block
 ta_half        1      in      Constituent: 0 natural, 1 interleaved
@@ -321,6 +323,7 @@ ta_perm        24     in      Natural sub-block of interleaved sub-block
                               s in bits 3s+2 to 3s
 ta_addr        6      in      Alpha SRAM word of the radix-4 step
 tx_valid       1      in      Backward command for one trellis step
+tx_odd         1      in      Cycle B of the radix-4 step
 tx_blk         1      in      Resident block
 tx_half        1      in      Constituent
 tx_nat         8      in      Natural offset for the step's extrinsic value
@@ -350,8 +353,16 @@ taken in cycle A. The backward command stream lags the forward one by one
 window slot plus 8 cycles, so that the alpha word of a step is written
 before it is read.
 
-A read on ``tb_rd_en`` returns its data on ``tb_data`` exactly four run
-cycles later, and ``tb_data`` holds it until the next read returns. A read
+Latencies are counted in run cycles from the cycle in which the top drives a
+command. The top drives Viterbi updates of stream 0 in even run cycles and of
+stream 1 in odd ones. A read that the top drives on ``tb_rd_en`` in cycle t
+is on ``tb_data`` in cycle t + 5, and ``tb_data`` holds it until the next
+read returns. The tile writes the survivor word of a pair at most 8 cycles
+after the command of its second update, or of the last update. It writes the
+alpha word of a radix-4 step at most 7 cycles after the step's cycle-B
+forward command, and a step's extrinsic value at most 12 cycles after its
+backward command. It reads La and the symbols of a step in the cycle after
+the forward command. A read
 of turbo decisions at offset pair j (even) of block b returns
 d(slot 0, j), d(slot 1, j), d(slot 0, j + 1), d(slot 1, j + 1) in bits 0 to 3.
 
