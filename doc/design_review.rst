@@ -1,0 +1,194 @@
+Design review
+=============
+
+The architecture was reviewed before design work by engineers who had no
+part in it, by working concrete cases through it and recomputing its
+budgets. A second review of the plan worked six more cases. Each finding is
+listed below with the failing case, its severity, what was done, and the
+test or run that covers it. Where a run is named, its current result is in
+the README's table of results.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - With states placed by their two most significant bits, state 16 in
+       tile 1 has predecessors 0 to 3, all in tile 0, so one link would
+       need 192 bits against 48 at the ports.
+     - high
+     - A state lives in tile ``s mod 4``. Every radix-4 butterfly takes one
+       predecessor from each tile and sends its four metrics to one tile.
+       A static permutation set by ``tile_index`` maps link slots to PE
+       groups.
+     - Testbench runs ``zero_db`` (every decision of all 64 states in all
+       four tiles, bit-exact through readback) and ``metric_wires``
+       (forced-label checks on every link slot).
+   * - DR-2
+     - With one resident block and 64-step windows, the first forward and
+       last backward windows run alone: 6.4 APP a cycle at K = 2048 and
+       4.0 at K = 512.
+     - high
+     - Windows of 32 steps and two resident blocks whose half-iterations
+       alternate, so one block's first forward window runs beside the other
+       block's last backward window.
+     - Testbench run ``workload``: ``turbo_app_per_cycle`` against the goal
+       of 7.5.
+   * - DR-3
+     - Turbo loading in natural order needs about 4/3 writes a cycle per
+       bank, and the second sub-block of a word needs read-modify-write.
+     - medium
+     - ``s_axis_tready`` throttles loading to one position a cycle for
+       slot 0 and one every two cycles for slot 1. The load time is given
+       in the specification.
+     - Testbench run ``turbo``: back-to-back pairs offered at the full input
+       rate, bit-exact results.
+   * - DR-4
+     - In turbo mode the path-metric registers hold state metrics, so links
+       taken straight from them cannot carry permutation traffic.
+     - medium
+     - A static mode multiplexer between each path-metric register and its
+       link output, inside the link output budget.
+     - Testbench run ``turbo`` (interleaved half-iterations use all three
+       links); placed timing shows the multiplexer on the link paths.
+   * - DR-5
+     - A Viterbi block of odd length needs a radix-2 step of the 64-state
+       trellis, which needs 16 metrics from two tiles in one cycle.
+     - medium
+     - Step 0 of an odd codeword is an initialization that loads states 0
+       and 32 with its two branch metrics.
+     - Testbench run ``viterbi``: odd and even lengths at every rate,
+       bit-exact.
+   * - DR-6
+     - With the idle request and reset registers below the root gate, a
+       gated tile never wakes, and at power-up the turbo engines can stay
+       gated through reset.
+     - high
+     - Idle request and reset capture registers on the ungated tap clock.
+       The reset, stretched by eight cycles, forces every gate on.
+     - Testbench runs ``reset`` and ``switch_idle``; the four-state reset
+       check (issue of the first full pass).
+   * - DR-7
+     - Registered AXI outputs against 600 ps of insertion delay: 750 ps of
+       arrival against 628 ps required.
+     - none
+     - Rejected. The port budgets count from the mean clock arrival at the
+       registers, so insertion delay cancels.
+     - Sign-off timing and clocks checks at the top; flat timing.
+   * - DR-8
+     - At P = 13 two alpha vectors and the gamma inputs of two sub-blocks
+       take 268 bits against a 256-bit word.
+     - high
+     - Seven modulo differences per vector and the combined, saturated
+       systematic and a-priori value: 242 bits at P = 13 (specification,
+       Memories and schedule).
+     - Project run ``scripts/run_bench_pmw.sh`` of the model and RTL at
+       P = 10 and 13.
+   * - DR-9
+     - Below M6 the 12 um spine has about 440 vertical tracks for 461 to
+       561 nets.
+     - high
+     - South survivor columns, north symbol and configuration buses and scan
+       run on M6 and M7 over the tiles. The spine keeps M3 and M5 for the
+       diagonal links.
+     - Top global route with no overflow (first full pass); the floorplan
+       check holds the layer settings.
+   * - DR-10
+     - The link paths leave 28 ps for skew between tiles before OCV on the
+       branches and tap spread.
+     - high
+     - 50 ps of the diagonal wire budget is booked as clock allowance; each
+       tile holds its path-metric and stage-A registers within 20 ps of its
+       mean latency; hold buffers go after the fan-out in the receiving
+       tile.
+     - Placed timing of the tile with its port budgets; flat timing of all
+       link paths (first full pass).
+   * - DR-11
+     - A column read is lost when the run enable falls in the next cycle,
+       which corrupts up to 64 decoded bits.
+     - high
+     - Every SRAM wrapper keeps its last read data in a hold register.
+     - Testbench run ``stalls``: one-cycle and long back-pressure and
+       underflow at every phase of traceback and turbo decoding.
+   * - DR-12
+     - Beats are accepted for up to three edges after ``rst_n`` falls and
+       then wiped, and ``m_axis_tvalid`` stays high in reset.
+     - medium
+     - Superseded by case 4 of the second review: the ports close through
+       registers on the first edge that sees ``rst_n`` low, before the
+       internal reset starts.
+     - Testbench run ``reset``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - At K = 256 a sub-block has one window, so a block's next
+       half-iteration starts right after the last backward window of the one
+       before and reads extrinsic values that are still in the pipeline.
+     - high
+     - Windows of 16 steps when W is below 64, and the top keeps at least
+       24 cycles between a block's last backward command and its next
+       forward command, inserting idle cycles where needed.
+     - Testbench run ``turbo`` at K = 256, bit-exact against the model,
+       which has no pipeline.
+   * - 2
+     - Two codewords of unequal length share one input stream and one stall
+       enable, so the shorter one's stream stalls the longer, and a single
+       codeword hangs.
+     - high
+     - A codeword pair packet interleaves both streams' items and skips a
+       stream whose items are used up. A stream with no codeword runs idle
+       steps, which never count as underflow.
+     - Testbench run ``viterbi``: lengths 200 and 1000, a single codeword,
+       the minimum length.
+   * - 3
+     - A configuration packet right behind a codeword switches the mode while
+       the final traceback still reads the survivor banks.
+     - high
+     - Configuration, readback and rejected packets wait at the parser with
+       ``s_axis_tready`` low until every earlier block has left the array.
+     - Testbench run ``packets``: configuration right behind a pair.
+   * - 4
+     - An asynchronous clear of the synchronizer changes ``s_axis_tready``
+       and ``m_axis_tvalid`` inside their neighbours' setup window, and on
+       release a waiting beat can reach a tile still in reset.
+     - high
+     - Reset assertion is synchronized too. Port gating comes from
+       registers that close the ports before the internal reset begins and
+       open them after the last tile's reset and gate stretch.
+     - Testbench run ``reset``: ``rst_n`` at several phases of both ports,
+       and a header accepted in the first cycle the port opens.
+   * - 5
+     - A traceback depth of 64 steps leaves bits near the end of each
+       decode block wrong at rates 5/6 and 7/8.
+     - medium
+     - Traceback depth and decode block of 128 steps (64 updates), which
+       still needs one column read a cycle.
+     - Model run ``scripts/run_model_check.sh``: error counts at rate 7/8
+       against a full-length traceback.
+   * - 6
+     - The bump positions on which the static IR-drop check depends are
+       not given.
+     - medium
+     - Not built yet. The specification states the bump pitch, offsets and
+       supply assignment that the top's grid is fed at and sized for; they
+       must be confirmed at chip integration for both array placements.
+     - IR-drop sign-off of the top (first full pass).
