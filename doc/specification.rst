@@ -266,6 +266,83 @@ input is throttled to one slot-1 position every two cycles. A pair of blocks
 of K bits therefore loads in about 3K cycles. Tail symbols go to tile 3,
 which holds sub-block 7, and are kept in registers.
 
+A load command carries one position (``ld_data`` bits 7:0 systematic, 15:8
+parity 1, 23:16 parity 2) or one tail symbol (in bits 7:0, with ``ld_tail``
+high, ``ld_tile`` 3, ``ld_slot`` 1 and ``ld_off`` its index 0 to 11). At most
+one load command is driven a cycle, and none in the run cycle after a slot-1
+position. At the full input rate a block therefore takes 12 W + 12 cycles,
+and a pair 3 K + 24.
+
+Turbo sequencing
+~~~~~~~~~~~~~~~~
+
+A block pair is loaded, decoded and read out. The next pair can be loaded
+while the previous one is read out, and its decoding starts when that readout
+is complete.
+
+Decoding runs in periods of P cycles, one for each half-iteration of each
+block, in the order A h0, B h0, A h1, B h1 and so on. The period of an
+absent block B is idle, and decoding ends after the last period that has
+work. In each period the forward commands cover windows 0 to N - 2 back to
+back, then four idle cycles, then window N - 1, and nothing up to the end of
+the period. The backward commands follow the same timeline L + 8 cycles
+later, each window in reverse, and the four idle cycles become the tail
+commands of the block. Every cycle-A command, forward or backward, is driven
+in an even run cycle, counted from reset as in the Viterbi bank schedule.
+
+The period is P = W + 4 + G, where the padding G is 6 at W = 32, 2 at
+W = 40 and 0 otherwise. This keeps the last backward command of a block's
+half-iteration at least 24 cycles ahead of the first forward command of its
+next one, which is the hazard rule above.
+
+======== ===== ===== ===== ==========
+K        W     L     N     P
+======== ===== ===== ===== ==========
+256      32    16    2     42
+320      40    16    3     46
+512      64    32    2     68
+1024     128   32    4     132
+2048     256   32    8     260
+======== ===== ===== ===== ==========
+
+The border value at nL (n = 1 to 7) of block b for constituent c is kept in
+entry 14 b + 7 c + n - 1. The command fields follow these rules.
+
+=============== ===============================================================
+Field           Rule
+=============== ===============================================================
+``ta_first``    Cycle A of radix-4 step 0 of window 0
+``ta_apriori``  Low in half-iteration 0 of the block, high after it
+``ta_addr``     16 (w mod 4) plus the radix-4 step's index in its window, where
+                w counts the windows of the pair's decoding from 0
+``tx_addr``     The same as ``ta_addr`` of the step
+``tx_start``    Cycle A of the first backward step of a window, which is its
+                last radix-4 step, and of the first tail command
+``tx_init``     2 in window N - 1 and in the tail commands, 1 in the other
+                windows of half-iterations 0 and 1, 0 otherwise
+``tx_border``   Entry of the border at (n + 1) L, for window n below N - 1
+``tx_save``     Cycle A of the last backward step of window n, for n of 1 or
+                more, with ``tx_save_idx`` the entry of the border at nL
+``tx_final``    Every backward command of the block's last half-iteration
+=============== ===============================================================
+
+``ta_first``, ``tx_start`` and ``tx_save`` are low in cycle B. Value 3 of
+``tx_init`` is not used.
+
+The tail commands are two radix-4 command slots with ``tx_tail`` high. The
+first, with ``tx_start`` high and ``tx_init`` 2, starts tile 3 slot 1 from
+beta(K + 3) and takes the radix-2 step K + 2, and the second takes the
+radix-4 step over K + 1 and K. Their ``tx_nat``, ``tx_perm`` and ``tx_addr``
+are zero. Every other sub-block idles in these cycles. Window N - 1 then
+starts with ``tx_init`` 2, so tile 3 slot 1 continues from beta(K) and every
+other sub-block starts from zero.
+
+Decisions are read out 16 cycles after the pair's last backward command. For
+block b and sub-block s, the top reads offset pairs j = 0, 2, 4 and so on
+from tile s / 2 with ``tb_rd_kind`` 1 and ``tb_rd_addr`` = 128 b + j / 2,
+one read a cycle, and keeps the two decisions of slot s mod 2. Block A is
+read before block B, in natural order.
+
 Tile interface
 --------------
 
