@@ -1,0 +1,221 @@
+// QPP interleaver addressing
+module fec_qpp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic        setup,
+  input  logic [4:0]  k64,
+  input  logic [10:0] f1,
+  input  logic [10:0] f2,
+  output logic        ready,
+  input  logic        fwd_restart,
+  input  logic        fwd_advance,
+  input  logic        fwd_capture,
+  input  logic        fwd_entry,
+  output logic [7:0]  fwd_nat,
+  output logic [23:0] fwd_perm,
+  input  logic        bwd_load,
+  input  logic        bwd_entry,
+  input  logic        bwd_odd,
+  output logic [7:0]  bwd_nat,
+  output logic [23:0] bwd_perm
+);
+
+  // A position p of the block is kept as p = q W + r with r below W, so that
+  // r is the common natural offset and q the natural sub-block. Steps are
+  // added in the same form, and q wraps modulo 8 because K = 8 W.
+  typedef struct packed {
+    logic [2:0] q;
+    logic [7:0] r;
+  } split_t;
+
+  logic [8:0]  width;
+  logic [11:0] dividend_g;
+  logic [11:0] dividend_t;
+  logic [11:0] divisor;
+  logic [2:0]  quotient_g;
+  logic [2:0]  quotient_t;
+  logic [2:0]  setup_count;
+  logic        dividing;
+
+  split_t      gamma0;
+  split_t      delta;
+  logic [2:0]  slope0;
+  logic [2:0]  slope_step;
+
+  split_t      fwd_pos;
+  split_t      fwd_inc;
+  split_t      fwd_inc_prev;
+  logic [2:0]  fwd_slope;
+
+  split_t      snap_pos [2];
+  split_t      snap_inc [2];
+  logic [2:0]  snap_slope [2];
+
+  split_t      bwd_pos;
+  split_t      bwd_inc;
+  logic [2:0]  bwd_slope;
+  split_t      bwd_pos_hist [2];
+  logic [2:0]  bwd_slope_hist [2];
+  split_t      bwd_sel_pos;
+  logic [2:0]  bwd_sel_slope;
+
+  // Modular add and subtract of split positions
+  function automatic split_t split_add(split_t a, split_t b, logic [8:0] w);
+    logic [8:0] sum;
+    split_t     result;
+    sum = {1'b0, a.r} + {1'b0, b.r};
+    if (sum >= w) begin
+      result.r = 8'(sum - w);
+      result.q = a.q + b.q + 3'd1;
+    end else begin
+      result.r = sum[7:0];
+      result.q = a.q + b.q;
+    end
+    return result;
+  endfunction
+
+  function automatic split_t split_sub(split_t a, split_t b, logic [8:0] w);
+    split_t     result;
+    if (a.r < b.r) begin
+      result.r = 8'({1'b0, a.r} + w - {1'b0, b.r});
+      result.q = a.q - b.q - 3'd1;
+    end else begin
+      result.r = a.r - b.r;
+      result.q = a.q - b.q;
+    end
+    return result;
+  endfunction
+
+  // Natural sub-block of interleaved sub-block s is q + s a mod 8
+  function automatic logic [23:0] permutation(logic [2:0] q, logic [2:0] a);
+    logic [23:0] result;
+    for (int s = 0; s < 8; s++)
+      result[3 * s +: 3] = q + 3'(s * a);
+    return result;
+  endfunction
+
+  assign width = {1'b0, k64, 3'b000};
+
+  // Divide f1 + f2 and 2 f2 by W, first reducing them modulo K
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dividing <= 1'b0;
+      ready <= 1'b0;
+      setup_count <= 3'd0;
+      dividend_g <= 12'd0;
+      dividend_t <= 12'd0;
+      divisor <= 12'd0;
+      quotient_g <= 3'd0;
+      quotient_t <= 3'd0;
+      gamma0 <= '0;
+      delta <= '0;
+      slope0 <= 3'd0;
+      slope_step <= 3'd0;
+    end else if (setup) begin
+      dividing <= 1'b1;
+      ready <= 1'b0;
+      setup_count <= 3'd0;
+      dividend_g <= {1'b0, f1} + {1'b0, f2};
+      dividend_t <= {f2, 1'b0};
+      divisor <= {1'b0, k64, 6'd0};
+      quotient_g <= 3'd0;
+      quotient_t <= 3'd0;
+      slope0 <= f1[2:0];
+      slope_step <= {f2[1:0], 1'b0};
+    end else if (dividing) begin
+      if (dividend_g >= divisor)
+        dividend_g <= dividend_g - divisor;
+      if (dividend_t >= divisor)
+        dividend_t <= dividend_t - divisor;
+      quotient_g <= {quotient_g[1:0], dividend_g >= divisor};
+      quotient_t <= {quotient_t[1:0], dividend_t >= divisor};
+      divisor <= divisor >> 1;
+      setup_count <= setup_count + 3'd1;
+      if (setup_count == 3'd3) begin
+        dividing <= 1'b0;
+      end
+    end else if (!ready && setup_count == 3'd4) begin
+      gamma0.q <= quotient_g;
+      gamma0.r <= dividend_g[7:0];
+      delta.q <= quotient_t;
+      delta.r <= dividend_t[7:0];
+      ready <= 1'b1;
+    end
+  end
+
+  // Forward generator, one trellis step per command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_pos <= '0;
+      fwd_inc <= '0;
+      fwd_inc_prev <= '0;
+      fwd_slope <= 3'd0;
+    end else if (run) begin
+      if (fwd_restart) begin
+        fwd_pos <= '0;
+        fwd_inc <= gamma0;
+        fwd_slope <= slope0;
+      end else if (fwd_advance) begin
+        fwd_pos <= split_add(fwd_pos, fwd_inc, width);
+        fwd_inc <= split_add(fwd_inc, delta, width);
+        fwd_inc_prev <= fwd_inc;
+        fwd_slope <= fwd_slope + slope_step;
+      end
+    end
+  end
+
+  // Keep the state at the last step of each window for the backward pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 2; e++) begin
+        snap_pos[e] <= '0;
+        snap_inc[e] <= '0;
+        snap_slope[e] <= 3'd0;
+      end
+    end else if (run && fwd_capture) begin
+      snap_pos[fwd_entry] <= fwd_pos;
+      snap_inc[fwd_entry] <= fwd_inc_prev;
+      snap_slope[fwd_entry] <= fwd_slope;
+    end
+  end
+
+  // Backward generator, one step down every cycle from the window end.
+  // Cycle A takes the current value and cycle B the one from two cycles
+  // earlier, which gives the order 2j, 2j + 1, 2j - 2, 2j - 1.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bwd_pos <= '0;
+      bwd_inc <= '0;
+      bwd_slope <= 3'd0;
+      for (int e = 0; e < 2; e++) begin
+        bwd_pos_hist[e] <= '0;
+        bwd_slope_hist[e] <= 3'd0;
+      end
+    end else if (run) begin
+      if (bwd_load) begin
+        bwd_pos <= snap_pos[bwd_entry];
+        bwd_inc <= snap_inc[bwd_entry];
+        bwd_slope <= snap_slope[bwd_entry];
+      end else begin
+        bwd_pos <= split_sub(bwd_pos, bwd_inc, width);
+        bwd_inc <= split_sub(bwd_inc, delta, width);
+        bwd_slope <= bwd_slope - slope_step;
+      end
+      bwd_pos_hist[0] <= bwd_pos;
+      bwd_pos_hist[1] <= bwd_pos_hist[0];
+      bwd_slope_hist[0] <= bwd_slope;
+      bwd_slope_hist[1] <= bwd_slope_hist[0];
+    end
+  end
+
+  // Offsets and permutations of the current steps
+  assign bwd_sel_pos = bwd_odd ? bwd_pos_hist[1] : bwd_pos;
+  assign bwd_sel_slope = bwd_odd ? bwd_slope_hist[1] : bwd_slope;
+
+  assign fwd_nat = fwd_pos.r;
+  assign fwd_perm = permutation(fwd_pos.q, fwd_slope);
+  assign bwd_nat = bwd_sel_pos.r;
+  assign bwd_perm = permutation(bwd_sel_pos.q, bwd_sel_slope);
+
+endmodule
