@@ -40,7 +40,8 @@ Branch metric of one step, for code bits c_j and quantized symbols q_j:
 bm = sum over j of (c_j ? -q_j : q_j). Metrics are maximized. With the
 forced label (configuration bit 4) the code bits of every branch are replaced:
 for a radix-4 candidate x, every code bit of the first step is x bit 0 and
-every code bit of the second step is x bit 1.
+every code bit of the second step is x bit 1. The initialization step of an
+odd codeword keeps the code bits of the trellis.
 
 Radix-4 update
 ~~~~~~~~~~~~~~
@@ -114,12 +115,12 @@ Updates of a codeword are numbered 0 to U - 1. Sliding traceback number t
 (t = 1, 2, ...) runs while 64(t + 1) < U: it starts in state 0 after update
 64(t + 1) - 1, traces back 64 updates without output, and decodes updates
 64(t - 1) to 64t - 1. The final traceback starts in state 0 after update
-U - 1 and decodes every update not yet decoded, and step 0 of an odd
-codeword. Tracing from state s through a decision x gives the predecessor
-p = 4s mod 64 + x; the update decodes the bits b0 = s bit 4 and b1 = s bit 5,
-in that order. Step 0 of an odd codeword decodes as bit 5 of the state
-reached after update 0. Of the N decoded bits the last six (the tail) are
-dropped.
+U - 1 and decodes every update not yet decoded. Tracing from state s through
+a decision x gives the predecessor p = 4s mod 64 + x; the update decodes the
+bits b0 = s bit 4 and b1 = s bit 5, in that order. Step 0 of an odd codeword
+is decoded by the traceback that decodes update 0 (sliding traceback 1 when
+there is one), as bit 5 of the state reached after update 0. Of the N
+decoded bits the last six (the tail) are dropped.
 
 A traceback depth of 128 steps keeps the truncation loss small up to rate
 5/6. At rate 7/8 the usual rule asks for about 120 steps, so 128 is the
@@ -191,20 +192,25 @@ and constituent at that border; 0 for all states in the first half-iteration
 of that constituent. The stored value at border nL keeps, for states 1 to 7, the difference
 d(s) = beta(nL)(s) - beta(nL)(0) (read as a signed P-bit number) as
 sat_6(d >>> 2), limited to plus and minus 31. It is restored as beta(0) = 0
-and beta(s) = stored(s) << 2.
+and beta(s) = stored(s) << 2. Window n (n = 1 or more) stores beta(nL) after
+its last backward step in every half-iteration, whatever its own start value.
 
 The tail value is beta(K) of the terminated trellis: beta(K + 3) is 0 for
 state 0 and -F elsewhere, and three backward steps with the tail symbols
-(La = 0) give beta(K), the first as a radix-2 step.
+(La = 0) give beta(K), the first as a radix-2 step. The tail steps use the
+whole trellis, with Ls = x and Lp = z of the step, and the radix-4 step
+covers steps K and K + 1.
 
 APP and extrinsic values: for step k with alpha(k), beta(k + 1) and the
 branch metrics of step k,
 APP(k) = max* over branches with u = 0 of (alpha + gamma + beta) minus
 max* over branches with u = 1 of the same, over the eight branches of each
 kind in order of their starting state. In a radix-4 step alpha(k + 1) and
-beta(k + 1) come from one radix-2 step of each recursion. The extrinsic
+beta(k + 1) come from one radix-2 step of each recursion. The difference of
+the two max* values is read as a signed P-bit number. The extrinsic
 value is Le = APP - Ls, multiplied by 3/4 (as (3 Le) >>> 2) in max-log-MAP
-mode, then limited with sat_E.
+mode, then limited with sat_E. Le is formed at full width, so only sat_E
+limits it.
 
 Half-iterations
 ~~~~~~~~~~~~~~~

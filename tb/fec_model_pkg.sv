@@ -2,6 +2,9 @@
 
 package fec_model_pkg;
 
+  // Functions with loops carry a no-inline pragma, because inlining them at every
+  // call site makes the simulator's build take minutes.
+
   typedef struct {
     int unsigned mode;
     bit          logmap;
@@ -117,6 +120,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic void vit_encode(fec_cfg_t c, bit data[], output bit [2:0] code[]);
+    /* verilator no_inline_task */
     int n;
     int state;
     int b;
@@ -133,6 +137,7 @@ package fec_model_pkg;
 
   // Quantized symbols of every step, zero where punctured or absent
   function automatic void vit_quantize(fec_cfg_t c, int pm_w, int n_steps, byte syms[], output int q[]);
+    /* verilator no_inline_task */
     q = new[3 * n_steps];
     for (int k = 0; k < n_steps; k++)
       for (int j = 0; j < 3; j++) begin
@@ -152,6 +157,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic bit [2:0] step_code(fec_cfg_t c, int b, int p);
+    /* verilator no_inline_task */
     bit [2:0] code;
     for (int j = 0; j < 3; j++)
       code[j] = code_bit(poly(c, j), b, p);
@@ -161,6 +167,7 @@ package fec_model_pkg;
   // One radix-4 update: qa holds the symbols of the first step, qb of the second
   function automatic void vit_update(fec_cfg_t c, int pm_w, int qa[3], int qb[3], int pm_in[64],
                                      output int pm_out[64], output bit [1:0] dec[64]);
+    /* verilator no_inline_task */
     int cand[4];
     int p;
     int m;
@@ -203,6 +210,7 @@ package fec_model_pkg;
 
   // Metrics before the first radix-4 update
   function automatic void vit_start(fec_cfg_t c, int pm_w, int n_steps, int q[], output int pm[64]);
+    /* verilator no_inline_task */
     int low;
     low = wrap(-floor_offset(pm_w), pm_w);
     for (int s = 0; s < 64; s++)
@@ -218,6 +226,7 @@ package fec_model_pkg;
   // Every update of a codeword: decisions in dec[64 e + s], metrics after update 'upto' in pm_at
   function automatic void vit_forward(fec_cfg_t c, int pm_w, int n_steps, byte syms[], int upto,
                                       output bit [1:0] dec[], output int pm_at[64]);
+    /* verilator no_inline_task */
     int q[];
     int pm[64];
     int pm_next[64];
@@ -248,8 +257,10 @@ package fec_model_pkg;
     end
   endfunction
 
+  // Metrics after update 'upto_update', or before the first update at -1
   function automatic void vit_metrics(fec_cfg_t c, int pm_w, int n_steps, byte syms[], int upto_update,
                                       output bit [12:0] pm[64]);
+    /* verilator no_inline_task */
     bit [1:0] dec[];
     int pm_at[64];
     vit_forward(c, pm_w, n_steps, syms, upto_update, dec, pm_at);
@@ -269,6 +280,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic void vit_columns(bit [1:0] dec[], output bit [255:0] cols[]);
+    /* verilator no_inline_task */
     int updates;
     int e;
     updates = dec.size() / 64;
@@ -287,6 +299,7 @@ package fec_model_pkg;
   // Traceback through updates from..to (descending), storing bits when 'emit' is set
   function automatic int vit_trace(bit [1:0] dec[], int first, int state, int from, int to, bit emit,
                                    ref bit bits[]);
+    /* verilator no_inline_task */
     int s;
     s = state;
     for (int e = from; e >= to; e--) begin
@@ -300,6 +313,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic void vit_traceback(int n_steps, bit [1:0] dec[], output bit data[]);
+    /* verilator no_inline_task */
     bit bits[];
     int updates;
     int first;
@@ -362,6 +376,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic void trb_encode_one(bit u[], output bit parity[], output bit [5:0] tail);
+    /* verilator no_inline_task */
     int s;
     int t;
     s = 0;
@@ -380,6 +395,7 @@ package fec_model_pkg;
 
   function automatic void turbo_encode(int k, int f1, int f2, bit data[],
                                        output bit sys[], output bit p1[], output bit p2[], output bit tail[12]);
+    /* verilator no_inline_task */
     bit interleaved[];
     bit [5:0] tail1;
     bit [5:0] tail2;
@@ -420,6 +436,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic int max_star8(int v[8], int pm_w, bit logmap);
+    /* verilator no_inline_task */
     int lower[4];
     int upper[4];
     for (int i = 0; i < 4; i++) begin
@@ -435,6 +452,7 @@ package fec_model_pkg;
 
   // Forward steps: alpha(k+1) and alpha(k+2)
   function automatic void trb_forward2(int pm_w, bit logmap, int alpha[8], int ls, int lp, output int next[8]);
+    /* verilator no_inline_task */
     int s;
     int u;
     int cand[2];
@@ -450,6 +468,7 @@ package fec_model_pkg;
 
   function automatic void trb_forward4(int pm_w, bit logmap, int alpha[8], int ls0, int lp0, int ls1, int lp1,
                                        output int next[8]);
+    /* verilator no_inline_task */
     int s;
     int m;
     int u0;
@@ -469,6 +488,7 @@ package fec_model_pkg;
 
   // Backward steps: beta(k) from beta(k+1) or beta(k+2)
   function automatic void trb_backward2(int pm_w, bit logmap, int beta[8], int ls, int lp, output int prev[8]);
+    /* verilator no_inline_task */
     int u;
     int cand[2];
     for (int s = 0; s < 8; s++) begin
@@ -482,6 +502,7 @@ package fec_model_pkg;
 
   function automatic void trb_backward4(int pm_w, bit logmap, int beta[8], int ls0, int lp0, int ls1, int lp1,
                                         output int prev[8]);
+    /* verilator no_inline_task */
     int m;
     int u0;
     int u1;
@@ -499,6 +520,7 @@ package fec_model_pkg;
 
   // APP of one step from alpha(k), beta(k+1) and the step's inputs
   function automatic int trb_app(int pm_w, bit logmap, int alpha[8], int beta[8], int ls, int lp);
+    /* verilator no_inline_task */
     int zero[8];
     int one[8];
     for (int s = 0; s < 8; s++) begin
@@ -522,6 +544,7 @@ package fec_model_pkg;
   endfunction
 
   function automatic void border_restore(int pm_w, int stored[8], output int beta[8]);
+    /* verilator no_inline_task */
     beta[0] = 0;
     for (int s = 1; s < 8; s++)
       beta[s] = wrap(stored[s] << 2, pm_w);
@@ -529,6 +552,7 @@ package fec_model_pkg;
 
   // beta(K) of one constituent from its six tail symbols (x, z per step)
   function automatic void trb_tail_beta(int pm_w, bit logmap, int tail_q[6], output int beta[8]);
+    /* verilator no_inline_task */
     int end_beta[8];
     int mid_beta[8];
     end_beta[0] = 0;
@@ -547,6 +571,7 @@ package fec_model_pkg;
   // it is read when 'have_border' is set and rewritten in every case.
   function automatic void turbo_half(fec_cfg_t c, int pm_w, int k, int ls[], int lp[], int tail_q[6],
                                      bit have_border, ref int border[], output int app[]);
+    /* verilator no_inline_task */
     int w;
     int l;
     int windows;
@@ -621,6 +646,7 @@ package fec_model_pkg;
   function automatic void turbo_trace(fec_cfg_t c, int pm_w, int k, int f1, int f2,
                                       byte sys[], byte p1[], byte p2[], byte tail[12],
                                       output int app_all[], output int ext_all[], output bit dec[]);
+    /* verilator no_inline_task */
     int q_w;
     int e_w;
     int halves;
@@ -694,11 +720,114 @@ package fec_model_pkg;
 
   // Output packing
   function automatic void pack_bits(bit data[], output bit [31:0] beats[]);
+    /* verilator no_inline_task */
     beats = new[(data.size() + 31) / 32];
     foreach (beats[b])
       beats[b] = '0;
     foreach (data[k])
       beats[k / 32][k % 32] = data[k];
+  endfunction
+
+  function automatic bit [31:0] column_beat(bit [255:0] col, int b);
+    return col[32 * b +: 32];
+  endfunction
+
+  function automatic bit [31:0] error_beat(int code, bit [63:0] header);
+    return {4'(code), header[63:36]};
+  endfunction
+
+  // Packets
+  function automatic bit [63:0] vit_header(int tag0, int tag1, int n0, int n1);
+    bit [63:0] beat;
+    beat = '0;
+    beat[63:60] = 4'd2;
+    beat[59:56] = 4'(tag0);
+    beat[55:52] = 4'(tag1);
+    beat[51:40] = 12'(n0);
+    beat[39:28] = 12'(n1);
+    return beat;
+  endfunction
+
+  function automatic bit [63:0] turbo_header(int tag_a, int tag_b, bit two_blocks, int k, int f1, int f2);
+    bit [63:0] beat;
+    beat = '0;
+    beat[63:60] = 4'd3;
+    beat[59:56] = 4'(tag_a);
+    beat[55:52] = 4'(tag_b);
+    beat[51] = two_blocks;
+    beat[50:46] = 5'(k / 64);
+    beat[45:35] = 11'(f1);
+    beat[34:24] = 11'(f2);
+    return beat;
+  endfunction
+
+  function automatic bit [63:0] readback_header(int stream, int first, int count);
+    bit [63:0] beat;
+    beat = '0;
+    beat[63:60] = 4'd4;
+    beat[59] = stream[0];
+    beat[58:50] = 9'(first);
+    beat[48:40] = 9'(count - 1);
+    return beat;
+  endfunction
+
+  // Sent symbols of one item of a stream, in step and polynomial order
+  function automatic void vit_item(fec_cfg_t c, int n_steps, byte syms[], int item, ref byte bytes[$]);
+    /* verilator no_inline_task */
+    int first;
+    int last;
+    if (n_steps % 2 == 1) begin
+      first = (item == 0) ? 0 : 2 * item - 1;
+      last = 2 * item;
+    end else begin
+      first = 2 * item;
+      last = 2 * item + 1;
+    end
+    for (int k = first; k <= last; k++)
+      for (int j = 0; j < 3; j++)
+        if (sym_sent(c, k, j))
+          bytes.push_back(syms[3 * k + j]);
+  endfunction
+
+  // Payload of a codeword pair from de-punctured symbols; a stream of length 0 is unused
+  function automatic void vit_payload(fec_cfg_t c, int n0, byte syms0[], int n1, byte syms1[], output byte bytes[]);
+    /* verilator no_inline_task */
+    byte queue[$];
+    int items0;
+    int items1;
+    items0 = (n0 + 1) / 2;
+    items1 = (n1 + 1) / 2;
+    for (int item = 0; item < items0 || item < items1; item++) begin
+      if (item < items0)
+        vit_item(c, n0, syms0, item, queue);
+      if (item < items1)
+        vit_item(c, n1, syms1, item, queue);
+    end
+    bytes = new[queue.size()];
+    foreach (queue[i])
+      bytes[i] = queue[i];
+  endfunction
+
+  // Payload of one turbo block; block B's bytes follow block A's
+  function automatic void turbo_payload(int k, byte sys[], byte p1[], byte p2[], byte tail[12], output byte bytes[]);
+    /* verilator no_inline_task */
+    bytes = new[3 * k + 12];
+    for (int i = 0; i < k; i++) begin
+      bytes[3 * i] = sys[i];
+      bytes[3 * i + 1] = p1[i];
+      bytes[3 * i + 2] = p2[i];
+    end
+    for (int i = 0; i < 12; i++)
+      bytes[3 * k + i] = tail[i];
+  endfunction
+
+  function automatic void beats_of_bytes(byte bytes[], output bit [63:0] beats[]);
+    /* verilator no_inline_task */
+    beats = new[(bytes.size() + 7) / 8];
+    foreach (beats[b])
+      beats[b] = '0;
+    foreach (bytes[i])
+      beats[i / 8][8 * (i % 8) +: 8] = bytes[i];
   endfunction
 
 endpackage
