@@ -1,0 +1,58 @@
+// Reset control
+module fec_reset_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+  output logic       rst_int_n,
+  output logic [3:0] tile_rst_n,
+  output logic       ports_open,
+  output logic       array_ready
+);
+
+  // Ports open 13 cycles after the internal reset ends. The tiles leave reset
+  // 3 cycles after the top and keep their gates on for 8 more.
+  localparam int OPEN_CYCLES = 12;
+
+  logic       first_n;
+  logic       sync_n;
+  logic       pipe_n;
+  logic [3:0] tile_q;
+  logic [3:0] open_count;
+  logic       open_q;
+
+  fec_reset_sync u_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .first_n  (first_n),
+    .sync_n   (sync_n)
+  );
+
+  assign rst_int_n = sync_n;
+
+  // pipeline the reset to the tiles
+  always_ff @(posedge clk) begin
+    pipe_n <= sync_n;
+    tile_q <= {4{pipe_n}};
+  end
+
+  assign tile_rst_n = test_mode ? {4{rst_n}} : tile_q;
+
+  // count until every tile is out of reset
+  always_ff @(posedge clk) begin
+    if (!sync_n) begin
+      open_count <= 4'd0;
+      open_q <= 1'b0;
+    end else begin
+      if (open_count != 4'(OPEN_CYCLES)) begin
+        open_count <= open_count + 4'd1;
+      end
+      open_q <= (open_count == 4'(OPEN_CYCLES));
+    end
+  end
+
+  // close the ports from the first sampling flop
+  assign ports_open = open_q & first_n;
+  assign array_ready = open_q;
+
+endmodule

@@ -1,0 +1,451 @@
+// Traceback and survivor readback
+module fec_traceback
+  import fec_top_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            run,
+  input  logic            run_tile,
+  input  logic            par,
+  input  logic            job_valid,
+  input  logic            job_stream,
+  input  tb_job_t         job,
+  output logic [1:0]      job_waiting,
+  input  logic [1:0]      pkt_resolved,
+  input  logic [1:0]      pkt_malformed,
+  output logic            final_done,
+  output logic            final_pid,
+  input  logic            rb_start,
+  input  logic            rb_stream_in,
+  input  logic [8:0]      rb_first,
+  input  logic [8:0]      rb_count,
+  output logic            rb_busy,
+  output logic            rd_en,
+  output logic [9:0]      rd_addr,
+  input  logic [3:0][63:0] tb_data,
+  output logic            beat_valid,
+  output logic [31:0]     beat_data,
+  output logic            beat_last,
+  output logic [7:0]      beat_user,
+  output logic            busy
+);
+
+  // tile-run cycles from a read to its data on tb_data
+  localparam int READ_DELAY = 4;
+  // run cycles from an update command until its column may be read
+  localparam logic [3:0] JOB_WAIT = 4'd14;
+
+  typedef enum logic [1:0] {
+    RB_IDLE,
+    RB_ISSUE,
+    RB_WAIT,
+    RB_EMIT
+  } rb_state_t;
+
+  // job queues, two entries a stream
+  tb_job_t     q_mem [2][2];
+  logic [3:0]  q_wait [2][2];
+  logic [1:0]  q_rd;
+  logic [1:0]  q_wr;
+  logic [1:0]  q_count [2];
+
+  // current job a stream
+  logic [1:0]  cur_act;
+  logic [8:0]  cur_col [2];
+  logic [5:0]  cur_pos [2];
+  logic [6:0]  cur_left [2];
+  logic [5:0]  cur_skip [2];
+  logic [1:0]  cur_step0;
+  logic [1:0]  cur_slot;
+  logic [1:0]  slot_next;
+  tb_out_t     out_info [2][2];
+  logic [1:0]  inflight [2];
+
+  // read issue
+  logic        tp;
+  tb_job_t     head;
+  logic        head_ok;
+  logic        job_start;
+  logic        job_issue;
+  logic        rb_issue;
+  logic [8:0]  rd_col;
+  logic [5:0]  rd_pos;
+  logic [6:0]  rd_left;
+  logic [5:0]  rd_skip;
+  logic        rd_step0;
+  logic        rd_slot;
+  rd_tag_t     new_tag;
+  rd_tag_t     tag_q;
+  rd_tag_t     tag_tile;
+  rd_tag_t     tag_pipe [READ_DELAY];
+  rd_tag_t     col_tag;
+
+  // column and traceback stages
+  logic [255:0] col_q;
+  logic [5:0]   state_r [2];
+  logic [5:0]   a_state;
+  logic [1:0]   a_x1;
+  logic [7:0]   a_cand;
+  logic         sa_valid;
+  logic         sa_stream;
+  logic [5:0]   sa_state;
+  logic [1:0]   sa_x1;
+  logic [7:0]   sa_cand;
+  logic         sa_decode;
+  logic         sa_last;
+  logic         sa_step0;
+  logic [5:0]   sa_pos;
+  logic         sa_slot;
+  logic [1:0]   b_x0;
+
+  // reversal buffers and output
+  logic [255:0] rev [2];
+  logic [1:0]   step0_bit;
+  logic [1:0]   ro_valid;
+  tb_out_t      ro [2];
+  logic [3:0]   ro_beats [2];
+  logic [2:0]   ro_group [2];
+  logic [1:0]   ro_started;
+  logic [1:0]   carry;
+  logic         rr;
+  logic [1:0]   ro_ready;
+  logic         sel;
+  logic [31:0]  chunk;
+  logic         carry_in;
+  logic [31:0]  vit_data;
+  logic [31:0]  keep_mask;
+  logic         last_beat;
+  logic         vit_beat;
+  logic         vit_push;
+
+  // readback
+  rb_state_t    rb_state;
+  logic         rb_stream;
+  logic [8:0]   rb_col;
+  logic [8:0]   rb_left;
+  logic [2:0]   rb_beat;
+  logic         rb_push;
+
+  // job queues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_rd <= 2'b00;
+      q_wr <= 2'b00;
+      q_count[0] <= 2'd0;
+      q_count[1] <= 2'd0;
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < 2; i++) begin
+          q_wait[r][i] <= 4'd0;
+        end
+      end
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (job_valid && (job_stream == r[0]) && (q_wr[r] == i[0])) begin
+            q_wait[r][i] <= JOB_WAIT;
+          end else if (run && (q_wait[r][i] != 4'd0)) begin
+            q_wait[r][i] <= q_wait[r][i] - 4'd1;
+          end
+        end
+        if (job_valid && (job_stream == r[0])) begin
+          q_wr[r] <= !q_wr[r];
+        end
+        if (job_start && (tp == r[0])) begin
+          q_rd[r] <= !q_rd[r];
+        end
+        q_count[r] <= q_count[r] + {1'b0, job_valid && (job_stream == r[0])} - {1'b0, job_start && (tp == r[0])};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
+      q_mem[job_stream][q_wr[job_stream]] <= job;
+    end
+  end
+
+  assign job_waiting = {q_count[1] == 2'd2, q_count[0] == 2'd2};
+
+  // A final traceback starts only when its stream has no job in flight and an
+  // empty reversal buffer, because it may write every position.
+  assign tp = !par;
+  assign head = q_mem[tp][q_rd[tp]];
+  assign head_ok = (q_count[tp] != 2'd0) && (q_wait[tp][q_rd[tp]] == 4'd0) && (!head.final_tb || ((inflight[tp] == 2'd0) && !ro_valid[tp]));
+  assign job_start = run && !cur_act[tp] && head_ok && (rb_state == RB_IDLE);
+  assign job_issue = run && (cur_act[tp] || job_start);
+  assign rb_issue = run && (rb_state == RB_ISSUE) && (rb_stream == tp);
+
+  assign rd_col = job_start ? head.col : cur_col[tp];
+  assign rd_pos = job_start ? head.pos : cur_pos[tp];
+  assign rd_left = job_start ? head.reads : cur_left[tp];
+  assign rd_skip = job_start ? (head.final_tb ? 6'd0 : 6'd32) : cur_skip[tp];
+  assign rd_step0 = job_start ? head.step0 : cur_step0[tp];
+  assign rd_slot = job_start ? slot_next[tp] : cur_slot[tp];
+
+  always_comb begin
+    new_tag.valid = job_issue || rb_issue;
+    new_tag.readback = rb_issue;
+    new_tag.stream = tp;
+    new_tag.first = job_start;
+    new_tag.half = job_start && head.half;
+    new_tag.decode = (rd_skip == 6'd0);
+    new_tag.last = (rd_left == 7'd1);
+    new_tag.step0 = (rd_left == 7'd1) && rd_step0;
+    new_tag.pos = rd_pos;
+    new_tag.slot = rd_slot;
+  end
+
+  // step the current jobs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_act <= 2'b00;
+      cur_step0 <= 2'b00;
+      cur_slot <= 2'b00;
+      slot_next <= 2'b00;
+      for (int r = 0; r < 2; r++) begin
+        cur_col[r] <= 9'd0;
+        cur_pos[r] <= 6'd0;
+        cur_left[r] <= 7'd0;
+        cur_skip[r] <= 6'd0;
+      end
+    end else if (job_issue) begin
+      cur_act[tp] <= (rd_left != 7'd1);
+      cur_col[tp] <= rd_col - 9'd1;
+      cur_pos[tp] <= rd_pos - 6'd1;
+      cur_left[tp] <= rd_left - 7'd1;
+      cur_skip[tp] <= (rd_skip == 6'd0) ? 6'd0 : rd_skip - 6'd1;
+      cur_step0[tp] <= rd_step0;
+      cur_slot[tp] <= rd_slot;
+      if (job_start) begin
+        slot_next[tp] <= !slot_next[tp];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      out_info[tp][slot_next[tp]].beats <= head.beats;
+      out_info[tp][slot_next[tp]].group <= head.group;
+      out_info[tp][slot_next[tp]].odd <= head.odd;
+      out_info[tp][slot_next[tp]].first <= head.first;
+      out_info[tp][slot_next[tp]].final_tb <= head.final_tb;
+      out_info[tp][slot_next[tp]].last_bits <= head.last_bits;
+      out_info[tp][slot_next[tp]].tag <= head.tag;
+      out_info[tp][slot_next[tp]].pid <= head.pid;
+    end
+  end
+
+  // read register to the tiles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+      rd_addr <= 10'd0;
+      tag_q <= '0;
+    end else if (run) begin
+      rd_en <= job_issue || rb_issue;
+      tag_q <= new_tag;
+      if (job_issue) begin
+        rd_addr <= {tp, rd_col[0], rd_col[8:1]};
+      end else if (rb_issue) begin
+        rd_addr <= {rb_stream, rb_col[0], rb_col[8:1]};
+      end
+    end
+  end
+
+  // Follow each read in tile-run cycles. The tiles register ctl_run, so their
+  // pipelines advance one cycle after the top's run cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_tile <= '0;
+      col_tag <= '0;
+      for (int i = 0; i < READ_DELAY; i++) begin
+        tag_pipe[i] <= '0;
+      end
+    end else begin
+      tag_tile <= tag_q;
+      tag_tile.valid <= tag_q.valid && run;
+      if (run_tile) begin
+        tag_pipe[0] <= tag_tile;
+        for (int i = 1; i < READ_DELAY; i++) begin
+          tag_pipe[i] <= tag_pipe[i - 1];
+        end
+        col_tag <= tag_pipe[READ_DELAY - 1];
+      end
+    end
+  end
+
+  // capture the gathered column
+  always_ff @(posedge clk) begin
+    if (run_tile && tag_pipe[READ_DELAY - 1].valid) begin
+      col_q <= tb_data;
+    end
+  end
+
+  // stage A: decision of the second update and candidates of the first
+  assign a_state = col_tag.first ? 6'd0 : state_r[col_tag.stream];
+  assign a_x1 = col_tag.half ? 2'd0 : col_q[{a_state[1:0], 1'b1, a_state[3:2], a_state[5:4], 1'b0} +: 2];
+
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      a_cand[2 * x +: 2] = col_q[{2'(x), 1'b0, a_state[1:0], a_state[3:2], 1'b0} +: 2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sa_valid <= 1'b0;
+    end else if (run_tile) begin
+      sa_valid <= col_tag.valid && !col_tag.readback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_tile) begin
+      sa_stream <= col_tag.stream;
+      sa_state <= a_state;
+      sa_x1 <= a_x1;
+      sa_cand <= a_cand;
+      sa_decode <= col_tag.decode;
+      sa_last <= col_tag.last;
+      sa_step0 <= col_tag.step0;
+      sa_pos <= col_tag.pos;
+      sa_slot <= col_tag.slot;
+    end
+  end
+
+  // stage B: predecessor two updates back, and the decoded bits
+  assign b_x0 = sa_cand[2 * sa_x1 +: 2];
+
+  always_ff @(posedge clk) begin
+    if (run_tile && sa_valid) begin
+      state_r[sa_stream] <= {sa_state[1:0], sa_x1, b_x0};
+      if (sa_decode) begin
+        rev[sa_stream][4 * sa_pos +: 4] <= sa_state[5:2];
+      end
+      if (sa_step0) begin
+        step0_bit[sa_stream] <= sa_state[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight[0] <= 2'd0;
+      inflight[1] <= 2'd0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        inflight[r] <= inflight[r] + {1'b0, job_start && (tp == r[0])} - {1'b0, run_tile && sa_valid && sa_last && (sa_stream == r[0])};
+      end
+    end
+  end
+
+  // output of finished jobs, a beat a tile-run cycle
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      ro_ready[r] = ro_valid[r] && (!ro[r].final_tb || pkt_resolved[ro[r].pid]);
+    end
+  end
+
+  assign sel = (ro_ready == 2'b11) ? rr : ro_ready[1];
+  assign chunk = rev[sel][32 * ro_group[sel] +: 32];
+  assign carry_in = (ro[sel].first && !ro_started[sel]) ? step0_bit[sel] : carry[sel];
+  assign last_beat = (ro_beats[sel] == 4'd1);
+  assign keep_mask = (ro[sel].final_tb && last_beat && (ro[sel].last_bits != 5'd0)) ? ~(32'hffffffff << ro[sel].last_bits) : 32'hffffffff;
+  assign vit_data = (ro[sel].odd ? {chunk[30:0], carry_in} : chunk) & keep_mask;
+  assign vit_beat = (ro_ready != 2'b00);
+  assign vit_push = run_tile && vit_beat && (rb_state != RB_EMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ro_valid <= 2'b00;
+      ro_started <= 2'b00;
+      rr <= 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        ro[r] <= '0;
+        ro_beats[r] <= 4'd0;
+        ro_group[r] <= 3'd0;
+      end
+    end else begin
+      if (vit_push) begin
+        rr <= !sel;
+        ro_started[sel] <= 1'b1;
+        ro_beats[sel] <= ro_beats[sel] - 4'd1;
+        ro_group[sel] <= ro_group[sel] + 3'd1;
+        if (last_beat) begin
+          ro_valid[sel] <= 1'b0;
+        end
+      end
+      if (run_tile && sa_valid && sa_last) begin
+        ro_valid[sa_stream] <= 1'b1;
+        ro_started[sa_stream] <= 1'b0;
+        ro[sa_stream] <= out_info[sa_stream][sa_slot];
+        ro_beats[sa_stream] <= out_info[sa_stream][sa_slot].beats;
+        ro_group[sa_stream] <= {out_info[sa_stream][sa_slot].group, 2'b00};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vit_push) begin
+      carry[sel] <= chunk[31];
+    end
+  end
+
+  assign final_done = vit_push && last_beat && ro[sel].final_tb;
+  assign final_pid = ro[sel].pid;
+
+  // survivor readback
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rb_state <= RB_IDLE;
+      rb_stream <= 1'b0;
+      rb_col <= 9'd0;
+      rb_left <= 9'd0;
+      rb_beat <= 3'd0;
+    end else begin
+      case (rb_state)
+        RB_IDLE: begin
+          if (rb_start) begin
+            rb_stream <= rb_stream_in;
+            rb_col <= rb_first;
+            rb_left <= rb_count;
+            rb_state <= RB_ISSUE;
+          end
+        end
+        RB_ISSUE: begin
+          if (rb_issue) begin
+            rb_state <= RB_WAIT;
+          end
+        end
+        RB_WAIT: begin
+          if (run_tile && tag_pipe[READ_DELAY - 1].valid && tag_pipe[READ_DELAY - 1].readback) begin
+            rb_beat <= 3'd0;
+            rb_state <= RB_EMIT;
+          end
+        end
+        default: begin
+          if (run_tile) begin
+            rb_beat <= rb_beat + 3'd1;
+            if (rb_beat == 3'd7) begin
+              rb_col <= rb_col + 9'd1;
+              rb_left <= rb_left - 9'd1;
+              rb_state <= (rb_left == 9'd0) ? RB_IDLE : RB_ISSUE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign rb_push = (rb_state == RB_EMIT);
+  assign rb_busy = (rb_state != RB_IDLE);
+
+  // beat to the output unit
+  assign beat_valid = rb_push || vit_beat;
+  assign beat_data = rb_push ? col_q[32 * rb_beat +: 32] : vit_data;
+  assign beat_last = rb_push ? ((rb_left == 9'd0) && (rb_beat == 3'd7)) : (ro[sel].final_tb && last_beat);
+  assign beat_user = rb_push ? {4'd0, 1'b0, rb_stream, 2'd2} : {ro[sel].tag, pkt_malformed[ro[sel].pid], sel, 2'd0};
+
+  assign busy = (q_count[0] != 2'd0) || (q_count[1] != 2'd0) || (cur_act != 2'b00) || (inflight[0] != 2'd0) || (inflight[1] != 2'd0) || (ro_valid != 2'b00) || rb_busy;
+
+endmodule

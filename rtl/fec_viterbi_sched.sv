@@ -1,0 +1,423 @@
+// Viterbi update scheduler
+module fec_viterbi_sched
+  import fec_top_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic        par,
+  input  logic [20:0] cfg_poly,
+  input  logic [2:0]  cfg_period,
+  input  logic [23:0] cfg_mask,
+  input  logic        start,
+  input  logic [31:0] header,
+  input  logic [63:0] sb_data,
+  input  logic [3:0]  sb_count,
+  output logic [3:0]  sb_take,
+  output logic        sb_done,
+  input  logic        sb_malformed,
+  input  logic [1:0]  job_waiting,
+  input  logic        final_done,
+  input  logic        final_pid,
+  output logic        ready,
+  output logic        busy,
+  output logic        cmd_full,
+  output logic        vit_valid,
+  output logic        vit_stream,
+  output logic [1:0]  vit_kind,
+  output logic        vit_last,
+  output logic [8:0]  vit_col,
+  output logic [47:0] vit_sym,
+  output logic        job_valid,
+  output logic        job_stream,
+  output tb_job_t     job,
+  output logic [1:0]  pkt_resolved,
+  output logic [1:0]  pkt_malformed
+);
+
+  // prefetch state
+  logic        pf_active;
+  logic        pf_cur;
+  logic [11:0] pf_left [2];
+  logic [2:0]  pf_phase [2];
+  logic [1:0]  pf_first;
+  logic [1:0]  pf_odd;
+  logic [11:0] pf_length [2];
+  logic [3:0]  pf_tag [2];
+  logic        pf_pair;
+  logic [5:0]  pf_pres [2];
+  logic [2:0]  pf_need [2];
+  logic        done_q;
+
+  logic [5:0]  cur_pres;
+  logic [2:0]  cur_need;
+  logic        cur_single;
+  logic        pf_push;
+  logic        pf_last;
+  logic [2:0]  phase_one;
+  logic [2:0]  phase_two;
+  logic [2:0]  phase_next;
+  logic [5:0]  pres_next;
+  logic [47:0] item_sym;
+  logic [5:0]  start_pres [2];
+
+  // item buffer
+  vit_item_t   fifo_mem [2];
+  logic        fifo_wr;
+  logic        fifo_rd;
+  logic [1:0]  fifo_count;
+  vit_item_t   head;
+  vit_item_t   new_item;
+
+  // issue state per stream
+  logic [1:0]  act;
+  logic [1:0]  expect_first;
+  logic [10:0] upd [2];
+  logic [10:0] upd_last [2];
+  logic [8:0]  base [2];
+  logic [8:0]  col_ptr [2];
+  logic [4:0]  slides [2];
+  logic [6:0]  beats_total [2];
+  logic [4:0]  last_bits [2];
+  logic [3:0]  cw_tag [2];
+  logic [1:0]  cw_pid;
+  logic [1:0]  cw_odd;
+  logic        cmd_full_q;
+
+  logic        tp;
+  logic        load;
+  logic        match;
+  logic        stream_busy;
+  logic        take_item;
+  logic        load_ok;
+  logic [10:0] eu;
+  logic [8:0]  base_eff;
+  logic [10:0] ulast_eff;
+  logic [4:0]  slides_eff;
+  logic [6:0]  btot_eff;
+  logic [4:0]  lbits_eff;
+  logic [3:0]  tag_eff;
+  logic        pid_eff;
+  logic        odd_eff;
+  logic [10:0] head_updates;
+  logic [8:0]  head_cols;
+  logic [11:0] head_bits;
+  logic        is_update;
+  logic [8:0]  col;
+  logic        last_upd;
+  logic        sliding;
+  logic        final_job;
+  logic [6:0]  final_reads;
+  logic [3:0]  final_beats;
+
+  // packet status
+  logic        cur_pid;
+  logic [1:0]  resolved;
+  logic [1:0]  malformed;
+  logic [1:0]  out_count [2];
+  logic [1:0]  start_count;
+
+  function automatic logic [2:0] step_pres(input logic [2:0] ph, input logic [23:0] mask, input logic [20:0] poly);
+    logic [2:0] nonzero;
+    nonzero = {poly[20:14] != 7'd0, poly[13:7] != 7'd0, poly[6:0] != 7'd0};
+    step_pres = {mask[5'd16 + {2'b00, ph}], mask[5'd8 + {2'b00, ph}], mask[{2'b00, ph}]} & nonzero;
+  endfunction
+
+  function automatic logic [2:0] next_phase(input logic [2:0] ph, input logic [2:0] period);
+    next_phase = (ph == period) ? 3'd0 : ph + 3'd1;
+  endfunction
+
+  function automatic logic [5:0] item_pres(input logic [2:0] ph, input logic single, input logic [2:0] period, input logic [23:0] mask, input logic [20:0] poly);
+    logic [2:0] second;
+    second = single ? 3'd0 : step_pres(next_phase(ph, period), mask, poly);
+    item_pres = {second, step_pres(ph, mask, poly)};
+  endfunction
+
+  function automatic logic [2:0] count_ones(input logic [5:0] v);
+    logic [2:0] n;
+    n = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      n = n + {2'b00, v[i]};
+    end
+    count_ones = n;
+  endfunction
+
+  // select the next item of the packet
+  assign cur_pres = pf_pres[pf_cur];
+  assign cur_need = pf_need[pf_cur];
+  assign cur_single = pf_first[pf_cur] && pf_odd[pf_cur];
+  assign pf_push = pf_active && (fifo_count != 2'd2) && (sb_count >= {1'b0, cur_need});
+  assign pf_last = (pf_left[pf_cur] == 12'd1) && (pf_left[!pf_cur] == 12'd0);
+  assign sb_take = pf_push ? {1'b0, cur_need} : 4'd0;
+  assign sb_done = pf_push && pf_last;
+
+  // advance the puncturing phase
+  assign phase_one = next_phase(pf_phase[pf_cur], cfg_period);
+  assign phase_two = next_phase(phase_one, cfg_period);
+  assign phase_next = cur_single ? phase_one : phase_two;
+  assign pres_next = item_pres(phase_next, 1'b0, cfg_period, cfg_mask, cfg_poly);
+
+  assign start_pres[0] = item_pres(3'd0, header[12], cfg_period, cfg_mask, cfg_poly);
+  assign start_pres[1] = item_pres(3'd0, header[0], cfg_period, cfg_mask, cfg_poly);
+
+  // insert erasures for punctured symbols
+  always_comb begin
+    logic [2:0] slot;
+    slot = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      item_sym[8 * i +: 8] = 8'd0;
+      if (cur_pres[i]) begin
+        item_sym[8 * i +: 8] = sb_data[8 * slot +: 8];
+        slot = slot + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    new_item.stream = pf_cur;
+    new_item.first = pf_first[pf_cur];
+    new_item.init = cur_single;
+    new_item.pair = pf_pair;
+    new_item.length = pf_length[pf_cur];
+    new_item.tag = pf_tag[pf_cur];
+    new_item.pid = cur_pid;
+    new_item.sym = item_sym;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_active <= 1'b0;
+      pf_cur <= 1'b0;
+      pf_first <= 2'b00;
+      pf_odd <= 2'b00;
+      pf_pair <= 1'b0;
+      done_q <= 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        pf_left[r] <= 12'd0;
+        pf_phase[r] <= 3'd0;
+        pf_length[r] <= 12'd0;
+        pf_tag[r] <= 4'd0;
+        pf_pres[r] <= 6'd0;
+        pf_need[r] <= 3'd0;
+      end
+    end else begin
+      done_q <= sb_done;
+      if (start) begin
+        pf_active <= 1'b1;
+        pf_cur <= (header[23:12] == 12'd0);
+        pf_first <= 2'b11;
+        pf_odd <= {header[0], header[12]};
+        pf_pair <= (header[11:0] != 12'd0);
+        pf_left[0] <= 12'(({1'b0, header[23:12]} + 13'd1) >> 1);
+        pf_left[1] <= 12'(({1'b0, header[11:0]} + 13'd1) >> 1);
+        pf_length[0] <= header[23:12];
+        pf_length[1] <= header[11:0];
+        pf_tag[0] <= header[31:28];
+        pf_tag[1] <= header[27:24];
+        for (int r = 0; r < 2; r++) begin
+          pf_phase[r] <= 3'd0;
+          pf_pres[r] <= start_pres[r];
+          pf_need[r] <= count_ones(start_pres[r]);
+        end
+      end else if (pf_push) begin
+        pf_left[pf_cur] <= pf_left[pf_cur] - 12'd1;
+        pf_phase[pf_cur] <= phase_next;
+        pf_first[pf_cur] <= 1'b0;
+        pf_pres[pf_cur] <= pres_next;
+        pf_need[pf_cur] <= count_ones(pres_next);
+        if (pf_left[!pf_cur] != 12'd0) begin
+          pf_cur <= !pf_cur;
+        end
+        if (pf_last) begin
+          pf_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // item buffer
+  assign head = fifo_mem[fifo_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_wr <= 1'b0;
+      fifo_rd <= 1'b0;
+      fifo_count <= 2'd0;
+    end else begin
+      if (pf_push) begin
+        fifo_wr <= !fifo_wr;
+      end
+      if (take_item) begin
+        fifo_rd <= !fifo_rd;
+      end
+      fifo_count <= fifo_count + {1'b0, pf_push} - {1'b0, take_item};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pf_push) begin
+      fifo_mem[fifo_wr] <= new_item;
+    end
+  end
+
+  // fill the command register for the next run cycle
+  assign tp = run ? !par : par;
+  assign load = run || !cmd_full_q;
+  assign match = (fifo_count != 2'd0) && (head.stream == tp);
+  assign stream_busy = act[tp] || expect_first[tp];
+  assign take_item = load && match && (stream_busy || head.first);
+  assign load_ok = !stream_busy || match;
+  assign cmd_full = load ? load_ok : cmd_full_q;
+
+  // codeword sizes of a first item
+  assign head_updates = head.length[11:1];
+  assign head_cols = 9'(({1'b0, head_updates} + 12'd1) >> 1);
+  assign head_bits = head.length - 12'd6;
+
+  assign eu = head.first ? 11'd0 : upd[tp];
+  assign base_eff = head.first ? col_ptr[tp] : base[tp];
+  assign ulast_eff = head.first ? head_updates - 11'd1 : upd_last[tp];
+  assign slides_eff = head.first ? 5'd0 : slides[tp];
+  assign btot_eff = head.first ? 7'(({1'b0, head_bits} + 13'd31) >> 5) : beats_total[tp];
+  assign lbits_eff = head.first ? head_bits[4:0] : last_bits[tp];
+  assign tag_eff = head.first ? head.tag : cw_tag[tp];
+  assign pid_eff = head.first ? head.pid : cw_pid[tp];
+  assign odd_eff = head.first ? head.length[0] : cw_odd[tp];
+  assign is_update = !head.init;
+  assign col = base_eff + eu[9:1];
+  assign last_upd = (eu == ulast_eff);
+
+  // traceback jobs
+  assign sliding = is_update && (eu[5:0] == 6'd63) && (eu[10:6] != 5'd0) && !last_upd;
+  assign final_job = is_update && last_upd;
+  assign final_reads = 7'({1'b0, eu[10:1]} + 11'd1 - {1'b0, slides_eff, 5'd0});
+  assign final_beats = 4'(btot_eff - {slides_eff, 2'b00});
+
+  assign job_valid = take_item && (sliding || final_job);
+  assign job_stream = tp;
+
+  always_comb begin
+    job.col = col;
+    job.pos = eu[6:1];
+    job.reads = sliding ? 7'd64 : final_reads;
+    job.final_tb = final_job;
+    job.half = final_job && !eu[0];
+    job.step0 = odd_eff && (slides_eff == 5'd0);
+    job.beats = sliding ? 4'd4 : final_beats;
+    job.group = slides_eff[0];
+    job.odd = odd_eff;
+    job.first = (slides_eff == 5'd0);
+    job.last_bits = lbits_eff;
+    job.tag = tag_eff;
+    job.pid = pid_eff;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_full_q <= 1'b1;
+      act <= 2'b00;
+      expect_first <= 2'b00;
+      cw_pid <= 2'b00;
+      cw_odd <= 2'b00;
+      for (int r = 0; r < 2; r++) begin
+        upd[r] <= 11'd0;
+        upd_last[r] <= 11'd0;
+        base[r] <= 9'd0;
+        col_ptr[r] <= 9'd0;
+        slides[r] <= 5'd0;
+        beats_total[r] <= 7'd0;
+        last_bits[r] <= 5'd0;
+        cw_tag[r] <= 4'd0;
+      end
+    end else begin
+      if (load) begin
+        cmd_full_q <= load_ok;
+      end
+      if (take_item) begin
+        if (head.first) begin
+          act[tp] <= 1'b1;
+          expect_first[tp] <= 1'b0;
+          if (!tp && head.pair) begin
+            expect_first[1] <= 1'b1;
+          end
+          base[tp] <= col_ptr[tp];
+          col_ptr[tp] <= col_ptr[tp] + head_cols;
+          upd_last[tp] <= ulast_eff;
+          beats_total[tp] <= btot_eff;
+          last_bits[tp] <= lbits_eff;
+          cw_tag[tp] <= head.tag;
+          cw_pid[tp] <= head.pid;
+          cw_odd[tp] <= head.length[0];
+        end
+        upd[tp] <= is_update ? eu + 11'd1 : 11'd0;
+        if (last_upd && is_update) begin
+          act[tp] <= 1'b0;
+        end
+        if (sliding) begin
+          slides[tp] <= slides_eff + 5'd1;
+        end else begin
+          slides[tp] <= slides_eff;
+        end
+      end
+    end
+  end
+
+  // command register to the tiles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vit_valid <= 1'b0;
+      vit_stream <= 1'b0;
+      vit_kind <= 2'd0;
+      vit_last <= 1'b0;
+      vit_col <= 9'd0;
+      vit_sym <= 48'd0;
+    end else if (load) begin
+      vit_valid <= take_item;
+      vit_stream <= tp;
+      if (take_item) begin
+        vit_kind <= head.init ? 2'd2 : (head.first ? 2'd1 : 2'd0);
+        vit_last <= last_upd && is_update;
+        vit_col <= col;
+        vit_sym <= head.sym;
+      end
+    end
+  end
+
+  // packet status for the output
+  assign start_count = {1'b0, header[23:12] != 12'd0} + {1'b0, header[11:0] != 12'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_pid <= 1'b1;
+      resolved <= 2'b11;
+      malformed <= 2'b00;
+      out_count[0] <= 2'd0;
+      out_count[1] <= 2'd0;
+    end else begin
+      if (start) begin
+        cur_pid <= !cur_pid;
+        resolved[!cur_pid] <= 1'b0;
+        malformed[!cur_pid] <= 1'b0;
+      end else if (pf_active && sb_malformed) begin
+        malformed[cur_pid] <= 1'b1;
+      end else if (done_q) begin
+        resolved[cur_pid] <= 1'b1;
+        malformed[cur_pid] <= malformed[cur_pid] || sb_malformed;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (start && (p[0] == !cur_pid)) begin
+          out_count[p] <= start_count;
+        end else if (final_done && (p[0] == final_pid)) begin
+          out_count[p] <= out_count[p] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign pkt_resolved = resolved;
+  assign pkt_malformed = malformed;
+
+  assign ready = !pf_active && !done_q && (fifo_count == 2'd0) && (act == 2'b00) && (expect_first == 2'b00) && (job_waiting == 2'b00) && (out_count[!cur_pid] == 2'd0);
+  assign busy = pf_active || done_q || (fifo_count != 2'd0) || (act != 2'b00) || (expect_first != 2'b00) || (out_count[0] != 2'd0) || (out_count[1] != 2'd0);
+
+endmodule
