@@ -1,0 +1,101 @@
+// Processing element
+
+module fec_pe #(
+  parameter int PM_W = 12,
+  parameter int BM_W = PM_W - 3
+) (
+  input  logic              clk,
+  input  logic              enable,
+  input  logic [4*PM_W-1:0] metric_in,
+  input  logic [4*BM_W-1:0] branch_in,
+  input  logic              a_correct,
+  input  logic              a_force_first,
+  input  logic              b_correct,
+  input  logic              b_force_first,
+  input  logic              b_radix2,
+  output logic [PM_W-1:0]   metric,
+  output logic [1:0]        decision
+);
+
+  // Correction of max-star from the difference of its operands
+  function automatic logic [1:0] correction(input logic [PM_W-1:0] difference);
+    logic signed [PM_W-1:0] d;
+    d = $signed(difference);
+    if (d == 0)
+      correction = 2'd3;
+    else if (d >= -3 && d <= 3)
+      correction = 2'd2;
+    else if (d >= -8 && d <= 8)
+      correction = 2'd1;
+    else
+      correction = 2'd0;
+  endfunction
+
+  logic [PM_W-1:0] candidate [4];
+  logic [PM_W-1:0] diff01;
+  logic [PM_W-1:0] diff23;
+  logic            pick1;
+  logic            pick3;
+
+  logic [PM_W-1:0] win01_q;
+  logic [PM_W-1:0] win23_q;
+  logic            pick1_q;
+  logic            pick3_q;
+  logic [1:0]      corr01_q;
+  logic [1:0]      corr23_q;
+
+  logic [PM_W-1:0] value01;
+  logic [PM_W-1:0] value23;
+  logic [PM_W-1:0] diff;
+  logic            pick_upper;
+  logic [PM_W-1:0] winner;
+  logic [1:0]      corr;
+  logic [PM_W-1:0] metric_next;
+
+  // Stage A: add branch metrics, first compare level
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      candidate[i] = metric_in[i*PM_W +: PM_W] + PM_W'($signed(branch_in[i*BM_W +: BM_W]));
+  end
+
+  assign diff01 = candidate[0] - candidate[1];
+  assign diff23 = candidate[2] - candidate[3];
+
+  // Take the higher index only when it is strictly greater
+  assign pick1 = diff01[PM_W-1] & ~a_force_first;
+  assign pick3 = diff23[PM_W-1];
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      win01_q  <= pick1 ? candidate[1] : candidate[0];
+      win23_q  <= pick3 ? candidate[3] : candidate[2];
+      pick1_q  <= pick1;
+      pick3_q  <= pick3;
+      corr01_q <= a_correct ? correction(diff01) : 2'd0;
+      corr23_q <= a_correct ? correction(diff23) : 2'd0;
+    end
+  end
+
+  // Stage B: second compare level and select
+  assign value01 = win01_q + PM_W'(corr01_q);
+  assign value23 = win23_q + PM_W'(corr23_q);
+  assign diff = value01 - value23;
+  assign pick_upper = diff[PM_W-1] & ~b_force_first;
+  assign winner = pick_upper ? value23 : value01;
+  assign corr = b_correct ? correction(diff) : 2'd0;
+
+  always_comb begin
+    if (b_radix2)
+      metric_next = value01;
+    else
+      metric_next = winner + PM_W'(corr);
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      metric   <= metric_next;
+      decision <= {pick_upper, pick_upper ? pick3_q : pick1_q};
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// Shuffle-exchange network of the processing elements
+
+module fec_shuffle #(
+  parameter int PM_W = 12
+) (
+  input  logic [1:0]           tile_index,
+  input  logic                 turbo,
+  input  logic                 vit_start,
+  input  logic                 vit_init,
+  input  logic                 alpha_init,
+  input  logic                 alpha_floor,
+  input  logic                 beta_init,
+  input  logic                 beta_radix2,
+  input  logic [8*PM_W-1:0]    beta_start,
+  input  logic [16*PM_W-1:0]   metric,
+  input  logic [4*PM_W-1:0]    link_h_in,
+  input  logic [4*PM_W-1:0]    link_v_in,
+  input  logic [4*PM_W-1:0]    link_d_in,
+  input  logic [4*PM_W-1:0]    traffic,
+  output logic [64*PM_W-1:0]   metric_in,
+  output logic [8*PM_W-1:0]    alpha_vector,
+  output logic [8*PM_W-1:0]    beta_vector,
+  output logic [4*PM_W-1:0]    link_h_out,
+  output logic [4*PM_W-1:0]    link_v_out,
+  output logic [4*PM_W-1:0]    link_d_out
+);
+
+  localparam logic [PM_W-1:0] FLOOR = PM_W'(-(2 ** (PM_W - 4)));
+
+  logic [4*PM_W-1:0] link_in [4];
+
+  // Link 0 is the tile itself: group 0 feeds the tile's own butterflies
+  assign link_in[0] = metric[4*PM_W-1:0];
+  assign link_in[1] = link_h_in;
+  assign link_in[2] = link_v_in;
+  assign link_in[3] = link_d_in;
+
+  // Link outputs: group l drives link l, or turbo traffic in turbo mode
+  assign link_h_out = turbo ? traffic : metric[1*4*PM_W +: 4*PM_W];
+  assign link_v_out = turbo ? traffic : metric[2*4*PM_W +: 4*PM_W];
+  assign link_d_out = turbo ? traffic : metric[3*4*PM_W +: 4*PM_W];
+
+  // Local 8-state vectors of the two turbo engines
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (alpha_init)
+        alpha_vector[s*PM_W +: PM_W] = (alpha_floor && s != 0) ? FLOOR : '0;
+      else
+        alpha_vector[s*PM_W +: PM_W] = metric[s*PM_W +: PM_W];
+      if (beta_init)
+        beta_vector[s*PM_W +: PM_W] = beta_start[s*PM_W +: PM_W];
+      else
+        beta_vector[s*PM_W +: PM_W] = metric[(8+s)*PM_W +: PM_W];
+    end
+  end
+
+  // Candidate metrics of every element in candidate order
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    for (genvar k = 0; k < 4; k++) begin : g_pe
+      for (genvar x = 0; x < 4; x++) begin : g_cand
+        localparam int S = 4 * (g % 2) + k;
+        localparam int ALPHA_SOURCE = 4 * (S % 2) + x;
+        localparam int BETA_SOURCE = 2 * x + S / 4;
+        localparam int RADIX2_SOURCE = 4 * (x % 2) + 2 * (S / 4) + (S / 2) % 2;
+
+        logic [PM_W-1:0] from_link;
+        logic [PM_W-1:0] local_value;
+        logic            start_zero;
+
+        // Predecessor x arrives on link x ^ T in slot T ^ g
+        always_comb begin
+          case (tile_index)
+            2'd0:    from_link = link_in[x ^ 0][(0 ^ g)*PM_W +: PM_W];
+            2'd1:    from_link = link_in[x ^ 1][(1 ^ g)*PM_W +: PM_W];
+            2'd2:    from_link = link_in[x ^ 2][(2 ^ g)*PM_W +: PM_W];
+            default: from_link = link_in[x ^ 3][(3 ^ g)*PM_W +: PM_W];
+          endcase
+        end
+
+        // Start of a codeword: only state 0 (or states 0 and 32) is live
+        always_comb begin
+          if (vit_init)
+            start_zero = (tile_index == 2'd0) && (g == 0) && (k == 0 || k == 2);
+          else
+            start_zero = (tile_index == 2'd0) && (g == 0) && (x == 0);
+        end
+
+        if (g < 2) begin : g_alpha
+          assign local_value = alpha_vector[ALPHA_SOURCE*PM_W +: PM_W];
+        end else begin : g_beta
+          if (x < 2) begin : g_pair
+            assign local_value = beta_radix2 ? beta_vector[RADIX2_SOURCE*PM_W +: PM_W]
+                                             : beta_vector[BETA_SOURCE*PM_W +: PM_W];
+          end else begin : g_single
+            assign local_value = beta_vector[BETA_SOURCE*PM_W +: PM_W];
+          end
+        end
+
+        // Mode multiplexer in front of the adders
+        always_comb begin
+          if (turbo)
+            metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = local_value;
+          else if (vit_start || vit_init)
+            metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = start_zero ? '0 : FLOOR;
+          else
+            metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = from_link;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,522 @@
+// Trellis-decoder partition
+
+module fec_tile #(
+  parameter int PM_W = 12
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [1:0]        tile_index,
+  input  logic              scan_en,
+  input  logic              test_mode,
+  input  logic [7:0]        scan_in,
+  output logic [7:0]        scan_out,
+
+  input  logic [4*PM_W-1:0] link_h_in,
+  input  logic [4*PM_W-1:0] link_v_in,
+  input  logic [4*PM_W-1:0] link_d_in,
+  output logic [4*PM_W-1:0] link_h_out,
+  output logic [4*PM_W-1:0] link_v_out,
+  output logic [4*PM_W-1:0] link_d_out,
+
+  input  logic [1:0]        cfg_mode,
+  input  logic              cfg_logmap,
+  input  logic [20:0]       cfg_poly,
+  input  logic              cfg_label,
+  input  logic              ctl_run,
+  input  logic              ctl_idle,
+
+  input  logic              vit_valid,
+  input  logic              vit_stream,
+  input  logic [1:0]        vit_kind,
+  input  logic              vit_last,
+  input  logic [8:0]        vit_col,
+  input  logic [47:0]       sym_data,
+
+  input  logic              ld_valid,
+  input  logic [1:0]        ld_tile,
+  input  logic              ld_slot,
+  input  logic              ld_blk,
+  input  logic              ld_tail,
+  input  logic [7:0]        ld_off,
+
+  input  logic              ta_valid,
+  input  logic              ta_odd,
+  input  logic              ta_first,
+  input  logic              ta_blk,
+  input  logic              ta_half,
+  input  logic              ta_apriori,
+  input  logic [7:0]        ta_nat,
+  input  logic [7:0]        ta_own,
+  input  logic [23:0]       ta_perm,
+  input  logic [5:0]        ta_addr,
+
+  input  logic              tx_valid,
+  input  logic              tx_odd,
+  input  logic              tx_blk,
+  input  logic              tx_half,
+  input  logic [7:0]        tx_nat,
+  input  logic [23:0]       tx_perm,
+  input  logic [5:0]        tx_addr,
+  input  logic              tx_start,
+  input  logic [1:0]        tx_init,
+  input  logic [4:0]        tx_border,
+  input  logic              tx_save,
+  input  logic [4:0]        tx_save_idx,
+  input  logic              tx_tail,
+  input  logic              tx_final,
+
+  input  logic              tb_rd_en,
+  input  logic              tb_rd_kind,
+  input  logic [9:0]        tb_rd_addr,
+  output logic [63:0]       tb_data,
+  output logic              tile_busy
+);
+
+  localparam int Q_W   = PM_W - 6;
+  localparam int E_W   = PM_W - 5;
+  localparam int VAL_W = PM_W - 5;
+  localparam int BM_W  = PM_W - 3;
+  localparam int GS_W  = 2 * E_W + 2 * Q_W;
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // Clocking, reset, configuration and Viterbi sequencing
+  logic               clk_root;
+  logic               clk_turbo;
+  logic               reset_n;
+  logic               gate_force;
+  logic               run;
+  logic               turbo;
+  logic               logmap;
+  logic [20:0]        poly;
+  logic               forced_label;
+  logic [47:0]        symbols;
+  logic [6*VAL_W-1:0] vit_values;
+  logic               bmu_vit_init;
+  logic               pe_vit_start;
+  logic               pe_vit_init;
+  logic               pe_b_vit_init;
+  logic               survivor_write;
+  logic [1:0]         survivor_bank;
+  logic [7:0]         survivor_addr;
+  logic               survivor_second;
+  logic               busy_units;
+
+  fec_tile_ctrl #(
+    .PM_W (PM_W)
+  ) u_ctrl (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .ctl_idle        (ctl_idle),
+    .ctl_run         (ctl_run),
+    .cfg_mode        (cfg_mode),
+    .cfg_logmap      (cfg_logmap),
+    .cfg_poly        (cfg_poly),
+    .cfg_label       (cfg_label),
+    .vit_valid       (vit_valid),
+    .vit_stream      (vit_stream),
+    .vit_kind        (vit_kind),
+    .vit_last        (vit_last),
+    .vit_col         (vit_col),
+    .sym_data        (sym_data),
+    .busy_units      (busy_units),
+    .clk_root        (clk_root),
+    .clk_turbo       (clk_turbo),
+    .reset_n         (reset_n),
+    .gate_force      (gate_force),
+    .run             (run),
+    .turbo           (turbo),
+    .logmap          (logmap),
+    .poly            (poly),
+    .forced_label    (forced_label),
+    .symbols         (symbols),
+    .vit_values      (vit_values),
+    .bmu_vit_init    (bmu_vit_init),
+    .pe_vit_start    (pe_vit_start),
+    .pe_vit_init     (pe_vit_init),
+    .pe_b_vit_init   (pe_b_vit_init),
+    .survivor_write  (survivor_write),
+    .survivor_bank   (survivor_bank),
+    .survivor_addr   (survivor_addr),
+    .survivor_second (survivor_second),
+    .tile_busy       (tile_busy)
+  );
+
+  // Turbo sequencing
+  logic       load_write;
+  logic       load_read;
+  logic       load_tail;
+  logic       load_slot;
+  logic       load_bank;
+  logic [7:0] load_addr;
+  logic [3:0] load_tail_index;
+  logic       load_tail_blk;
+  logic       fwd_read;
+  logic       fwd_read_odd;
+  logic       fwd_read_apriori;
+  logic [7:0] fwd_nat_addr;
+  logic [7:0] fwd_own_addr;
+  logic       fwd_sum_odd;
+  logic       fwd_sum_apriori;
+  logic       fwd_sum_half;
+  logic [5:0] fwd_route;
+  logic       fwd_collect;
+  logic       alpha_slot_bmu;
+  logic       alpha_enable;
+  logic       alpha_init;
+  logic       alpha_floor;
+  logic       alpha_keep_first;
+  logic       alpha_keep_second;
+  logic       alpha_write;
+  logic [5:0] alpha_write_addr;
+  logic       bwd_read;
+  logic [5:0] bwd_read_addr;
+  logic       bwd_word_capture;
+  logic       border_read;
+  logic [4:0] border_read_index;
+  logic       beta_source_word;
+  logic       beta_source_tail;
+  logic       beta_tail_radix2;
+  logic       beta_tail_blk;
+  logic       beta_tail_half;
+  logic [1:0] beta_start_mode;
+  logic       beta_slot;
+  logic       beta_radix2;
+  logic       beta_b_radix2;
+  logic       ext_valid;
+  logic       ext_slot;
+  logic       border_write;
+  logic       border_write_slot;
+  logic [4:0] border_write_index;
+  logic [5:0] bwd_route;
+  logic       le_write;
+  logic       le_write_odd;
+  logic       le_write_final;
+  logic [7:0] le_write_addr;
+  logic       busy_sequence;
+
+  fec_tile_turbo_seq u_turbo_seq (
+    .clk                (clk_turbo),
+    .reset_n            (reset_n),
+    .run                (run),
+    .turbo              (turbo),
+    .tile_index         (tile_index),
+    .ld_valid           (ld_valid),
+    .ld_tile            (ld_tile),
+    .ld_slot            (ld_slot),
+    .ld_blk             (ld_blk),
+    .ld_tail            (ld_tail),
+    .ld_off             (ld_off),
+    .ta_valid           (ta_valid),
+    .ta_odd             (ta_odd),
+    .ta_first           (ta_first),
+    .ta_blk             (ta_blk),
+    .ta_half            (ta_half),
+    .ta_apriori         (ta_apriori),
+    .ta_nat             (ta_nat),
+    .ta_own             (ta_own),
+    .ta_perm            (ta_perm),
+    .ta_addr            (ta_addr),
+    .tx_valid           (tx_valid),
+    .tx_odd             (tx_odd),
+    .tx_blk             (tx_blk),
+    .tx_half            (tx_half),
+    .tx_nat             (tx_nat),
+    .tx_perm            (tx_perm),
+    .tx_addr            (tx_addr),
+    .tx_start           (tx_start),
+    .tx_init            (tx_init),
+    .tx_border          (tx_border),
+    .tx_save            (tx_save),
+    .tx_save_idx        (tx_save_idx),
+    .tx_tail            (tx_tail),
+    .tx_final           (tx_final),
+    .load_write         (load_write),
+    .load_read          (load_read),
+    .load_tail          (load_tail),
+    .load_slot          (load_slot),
+    .load_bank          (load_bank),
+    .load_addr          (load_addr),
+    .load_tail_index    (load_tail_index),
+    .load_tail_blk      (load_tail_blk),
+    .fwd_read           (fwd_read),
+    .fwd_read_odd       (fwd_read_odd),
+    .fwd_read_apriori   (fwd_read_apriori),
+    .fwd_nat_addr       (fwd_nat_addr),
+    .fwd_own_addr       (fwd_own_addr),
+    .fwd_sum_odd        (fwd_sum_odd),
+    .fwd_sum_apriori    (fwd_sum_apriori),
+    .fwd_sum_half       (fwd_sum_half),
+    .fwd_route          (fwd_route),
+    .fwd_collect        (fwd_collect),
+    .alpha_slot_bmu     (alpha_slot_bmu),
+    .alpha_enable       (alpha_enable),
+    .alpha_init         (alpha_init),
+    .alpha_floor        (alpha_floor),
+    .alpha_keep_first   (alpha_keep_first),
+    .alpha_keep_second  (alpha_keep_second),
+    .alpha_write        (alpha_write),
+    .alpha_write_addr   (alpha_write_addr),
+    .bwd_read           (bwd_read),
+    .bwd_read_addr      (bwd_read_addr),
+    .bwd_word_capture   (bwd_word_capture),
+    .border_read        (border_read),
+    .border_read_index  (border_read_index),
+    .beta_source_word   (beta_source_word),
+    .beta_source_tail   (beta_source_tail),
+    .beta_tail_radix2   (beta_tail_radix2),
+    .beta_tail_blk      (beta_tail_blk),
+    .beta_tail_half     (beta_tail_half),
+    .beta_start_mode    (beta_start_mode),
+    .beta_slot          (beta_slot),
+    .beta_radix2        (beta_radix2),
+    .beta_b_radix2      (beta_b_radix2),
+    .ext_valid          (ext_valid),
+    .ext_slot           (ext_slot),
+    .border_write       (border_write),
+    .border_write_slot  (border_write_slot),
+    .border_write_index (border_write_index),
+    .bwd_route          (bwd_route),
+    .le_write           (le_write),
+    .le_write_odd       (le_write_odd),
+    .le_write_final     (le_write_final),
+    .le_write_addr      (le_write_addr),
+    .busy               (busy_sequence)
+  );
+
+  // Processing elements, group g drives link g
+  logic [16*PM_W-1:0]  metric;
+  logic [32-1:0]       decisions;
+  logic [64*PM_W-1:0]  metric_in;
+  logic [64*BM_W-1:0]  branch;
+  logic [8*PM_W-1:0]   alpha_vector;
+  logic [8*PM_W-1:0]   beta_vector;
+  logic [8*PM_W-1:0]   beta_start;
+  logic                beta_init;
+  logic [4*PM_W-1:0]   traffic;
+  logic                correct;
+
+  assign correct = turbo && logmap;
+
+  for (genvar i = 0; i < 16; i++) begin : g_pe
+    logic enable;
+    logic radix2;
+
+    // The alpha engine holds its metrics through idle forward cycles
+    if (i < 8) begin : g_alpha
+      assign enable = run && (!turbo || alpha_enable);
+      assign radix2 = 1'b0;
+    end else begin : g_beta
+      assign enable = run;
+      assign radix2 = turbo && beta_b_radix2;
+    end
+
+    fec_pe #(
+      .PM_W (PM_W)
+    ) u_pe (
+      .clk           (clk_root),
+      .enable        (enable),
+      .metric_in     (metric_in[4*i*PM_W +: 4*PM_W]),
+      .branch_in     (branch[4*i*BM_W +: 4*BM_W]),
+      .a_correct     (correct),
+      .a_force_first (!turbo && pe_vit_init),
+      .b_correct     (correct),
+      .b_force_first (!turbo && pe_b_vit_init),
+      .b_radix2      (radix2),
+      .metric        (metric[i*PM_W +: PM_W]),
+      .decision      (decisions[2*i +: 2])
+    );
+  end
+
+  // Shuffle-exchange network and link outputs
+  fec_shuffle #(
+    .PM_W (PM_W)
+  ) u_shuffle (
+    .tile_index   (tile_index),
+    .turbo        (turbo),
+    .vit_start    (pe_vit_start),
+    .vit_init     (pe_vit_init),
+    .alpha_init   (alpha_init),
+    .alpha_floor  (alpha_floor),
+    .beta_init    (beta_init),
+    .beta_radix2  (beta_radix2),
+    .beta_start   (beta_start),
+    .metric       (metric),
+    .link_h_in    (link_h_in),
+    .link_v_in    (link_v_in),
+    .link_d_in    (link_d_in),
+    .traffic      (traffic),
+    .metric_in    (metric_in),
+    .alpha_vector (alpha_vector),
+    .beta_vector  (beta_vector),
+    .link_h_out   (link_h_out),
+    .link_v_out   (link_v_out),
+    .link_d_out   (link_d_out)
+  );
+
+  // Branch metrics and gamma values
+  logic [6*VAL_W-1:0] alpha_values;
+  logic [6*VAL_W-1:0] beta_values;
+
+  fec_bmu #(
+    .PM_W (PM_W)
+  ) u_bmu (
+    .clk          (clk_root),
+    .enable       (run),
+    .tile_index   (tile_index),
+    .turbo        (turbo),
+    .vit_init     (bmu_vit_init),
+    .forced_label (forced_label),
+    .poly         (poly),
+    .vit_values   (vit_values),
+    .alpha_values (alpha_values),
+    .beta_values  (beta_values),
+    .branch       (branch)
+  );
+
+  // Survivor words
+  logic [63:0] survivor_word;
+
+  fec_decision u_decision (
+    .clk        (clk_root),
+    .enable     (run),
+    .tile_index (tile_index),
+    .decisions  (decisions),
+    .second     (survivor_second),
+    .word       (survivor_word)
+  );
+
+  // Banks, loading, link traffic and the read port
+  logic [24*Q_W-1:0] tail_symbols;
+  logic [2*GS_W-1:0] gammas;
+  logic [2*E_W+1:0]  le_traffic;
+  logic              busy_banks;
+
+  fec_tile_banks #(
+    .PM_W (PM_W)
+  ) u_banks (
+    .clk              (clk_root),
+    .clk_turbo        (clk_turbo),
+    .reset_n          (reset_n),
+    .test_mode        (test_mode),
+    .gate_force       (gate_force),
+    .run              (run),
+    .survivor_write   (survivor_write),
+    .survivor_bank    (survivor_bank),
+    .survivor_addr    (survivor_addr),
+    .survivor_word    (survivor_word),
+    .tb_rd_en         (tb_rd_en),
+    .tb_rd_kind       (tb_rd_kind),
+    .tb_rd_addr       (tb_rd_addr),
+    .tb_data          (tb_data),
+    .symbols          (symbols),
+    .load_write       (load_write),
+    .load_read        (load_read),
+    .load_tail        (load_tail),
+    .load_slot        (load_slot),
+    .load_bank        (load_bank),
+    .load_addr        (load_addr),
+    .load_tail_index  (load_tail_index),
+    .load_tail_blk    (load_tail_blk),
+    .tail_symbols     (tail_symbols),
+    .fwd_read         (fwd_read),
+    .fwd_read_odd     (fwd_read_odd),
+    .fwd_read_apriori (fwd_read_apriori),
+    .fwd_nat_addr     (fwd_nat_addr),
+    .fwd_own_addr     (fwd_own_addr),
+    .fwd_sum_odd      (fwd_sum_odd),
+    .fwd_sum_apriori  (fwd_sum_apriori),
+    .fwd_sum_half     (fwd_sum_half),
+    .fwd_route        (fwd_route),
+    .fwd_collect      (fwd_collect),
+    .gammas           (gammas),
+    .bwd_route        (bwd_route),
+    .le_write         (le_write),
+    .le_write_odd     (le_write_odd),
+    .le_write_final   (le_write_final),
+    .le_write_addr    (le_write_addr),
+    .le_traffic       (le_traffic),
+    .link_h_in        (link_h_in),
+    .link_v_in        (link_v_in),
+    .link_d_in        (link_d_in),
+    .traffic          (traffic),
+    .busy             (busy_banks)
+  );
+
+  // Forward-metric store
+  logic [7*PM_W-1:0] ext_alpha;
+  logic [GS_W-1:0]   ext_gammas;
+
+  fec_tile_alpha #(
+    .PM_W (PM_W)
+  ) u_alpha (
+    .clk               (clk_turbo),
+    .reset_n           (reset_n),
+    .test_mode         (test_mode),
+    .gate_force        (gate_force),
+    .run               (run),
+    .alpha_vector      (alpha_vector),
+    .gammas            (gammas),
+    .alpha_slot_bmu    (alpha_slot_bmu),
+    .alpha_keep_first  (alpha_keep_first),
+    .alpha_keep_second (alpha_keep_second),
+    .alpha_write       (alpha_write),
+    .alpha_write_addr  (alpha_write_addr),
+    .alpha_values      (alpha_values),
+    .bwd_read          (bwd_read),
+    .bwd_read_addr     (bwd_read_addr),
+    .bwd_word_capture  (bwd_word_capture),
+    .beta_source_word  (beta_source_word),
+    .beta_source_tail  (beta_source_tail),
+    .beta_tail_radix2  (beta_tail_radix2),
+    .beta_tail_blk     (beta_tail_blk),
+    .beta_tail_half    (beta_tail_half),
+    .tail_symbols      (tail_symbols),
+    .ext_slot          (ext_slot),
+    .beta_values       (beta_values),
+    .ext_alpha         (ext_alpha),
+    .ext_gammas        (ext_gammas)
+  );
+
+  // Border values of the backward recursion
+  fec_border_store #(
+    .PM_W (PM_W)
+  ) u_border (
+    .clk          (clk_turbo),
+    .run          (run),
+    .beta_metric  (metric[8*PM_W +: 8*PM_W]),
+    .write        (border_write),
+    .write_slot   (border_write_slot),
+    .write_index  (border_write_index),
+    .read         (border_read),
+    .read_index   (border_read_index),
+    .start_mode   (beta_start_mode),
+    .start_slot   (beta_slot),
+    .start        (beta_init),
+    .start_metric (beta_start)
+  );
+
+  // APP and extrinsic values
+  logic busy_extrinsic;
+
+  fec_extrinsic #(
+    .PM_W (PM_W)
+  ) u_extrinsic (
+    .clk     (clk_turbo),
+    .reset_n (reset_n),
+    .run     (run),
+    .logmap  (logmap),
+    .valid   (ext_valid),
+    .slot    (ext_slot),
+    .alpha   (ext_alpha),
+    .gammas  (ext_gammas),
+    .beta    (beta_vector),
+    .traffic (le_traffic),
+    .busy    (busy_extrinsic)
+  );
+
+  assign busy_units = busy_sequence || busy_banks || busy_extrinsic;
+
+endmodule
