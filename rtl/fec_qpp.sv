@@ -4,7 +4,7 @@ module fec_qpp (
   input  logic        rst_n,
   input  logic        run,
   input  logic        setup,
-  input  logic [4:0]  k64,
+  input  logic [5:0]  k64,
   input  logic [10:0] f1,
   input  logic [10:0] f2,
   output logic        ready,
@@ -95,7 +95,7 @@ module fec_qpp (
     return result;
   endfunction
 
-  assign width = {1'b0, k64, 3'b000};
+  assign width = {k64, 3'b000};
 
   // Divide f1 + f2 and 2 f2 by W, first reducing them modulo K
   always_ff @(posedge clk) begin
@@ -118,7 +118,7 @@ module fec_qpp (
       setup_count <= 3'd0;
       dividend_g <= {1'b0, f1} + {1'b0, f2};
       dividend_t <= {f2, 1'b0};
-      divisor <= {1'b0, k64, 6'd0};
+      divisor <= {k64, 6'd0};
       quotient_g <= 3'd0;
       quotient_t <= 3'd0;
       slope0 <= f1[2:0];

@@ -63,14 +63,14 @@ module fec_turbo_ctrl #(
 
   localparam logic [23:0] IDENTITY = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
-  // Cycles from the end of the backward timeline to the first decision read
-  localparam logic [4:0] DRAIN_CYCLES = 5'd20;
+  // The first decision read follows the last backward command by 16 cycles
+  localparam logic [4:0] DRAIN_CYCLES = 5'd15;
 
   typedef struct packed {
     logic [3:0]  tag_a;
     logic [3:0]  tag_b;
     logic        two;
-    logic [4:0]  k64;
+    logic [5:0]  k64;
     logic [10:0] f1;
     logic [10:0] f2;
   } pair_t;
@@ -173,13 +173,16 @@ module fec_turbo_ctrl #(
       pending <= 1'b0;
       loaded <= 1'b0;
       load_go <= 1'b0;
+      qpp_setup <= 1'b0;
     end else begin
       load_go <= load_begin;
+      qpp_setup <= load_begin;
       if (start) begin
         pair_pending.tag_a <= header[59:56];
         pair_pending.tag_b <= header[55:52];
         pair_pending.two <= header[51];
-        pair_pending.k64 <= header[50:46];
+        // The five-bit field carries K / 64 = 32 as 0
+        pair_pending.k64 <= {header[50:46] == 5'd0, header[50:46]};
         pair_pending.f1 <= header[45:35];
         pair_pending.f2 <= header[34:24];
         pending <= 1'b1;
@@ -250,7 +253,7 @@ module fec_turbo_ctrl #(
   );
 
   // Decoding and readout of the loaded pair
-  assign fwd_go = (dec_state == DEC_SETUP) && qpp_ready && !qpp_setup && run && !parity;
+  assign fwd_go = (dec_state == DEC_SETUP) && qpp_ready && run && !parity;
   assign bwd_go = (dec_state == DEC_RUN) && !bwd_launched && (lag == 6'd0) && run;
   assign read_go = (dec_state == DEC_DRAIN) && (drain == 5'd0) && run;
 
@@ -266,27 +269,24 @@ module fec_turbo_ctrl #(
       lag <= 6'd0;
       bwd_launched <= 1'b0;
       drain <= 5'd0;
-      qpp_setup <= 1'b0;
     end else begin
-      qpp_setup <= 1'b0;
       case (dec_state)
         DEC_IDLE: begin
           if (loaded) begin
             dec_state <= DEC_SETUP;
-            qpp_setup <= 1'b1;
             iterations <= (cfg_iterations == 4'd0) ? 4'd1 : cfg_iterations;
-            if (pair_loaded.k64 >= 5'd8) begin
+            if (pair_loaded.k64 >= 6'd8) begin
               win_len <= 6'd32;
-              win_count <= 4'((pair_loaded.k64 + 5'd3) >> 2);
+              win_count <= 4'((pair_loaded.k64 + 6'd3) >> 2);
               last_len <= (pair_loaded.k64[1:0] == 2'd0) ? 6'd32 : {1'b0, pair_loaded.k64[1:0], 3'b000};
             end else begin
               win_len <= 6'd16;
-              win_count <= 4'((pair_loaded.k64 + 5'd1) >> 1);
+              win_count <= 4'((pair_loaded.k64 + 6'd1) >> 1);
               last_len <= pair_loaded.k64[0] ? 6'd8 : 6'd16;
             end
             case (pair_loaded.k64)
-              5'd4: pad <= 3'd6;
-              5'd5: pad <= 3'd2;
+              6'd4: pad <= 3'd6;
+              6'd5: pad <= 3'd2;
               default: pad <= 3'd0;
             endcase
           end
@@ -306,7 +306,7 @@ module fec_turbo_ctrl #(
             lag <= lag - 6'd1;
           if (bwd_go)
             bwd_launched <= 1'b1;
-          if (bwd_launched && !bwd_active && !fwd_active) begin
+          if (run && bwd_launched && !bwd_active && !fwd_active) begin
             dec_state <= DEC_DRAIN;
             drain <= DRAIN_CYCLES;
           end
@@ -327,7 +327,7 @@ module fec_turbo_ctrl #(
     end
   end
 
-  // Step constants and generators of the interleaver
+  // Step constants of the interleaver, worked out while the pair loads
   fec_qpp u_qpp (
     .clk         (clk),
     .rst_n       (rst_n),

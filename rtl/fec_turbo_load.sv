@@ -4,7 +4,7 @@ module fec_turbo_load (
   input  logic        rst_n,
   input  logic        run,
   input  logic        go,
-  input  logic [4:0]  k64,
+  input  logic [5:0]  k64,
   input  logic        two,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] sb_data,
@@ -38,13 +38,13 @@ module fec_turbo_load (
   logic        collect;
   logic [23:0] bytes;
 
-  assign width = {1'b0, k64, 3'b000};
+  assign width = {k64, 3'b000};
 
   // Bytes still needed for the current item
   assign need = (in_tail ? 2'd1 : 2'd3) - have;
   assign enough = sb_count >= {2'b00, need};
   assign issue = run && active && !hold && enough;
-  assign collect = run && active && !enough;
+  assign collect = run && active && !enough && (sb_count != 4'd0);
 
   always_comb begin
     if (issue)
@@ -93,7 +93,7 @@ module fec_turbo_load (
         if (collect) begin
           if (have == 2'd0)
             partial <= sb_data[15:0];
-          else
+          else if (have == 2'd1)
             partial[15:8] <= sb_data[7:0];
           have <= have + sb_count[1:0];
         end

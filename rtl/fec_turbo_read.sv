@@ -4,7 +4,7 @@ module fec_turbo_read (
   input  logic           rst_n,
   input  logic           run,
   input  logic           go,
-  input  logic [4:0]     k64,
+  input  logic [5:0]     k64,
   input  logic           two,
   input  logic [3:0]     tag_a,
   input  logic [3:0]     tag_b,
@@ -32,7 +32,7 @@ module fec_turbo_read (
   logic [3:0]       tag_a_kept;
   logic [3:0]       tag_b_kept;
   logic             two_kept;
-  logic [4:0]       k64_kept;
+  logic [5:0]       k64_kept;
   logic [7:0]       pair_last;
 
   logic [DEPTH:0]   pipe_valid;
@@ -56,7 +56,7 @@ module fec_turbo_read (
   logic             move;
   logic             word_done;
 
-  assign pair_last = {1'b0, k64_kept, 2'b00} - 8'd1;
+  assign pair_last = {k64_kept, 2'b00} - 8'd1;
   assign block_end = (sub == 3'd7) && ({1'b0, pair} == pair_last);
 
   // Keep reads within what the assembly word and the output register hold
@@ -87,7 +87,7 @@ module fec_turbo_read (
       tag_a_kept <= 4'd0;
       tag_b_kept <= 4'd0;
       two_kept <= 1'b0;
-      k64_kept <= 5'd0;
+      k64_kept <= 6'd0;
     end else if (go) begin
       reading <= 1'b1;
       blk <= 1'b0;
