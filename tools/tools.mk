@@ -1,0 +1,31 @@
+# Tool commands of the flow
+
+# Threads and cores of one run
+THREADS ?= 8
+CORES ?= 7-14
+PIN := taskset -c $(CORES)
+
+# Synthesis: $(call synthesize,LOG)
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize = $(PIN) gatesyn $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# Reference netlist for equivalence: $(call reference,TOP,OUT,LOG,FILES,REMOVED_PORTS)
+reference = $(PIN) gatesyn ref --top $(1) -o $(2) --findings $(2).found \
+	$(foreach port,$(5),--remove-port $(port)) $(foreach lib,$(LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
+	$(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) $(4) > $(3) 2>&1
+
+# Layout: $(call layout,SCRIPT,LOG)
+layout = $(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# Equivalence: $(call equivalence,JOB,LOG)
+equivalence = log=$$(readlink -f $(2)) && cd "$$(readlink -f $(dir $(1)))" && $(PIN) eqcheck --config $(notdir $(1)) > $$log 2>&1
+
+# Simulation: $(call simulate,FILELIST,TOP,LOG)
+simulate = $(PIN) poppy sim -f $(1) --top $(2) > $(3) 2>&1
+
+# Versions for the record
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
