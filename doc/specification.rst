@@ -177,7 +177,11 @@ not divide W.
 Radix-4 steps in turbo mode take, for each end state, the four two-step
 paths in order of their starting state, and for each start state (backward)
 the four paths in order of their end state. A radix-2 step takes the two
-branches in order of the other state.
+branches in order of the other state. The order is by ascending state
+number, and the four paths are values 0 to 3 of the max* tree, so its first
+level pairs the two lowest states and the two highest. A backward radix-2 step
+therefore takes the branch into the lower end state (feedback bit a = 0)
+first, whatever its input u.
 
 Forward recursion: alpha at the start of sub-block 0 is 0 for state 0 and -F
 elsewhere; at the start of every other sub-block it is 0 for all states. The
