@@ -9,21 +9,16 @@ module fec_border_store #(
   input  logic              write,
   input  logic              write_slot,
   input  logic [4:0]        write_index,
-  input  logic              read,
+  input  logic              load,
   input  logic [4:0]        read_index,
-  input  logic [1:0]        start_mode,
-  input  logic              start_slot,
-  output logic              start,
+  input  logic              start_floor,
+  input  logic              start_border,
   output logic [8*PM_W-1:0] start_metric
 );
 
   localparam int ENTRIES = 28;
   localparam int VALUE_W = 6;
   localparam int VECTOR_W = 7 * VALUE_W;
-
-  localparam logic [1:0] START_KEEP = 2'd0;
-  localparam logic [1:0] START_ZERO = 2'd1;
-  localparam logic [1:0] START_FLOOR = 2'd2;
 
   localparam logic [PM_W-1:0] FLOOR = PM_W'(-(2 ** (PM_W - 4)));
 
@@ -53,25 +48,29 @@ module fec_border_store #(
       entry[write_index][write_slot] <= packed_vector;
   end
 
-  logic [VECTOR_W-1:0] stored [2];
+  // Slot 0 enters the engine first, slot 1 a cycle later
+  logic [VECTOR_W-1:0] stored;
+  logic [VECTOR_W-1:0] stored_second;
 
   always_ff @(posedge clk) begin
-    if (run && read) begin
-      stored[0] <= entry[read_index][0];
-      stored[1] <= entry[read_index][1];
+    if (run) begin
+      if (load) begin
+        stored <= entry[read_index][0];
+        stored_second <= entry[read_index][1];
+      end else begin
+        stored <= stored_second;
+      end
     end
   end
 
   // Start vector of the slot in the engine's stage A
-  assign start = start_mode != START_KEEP;
-
   always_comb begin
     start_metric = '0;
     for (int s = 1; s < 8; s++) begin
-      if (start_mode == START_FLOOR)
+      if (start_floor)
         start_metric[s*PM_W +: PM_W] = FLOOR;
-      else if (start_mode != START_ZERO)
-        start_metric[s*PM_W +: PM_W] = PM_W'($signed(stored[start_slot][(s-1)*VALUE_W +: VALUE_W])) << 2;
+      else if (start_border)
+        start_metric[s*PM_W +: PM_W] = PM_W'($signed(stored[(s-1)*VALUE_W +: VALUE_W])) << 2;
     end
   end
 

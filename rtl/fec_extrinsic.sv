@@ -2,9 +2,7 @@
 
 module fec_extrinsic #(
   parameter int PM_W = 12,
-  parameter int Q_W  = PM_W - 6,
-  parameter int E_W  = PM_W - 5,
-  parameter int GS_W = 2 * E_W + 2 * Q_W
+  parameter int E_W  = PM_W - 5
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -13,13 +11,13 @@ module fec_extrinsic #(
   input  logic                 valid,
   input  logic                 slot,
   input  logic [7*PM_W-1:0]    alpha,
-  input  logic [GS_W-1:0]      gammas,
+  input  logic [4*E_W-1:0]     branch_values,
   input  logic [8*PM_W-1:0]    beta,
   output logic [2*E_W+1:0]     traffic,
   output logic                 busy
 );
 
-  localparam int LAST = 5;
+  localparam int LAST = 4;
 
   typedef logic [PM_W-1:0] metric_t;
 
@@ -52,10 +50,9 @@ module fec_extrinsic #(
     parity = u ^ s[1] ^ s[0] ^ s[2] ^ s[0];
   endfunction
 
-  // Branch metric of one step
-  function automatic metric_t gamma(input logic [2:0] s, input logic u, input logic [E_W-1:0] ls,
-                                    input logic [Q_W-1:0] lp);
-    gamma = (!u ? PM_W'($signed(ls)) : PM_W'(0)) + (!parity(s, u) ? PM_W'($signed(lp)) : PM_W'(0));
+  // Branch metric of one step from its table: none, Ls, Lp or both
+  function automatic metric_t gamma(input logic [2:0] s, input logic u, input metric_t table_of [4]);
+    gamma = table_of[{!parity(s, u), !u}];
   endfunction
 
   logic          stage_valid [1:LAST];
@@ -80,15 +77,32 @@ module fec_extrinsic #(
     end
   end
 
-  // Stage 0: alpha of step 2j + 1 and beta of step 2j + 1 by one radix-2 step each
+  // Branch tables of both steps, registered a cycle ahead of stage 0
   logic [E_W-1:0] ls_a;
-  logic [Q_W-1:0] lp_a;
+  logic [E_W-1:0] lp_a;
   logic [E_W-1:0] ls_b;
-  logic [Q_W-1:0] lp_b;
+  logic [E_W-1:0] lp_b;
+  metric_t        table_a [4];
+  metric_t        table_b [4];
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      {lp_b, ls_b, lp_a, ls_a} <= branch_values;
+      table_a[3] <= PM_W'($signed(branch_values[0 +: E_W])) + PM_W'($signed(branch_values[E_W +: E_W]));
+      table_b[3] <= PM_W'($signed(branch_values[2*E_W +: E_W])) + PM_W'($signed(branch_values[3*E_W +: E_W]));
+    end
+  end
+
+  assign table_a[0] = '0;
+  assign table_a[1] = PM_W'($signed(ls_a));
+  assign table_a[2] = PM_W'($signed(lp_a));
+  assign table_b[0] = '0;
+  assign table_b[1] = PM_W'($signed(ls_b));
+  assign table_b[2] = PM_W'($signed(lp_b));
+
+  // Stage 0: alpha of step 2j + 1 and beta of step 2j + 1 by one radix-2 step each
   metric_t        alpha_even [8];
   metric_t        beta_even [8];
-
-  assign {lp_b, ls_b, lp_a, ls_a} = gammas;
 
   always_comb begin
     alpha_even[0] = '0;
@@ -104,8 +118,8 @@ module fec_extrinsic #(
   metric_t        beta2_q [8];
   logic [E_W-1:0] ls_a_q [1:LAST];
   logic [E_W-1:0] ls_b_q [1:LAST];
-  logic [Q_W-1:0] lp_a_q;
-  logic [Q_W-1:0] lp_b_q;
+  logic [E_W-1:0] lp_a_q;
+  logic [E_W-1:0] lp_b_q;
 
   always_ff @(posedge clk) begin
     if (run) begin
@@ -114,15 +128,15 @@ module fec_extrinsic #(
         logic [2:0] s1;
         s0 = {m[1:0], 1'b0};
         s1 = {m[1:0], 1'b1};
-        alpha1_q[m] <= max_star(alpha_even[s0] + gamma(s0, m[2] ^ s0[1] ^ s0[0], ls_a, lp_a),
-                                alpha_even[s1] + gamma(s1, m[2] ^ s1[1] ^ s1[0], ls_a, lp_a),
+        alpha1_q[m] <= max_star(alpha_even[s0] + gamma(s0, m[2] ^ s0[1] ^ s0[0], table_a),
+                                alpha_even[s1] + gamma(s1, m[2] ^ s1[1] ^ s1[0], table_a),
                                 logmap);
       end
       for (int s = 0; s < 8; s++) begin
         logic u0;
         u0 = s[1] ^ s[0];
-        beta1_q[s] <= max_star(beta_even[next_state(3'(s), u0)] + gamma(3'(s), u0, ls_b, lp_b),
-                               beta_even[next_state(3'(s), !u0)] + gamma(3'(s), !u0, ls_b, lp_b),
+        beta1_q[s] <= max_star(beta_even[next_state(3'(s), u0)] + gamma(3'(s), u0, table_b),
+                               beta_even[next_state(3'(s), !u0)] + gamma(3'(s), !u0, table_b),
                                logmap);
         alpha0_q[s] <= alpha_even[s];
         beta2_q[s] <= beta_even[s];
@@ -138,23 +152,22 @@ module fec_extrinsic #(
     end
   end
 
-  // Stage 1: branch sums of both steps, the systematic term left out of u = 0
-  metric_t sums_q [2][2][8];
+  // Stage 1: branch sums of both steps, the systematic term left out of u = 0,
+  // and the first level of the max-star trees
+  metric_t sums [2][2][8];
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      for (int s = 0; s < 8; s++) begin
-        for (int u = 0; u < 2; u++) begin
-          sums_q[0][u][s] <= alpha0_q[s] + beta1_q[next_state(3'(s), 1'(u))]
-                             + (!parity(3'(s), 1'(u)) ? PM_W'($signed(lp_a_q)) : PM_W'(0));
-          sums_q[1][u][s] <= alpha1_q[s] + beta2_q[next_state(3'(s), 1'(u))]
-                             + (!parity(3'(s), 1'(u)) ? PM_W'($signed(lp_b_q)) : PM_W'(0));
-        end
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int u = 0; u < 2; u++) begin
+        sums[0][u][s] = alpha0_q[s] + beta1_q[next_state(3'(s), 1'(u))]
+                        + (!parity(3'(s), 1'(u)) ? PM_W'($signed(lp_a_q)) : PM_W'(0));
+        sums[1][u][s] = alpha1_q[s] + beta2_q[next_state(3'(s), 1'(u))]
+                        + (!parity(3'(s), 1'(u)) ? PM_W'($signed(lp_b_q)) : PM_W'(0));
       end
     end
   end
 
-  // Stages 2 to 4: max-star trees over the eight branches of each kind
+  // Stages 1 to 3: max-star trees over the eight branches of each kind
   metric_t level1_q [2][2][4];
   metric_t level2_q [2][2][2];
   metric_t level3_q [2][2];
@@ -164,7 +177,7 @@ module fec_extrinsic #(
       for (int t = 0; t < 2; t++) begin
         for (int u = 0; u < 2; u++) begin
           for (int i = 0; i < 4; i++)
-            level1_q[t][u][i] <= max_star(sums_q[t][u][2*i], sums_q[t][u][2*i+1], logmap);
+            level1_q[t][u][i] <= max_star(sums[t][u][2*i], sums[t][u][2*i+1], logmap);
           for (int i = 0; i < 2; i++)
             level2_q[t][u][i] <= max_star(level1_q[t][u][2*i], level1_q[t][u][2*i+1], logmap);
           level3_q[t][u] <= max_star(level2_q[t][u][0], level2_q[t][u][1], logmap);
@@ -173,7 +186,7 @@ module fec_extrinsic #(
     end
   end
 
-  // Stage 5: APP, extrinsic value and decision of both steps
+  // Stage 4: APP, extrinsic value and decision of both steps
   logic [E_W-1:0] le [2];
   logic           decision [2];
 

@@ -20,12 +20,22 @@ module fec_shuffle #(
   output logic [64*PM_W-1:0]   metric_in,
   output logic [8*PM_W-1:0]    alpha_vector,
   output logic [8*PM_W-1:0]    beta_vector,
+  output logic [8*PM_W-1:0]    beta_metric,
   output logic [4*PM_W-1:0]    link_h_out,
   output logic [4*PM_W-1:0]    link_v_out,
   output logic [4*PM_W-1:0]    link_d_out
 );
 
   localparam logic [PM_W-1:0] FLOOR = PM_W'(-(2 ** (PM_W - 4)));
+
+  // Turbo states of the elements: alpha {k1, g, k0} in groups 0 and 1, beta {g, k0, k1} in groups 2 and 3
+  function automatic int alpha_element(input int s);
+    return 4 * ((s / 2) % 2) + 2 * (s / 4) + s % 2;
+  endfunction
+
+  function automatic int beta_element(input int s);
+    return 4 * (2 + s / 4) + 2 * (s % 2) + (s / 2) % 2;
+  endfunction
 
   logic [4*PM_W-1:0] link_in [4];
 
@@ -43,14 +53,15 @@ module fec_shuffle #(
   // Local 8-state vectors of the two turbo engines
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      beta_metric[s*PM_W +: PM_W] = metric[beta_element(s)*PM_W +: PM_W];
       if (alpha_init)
         alpha_vector[s*PM_W +: PM_W] = (alpha_floor && s != 0) ? FLOOR : '0;
       else
-        alpha_vector[s*PM_W +: PM_W] = metric[s*PM_W +: PM_W];
+        alpha_vector[s*PM_W +: PM_W] = metric[alpha_element(s)*PM_W +: PM_W];
       if (beta_init)
         beta_vector[s*PM_W +: PM_W] = beta_start[s*PM_W +: PM_W];
       else
-        beta_vector[s*PM_W +: PM_W] = metric[(8+s)*PM_W +: PM_W];
+        beta_vector[s*PM_W +: PM_W] = beta_metric[s*PM_W +: PM_W];
     end
   end
 
@@ -58,10 +69,11 @@ module fec_shuffle #(
   for (genvar g = 0; g < 4; g++) begin : g_group
     for (genvar k = 0; k < 4; k++) begin : g_pe
       for (genvar x = 0; x < 4; x++) begin : g_cand
-        localparam int S = 4 * (g % 2) + k;
-        localparam int ALPHA_SOURCE = 4 * (S % 2) + x;
-        localparam int BETA_SOURCE = 2 * x + S / 4;
-        localparam int RADIX2_SOURCE = 4 * (x % 2) + 2 * (S / 4) + (S / 2) % 2;
+        localparam int ALPHA_STATE = 4 * (k / 2) + 2 * (g % 2) + k % 2;
+        localparam int BETA_STATE = 4 * (g % 2) + 2 * (k % 2) + k / 2;
+        localparam int ALPHA_SOURCE = 4 * (ALPHA_STATE % 2) + x;
+        localparam int BETA_SOURCE = 2 * x + BETA_STATE / 4;
+        localparam int RADIX2_SOURCE = 4 * (x % 2) + 2 * (BETA_STATE / 4) + (BETA_STATE / 2) % 2;
 
         logic [PM_W-1:0] from_link;
         logic [PM_W-1:0] local_value;

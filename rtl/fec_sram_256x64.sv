@@ -38,12 +38,12 @@ module fec_sram_256x64 (
     .ce_in   (access)
   );
 
-  // Mark the cycle in which the macro output is valid
+  // Mark the cycle in which the macro output holds a read
   always_ff @(posedge clk) begin
     if (!rst_n)
       fresh <= 1'b0;
     else
-      fresh <= access;
+      fresh <= access && !we;
   end
 
   // Keep the last read across a stall, because the macro output is lost

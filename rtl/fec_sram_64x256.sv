@@ -10,7 +10,8 @@ module fec_sram_64x256 (
   input  logic         we,
   input  logic [5:0]   addr,
   input  logic [255:0] wdata,
-  output logic [255:0] rdata
+  output logic [255:0] rdata,
+  output logic [255:0] held
 );
 
   logic         access;
@@ -38,12 +39,12 @@ module fec_sram_64x256 (
     .ce_in   (access)
   );
 
-  // Mark the cycle in which the macro output is valid
+  // Mark the cycle in which the macro output holds a read
   always_ff @(posedge clk) begin
     if (!rst_n)
       fresh <= 1'b0;
     else
-      fresh <= access;
+      fresh <= access && !we;
   end
 
   // Keep the last read across a stall, because the macro output is lost
@@ -54,5 +55,6 @@ module fec_sram_64x256 (
   end
 
   assign rdata = fresh ? rd_out : hold;
+  assign held = hold;
 
 endmodule

@@ -173,16 +173,16 @@ module fec_tile #(
   logic [5:0] alpha_write_addr;
   logic       bwd_read;
   logic [5:0] bwd_read_addr;
-  logic       bwd_word_capture;
-  logic       border_read;
+  logic       border_load;
   logic [4:0] border_read_index;
   logic       beta_source_word;
   logic       beta_source_tail;
   logic       beta_tail_radix2;
   logic       beta_tail_blk;
   logic       beta_tail_half;
-  logic [1:0] beta_start_mode;
-  logic       beta_slot;
+  logic       beta_init;
+  logic       beta_floor;
+  logic       beta_border;
   logic       beta_radix2;
   logic       beta_b_radix2;
   logic       ext_valid;
@@ -261,16 +261,16 @@ module fec_tile #(
     .alpha_write_addr   (alpha_write_addr),
     .bwd_read           (bwd_read),
     .bwd_read_addr      (bwd_read_addr),
-    .bwd_word_capture   (bwd_word_capture),
-    .border_read        (border_read),
+    .border_load        (border_load),
     .border_read_index  (border_read_index),
     .beta_source_word   (beta_source_word),
     .beta_source_tail   (beta_source_tail),
     .beta_tail_radix2   (beta_tail_radix2),
     .beta_tail_blk      (beta_tail_blk),
     .beta_tail_half     (beta_tail_half),
-    .beta_start_mode    (beta_start_mode),
-    .beta_slot          (beta_slot),
+    .beta_init          (beta_init),
+    .beta_floor         (beta_floor),
+    .beta_border        (beta_border),
     .beta_radix2        (beta_radix2),
     .beta_b_radix2      (beta_b_radix2),
     .ext_valid          (ext_valid),
@@ -293,8 +293,8 @@ module fec_tile #(
   logic [64*BM_W-1:0]  branch;
   logic [8*PM_W-1:0]   alpha_vector;
   logic [8*PM_W-1:0]   beta_vector;
+  logic [8*PM_W-1:0]   beta_metric;
   logic [8*PM_W-1:0]   beta_start;
-  logic                beta_init;
   logic [4*PM_W-1:0]   traffic;
   logic                correct;
 
@@ -351,14 +351,15 @@ module fec_tile #(
     .metric_in    (metric_in),
     .alpha_vector (alpha_vector),
     .beta_vector  (beta_vector),
+    .beta_metric  (beta_metric),
     .link_h_out   (link_h_out),
     .link_v_out   (link_v_out),
     .link_d_out   (link_d_out)
   );
 
   // Branch metrics and gamma values
-  logic [6*VAL_W-1:0] alpha_values;
-  logic [6*VAL_W-1:0] beta_values;
+  logic [4*VAL_W-1:0] alpha_values;
+  logic [4*VAL_W-1:0] beta_values;
 
   fec_bmu #(
     .PM_W (PM_W)
@@ -447,7 +448,6 @@ module fec_tile #(
 
   // Forward-metric store
   logic [7*PM_W-1:0] ext_alpha;
-  logic [GS_W-1:0]   ext_gammas;
 
   fec_tile_alpha #(
     .PM_W (PM_W)
@@ -467,7 +467,6 @@ module fec_tile #(
     .alpha_values      (alpha_values),
     .bwd_read          (bwd_read),
     .bwd_read_addr     (bwd_read_addr),
-    .bwd_word_capture  (bwd_word_capture),
     .beta_source_word  (beta_source_word),
     .beta_source_tail  (beta_source_tail),
     .beta_tail_radix2  (beta_tail_radix2),
@@ -476,8 +475,7 @@ module fec_tile #(
     .tail_symbols      (tail_symbols),
     .ext_slot          (ext_slot),
     .beta_values       (beta_values),
-    .ext_alpha         (ext_alpha),
-    .ext_gammas        (ext_gammas)
+    .ext_alpha         (ext_alpha)
   );
 
   // Border values of the backward recursion
@@ -486,15 +484,14 @@ module fec_tile #(
   ) u_border (
     .clk          (clk_turbo),
     .run          (run),
-    .beta_metric  (metric[8*PM_W +: 8*PM_W]),
+    .beta_metric  (beta_metric),
     .write        (border_write),
     .write_slot   (border_write_slot),
     .write_index  (border_write_index),
-    .read         (border_read),
+    .load         (border_load),
     .read_index   (border_read_index),
-    .start_mode   (beta_start_mode),
-    .start_slot   (beta_slot),
-    .start        (beta_init),
+    .start_floor  (beta_floor),
+    .start_border (beta_border),
     .start_metric (beta_start)
   );
 
@@ -504,17 +501,17 @@ module fec_tile #(
   fec_extrinsic #(
     .PM_W (PM_W)
   ) u_extrinsic (
-    .clk     (clk_turbo),
-    .reset_n (reset_n),
-    .run     (run),
-    .logmap  (logmap),
-    .valid   (ext_valid),
-    .slot    (ext_slot),
-    .alpha   (ext_alpha),
-    .gammas  (ext_gammas),
-    .beta    (beta_vector),
-    .traffic (le_traffic),
-    .busy    (busy_extrinsic)
+    .clk           (clk_turbo),
+    .reset_n       (reset_n),
+    .run           (run),
+    .logmap        (logmap),
+    .valid         (ext_valid),
+    .slot          (ext_slot),
+    .alpha         (ext_alpha),
+    .branch_values (beta_values),
+    .beta          (beta_vector),
+    .traffic       (le_traffic),
+    .busy          (busy_extrinsic)
   );
 
   assign busy_units = busy_sequence || busy_banks || busy_extrinsic;

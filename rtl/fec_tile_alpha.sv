@@ -21,12 +21,11 @@ module fec_tile_alpha #(
   input  logic                 alpha_keep_second,
   input  logic                 alpha_write,
   input  logic [5:0]           alpha_write_addr,
-  output logic [6*VAL_W-1:0]   alpha_values,
+  output logic [4*VAL_W-1:0]   alpha_values,
 
   // Backward pass
   input  logic                 bwd_read,
   input  logic [5:0]           bwd_read_addr,
-  input  logic                 bwd_word_capture,
   input  logic                 beta_source_word,
   input  logic                 beta_source_tail,
   input  logic                 beta_tail_radix2,
@@ -34,23 +33,21 @@ module fec_tile_alpha #(
   input  logic                 beta_tail_half,
   input  logic [24*Q_W-1:0]    tail_symbols,
   input  logic                 ext_slot,
-  output logic [6*VAL_W-1:0]   beta_values,
-  output logic [7*PM_W-1:0]    ext_alpha,
-  output logic [GS_W-1:0]      ext_gammas
+  output logic [4*VAL_W-1:0]   beta_values,
+  output logic [7*PM_W-1:0]    ext_alpha
 );
 
   localparam int SLOT_W = 7 * PM_W + GS_W;
   localparam int WORD_W = 2 * SLOT_W;
 
-  // Branch inputs of one slot as the six terms of the branch-metric unit
-  function automatic logic [6*VAL_W-1:0] terms(input logic [GS_W-1:0] g);
+  // Branch inputs of one slot at the width of the branch-metric unit
+  function automatic logic [4*VAL_W-1:0] terms(input logic [GS_W-1:0] g);
     logic [E_W-1:0] ls_a;
     logic [Q_W-1:0] lp_a;
     logic [E_W-1:0] ls_b;
     logic [Q_W-1:0] lp_b;
     {lp_b, ls_b, lp_a, ls_a} = g;
-    terms = {VAL_W'(0), VAL_W'($signed(lp_b)), VAL_W'($signed(ls_b)),
-             VAL_W'(0), VAL_W'($signed(lp_a)), VAL_W'($signed(ls_a))};
+    terms = {VAL_W'($signed(lp_b)), VAL_W'($signed(ls_b)), VAL_W'($signed(lp_a)), VAL_W'($signed(ls_a))};
   endfunction
 
   assign alpha_values = terms(gammas[int'(alpha_slot_bmu)*GS_W +: GS_W]);
@@ -76,9 +73,9 @@ module fec_tile_alpha #(
   end
 
   logic [WORD_W-1:0] write_word;
-  logic [WORD_W-1:0] read_word;
-  logic [WORD_W-1:0] word;
+  logic [7*PM_W-1:0] second_alpha;
   logic [255:0]      rdata;
+  logic [255:0]      held;
 
   assign write_word = {word_gammas[GS_W +: GS_W], second_differences, word_gammas[GS_W-1:0], first_differences};
 
@@ -93,14 +90,15 @@ module fec_tile_alpha #(
     .we         (alpha_write),
     .addr       (alpha_write ? alpha_write_addr : bwd_read_addr),
     .wdata      (256'(write_word)),
-    .rdata      (rdata)
+    .rdata      (rdata),
+    .held       (held)
   );
 
-  assign read_word = rdata[WORD_W-1:0];
-
+  // Take the word from the hold register, which a write does not replace.
+  // Slot 1 is used after the next read, so it gets a register of its own.
   always_ff @(posedge clk) begin
-    if (run && bwd_word_capture)
-      word <= read_word;
+    if (run && !ext_slot)
+      second_alpha <= held[SLOT_W +: 7*PM_W];
   end
 
   // Branch inputs of the beta engine: slot 0 straight from the macro, slot 1 a cycle later
@@ -113,19 +111,17 @@ module fec_tile_alpha #(
 
   always_comb begin
     if (beta_source_tail && beta_tail_radix2)
-      beta_values = {VAL_W'(0), VAL_W'(0), VAL_W'(0),
-                     VAL_W'(0), VAL_W'($signed(tail_q[5])), VAL_W'($signed(tail_q[4]))};
+      beta_values = {VAL_W'(0), VAL_W'(0), VAL_W'($signed(tail_q[5])), VAL_W'($signed(tail_q[4]))};
     else if (beta_source_tail)
-      beta_values = {VAL_W'(0), VAL_W'($signed(tail_q[3])), VAL_W'($signed(tail_q[2])),
-                     VAL_W'(0), VAL_W'($signed(tail_q[1])), VAL_W'($signed(tail_q[0]))};
+      beta_values = {VAL_W'($signed(tail_q[3])), VAL_W'($signed(tail_q[2])),
+                     VAL_W'($signed(tail_q[1])), VAL_W'($signed(tail_q[0]))};
     else if (beta_source_word)
-      beta_values = terms(word[SLOT_W + 7*PM_W +: GS_W]);
+      beta_values = terms(held[SLOT_W + 7*PM_W +: GS_W]);
     else
-      beta_values = terms(read_word[7*PM_W +: GS_W]);
+      beta_values = terms(rdata[7*PM_W +: GS_W]);
   end
 
-  // Inputs of the extrinsic unit, one slot a cycle
-  assign ext_alpha = word[int'(ext_slot)*SLOT_W +: 7*PM_W];
-  assign ext_gammas = word[int'(ext_slot)*SLOT_W + 7*PM_W +: GS_W];
+  // Alpha differences for the extrinsic unit, one slot a cycle
+  assign ext_alpha = ext_slot ? second_alpha : held[7*PM_W-1:0];
 
 endmodule

@@ -294,9 +294,8 @@ module fec_tile_banks #(
     end
   end
 
-  // Extrinsic values of the own natural sub-blocks, written two cycles later
+  // Extrinsic values of the own natural sub-blocks, written in the next cycle
   logic [2*E_W+1:0] le_received;
-  logic [2*E_W+1:0] le_pending;
 
   always_ff @(posedge clk_turbo) begin
     if (run) begin
@@ -307,11 +306,10 @@ module fec_tile_banks #(
         le_received[e*E_W +: E_W] <= traffic_in[link][2*E_W + slot*E_W +: E_W];
         le_received[2*E_W + e] <= traffic_in[link][4*E_W + slot];
       end
-      le_pending <= le_received;
     end
   end
 
-  assign le_word = {le_pending[2*E_W+1:2*E_W] & {2{le_write_final}}, le_pending[2*E_W-1:0]};
+  assign le_word = {le_received[2*E_W+1:2*E_W] & {2{le_write_final}}, le_received[2*E_W-1:0]};
 
   assign busy = rd_en_q || rd_access || rd_select || rd_out;
 

@@ -73,16 +73,16 @@ module fec_tile_turbo_seq (
   // Backward reads, engine and extrinsic sequencing
   output logic        bwd_read,
   output logic [5:0]  bwd_read_addr,
-  output logic        bwd_word_capture,
-  output logic        border_read,
+  output logic        border_load,
   output logic [4:0]  border_read_index,
   output logic        beta_source_word,
   output logic        beta_source_tail,
   output logic        beta_tail_radix2,
   output logic        beta_tail_blk,
   output logic        beta_tail_half,
-  output logic [1:0]  beta_start_mode,
-  output logic        beta_slot,
+  output logic        beta_init,
+  output logic        beta_floor,
+  output logic        beta_border,
   output logic        beta_radix2,
   output logic        beta_b_radix2,
   output logic        ext_valid,
@@ -237,180 +237,167 @@ module fec_tile_turbo_seq (
     route_backward = {source[2:1] ^ tile, source[0]};
   endfunction
 
-  // Forward pipeline, stage n holds the command driven n cycles earlier
-  typedef struct packed {
-    logic       valid;
-    logic       odd;
-    logic       first;
-    logic       half;
-    logic       apriori;
-    logic [5:0] route;
-    logic [5:0] addr;
-  } forward_t;
+  // Forward pipeline: index n holds the command driven n cycles earlier
+  logic       fwd_valid [2:8];
+  logic       fwd_odd [2:7];
+  logic       fwd_first [2:7];
+  logic [5:0] fwd_addr [2:8];
+  logic [5:0] fwd_route_q [2:3];
+  logic       fwd_half;
+  logic       fwd_apriori;
+  logic       fwd_go;
 
-  forward_t fwd_command;
-  forward_t fwd [2:8];
-
-  always_comb begin
-    fwd_command.valid = run && turbo && ta_valid_q;
-    fwd_command.odd = ta_odd_q;
-    fwd_command.first = ta_first_q;
-    fwd_command.half = ta_half_q;
-    fwd_command.apriori = ta_apriori_q;
-    fwd_command.route = {route_forward(tile_index, 1'b1, ta_half_q, ta_perm_q),
-                    route_forward(tile_index, 1'b0, ta_half_q, ta_perm_q)};
-    fwd_command.addr = ta_addr_q;
-  end
+  assign fwd_go = run && turbo && ta_valid_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int i = 2; i <= 8; i++)
-        fwd[i].valid <= 1'b0;
+        fwd_valid[i] <= 1'b0;
     end else if (run) begin
-      fwd[2].valid <= fwd_command.valid;
+      fwd_valid[2] <= fwd_go;
       for (int i = 3; i <= 8; i++)
-        fwd[i].valid <= fwd[i-1].valid;
+        fwd_valid[i] <= fwd_valid[i-1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (run) begin
-      fwd[2].odd <= fwd_command.odd;
-      fwd[2].first <= fwd_command.first;
-      fwd[2].half <= fwd_command.half;
-      fwd[2].apriori <= fwd_command.apriori;
-      fwd[2].route <= fwd_command.route;
-      fwd[2].addr <= fwd_command.addr;
-      for (int i = 3; i <= 8; i++) begin
-        fwd[i].odd <= fwd[i-1].odd;
-        fwd[i].first <= fwd[i-1].first;
-        fwd[i].half <= fwd[i-1].half;
-        fwd[i].apriori <= fwd[i-1].apriori;
-        fwd[i].route <= fwd[i-1].route;
-        fwd[i].addr <= fwd[i-1].addr;
+      fwd_odd[2] <= ta_odd_q;
+      fwd_first[2] <= ta_first_q;
+      fwd_addr[2] <= ta_addr_q;
+      fwd_route_q[2] <= {route_forward(tile_index, 1'b1, ta_half_q, ta_perm_q),
+                         route_forward(tile_index, 1'b0, ta_half_q, ta_perm_q)};
+      fwd_half <= ta_half_q;
+      fwd_apriori <= ta_apriori_q;
+      for (int i = 3; i <= 7; i++) begin
+        fwd_odd[i] <= fwd_odd[i-1];
+        fwd_first[i] <= fwd_first[i-1];
       end
+      for (int i = 3; i <= 8; i++)
+        fwd_addr[i] <= fwd_addr[i-1];
+      fwd_route_q[3] <= fwd_route_q[2];
     end
   end
 
   // Cycle A reads the natural offset of step 2j from bank 0, cycle B that of 2j + 1 from bank 1
-  assign fwd_read = fwd_command.valid;
+  assign fwd_read = fwd_go;
   assign fwd_read_odd = ta_odd_q;
   assign fwd_read_apriori = ta_apriori_q;
   assign fwd_nat_addr = {ta_blk_q, ta_nat_q};
   assign fwd_own_addr = {ta_blk_q, ta_own_q};
 
-  assign fwd_sum_odd = fwd[2].odd;
-  assign fwd_sum_apriori = fwd[2].apriori;
-  assign fwd_sum_half = fwd[2].half;
-  assign fwd_route = fwd[3].route;
-  assign fwd_collect = fwd[3].valid && fwd[3].odd;
+  assign fwd_sum_odd = fwd_odd[2];
+  assign fwd_sum_apriori = fwd_apriori;
+  assign fwd_sum_half = fwd_half;
+  assign fwd_route = fwd_route_q[3];
+  assign fwd_collect = fwd_valid[3] && fwd_odd[3];
 
   // Slot 0 enters the alpha engine six cycles after cycle A, slot 1 a cycle later
-  assign alpha_slot_bmu = fwd[5].odd;
-  assign alpha_enable = fwd[6].valid;
-  assign alpha_init = fwd[6].odd ? fwd[7].first : fwd[6].first;
-  assign alpha_floor = tile_index == 2'd0 && !fwd[6].odd;
-  assign alpha_keep_first = fwd[6].valid && !fwd[6].odd;
-  assign alpha_keep_second = fwd[6].valid && fwd[6].odd;
-  assign alpha_write = fwd[7].valid && fwd[7].odd;
-  assign alpha_write_addr = fwd[8].addr;
-
-  // Backward pipeline
-  typedef struct packed {
-    logic       valid;
-    logic       odd;
-    logic       blk;
-    logic       half;
-    logic [6:0] nat;
-    logic [5:0] route;
-    logic       start;
-    logic [1:0] init;
-    logic [4:0] border;
-    logic       save;
-    logic [4:0] save_idx;
-    logic       tail;
-    logic       final_half;
-  } backward_t;
-
-  backward_t bwd_command;
-  backward_t bwd [2:12];
-
-  always_comb begin
-    bwd_command.valid = run && turbo && tx_valid_q;
-    bwd_command.odd = tx_odd_q;
-    bwd_command.blk = tx_blk_q;
-    bwd_command.half = tx_half_q;
-    bwd_command.nat = tx_nat_q;
-    bwd_command.route = {route_backward(tile_index, 1'b1, tx_half_q, tx_perm_q),
-                    route_backward(tile_index, 1'b0, tx_half_q, tx_perm_q)};
-    bwd_command.start = tx_start_q;
-    bwd_command.init = tx_init_q;
-    bwd_command.border = tx_border_q;
-    bwd_command.save = tx_save_q;
-    bwd_command.save_idx = tx_save_idx_q;
-    bwd_command.tail = tx_tail_q;
-    bwd_command.final_half = tx_final_q;
+  assign alpha_slot_bmu = fwd_odd[5];
+  assign alpha_enable = fwd_valid[6];
+  // Register the start of the alpha engine a cycle ahead, since it fans out to every input
+  always_ff @(posedge clk) begin
+    if (run) begin
+      alpha_init <= fwd_odd[5] ? fwd_first[6] : fwd_first[5];
+      alpha_floor <= tile_index == 2'd0 && !fwd_odd[5];
+    end
   end
+  assign alpha_keep_first = fwd_valid[6] && !fwd_odd[6];
+  assign alpha_keep_second = fwd_valid[6] && fwd_odd[6];
+  assign alpha_write = fwd_valid[7] && fwd_odd[7];
+  assign alpha_write_addr = fwd_addr[8];
+
+  // Backward pipeline: the engine fields up to index 6, the extrinsic fields up to 10
+  logic       bwd_go;
+  logic       bwd_valid [2:6];
+  logic       bwd_odd [2:5];
+  logic       bwd_start [2:5];
+  logic       bwd_tail [2:4];
+  logic       bwd_save [2:6];
+  logic [4:0] bwd_save_idx [2:6];
+  logic [1:0] bwd_init;
+  logic [4:0] bwd_border;
+  logic       bwd_blk;
+  logic       bwd_half;
+  logic       ext_go [2:10];
+  logic       ext_odd [2:10];
+  logic       ext_blk [2:10];
+  logic [6:0] ext_nat [2:10];
+  logic       ext_final [2:10];
+  logic [5:0] ext_route [2:9];
+
+  assign bwd_go = run && turbo && tx_valid_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int i = 2; i <= 12; i++)
-        bwd[i].valid <= 1'b0;
+      for (int i = 2; i <= 6; i++)
+        bwd_valid[i] <= 1'b0;
+      for (int i = 2; i <= 10; i++)
+        ext_go[i] <= 1'b0;
     end else if (run) begin
-      bwd[2].valid <= bwd_command.valid;
-      for (int i = 3; i <= 12; i++)
-        bwd[i].valid <= bwd[i-1].valid;
+      bwd_valid[2] <= bwd_go;
+      ext_go[2] <= bwd_go && !tx_tail_q;
+      for (int i = 3; i <= 6; i++)
+        bwd_valid[i] <= bwd_valid[i-1];
+      for (int i = 3; i <= 10; i++)
+        ext_go[i] <= ext_go[i-1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (run) begin
-      bwd[2].odd <= bwd_command.odd;
-      bwd[2].blk <= bwd_command.blk;
-      bwd[2].half <= bwd_command.half;
-      bwd[2].nat <= bwd_command.nat;
-      bwd[2].route <= bwd_command.route;
-      bwd[2].start <= bwd_command.start;
-      bwd[2].init <= bwd_command.init;
-      bwd[2].border <= bwd_command.border;
-      bwd[2].save <= bwd_command.save;
-      bwd[2].save_idx <= bwd_command.save_idx;
-      bwd[2].tail <= bwd_command.tail;
-      bwd[2].final_half <= bwd_command.final_half;
-      for (int i = 3; i <= 12; i++) begin
-        bwd[i].odd <= bwd[i-1].odd;
-        bwd[i].blk <= bwd[i-1].blk;
-        bwd[i].half <= bwd[i-1].half;
-        bwd[i].nat <= bwd[i-1].nat;
-        bwd[i].route <= bwd[i-1].route;
-        bwd[i].start <= bwd[i-1].start;
-        bwd[i].init <= bwd[i-1].init;
-        bwd[i].border <= bwd[i-1].border;
-        bwd[i].save <= bwd[i-1].save;
-        bwd[i].save_idx <= bwd[i-1].save_idx;
-        bwd[i].tail <= bwd[i-1].tail;
-        bwd[i].final_half <= bwd[i-1].final_half;
+      bwd_odd[2] <= tx_odd_q;
+      bwd_start[2] <= tx_start_q;
+      bwd_tail[2] <= tx_tail_q;
+      bwd_save[2] <= tx_save_q;
+      bwd_save_idx[2] <= tx_save_idx_q;
+      bwd_init <= tx_init_q;
+      bwd_border <= tx_border_q;
+      bwd_blk <= tx_blk_q;
+      bwd_half <= tx_half_q;
+      for (int i = 3; i <= 5; i++) begin
+        bwd_odd[i] <= bwd_odd[i-1];
+        bwd_start[i] <= bwd_start[i-1];
       end
+      for (int i = 3; i <= 4; i++)
+        bwd_tail[i] <= bwd_tail[i-1];
+      for (int i = 3; i <= 6; i++) begin
+        bwd_save[i] <= bwd_save[i-1];
+        bwd_save_idx[i] <= bwd_save_idx[i-1];
+      end
+      ext_odd[2] <= tx_odd_q;
+      ext_blk[2] <= tx_blk_q;
+      ext_nat[2] <= tx_nat_q;
+      ext_final[2] <= tx_final_q;
+      ext_route[2] <= {route_backward(tile_index, 1'b1, tx_half_q, tx_perm_q),
+                       route_backward(tile_index, 1'b0, tx_half_q, tx_perm_q)};
+      for (int i = 3; i <= 10; i++) begin
+        ext_odd[i] <= ext_odd[i-1];
+        ext_blk[i] <= ext_blk[i-1];
+        ext_nat[i] <= ext_nat[i-1];
+        ext_final[i] <= ext_final[i-1];
+      end
+      for (int i = 3; i <= 9; i++)
+        ext_route[i] <= ext_route[i-1];
     end
   end
 
   // One alpha word a radix-4 step, read in cycle A
-  assign bwd_read = bwd_command.valid && !bwd_command.odd && !bwd_command.tail;
+  assign bwd_read = bwd_go && !tx_odd_q && !tx_tail_q;
   assign bwd_read_addr = tx_addr_q;
-  assign bwd_word_capture = bwd[2].valid && !bwd[2].odd;
 
   // Start values, decided in cycle A for both slots
   logic [1:0] start_mode [2];
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      if (!bwd[2].start)
+      if (!bwd_start[2])
         start_mode[e] = START_KEEP;
-      else if (bwd[2].init == 2'd0)
+      else if (bwd_init == 2'd0)
         start_mode[e] = START_BORDER;
-      else if (bwd[2].init != 2'd2)
+      else if (bwd_init != 2'd2)
         start_mode[e] = START_ZERO;
-      else if (bwd[2].tail)
+      else if (bwd_tail[2])
         start_mode[e] = START_FLOOR;
       else if (tile_index == 2'd3 && e == 1)
         start_mode[e] = START_KEEP;
@@ -419,55 +406,75 @@ module fec_tile_turbo_seq (
     end
   end
 
-  assign border_read = bwd[2].valid && !bwd[2].odd && bwd[2].start && bwd[2].init == 2'd0;
-  assign border_read_index = bwd[2].border;
+  // Cycle A loads both slots' border values, cycle B moves slot 1's forward
+  assign border_load = !bwd_odd[2];
+  assign border_read_index = bwd_border;
 
-  logic [1:0] start_mode_q [2];
+  logic [1:0] second_mode;
+  logic [1:0] next_mode;
 
   always_ff @(posedge clk) begin
-    if (run && bwd[2].valid && !bwd[2].odd) begin
-      start_mode_q[0] <= start_mode[0];
-      start_mode_q[1] <= start_mode[1];
+    if (run && bwd_valid[2] && !bwd_odd[2])
+      second_mode <= start_mode[1];
+  end
+
+  // Register the start of the slot that enters the beta engine next
+  always_comb begin
+    if (!bwd_valid[2])
+      next_mode = START_KEEP;
+    else if (bwd_odd[2])
+      next_mode = second_mode;
+    else
+      next_mode = start_mode[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beta_init <= 1'b0;
+      beta_floor <= 1'b0;
+      beta_border <= 1'b0;
+      beta_radix2 <= 1'b0;
+    end else if (run) begin
+      beta_init <= next_mode != START_KEEP;
+      beta_floor <= next_mode == START_FLOOR;
+      beta_border <= next_mode == START_BORDER;
+      beta_radix2 <= bwd_valid[2] && bwd_tail[2] && (bwd_odd[2] ? bwd_start[3] : bwd_start[2]);
     end
   end
 
   // Branch inputs of the beta engine: from the alpha word, or the tail symbols
-  logic tail_first_step;
-
-  assign tail_first_step = bwd[2].odd ? bwd[3].start : bwd[2].start;
-  assign beta_source_word = bwd[2].odd;
-  assign beta_source_tail = bwd[2].tail;
-  assign beta_tail_radix2 = tail_first_step;
-  assign beta_tail_blk = bwd[2].blk;
-  assign beta_tail_half = bwd[2].half;
+  assign beta_source_word = bwd_odd[2];
+  assign beta_source_tail = bwd_tail[2];
+  assign beta_tail_radix2 = bwd_odd[2] ? bwd_start[3] : bwd_start[2];
+  assign beta_tail_blk = bwd_blk;
+  assign beta_tail_half = bwd_half;
 
   // Slot 0 enters the beta engine three cycles after cycle A, slot 1 a cycle later
-  assign beta_slot = bwd[3].odd;
-  assign beta_start_mode = bwd[3].valid ? start_mode_q[bwd[3].odd] : START_KEEP;
-  assign beta_radix2 = bwd[3].tail && (bwd[3].odd ? bwd[4].start : bwd[3].start);
-  assign beta_b_radix2 = bwd[4].tail && (bwd[4].odd ? bwd[5].start : bwd[4].start);
-  assign ext_valid = bwd[3].valid && !bwd[3].tail;
-  assign ext_slot = bwd[3].odd;
+  assign beta_b_radix2 = bwd_tail[4] && (bwd_odd[4] ? bwd_start[5] : bwd_start[4]);
+  assign ext_valid = ext_go[3];
+  assign ext_slot = ext_odd[3];
 
   // Border value of the window start, two cycles after the step's stage A
-  assign border_write = bwd[5].valid && (bwd[5].odd ? bwd[6].save : bwd[5].save);
-  assign border_write_slot = bwd[5].odd;
-  assign border_write_index = bwd[5].odd ? bwd[6].save_idx : bwd[5].save_idx;
+  assign border_write = bwd_valid[5] && (bwd_odd[5] ? bwd_save[6] : bwd_save[5]);
+  assign border_write_slot = bwd_odd[5];
+  assign border_write_index = bwd_odd[5] ? bwd_save_idx[6] : bwd_save_idx[5];
 
-  // Extrinsic values: select at stage 10, write bank 2 or 3 at stage 12
-  assign bwd_route = bwd[10].route;
-  assign le_write = bwd[12].valid && !bwd[12].tail;
-  assign le_write_odd = bwd[12].odd;
-  assign le_write_final = bwd[12].final_half;
-  assign le_write_addr = {bwd[12].blk, bwd[12].nat};
+  // Extrinsic values: select at index 9, write bank 2 or 3 at index 10
+  assign bwd_route = ext_route[9];
+  assign le_write = ext_go[10];
+  assign le_write_odd = ext_odd[10];
+  assign le_write_final = ext_final[10];
+  assign le_write_addr = {ext_blk[10], ext_nat[10]};
 
   // Busy while a command is in flight
   always_comb begin
     busy = ld_valid_q || ta_valid_q || tx_valid_q || rmw_pending;
     for (int i = 2; i <= 8; i++)
-      busy = busy || fwd[i].valid;
-    for (int i = 2; i <= 12; i++)
-      busy = busy || bwd[i].valid;
+      busy = busy || fwd_valid[i];
+    for (int i = 2; i <= 6; i++)
+      busy = busy || bwd_valid[i];
+    for (int i = 2; i <= 10; i++)
+      busy = busy || ext_go[i];
   end
 
 endmodule
