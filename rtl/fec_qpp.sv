@@ -22,67 +22,81 @@ module fec_qpp (
 );
 
   // A position p of the block is kept as p = q W + r with r below W, so that
-  // r is the common natural offset and q the natural sub-block. Steps are
-  // added in the same form, and q wraps modulo 8 because K = 8 W.
+  // r is the common natural offset and q the natural sub-block. Sums wrap in
+  // q modulo 8 because K = 8 W. Each increment also keeps r - W, so that a
+  // modular add is two parallel adds and a select.
   typedef struct packed {
     logic [2:0] q;
     logic [7:0] r;
   } split_t;
 
+  typedef struct packed {
+    split_t             value;
+    logic signed [10:0] low;
+  } step_t;
+
   logic [8:0]  width;
+  logic [11:0] divisor;
   logic [11:0] dividend_g;
   logic [11:0] dividend_t;
-  logic [11:0] divisor;
   logic [2:0]  quotient_g;
   logic [2:0]  quotient_t;
   logic [2:0]  setup_count;
   logic        dividing;
 
-  split_t      gamma0;
-  split_t      delta;
-  logic [2:0]  slope0;
-  logic [2:0]  slope_step;
+  split_t             gamma0;
+  split_t             delta;
+  logic signed [10:0] delta_low;
+  logic signed [10:0] delta_low2;
+  logic [2:0]         slope0;
+  logic [2:0]         slope_step;
 
   split_t      fwd_pos;
-  split_t      fwd_inc;
-  split_t      fwd_inc_prev;
+  step_t       fwd_inc;
   logic [2:0]  fwd_slope;
+  split_t      fwd_neg;
 
   split_t      snap_pos [2];
   split_t      snap_inc [2];
   logic [2:0]  snap_slope [2];
 
   split_t      bwd_pos;
-  split_t      bwd_inc;
+  step_t       bwd_inc;
   logic [2:0]  bwd_slope;
   split_t      bwd_pos_hist [2];
   logic [2:0]  bwd_slope_hist [2];
   split_t      bwd_sel_pos;
   logic [2:0]  bwd_sel_slope;
 
-  // Modular add and subtract of split positions
-  function automatic split_t split_add(split_t a, split_t b, logic [8:0] w);
-    logic [8:0] sum;
-    split_t     result;
-    sum = {1'b0, a.r} + {1'b0, b.r};
-    if (sum >= w) begin
-      result.r = 8'(sum - w);
-      result.q = a.q + b.q + 3'd1;
+  // Position plus increment, modulo K
+  function automatic split_t position_add(split_t pos, step_t inc);
+    logic signed [10:0] over;
+    split_t             result;
+    over = {3'b000, pos.r} + inc.low;
+    if (over >= 0) begin
+      result.r = over[7:0];
+      result.q = pos.q + inc.value.q + 3'd1;
     end else begin
-      result.r = sum[7:0];
-      result.q = a.q + b.q;
+      result.r = pos.r + inc.value.r;
+      result.q = pos.q + inc.value.q;
     end
     return result;
   endfunction
 
-  function automatic split_t split_sub(split_t a, split_t b, logic [8:0] w);
-    split_t     result;
-    if (a.r < b.r) begin
-      result.r = 8'({1'b0, a.r} + w - {1'b0, b.r});
-      result.q = a.q - b.q - 3'd1;
+  // Increment plus 2 f2, modulo K, with its r - W
+  function automatic step_t increment_add(split_t inc, split_t d, logic signed [10:0] d_low,
+                                          logic signed [10:0] d_low2);
+    logic signed [10:0] over;
+    step_t              result;
+    over = {3'b000, inc.r} + d_low;
+    if (over >= 0) begin
+      result.value.r = over[7:0];
+      result.value.q = inc.q + d.q + 3'd1;
+      result.low = {3'b000, inc.r} + d_low2;
     end else begin
-      result.r = a.r - b.r;
-      result.q = a.q - b.q;
+      result.value.r = inc.r + d.r;
+      result.value.q = inc.q + d.q;
+      result.low = over;
     end
     return result;
   endfunction
@@ -97,6 +111,16 @@ module fec_qpp (
 
   assign width = {k64, 3'b000};
 
+  // Divisor K, 4 W, 2 W, W in the four division steps
+  always_comb begin
+    case (setup_count[1:0])
+      2'd0: divisor = {k64, 6'd0};
+      2'd1: divisor = {1'b0, k64, 5'd0};
+      2'd2: divisor = {2'b00, k64, 4'd0};
+      default: divisor = {3'b000, k64, 3'd0};
+    endcase
+  end
+
   // Divide f1 + f2 and 2 f2 by W, first reducing them modulo K
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,11 +129,10 @@ module fec_qpp (
       setup_count <= 3'd0;
       dividend_g <= 12'd0;
       dividend_t <= 12'd0;
-      divisor <= 12'd0;
       quotient_g <= 3'd0;
       quotient_t <= 3'd0;
-      gamma0 <= '0;
-      delta <= '0;
+      delta_low <= '0;
+      delta_low2 <= '0;
       slope0 <= 3'd0;
       slope_step <= 3'd0;
     end else if (setup) begin
@@ -118,9 +141,6 @@ module fec_qpp (
       setup_count <= 3'd0;
       dividend_g <= {1'b0, f1} + {1'b0, f2};
       dividend_t <= {f2, 1'b0};
-      divisor <= {k64, 6'd0};
-      quotient_g <= 3'd0;
-      quotient_t <= 3'd0;
       slope0 <= f1[2:0];
       slope_step <= {f2[1:0], 1'b0};
     end else if (dividing) begin
@@ -130,38 +150,50 @@ module fec_qpp (
         dividend_t <= dividend_t - divisor;
       quotient_g <= {quotient_g[1:0], dividend_g >= divisor};
       quotient_t <= {quotient_t[1:0], dividend_t >= divisor};
-      divisor <= divisor >> 1;
       setup_count <= setup_count + 3'd1;
-      if (setup_count == 3'd3) begin
+      if (setup_count == 3'd3)
         dividing <= 1'b0;
-      end
     end else if (!ready && setup_count == 3'd4) begin
-      gamma0.q <= quotient_g;
-      gamma0.r <= dividend_g[7:0];
-      delta.q <= quotient_t;
-      delta.r <= dividend_t[7:0];
+      delta_low <= {3'b000, dividend_t[7:0]} - {2'b00, width};
+      delta_low2 <= {3'b000, dividend_t[7:0]} - {1'b0, width, 1'b0};
       ready <= 1'b1;
     end
   end
+
+  // Step g(0) = f1 + f2 and its growth 2 f2, both modulo K
+  assign gamma0 = '{q: quotient_g, r: dividend_g[7:0]};
+  assign delta = '{q: quotient_t, r: dividend_t[7:0]};
 
   // Forward generator, one trellis step per command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fwd_pos <= '0;
       fwd_inc <= '0;
-      fwd_inc_prev <= '0;
       fwd_slope <= 3'd0;
     end else if (run) begin
       if (fwd_restart) begin
         fwd_pos <= '0;
-        fwd_inc <= gamma0;
+        fwd_inc.value <= gamma0;
+        fwd_inc.low <= {3'b000, gamma0.r} - {2'b00, width};
         fwd_slope <= slope0;
       end else if (fwd_advance) begin
-        fwd_pos <= split_add(fwd_pos, fwd_inc, width);
-        fwd_inc <= split_add(fwd_inc, delta, width);
-        fwd_inc_prev <= fwd_inc;
+        fwd_pos <= position_add(fwd_pos, fwd_inc);
+        fwd_inc <= increment_add(fwd_inc.value, delta, delta_low, delta_low2);
         fwd_slope <= fwd_slope + slope_step;
       end
+    end
+  end
+
+  // The backward pass steps down from the last step e of a window by adding
+  // -g(e - 1) = -g(e) + 2 f2, which then grows by 2 f2 a step like g. The
+  // window keeps -g(e) and the load adds 2 f2.
+  always_comb begin
+    if (fwd_inc.value.r == 8'd0) begin
+      fwd_neg.r = 8'd0;
+      fwd_neg.q = -fwd_inc.value.q;
+    end else begin
+      fwd_neg.r = 8'(width - {1'b0, fwd_inc.value.r});
+      fwd_neg.q = -fwd_inc.value.q - 3'd1;
     end
   end
 
@@ -175,7 +207,7 @@ module fec_qpp (
       end
     end else if (run && fwd_capture) begin
       snap_pos[fwd_entry] <= fwd_pos;
-      snap_inc[fwd_entry] <= fwd_inc_prev;
+      snap_inc[fwd_entry] <= fwd_neg;
       snap_slope[fwd_entry] <= fwd_slope;
     end
   end
@@ -195,11 +227,11 @@ module fec_qpp (
     end else if (run) begin
       if (bwd_load) begin
         bwd_pos <= snap_pos[bwd_entry];
-        bwd_inc <= snap_inc[bwd_entry];
+        bwd_inc <= increment_add(snap_inc[bwd_entry], delta, delta_low, delta_low2);
         bwd_slope <= snap_slope[bwd_entry];
       end else begin
-        bwd_pos <= split_sub(bwd_pos, bwd_inc, width);
-        bwd_inc <= split_sub(bwd_inc, delta, width);
+        bwd_pos <= position_add(bwd_pos, bwd_inc);
+        bwd_inc <= increment_add(bwd_inc.value, delta, delta_low, delta_low2);
         bwd_slope <= bwd_slope - slope_step;
       end
       bwd_pos_hist[0] <= bwd_pos;

@@ -71,9 +71,19 @@ module fec_turbo_ctrl #(
     logic [3:0]  tag_b;
     logic        two;
     logic [5:0]  k64;
-    logic [10:0] f1;
-    logic [10:0] f2;
   } pair_t;
+
+  typedef struct packed {
+    logic       cmd;
+    logic       odd;
+    logic       blk;
+    logic       half_odd;
+    logic       half_zero;
+    logic [7:0] step;
+    logic [3:0] radix4;
+    logic [1:0] slot;
+    logic       window_end;
+  } fwd_step_t;
 
   typedef struct packed {
     logic       cmd;
@@ -81,15 +91,16 @@ module fec_turbo_ctrl #(
     logic       tail_start;
     logic       odd;
     logic       blk;
-    logic [4:0] half;
+    logic       half_odd;
+    logic       half_late;
+    logic       half_final;
     logic [7:0] step;
     logic [3:0] radix4;
     logic [2:0] window;
     logic [1:0] slot;
     logic       window_last;
     logic       window_start;
-    logic       window_end;
-  } step_t;
+  } bwd_step_t;
 
   typedef enum logic [2:0] {
     DEC_IDLE,
@@ -109,6 +120,8 @@ module fec_turbo_ctrl #(
   logic       parity;
   pair_t      pair_pending;
   pair_t      pair_loaded;
+  logic [10:0] f1_pending;
+  logic [10:0] f2_pending;
   logic       pending;
   logic       loaded;
   logic       load_go;
@@ -122,8 +135,9 @@ module fec_turbo_ctrl #(
   dec_state_t dec_state;
   logic [3:0] iterations;
   logic [5:0] win_len;
-  logic [3:0] win_count;
-  logic [5:0] last_len;
+  logic [3:0] win_top;
+  logic [3:0] last_top;
+  logic [2:0] win_pen;
   logic [2:0] pad;
   logic [4:0] last_half;
   logic [5:0] lag;
@@ -136,14 +150,23 @@ module fec_turbo_ctrl #(
   logic       read_go;
   logic       read_active;
 
-  // Not every descriptor field is used in both directions
+  fwd_step_t  fwd0;
+  fwd_step_t  fwd1;
+  fwd_step_t  fwd2;
+  bwd_step_t  bwd0;
+  bwd_step_t  bwd1;
+  bwd_step_t  bwd2;
+  // Outputs of the forward timeline that only the backward one uses
   // verilator lint_off UNUSEDSIGNAL
-  step_t      fwd0;
-  step_t      fwd1;
-  step_t      fwd2;
-  step_t      bwd0;
-  step_t      bwd1;
-  step_t      bwd2;
+  logic       fwd_tail;
+  logic       fwd_tail_start;
+  logic       fwd_half_late;
+  logic       fwd_half_final;
+  logic [2:0] fwd_window;
+  logic       fwd_window_last;
+  logic       fwd_window_start;
+  logic       bwd_half_zero;
+  logic       bwd_window_end;
   // verilator lint_on UNUSEDSIGNAL
   logic       fwd_active;
   logic       bwd_active;
@@ -170,6 +193,8 @@ module fec_turbo_ctrl #(
     if (!rst_n) begin
       pair_pending <= '0;
       pair_loaded <= '0;
+      f1_pending <= 11'd0;
+      f2_pending <= 11'd0;
       pending <= 1'b0;
       loaded <= 1'b0;
       load_go <= 1'b0;
@@ -183,8 +208,8 @@ module fec_turbo_ctrl #(
         pair_pending.two <= header[51];
         // The five-bit field carries K / 64 = 32 as 0
         pair_pending.k64 <= {header[50:46] == 5'd0, header[50:46]};
-        pair_pending.f1 <= header[45:35];
-        pair_pending.f2 <= header[34:24];
+        f1_pending <= header[45:35];
+        f2_pending <= header[34:24];
         pending <= 1'b1;
       end else if (load_begin) begin
         pending <= 1'b0;
@@ -252,9 +277,10 @@ module fec_turbo_ctrl #(
     .ld_data  (ld_data)
   );
 
-  // Decoding and readout of the loaded pair
-  assign fwd_go = (dec_state == DEC_SETUP) && qpp_ready && run && !parity;
-  assign bwd_go = (dec_state == DEC_RUN) && !bwd_launched && (lag == 6'd0) && run;
+  // Decoding and readout of the loaded pair. The sequencers start in the
+  // first run cycle that sees their go, so go is built from registers alone.
+  assign fwd_go = (dec_state == DEC_SETUP) && qpp_ready && !parity;
+  assign bwd_go = (dec_state == DEC_RUN) && !bwd_launched && (lag == 6'd0);
   assign read_go = (dec_state == DEC_DRAIN) && (drain == 5'd0) && run;
 
   always_ff @(posedge clk) begin
@@ -262,8 +288,9 @@ module fec_turbo_ctrl #(
       dec_state <= DEC_IDLE;
       iterations <= 4'd1;
       win_len <= 6'd32;
-      win_count <= 4'd2;
-      last_len <= 6'd32;
+      win_top <= 4'd15;
+      last_top <= 4'd15;
+      win_pen <= 3'd0;
       pad <= 3'd0;
       last_half <= 5'd1;
       lag <= 6'd0;
@@ -277,12 +304,14 @@ module fec_turbo_ctrl #(
             iterations <= (cfg_iterations == 4'd0) ? 4'd1 : cfg_iterations;
             if (pair_loaded.k64 >= 6'd8) begin
               win_len <= 6'd32;
-              win_count <= 4'((pair_loaded.k64 + 6'd3) >> 2);
-              last_len <= (pair_loaded.k64[1:0] == 2'd0) ? 6'd32 : {1'b0, pair_loaded.k64[1:0], 3'b000};
+              win_top <= 4'd15;
+              last_top <= (pair_loaded.k64[1:0] == 2'd0) ? 4'd15 : {pair_loaded.k64[1:0], 2'b00} - 4'd1;
+              win_pen <= 3'(((pair_loaded.k64 + 6'd3) >> 2) - 6'd2);
             end else begin
               win_len <= 6'd16;
-              win_count <= 4'((pair_loaded.k64 + 6'd1) >> 1);
-              last_len <= pair_loaded.k64[0] ? 6'd8 : 6'd16;
+              win_top <= 4'd7;
+              last_top <= pair_loaded.k64[0] ? 4'd3 : 4'd7;
+              win_pen <= 3'(((pair_loaded.k64 + 6'd1) >> 1) - 6'd2);
             end
             case (pair_loaded.k64)
               6'd4: pad <= 3'd6;
@@ -294,7 +323,7 @@ module fec_turbo_ctrl #(
 
         DEC_SETUP: begin
           last_half <= {iterations - 4'd1, 1'b1};
-          if (fwd_go) begin
+          if (run && fwd_go) begin
             dec_state <= DEC_RUN;
             lag <= win_len + 6'd7;
             bwd_launched <= 1'b0;
@@ -304,7 +333,7 @@ module fec_turbo_ctrl #(
         DEC_RUN: begin
           if (run && lag != 6'd0)
             lag <= lag - 6'd1;
-          if (bwd_go)
+          if (run && bwd_go)
             bwd_launched <= 1'b1;
           if (run && bwd_launched && !bwd_active && !fwd_active) begin
             dec_state <= DEC_DRAIN;
@@ -327,15 +356,16 @@ module fec_turbo_ctrl #(
     end
   end
 
-  // Step constants of the interleaver, worked out while the pair loads
+  // Step constants of the interleaver, worked out while the pair loads.
+  // The coefficients stay in the pending header until the body is done.
   fec_qpp u_qpp (
     .clk         (clk),
     .rst_n       (rst_n),
     .run         (run),
     .setup       (qpp_setup),
     .k64         (pair_loaded.k64),
-    .f1          (pair_loaded.f1),
-    .f2          (pair_loaded.f2),
+    .f1          (f1_pending),
+    .f2          (f2_pending),
     .ready       (qpp_ready),
     .fwd_restart (fwd1.cmd && fwd1.step == 8'd0),
     .fwd_advance (fwd1.cmd),
@@ -357,24 +387,28 @@ module fec_turbo_ctrl #(
     .run          (run),
     .go           (fwd_go),
     .win_len      (win_len),
-    .win_count    (win_count),
-    .last_len     (last_len),
+    .win_top      (win_top),
+    .last_top     (last_top),
+    .win_pen      (win_pen),
     .pad          (pad),
     .last_half    (last_half),
     .two          (pair_loaded.two),
     .active       (fwd_active),
     .cmd          (fwd0.cmd),
-    .tail         (fwd0.tail),
-    .tail_start   (fwd0.tail_start),
+    .tail         (fwd_tail),
+    .tail_start   (fwd_tail_start),
     .odd          (fwd0.odd),
     .blk          (fwd0.blk),
-    .half         (fwd0.half),
+    .half_odd     (fwd0.half_odd),
+    .half_zero    (fwd0.half_zero),
+    .half_late    (fwd_half_late),
+    .half_final   (fwd_half_final),
     .step         (fwd0.step),
     .radix4       (fwd0.radix4),
-    .window       (fwd0.window),
+    .window       (fwd_window),
     .slot         (fwd0.slot),
-    .window_last  (fwd0.window_last),
-    .window_start (fwd0.window_start),
+    .window_last  (fwd_window_last),
+    .window_start (fwd_window_start),
     .window_end   (fwd0.window_end)
   );
 
@@ -384,8 +418,9 @@ module fec_turbo_ctrl #(
     .run          (run),
     .go           (bwd_go),
     .win_len      (win_len),
-    .win_count    (win_count),
-    .last_len     (last_len),
+    .win_top      (win_top),
+    .last_top     (last_top),
+    .win_pen      (win_pen),
     .pad          (pad),
     .last_half    (last_half),
     .two          (pair_loaded.two),
@@ -395,14 +430,17 @@ module fec_turbo_ctrl #(
     .tail_start   (bwd0.tail_start),
     .odd          (bwd0.odd),
     .blk          (bwd0.blk),
-    .half         (bwd0.half),
+    .half_odd     (bwd0.half_odd),
+    .half_zero    (bwd_half_zero),
+    .half_late    (bwd0.half_late),
+    .half_final   (bwd0.half_final),
     .step         (bwd0.step),
     .radix4       (bwd0.radix4),
     .window       (bwd0.window),
     .slot         (bwd0.slot),
     .window_last  (bwd0.window_last),
     .window_start (bwd0.window_start),
-    .window_end   (bwd0.window_end)
+    .window_end   (bwd_window_end)
   );
 
   // Align the descriptors with the generators
@@ -422,7 +460,7 @@ module fec_turbo_ctrl #(
 
   // Border entry 14 b + 7 c + n - 1 for the border at n L
   always_comb begin
-    case ({bwd2.blk, bwd2.half[0]})
+    case ({bwd2.blk, bwd2.half_odd})
       2'b01: border_base = 5'd7;
       2'b10: border_base = 5'd14;
       2'b11: border_base = 5'd21;
@@ -448,11 +486,11 @@ module fec_turbo_ctrl #(
       ta_odd <= fwd2.odd;
       ta_first <= fwd2.cmd && (fwd2.step == 8'd0);
       ta_blk <= fwd2.blk;
-      ta_half <= fwd2.half[0];
-      ta_apriori <= (fwd2.half != 5'd0);
-      ta_nat <= fwd2.half[0] ? fwd_nat : fwd2.step;
+      ta_half <= fwd2.half_odd;
+      ta_apriori <= !fwd2.half_zero;
+      ta_nat <= fwd2.half_odd ? fwd_nat : fwd2.step;
       ta_own <= fwd2.step;
-      ta_perm <= fwd2.half[0] ? fwd_perm : IDENTITY;
+      ta_perm <= fwd2.half_odd ? fwd_perm : IDENTITY;
       ta_addr <= {fwd2.slot, fwd2.radix4};
     end
   end
@@ -478,9 +516,9 @@ module fec_turbo_ctrl #(
       tx_valid <= bwd2.cmd || bwd2.tail;
       tx_odd <= bwd2.odd;
       tx_blk <= bwd2.blk;
-      tx_half <= bwd2.half[0];
+      tx_half <= bwd2.half_odd;
       tx_tail <= bwd2.tail;
-      tx_final <= (bwd2.cmd || bwd2.tail) && (bwd2.half == last_half);
+      tx_final <= (bwd2.cmd || bwd2.tail) && bwd2.half_final;
       if (bwd2.tail) begin
         tx_nat <= 8'd0;
         tx_perm <= 24'd0;
@@ -491,13 +529,13 @@ module fec_turbo_ctrl #(
         tx_save <= 1'b0;
         tx_save_idx <= 5'd0;
       end else begin
-        tx_nat <= bwd2.half[0] ? bwd_nat : bwd2.step;
-        tx_perm <= bwd2.half[0] ? bwd_perm : IDENTITY;
+        tx_nat <= bwd2.half_odd ? bwd_nat : bwd2.step;
+        tx_perm <= bwd2.half_odd ? bwd_perm : IDENTITY;
         tx_addr <= {bwd2.slot, bwd2.radix4};
         tx_start <= bwd2.cmd && bwd2.window_start;
         if (bwd2.window_last)
           tx_init <= 2'd2;
-        else if (bwd2.half[4:1] == 4'd0)
+        else if (!bwd2.half_late)
           tx_init <= 2'd1;
         else
           tx_init <= 2'd0;

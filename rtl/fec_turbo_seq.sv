@@ -7,8 +7,9 @@ module fec_turbo_seq #(
   input  logic       run,
   input  logic       go,
   input  logic [5:0] win_len,
-  input  logic [3:0] win_count,
-  input  logic [5:0] last_len,
+  input  logic [3:0] win_top,
+  input  logic [3:0] last_top,
+  input  logic [2:0] win_pen,
   input  logic [2:0] pad,
   input  logic [4:0] last_half,
   input  logic       two,
@@ -18,7 +19,10 @@ module fec_turbo_seq #(
   output logic       tail_start,
   output logic       odd,
   output logic       blk,
-  output logic [4:0] half,
+  output logic       half_odd,
+  output logic       half_zero,
+  output logic       half_late,
+  output logic       half_final,
   output logic [7:0] step,
   output logic [3:0] radix4,
   output logic [2:0] window,
@@ -36,8 +40,11 @@ module fec_turbo_seq #(
 
   mode_t      mode;
   logic       mute;
+  logic [4:0] half;
+  logic [3:0] top;
   logic [7:0] base;
-  logic [5:0] length;
+  logic [7:0] next_base;
+  logic [7:0] next_first;
   logic [2:0] count;
 
   mode_t      mode_next;
@@ -46,25 +53,44 @@ module fec_turbo_seq #(
   logic       blk_next;
   logic [4:0] half_next;
   logic [2:0] window_next;
+  logic [3:0] top_next;
   logic [7:0] base_next;
-  logic [5:0] length_next;
+  logic [7:0] step_next;
   logic [3:0] radix4_next;
   logic       odd_next;
   logic [2:0] count_next;
   logic [1:0] slot_next;
+  logic       window_last_next;
   logic       new_window;
   logic       new_period;
   logic       first_window;
-  logic [3:0] radix4_top;
-  logic [3:0] radix4_final;
   logic       step_end;
   logic       period_last;
+  logic [3:0] radix4_final;
+  logic [7:0] period_first;
+  logic [6:0] span_regular;
+  logic [6:0] span_last;
 
   // Window bounds in radix-4 steps
-  assign radix4_top = length[4:1] - 4'd1;
-  assign radix4_final = REVERSE ? 4'd0 : radix4_top;
+  assign radix4_final = REVERSE ? 4'd0 : top;
   assign step_end = odd && (radix4 == radix4_final);
   assign period_last = (half == last_half) && (blk || !two);
+  assign period_first = REVERSE ? {3'b000, win_top, 1'b0} : 8'd0;
+
+  // First step of the next window, worked out while the current one runs.
+  // Backward windows start at their top radix-4 step, base + 2 top.
+  assign span_regular = {1'b0, win_len} + (REVERSE ? {2'b00, win_top, 1'b0} : 7'd0);
+  assign span_last = {1'b0, win_len} + (REVERSE ? {2'b00, last_top, 1'b0} : 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_base <= 8'd0;
+      next_first <= 8'd0;
+    end else if (run) begin
+      next_base <= base + {2'b00, win_len};
+      next_first <= base + {1'b0, (window == win_pen) ? span_last : span_regular};
+    end
+  end
 
   // Next state of the timeline
   always_comb begin
@@ -74,8 +100,9 @@ module fec_turbo_seq #(
     blk_next = blk;
     half_next = half;
     window_next = window;
+    top_next = top;
     base_next = base;
-    length_next = length;
+    step_next = step;
     radix4_next = radix4;
     odd_next = odd;
     count_next = count;
@@ -96,10 +123,12 @@ module fec_turbo_seq #(
         MODE_WINDOW: begin
           if (!odd) begin
             odd_next = 1'b1;
+            step_next = step + 8'd1;
           end else if (!step_end) begin
             odd_next = 1'b0;
             radix4_next = REVERSE ? radix4 - 4'd1 : radix4 + 4'd1;
-          end else if ({1'b0, window} == win_count - 4'd1) begin
+            step_next = REVERSE ? step - 8'd3 : step + 8'd1;
+          end else if (window_last) begin
             if (pad != 3'd0) begin
               mode_next = MODE_PAD;
               count_next = 3'd0;
@@ -108,23 +137,21 @@ module fec_turbo_seq #(
             end else begin
               new_period = 1'b1;
             end
-          end else if ({1'b0, window} == win_count - 4'd2) begin
+          end else if (window == win_pen) begin
             mode_next = MODE_GAP;
             count_next = 3'd0;
+            odd_next = 1'b0;
           end else begin
             new_window = 1'b1;
-            window_next = window + 3'd1;
-            base_next = base + {2'b00, win_len};
-            length_next = win_len;
+            top_next = win_top;
           end
         end
 
         MODE_GAP: begin
+          odd_next = !odd;
           if (count == 3'd3) begin
             new_window = 1'b1;
-            window_next = window + 3'd1;
-            base_next = base + {2'b00, win_len};
-            length_next = last_len;
+            top_next = last_top;
           end else begin
             count_next = count + 3'd1;
           end
@@ -150,19 +177,23 @@ module fec_turbo_seq #(
       end
     end
 
-    // Start window 0 of a new period
+    // Start the next window, or window 0 of a new period
     if (new_period) begin
-      new_window = 1'b1;
       mute_next = blk_next && !two;
       window_next = 3'd0;
+      top_next = win_top;
       base_next = 8'd0;
-      length_next = win_len;
+      step_next = period_first;
+    end else if (new_window) begin
+      window_next = window + 3'd1;
+      base_next = next_base;
+      step_next = next_first;
     end
 
-    if (new_window) begin
+    if (new_period || new_window) begin
       mode_next = MODE_WINDOW;
       odd_next = 1'b0;
-      radix4_next = REVERSE ? length_next[4:1] - 4'd1 : 4'd0;
+      radix4_next = REVERSE ? top_next : 4'd0;
     end
   end
 
@@ -171,8 +202,17 @@ module fec_turbo_seq #(
     slot_next = slot;
     if (first_window)
       slot_next = 2'd0;
-    else if (new_window && !mute_next)
+    else if ((new_window || new_period) && !mute_next)
       slot_next = slot + 2'd1;
+  end
+
+  always_comb begin
+    if (new_period)
+      window_last_next = 1'b0;
+    else if (new_window)
+      window_last_next = (window == win_pen);
+    else
+      window_last_next = window_last;
   end
 
   // Timeline state and descriptor
@@ -183,9 +223,14 @@ module fec_turbo_seq #(
       mute <= 1'b0;
       blk <= 1'b0;
       half <= 5'd0;
+      half_odd <= 1'b0;
+      half_zero <= 1'b0;
+      half_late <= 1'b0;
+      half_final <= 1'b0;
       window <= 3'd0;
+      top <= 4'd0;
       base <= 8'd0;
-      length <= 6'd0;
+      step <= 8'd0;
       radix4 <= 4'd0;
       odd <= 1'b0;
       count <= 3'd0;
@@ -193,7 +238,6 @@ module fec_turbo_seq #(
       cmd <= 1'b0;
       tail <= 1'b0;
       tail_start <= 1'b0;
-      step <= 8'd0;
       window_last <= 1'b0;
       window_start <= 1'b0;
       window_end <= 1'b0;
@@ -203,20 +247,24 @@ module fec_turbo_seq #(
       mute <= mute_next;
       blk <= blk_next;
       half <= half_next;
+      half_odd <= half_next[0];
+      half_zero <= (half_next == 5'd0);
+      half_late <= (half_next[4:1] != 4'd0);
+      half_final <= (half_next == last_half);
       window <= window_next;
+      top <= top_next;
       base <= base_next;
-      length <= length_next;
+      step <= step_next;
       radix4 <= radix4_next;
-      odd <= (mode_next == MODE_GAP) ? count_next[0] : odd_next;
+      odd <= odd_next;
       count <= count_next;
       slot <= slot_next;
+      window_last <= window_last_next;
       cmd <= active_next && (mode_next == MODE_WINDOW) && !mute_next;
       tail <= REVERSE && active_next && (mode_next == MODE_GAP) && !mute_next;
-      tail_start <= REVERSE && active_next && (mode_next == MODE_GAP) && !mute_next && (count_next == 3'd0);
-      step <= base_next + {3'b000, radix4_next, odd_next};
-      window_last <= ({1'b0, window_next} == win_count - 4'd1);
-      window_start <= !odd_next && (radix4_next == (REVERSE ? length_next[4:1] - 4'd1 : 4'd0));
-      window_end <= odd_next && (radix4_next == (REVERSE ? 4'd0 : length_next[4:1] - 4'd1));
+      tail_start <= REVERSE && (mode != MODE_GAP) && (mode_next == MODE_GAP) && !mute_next;
+      window_start <= new_window || new_period;
+      window_end <= active && (mode == MODE_WINDOW) && !odd && (radix4 == radix4_final);
     end
   end
 
