@@ -315,6 +315,19 @@ K        W     L     N     P
 2048     256   32    8     260
 ======== ===== ===== ===== ==========
 
+For I iterations, a pair of blocks takes (4 I - 1) P + W + L + 23 cycles
+from the read after its first forward command to its last extrinsic write,
+counting that write 12 cycles after the last backward command. At four
+iterations that gives these rates.
+
+======== ========= ===================
+K        Cycles    APP values a cycle
+======== ========= ===================
+256      701       5.84
+1024     2163      7.58
+2048     4211      7.78
+======== ========= ===================
+
 The border value at nL (n = 1 to 7) of block b for constituent c is kept in
 entry 14 b + 7 c + n - 1. The command fields follow these rules.
 
@@ -324,7 +337,8 @@ Field           Rule
 ``ta_first``    Cycle A of radix-4 step 0 of window 0
 ``ta_apriori``  Low in half-iteration 0 of the block, high after it
 ``ta_addr``     16 (w mod 4) plus the radix-4 step's index in its window, where
-                w counts the windows of the pair's decoding from 0
+                w counts the windows of the pair's decoding from 0 and the
+                idle periods of an absent block B add none
 ``tx_addr``     The same as ``ta_addr`` of the step
 ``tx_start``    Cycle A of the first backward step of a window, which is its
                 last radix-4 step, and of the first tail command
