@@ -266,6 +266,41 @@ half-iteration, and inserts idle cycles where the window schedule gives
 fewer. The tile writes an extrinsic value at most 12 cycles after its
 backward command and reads La in the cycle after its forward command.
 
+Link traffic in turbo mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In turbo mode the mode multiplexer drives every link output from the tile's
+traffic registers instead of its path metrics. A tile sends the same word on
+all three links, and each receiving tile picks the fields of its own
+sub-blocks by the permutation of the command. In Viterbi and idle mode the
+links carry path metrics as described under Placement of states.
+
+================= ==============================
+Link bits         Field
+================= ==============================
+E - 1 to 0        Ls of slot 0, forward
+2E - 1 to E       Ls of slot 1, forward
+3E - 1 to 2E      Le of slot 0, backward
+4E - 1 to 3E      Le of slot 1, backward
+4E                Decision of slot 0, backward
+4E + 1            Decision of slot 1, backward
+4P - 1 to 4E + 2  Zero
+================= ==============================
+
+Cycles are counted in run cycles from the cycle c in which the top drives a
+command. For a forward command the tile reads the systematic value and La at
+the natural offset in cycle c + 1 and drives Ls = sat_E(sys + La) of both
+slots in cycle c + 3. The tile that runs sub-block s takes Ls in that cycle
+from tile n / 2, slot n mod 2, where n is ``ta_perm`` entry s in
+half-iteration 1 and s itself in half-iteration 0.
+
+For a backward command in cycle A the tile drives Le and the decision of step
+2j of both slots in cycle c + 9, and those of step 2j + 1 in cycle c + 10.
+The tile that holds natural sub-block n takes them from tile s / 2, slot
+s mod 2, where s is the entry of ``tx_perm`` that equals n (n itself in
+half-iteration 0), and writes them to bank 2 in cycle c + 10 and to bank 3
+in cycle c + 11. Fields of cycles without a command are ignored.
+
 Loading
 ~~~~~~~
 
