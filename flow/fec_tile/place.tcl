@@ -1,0 +1,46 @@
+# Tile placement
+
+set stage_input $::env(RESULTS_DIR)/2_floorplan.odb
+source flow/fec_tile/setup.tcl
+source flow/scan.tcl
+
+# Place once for the scan order
+set placement_density 0.62
+global_placement -density $placement_density -pad_left 1 -pad_right 1
+
+# Stitch the eight chains by place, then place again with timing
+scan_stitch {0 1 2 3 4 5 6 7}
+global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
+
+# Buffer and size against the slew, capacitance and fanout limits
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Repair setup at the placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the placed timing
+estimate_parasitics -placement
+file mkdir $::env(REPORTS_DIR)
+report_worst_slack -max -digits 1 > $::env(REPORTS_DIR)/3_place_wns.rpt
+report_tns -digits 1 >> $::env(REPORTS_DIR)/3_place_wns.rpt
+report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/3_place_wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/3_place_drv.rpt
+report_design_area > $::env(REPORTS_DIR)/3_place_area.rpt
+report_cell_usage > $::env(REPORTS_DIR)/3_place_cells.rpt
+foreach report {wns area} {
+    puts [read [open $::env(REPORTS_DIR)/3_place_$report.rpt]]
+}
+
+# Write the database, the DEF and the netlist
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -1,0 +1,165 @@
+# Partition fec_tile
+include = "signoff/fec_tile.limits.toml"
+design = "designs/fec_tile.json"
+
+[files]
+synth = "build/fec_tile/1_synth.v"
+def = "build/fec_tile/6_final.def"
+gds = "build/fec_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"
+
+# Port budgets against the mean clock arrival, derived in the specification's
+# section on partition port budgets. Link inputs leave 650 ps in the tile, and
+# link outputs reach their pins 120 ps after the clock.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.428]
+output_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "link_*_out*"
+modes = ["func"]
+output_ns = [0.0, 0.958]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+# Registered inputs keep 250 ps in the tile
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "vit_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "ta_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "tb_rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.828]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+# Scan shift from the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
