@@ -164,7 +164,7 @@ package fec_model_pkg;
     return code;
   endfunction
 
-  // One radix-4 update: qa holds the symbols of the first step, qb of the second
+  // One radix-4 update, with the first step's symbols in qa and the second's in qb
   function automatic void vit_update(fec_cfg_t c, int pm_w, int qa[3], int qb[3], int pm_in[64],
                                      output int pm_out[64], output bit [1:0] dec[64]);
     /* verilator no_inline_task */
@@ -199,7 +199,7 @@ package fec_model_pkg;
         cand[x] = wrap(pm_in[p] + bm_first + bm_second, pm_w);
       end
 
-      // Compare tree, lower index on a tie
+      // Pick the winner, keeping the lower index on a tie
       win01 = greater(cand[1], cand[0], pm_w) ? 1 : 0;
       win23 = greater(cand[3], cand[2], pm_w) ? 3 : 2;
       win = greater(cand[win23], cand[win01], pm_w) ? win23 : win01;
@@ -223,7 +223,8 @@ package fec_model_pkg;
     end
   endfunction
 
-  // Every update of a codeword: decisions in dec[64 e + s], metrics after update 'upto' in pm_at
+  // Run every update of a codeword, with decisions in dec[64 e + s] and the metrics
+  // after update 'upto' in pm_at
   function automatic void vit_forward(fec_cfg_t c, int pm_w, int n_steps, byte syms[], int upto,
                                       output bit [1:0] dec[], output int pm_at[64]);
     /* verilator no_inline_task */
@@ -296,7 +297,7 @@ package fec_model_pkg;
     end
   endfunction
 
-  // Traceback through updates from..to (descending), storing bits when 'emit' is set
+  // Trace back from update 'from' down to 'to', storing bits when 'emit' is set
   function automatic int vit_trace(bit [1:0] dec[], int first, int state, int from, int to, bit emit,
                                    ref bit bits[]);
     /* verilator no_inline_task */
@@ -450,7 +451,7 @@ package fec_model_pkg;
     return ((u == 0) ? ls : 0) + ((trb_parity(s, u) == 0) ? lp : 0);
   endfunction
 
-  // Forward steps: alpha(k+1) and alpha(k+2)
+  // Forward steps to alpha(k+1) and alpha(k+2)
   function automatic void trb_forward2(int pm_w, bit logmap, int alpha[8], int ls, int lp, output int next[8]);
     /* verilator no_inline_task */
     int s;
@@ -486,7 +487,7 @@ package fec_model_pkg;
     end
   endfunction
 
-  // Backward steps: beta(k) from beta(k+1) or beta(k+2)
+  // Backward steps to beta(k) from beta(k+1) or beta(k+2)
   function automatic void trb_backward2(int pm_w, bit logmap, int beta[8], int ls, int lp, output int prev[8]);
     /* verilator no_inline_task */
     int u;
@@ -566,9 +567,9 @@ package fec_model_pkg;
     return (k / 8 >= 64) ? 32 : 16;
   endfunction
 
-  // One half-iteration of one block. ls and lp are in the constituent's step order.
-  // border[(8 sub + n) * 8 + s] holds the stored value of border n L of sub-block sub;
-  // it is read when 'have_border' is set and rewritten in every case.
+  // One half-iteration of one block, with ls and lp in the constituent's step order.
+  // Entry (8 sub + n) * 8 + s of border holds state s of border n L in sub-block sub.
+  // It is read when 'have_border' is set and rewritten in every case.
   function automatic void turbo_half(fec_cfg_t c, int pm_w, int k, int ls[], int lp[], int tail_q[6],
                                      bit have_border, ref int border[], output int app[]);
     /* verilator no_inline_task */
@@ -599,7 +600,7 @@ package fec_model_pkg;
     for (int sub = 0; sub < 8; sub++) begin
       base = sub * w;
 
-      // Forward pass over the sub-block
+      // Run the forward pass over the sub-block
       for (int s = 0; s < 8; s++)
         alpha[0][s] = (sub == 0 && s != 0) ? low : 0;
       for (int j = 0; 2 * j < w; j++) begin
@@ -608,7 +609,7 @@ package fec_model_pkg;
                      ls[base + 2 * j + 1], lp[base + 2 * j + 1], alpha[2 * j + 2]);
       end
 
-      // Backward pass window by window
+      // Run the backward pass window by window
       for (int n = 0; n < windows; n++) begin
         start = n * l;
         stop = (start + l < w) ? start + l : w;
@@ -641,8 +642,8 @@ package fec_model_pkg;
     end
   endfunction
 
-  // Whole block. app_all and ext_all hold every half-iteration h at h K + i, in the
-  // constituent's step order i.
+  // Decode a whole block. app_all and ext_all hold half-iteration h at h K + i, in
+  // the constituent's step order i.
   function automatic void turbo_trace(fec_cfg_t c, int pm_w, int k, int f1, int f2,
                                       byte sys[], byte p1[], byte p2[], byte tail[12],
                                       output int app_all[], output int ext_all[], output bit dec[]);
@@ -683,7 +684,7 @@ package fec_model_pkg;
     for (int h = 0; h < halves; h++) begin
       half = h % 2;
 
-      // Step inputs
+      // Form the step inputs
       for (int i = 0; i < k; i++) begin
         position = (half == 0) ? i : qpp(k, f1, f2, i);
         ls[i] = saturate(sys_q[position] + ext[position], e_w);
@@ -697,7 +698,7 @@ package fec_model_pkg;
       else
         turbo_half(c, pm_w, k, ls, lp, tail_q, h >= 2, border1, app);
 
-      // Extrinsic values and decisions
+      // Write extrinsic values and decisions
       for (int i = 0; i < k; i++) begin
         position = (half == 0) ? i : qpp(k, f1, f2, i);
         ext_new[position] = trb_extrinsic(pm_w, c.logmap, app[i], ls[i]);
@@ -789,7 +790,7 @@ package fec_model_pkg;
           bytes.push_back(syms[3 * k + j]);
   endfunction
 
-  // Payload of a codeword pair from de-punctured symbols; a stream of length 0 is unused
+  // Payload of a codeword pair from de-punctured symbols, where length 0 leaves a stream unused
   function automatic void vit_payload(fec_cfg_t c, int n0, byte syms0[], int n1, byte syms1[], output byte bytes[]);
     /* verilator no_inline_task */
     byte queue[$];
@@ -808,7 +809,7 @@ package fec_model_pkg;
       bytes[i] = queue[i];
   endfunction
 
-  // Payload of one turbo block; block B's bytes follow block A's
+  // Payload of one turbo block, to which block B's bytes are appended
   function automatic void turbo_payload(int k, byte sys[], byte p1[], byte p2[], byte tail[12], output byte bytes[]);
     /* verilator no_inline_task */
     bytes = new[3 * k + 12];
