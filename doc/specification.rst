@@ -523,3 +523,141 @@ pipeline and the gates' eight cycles.
 Idle gating: the top raises ``ctl_idle`` when the array has had no work for
 16 cycles, and lowers it at least four cycles before it sends the next
 command.
+
+Partition port budgets
+----------------------
+
+You time the tile alone against port delays that stand for the rest of the
+array. Every delay counts from the mean clock arrival at the tile's
+registers, so the insertion delay of the clock tree cancels. All figures are
+at the slow corner, and a share given to one tile includes that tile's 5%
+derate and the setup time of its capturing register.
+
+The link path of the radix-4 recursion runs from a path-metric register in
+one tile through the mode multiplexer to the link output pin, across the
+spine, and from the link input pin of another tile through the add and first
+compare into its stage-A register. The period is shared out along it as
+follows.
+
+=============================================== ======
+Share of the link path                           ps
+=============================================== ======
+Sending tile, clock to link output pin           120
+Spine wire                                       100
+Clock allowance between tiles                    50
+Receiving tile, link input pin to stage-A         650
+Setup uncertainty                                33
+Held back for flat timing                        158
+Period                                           1111
+=============================================== ======
+
+The clock allowance stands for the 48 ps of OCV on the H-tree branches below
+the trunk and the 15 ps of tap spread, with each tile's path-metric and
+stage-A registers within 20 ps of its mean latency. The 158 ps that are left
+belong to neither level. Flat timing uses them for the derate on the spine
+wire and for the real skew between branches.
+
+The tile's constraints turn the shares into port delays. An output delay of
+1111 - 33 - 120 = 958 ps leaves the sending tile 120 ps to its pin, and an
+input delay of 1111 - 33 - 650 = 428 ps leaves the receiving tile 650 ps from
+its pin. Every other tile port is registered inside the tile, which keeps
+250 ps between the pin and the register, so those ports get
+1111 - 33 - 250 = 828 ps. Every minimum delay is 0. In shift mode every port
+gets 4000 ps, as at the top.
+
+============================================================ =========== ============
+Tile ports (func mode)                                       Input delay Output delay
+============================================================ =========== ============
+``link_h_in``, ``link_v_in``, ``link_d_in``                  428 ps
+``link_h_out``, ``link_v_out``, ``link_d_out``                           958 ps
+Every other port                                             828 ps      828 ps
+============================================================ =========== ============
+
+The tile's sign-off configuration states the same budgets.
+
+Floorplan
+---------
+
+The tile is drawn as the SE copy ``u_tile1`` in R0, with the spine on its
+west edge and the vertical neighbour on its north edge. Its core is 2778
+sites by 418 rows (150.012 um by 112.86 um), inside a margin of 0.54 um.
+
+The core size comes from the first synthesis of the full RTL at
+``PM_W`` = 10 (run ``counts-1``), which gave 5590 um2 of standard cells. Scan flops add
+0.073 um2 to each of the 6332 flops (6052 um2), and the tree, repair and
+hold cells are expected to add 12% up to routing (6780 um2). At 54% that
+needs 12550 um2 beside the 4365 um2 of the five SRAMs, so 16920 um2 of core.
+
+================== ======== ======== ==============================================
+SRAM               Place    Turned   Pins face
+================== ======== ======== ==============================================
+bank 0             south    MY       the first channel (16 um), east of bank 0
+bank 1             south    R0       the first channel
+bank 2             south    MY       the second channel, east of bank 2
+alpha (64x256)     SE       R0       the second channel
+bank 3             NE       R0       the logic to its west
+================== ======== ======== ==============================================
+
+The banks are taken in the order of their instance names. A strip of 10 um
+along the spine edge is left south of the PE array for the port registers.
+Bank 3 stands three rows below the north edge, so that the supply straps over
+the east column meet cell rails there. Rows stop 1 um short of every SRAM,
+and every row piece has a tap at each end and at most 25 um between taps.
+
+Pins sit on the die edge, on M4 along the west edge and on M3 along the north
+edge, 0.144 um apart. The link pins start 1 um from the north-west corner,
+``link_h`` and ``link_d`` going south on the west edge and ``link_v`` going
+east on the north edge. Output bit i stands next to input bit i, so that the
+mirrored copies meet across the spine and the channel with a jog of one pin.
+``clk`` is at the middle of the north edge, where the H-tree tap lands. The
+sequencing, symbol, configuration, survivor read, reset, index and scan pins
+follow on the west edge in groups below the links.
+
+The top places the tiles as two mirrored pairs: ``u_tile0`` MY (SW),
+``u_tile1`` R0 (SE), ``u_tile2`` R180 (NW) and ``u_tile3`` MX (NE). The spine
+is 222 sites (11.988 um) and the channel between north and south tiles is 44
+rows (11.88 um), both under 12 um. A south band of 10.8 um holds the input,
+parser, turbo control and reset, and a north band of 8.1 um holds traceback
+and output. The die is then 314.172 um by 258.66 um, 1.21 times as wide as
+high. ``clk``, ``rst_n``, ``s_axis``, ``test_mode``, ``scan_en`` and
+``scan_in`` leave the south edge at the spine with ``clk`` in the middle,
+and ``m_axis`` and ``scan_out`` leave the north edge at the spine, on M5.
+The tiles route M1 to M5. The top routes M2 to M7, keeps M6 and M7 for the
+H-tree and the buses over the tiles, and puts its grid on M8 and M9. Until
+the tile is routed, the top uses the abstract and timing view written from
+the placed tile, so its figures are estimates.
+
+Scan
+~~~~
+
+Every flop but the two of the reset synchronizer becomes a scan flop after
+the floorplan: DFFHQN is replaced by the SDFH of the same size and
+threshold, under the same name. SDFH has only QN, so each chain inverts at
+every stage. After a first global placement the flops are cut by place into
+bands of equal count from south to north, and each band runs east in its
+lower half and back west in its upper half, so that every chain starts and
+ends at the spine edge. A tile has eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``, and the top four more on ``scan_in[35:32]`` and
+``scan_out[35:32]``. Placement repair builds the buffer tree of
+``scan_en``.
+
+Clock tree
+----------
+
+Each tile's tree starts at its ``clk`` pin in the middle of the north edge.
+The top's H-tree on M6 and M7 reaches that pin in all four copies, and its
+trunk runs up the spine from the south edge. The clock gates of the RTL
+stay in place through synthesis and placement, so the placed timing already
+sees them.
+
+Power grid
+----------
+
+The tile's grid has cell rails on M1 and M2 and straps on M5, 0.12 um wide,
+with VDD and VSS 0.192 um apart every 5.4 um. The M5 straps run over the
+SRAMs, join their M4 supply pins, and reach the die edge, where they are the
+tile's supply pins. The top has rails in its own rows, M5 straps in the spine,
+the channel and the bands, and a mesh of 1.6 um straps every 20 um on M8 and
+M9, joined to the tiles' M5 straps by via stacks. M6 and M7 carry no straps.
+The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
+top.

@@ -1,0 +1,16 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run of the flow that was kept, and each
+run that decided something has a record beside it. Times are in ps at the
+slow corner, with 5% OCV and the setup uncertainty, and with ideal clocks
+before the clock tree. Overflow is the global placer's density overflow
+before the router runs. Areas are in um2 and include the SRAMs or tiles;
+cells count every instance but taps.
+
+================ ==============================================================
+Record           Run
+================ ==============================================================
+``counts-1.rst`` Cell counts at ``PM_W`` 10 to 13, and the choice of width
+``tile-1.rst``   First placed tile, and the paths that the RTL has to shorten
+================ ==============================================================
