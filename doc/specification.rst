@@ -165,6 +165,12 @@ to 3, 1 from 4 to 8 and 0 from 9 up; in max-log-MAP mode f is 0. Over more
 than two values max* is a tree: pairs (0, 1), (2, 3) and so on, then their
 results, in index order.
 
+The table assumes that one quantized symbol step is a quarter of a natural
+log-likelihood unit, so for log-MAP decoding the demapper scales its
+log-likelihood ratios to 2^(10 - Q) input steps a unit (16 at P = 12, 64 at
+P = 10). At other scales log-MAP still decodes, but its correction is too
+large or too small; max-log-MAP does not depend on the scale.
+
 Sub-blocks and windows
 ~~~~~~~~~~~~~~~~~~~~~~
 
