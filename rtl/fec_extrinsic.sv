@@ -41,6 +41,17 @@ module fec_extrinsic #(
     max_star = (d[PM_W-1] ? b : a) + (correct ? PM_W'(correction(d)) : PM_W'(0));
   endfunction
 
+  // The same in two parts, the larger operand and its correction
+  function automatic metric_t larger(input metric_t a, input metric_t b);
+    metric_t d;
+    d = a - b;
+    larger = d[PM_W-1] ? b : a;
+  endfunction
+
+  function automatic logic [1:0] star_correction(input metric_t a, input metric_t b, input logic correct);
+    star_correction = correct ? correction(a - b) : 2'd0;
+  endfunction
+
   // Trellis of the constituent code
   function automatic logic [2:0] next_state(input logic [2:0] s, input logic u);
     next_state = {u ^ s[1] ^ s[0], s[2:1]};
@@ -116,28 +127,37 @@ module fec_extrinsic #(
   metric_t        alpha1_q [8];
   metric_t        beta1_q [8];
   metric_t        beta2_q [8];
+  logic [1:0]     alpha1_corr_q [8];
+  logic [1:0]     beta1_corr_q [8];
   logic [E_W-1:0] ls_a_q [1:LAST];
   logic [E_W-1:0] ls_b_q [1:LAST];
   logic [E_W-1:0] lp_a_q;
   logic [E_W-1:0] lp_b_q;
 
+  // Both radix-2 steps keep their correction apart; stage 1 adds it into its sums
   always_ff @(posedge clk) begin
     if (run) begin
       for (int m = 0; m < 8; m++) begin
         logic [2:0] s0;
         logic [2:0] s1;
+        metric_t    c0;
+        metric_t    c1;
         s0 = {m[1:0], 1'b0};
         s1 = {m[1:0], 1'b1};
-        alpha1_q[m] <= max_star(alpha_even[s0] + gamma(s0, m[2] ^ s0[1] ^ s0[0], table_a),
-                                alpha_even[s1] + gamma(s1, m[2] ^ s1[1] ^ s1[0], table_a),
-                                logmap);
+        c0 = alpha_even[s0] + gamma(s0, m[2] ^ s0[1] ^ s0[0], table_a);
+        c1 = alpha_even[s1] + gamma(s1, m[2] ^ s1[1] ^ s1[0], table_a);
+        alpha1_q[m] <= larger(c0, c1);
+        alpha1_corr_q[m] <= star_correction(c0, c1, logmap);
       end
       for (int s = 0; s < 8; s++) begin
-        logic u0;
+        logic    u0;
+        metric_t c0;
+        metric_t c1;
         u0 = s[1] ^ s[0];
-        beta1_q[s] <= max_star(beta_even[next_state(3'(s), u0)] + gamma(3'(s), u0, table_b),
-                               beta_even[next_state(3'(s), !u0)] + gamma(3'(s), !u0, table_b),
-                               logmap);
+        c0 = beta_even[next_state(3'(s), u0)] + gamma(3'(s), u0, table_b);
+        c1 = beta_even[next_state(3'(s), !u0)] + gamma(3'(s), !u0, table_b);
+        beta1_q[s] <= larger(c0, c1);
+        beta1_corr_q[s] <= star_correction(c0, c1, logmap);
         alpha0_q[s] <= alpha_even[s];
         beta2_q[s] <= beta_even[s];
       end
@@ -159,27 +179,41 @@ module fec_extrinsic #(
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int u = 0; u < 2; u++) begin
-        sums[0][u][s] = alpha0_q[s] + beta1_q[next_state(3'(s), 1'(u))]
+        logic [2:0] m;
+        m = next_state(3'(s), 1'(u));
+        sums[0][u][s] = alpha0_q[s] + beta1_q[m] + PM_W'(beta1_corr_q[m])
                         + (!parity(3'(s), 1'(u)) ? PM_W'($signed(lp_a_q)) : PM_W'(0));
-        sums[1][u][s] = alpha1_q[s] + beta2_q[next_state(3'(s), 1'(u))]
+        sums[1][u][s] = alpha1_q[s] + PM_W'(alpha1_corr_q[s]) + beta2_q[m]
                         + (!parity(3'(s), 1'(u)) ? PM_W'($signed(lp_b_q)) : PM_W'(0));
       end
     end
   end
 
-  // Stages 1 to 3: max-star trees over the eight branches of each kind
-  metric_t level1_q [2][2][4];
-  metric_t level2_q [2][2][2];
-  metric_t level3_q [2][2];
+  // Stages 1 to 3: max-star trees over the eight branches of each kind. The first
+  // level keeps its correction apart and the second level adds it, to balance the stages.
+  metric_t    level1_q [2][2][4];
+  logic [1:0] level1_corr_q [2][2][4];
+  metric_t    level1 [2][2][4];
+  metric_t    level2_q [2][2][2];
+  metric_t    level3_q [2][2];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++)
+      for (int u = 0; u < 2; u++)
+        for (int i = 0; i < 4; i++)
+          level1[t][u][i] = level1_q[t][u][i] + PM_W'(level1_corr_q[t][u][i]);
+  end
 
   always_ff @(posedge clk) begin
     if (run) begin
       for (int t = 0; t < 2; t++) begin
         for (int u = 0; u < 2; u++) begin
-          for (int i = 0; i < 4; i++)
-            level1_q[t][u][i] <= max_star(sums[t][u][2*i], sums[t][u][2*i+1], logmap);
+          for (int i = 0; i < 4; i++) begin
+            level1_q[t][u][i] <= larger(sums[t][u][2*i], sums[t][u][2*i+1]);
+            level1_corr_q[t][u][i] <= star_correction(sums[t][u][2*i], sums[t][u][2*i+1], logmap);
+          end
           for (int i = 0; i < 2; i++)
-            level2_q[t][u][i] <= max_star(level1_q[t][u][2*i], level1_q[t][u][2*i+1], logmap);
+            level2_q[t][u][i] <= max_star(level1[t][u][2*i], level1[t][u][2*i+1], logmap);
           level3_q[t][u] <= max_star(level2_q[t][u][0], level2_q[t][u][1], logmap);
         end
       end

@@ -8,11 +8,14 @@ module fec_pe #(
   input  logic              enable,
   input  logic [4*PM_W-1:0] metric_in,
   input  logic [4*BM_W-1:0] branch_in,
+  input  logic [PM_W-1:0]   start_metric,
   input  logic              a_correct,
-  input  logic              a_force_first,
+  input  logic              a_force,
+  input  logic              a_force_pick,
   input  logic              b_correct,
-  input  logic              b_force_first,
+  input  logic              b_force,
   input  logic              b_radix2,
+  input  logic              b_start,
   output logic [PM_W-1:0]   metric,
   output logic [1:0]        decision
 );
@@ -62,7 +65,7 @@ module fec_pe #(
   assign diff23 = candidate[2] - candidate[3];
 
   // Take the higher index only when it is strictly greater
-  assign pick1 = diff01[PM_W-1] & ~a_force_first;
+  assign pick1 = a_force ? a_force_pick : diff01[PM_W-1];
   assign pick3 = diff23[PM_W-1];
 
   always_ff @(posedge clk) begin
@@ -80,12 +83,15 @@ module fec_pe #(
   assign value01 = win01_q + PM_W'(corr01_q);
   assign value23 = win23_q + PM_W'(corr23_q);
   assign diff = value01 - value23;
-  assign pick_upper = diff[PM_W-1] & ~b_force_first;
+  assign pick_upper = diff[PM_W-1] & ~b_force;
   assign winner = pick_upper ? value23 : value01;
   assign corr = b_correct ? correction(diff) : 2'd0;
 
+  // A codeword starts from the metrics loaded here in the cycle before its first update
   always_comb begin
-    if (b_radix2)
+    if (b_start)
+      metric_next = start_metric;
+    else if (b_radix2)
       metric_next = value01;
     else
       metric_next = winner + PM_W'(corr);

@@ -5,8 +5,6 @@ module fec_shuffle #(
 ) (
   input  logic [1:0]           tile_index,
   input  logic                 turbo,
-  input  logic                 vit_start,
-  input  logic                 vit_init,
   input  logic                 alpha_init,
   input  logic                 alpha_floor,
   input  logic                 beta_init,
@@ -77,7 +75,6 @@ module fec_shuffle #(
 
         logic [PM_W-1:0] from_link;
         logic [PM_W-1:0] local_value;
-        logic            start_zero;
 
         // Predecessor x arrives on link x ^ T in slot T ^ g
         always_comb begin
@@ -87,14 +84,6 @@ module fec_shuffle #(
             2'd2:    from_link = link_in[x ^ 2][(2 ^ g)*PM_W +: PM_W];
             default: from_link = link_in[x ^ 3][(3 ^ g)*PM_W +: PM_W];
           endcase
-        end
-
-        // Start of a codeword: only state 0 (or states 0 and 32) is live
-        always_comb begin
-          if (vit_init)
-            start_zero = (tile_index == 2'd0) && (g == 0) && (k == 0 || k == 2);
-          else
-            start_zero = (tile_index == 2'd0) && (g == 0) && (x == 0);
         end
 
         if (g < 2) begin : g_alpha
@@ -109,14 +98,7 @@ module fec_shuffle #(
         end
 
         // Mode multiplexer in front of the adders
-        always_comb begin
-          if (turbo)
-            metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = local_value;
-          else if (vit_start || vit_init)
-            metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = start_zero ? '0 : FLOOR;
-          else
-            metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = from_link;
-        end
+        assign metric_in[((4*g+k)*4+x)*PM_W +: PM_W] = turbo ? local_value : from_link;
       end
     end
   end

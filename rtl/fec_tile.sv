@@ -300,9 +300,19 @@ module fec_tile #(
 
   assign correct = turbo && logmap;
 
+  localparam logic [PM_W-1:0] FLOOR = PM_W'(-(2 ** (PM_W - 4)));
+
   for (genvar i = 0; i < 16; i++) begin : g_pe
-    logic enable;
-    logic radix2;
+    logic            enable;
+    logic            radix2;
+    logic            state_zero;
+    logic            live;
+
+    // State 0 starts at 0 and every other state at the floor. In the initialization
+    // step states 0 and 32 take candidate 0 and all others candidate 1, whose
+    // predecessor is never state 0.
+    assign state_zero = tile_index == 2'd0 && i == 0;
+    assign live = tile_index == 2'd0 && (i == 0 || i == 2);
 
     // The alpha engine holds its metrics through idle forward cycles
     if (i < 8) begin : g_alpha
@@ -320,11 +330,14 @@ module fec_tile #(
       .enable        (enable),
       .metric_in     (metric_in[4*i*PM_W +: 4*PM_W]),
       .branch_in     (branch[4*i*BM_W +: 4*BM_W]),
+      .start_metric  (state_zero ? '0 : FLOOR),
       .a_correct     (correct),
-      .a_force_first (!turbo && pe_vit_init),
+      .a_force       (!turbo && pe_vit_init),
+      .a_force_pick  (!live),
       .b_correct     (correct),
-      .b_force_first (!turbo && pe_b_vit_init),
+      .b_force       (!turbo && pe_b_vit_init),
       .b_radix2      (radix2),
+      .b_start       (!turbo && pe_vit_start),
       .metric        (metric[i*PM_W +: PM_W]),
       .decision      (decisions[2*i +: 2])
     );
@@ -336,8 +349,6 @@ module fec_tile #(
   ) u_shuffle (
     .tile_index   (tile_index),
     .turbo        (turbo),
-    .vit_start    (pe_vit_start),
-    .vit_init     (pe_vit_init),
     .alpha_init   (alpha_init),
     .alpha_floor  (alpha_floor),
     .beta_init    (beta_init),

@@ -199,9 +199,10 @@ module fec_tile_ctrl #(
     end
   end
 
-  // Odd codewords take step 0 alone from the step-a symbols
+  // Load the start metrics in the cycle before a codeword's first update.
+  // Odd codewords take step 0 alone from the step-a symbols.
   assign bmu_vit_init = stage_kind[2] == 2'd2;
-  assign pe_vit_start = stage_kind[3] == 2'd1;
+  assign pe_vit_start = stage_valid[2] && stage_kind[2] != 2'd0;
   assign pe_vit_init = stage_kind[3] == 2'd2;
   assign pe_b_vit_init = stage_kind[4] == 2'd2;
 
