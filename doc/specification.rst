@@ -301,11 +301,12 @@ from tile n / 2, slot n mod 2, where n is ``ta_perm`` entry s in
 half-iteration 1 and s itself in half-iteration 0.
 
 For a backward command in cycle A the tile drives Le and the decision of step
-2j of both slots in cycle c + 9, and those of step 2j + 1 in cycle c + 10.
+2j of both slots in cycle c + 10, and those of step 2j + 1 in cycle c + 11.
 The tile that holds natural sub-block n takes them from tile s / 2, slot
 s mod 2, where s is the entry of ``tx_perm`` that equals n (n itself in
-half-iteration 0), and writes them to bank 2 in cycle c + 10 and to bank 3
-in cycle c + 11. Fields of cycles without a command are ignored.
+half-iteration 0), and writes them to bank 2 in cycle c + 12 and to bank 3
+in cycle c + 13, 12 cycles after each step's command. Fields of cycles
+without a command are ignored.
 
 Loading
 ~~~~~~~

@@ -12,7 +12,7 @@ module fec_bmu #(
   input  logic                  vit_init,
   input  logic                  forced_label,
   input  logic [20:0]           poly,
-  input  logic [6*VAL_W-1:0]    vit_values,
+  input  logic [16*(BM_W-1)-1:0] vit_tables,
   input  logic [4*VAL_W-1:0]    alpha_values,
   input  logic [4*VAL_W-1:0]    beta_values,
   output logic [64*BM_W-1:0]    branch
@@ -28,19 +28,7 @@ module fec_bmu #(
   assign generator[1] = poly[13:7];
   assign generator[2] = poly[20:14];
 
-  // Metrics of one step for every label: code bits for Viterbi, {p == 0, u == 0} for turbo
-  function automatic void viterbi_step(input logic [3*VAL_W-1:0] q, output step_t metric [8]);
-    for (int c = 0; c < 8; c++) begin
-      metric[c] = '0;
-      for (int j = 0; j < 3; j++) begin
-        if (c[j])
-          metric[c] -= STEP_W'($signed(q[j*VAL_W +: VAL_W]));
-        else
-          metric[c] += STEP_W'($signed(q[j*VAL_W +: VAL_W]));
-      end
-    end
-  endfunction
-
+  // Metrics of one turbo step for every label {p == 0, u == 0}
   function automatic void turbo_step(input logic [VAL_W-1:0] ls, input logic [VAL_W-1:0] lp,
                                      output step_t metric [8]);
     for (int c = 0; c < 8; c++) begin
@@ -56,8 +44,10 @@ module fec_bmu #(
   step_t beta_second [8];
 
   always_comb begin
-    viterbi_step(vit_values[3*VAL_W-1:0], vit_first);
-    viterbi_step(vit_values[6*VAL_W-1:3*VAL_W], vit_second);
+    for (int c = 0; c < 8; c++) begin
+      vit_first[c] = vit_tables[c*STEP_W +: STEP_W];
+      vit_second[c] = vit_tables[(8+c)*STEP_W +: STEP_W];
+    end
     turbo_step(alpha_values[0 +: VAL_W], alpha_values[VAL_W +: VAL_W], alpha_first);
     turbo_step(alpha_values[2*VAL_W +: VAL_W], alpha_values[3*VAL_W +: VAL_W], alpha_second);
     turbo_step(beta_values[0 +: VAL_W], beta_values[VAL_W +: VAL_W], beta_first);

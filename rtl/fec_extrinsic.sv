@@ -13,7 +13,7 @@ module fec_extrinsic #(
   input  logic [7*PM_W-1:0]    alpha,
   input  logic [4*E_W-1:0]     branch_values,
   input  logic [8*PM_W-1:0]    beta,
-  output logic [2*E_W+1:0]     traffic,
+  output logic [8*E_W+7:0]     traffic,
   output logic                 busy
 );
 
@@ -277,13 +277,14 @@ module fec_extrinsic #(
       pending_valid <= stage_valid[LAST] && stage_slot[LAST];
   end
 
+  // Keep a copy for the tile and one for each link, so that each drives a single pin
   always_ff @(posedge clk) begin
     if (run) begin
       if (stage_valid[LAST] && stage_slot[LAST]) begin
-        traffic <= {decision[0], held_decision[0], le[0], held_le[0]};
+        traffic <= {4{decision[0], held_decision[0], le[0], held_le[0]}};
         pending <= {decision[1], held_decision[1], le[1], held_le[1]};
       end else if (pending_valid) begin
-        traffic <= pending;
+        traffic <= {4{pending}};
       end
     end
   end

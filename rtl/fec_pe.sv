@@ -47,11 +47,10 @@ module fec_pe #(
   logic [1:0]      corr01_q;
   logic [1:0]      corr23_q;
 
-  logic [PM_W-1:0] value01;
-  logic [PM_W-1:0] value23;
   logic [PM_W-1:0] diff;
   logic            pick_upper;
   logic [PM_W-1:0] winner;
+  logic [1:0]      winner_corr;
   logic [1:0]      corr;
   logic [PM_W-1:0] metric_next;
 
@@ -79,22 +78,20 @@ module fec_pe #(
     end
   end
 
-  // Stage B: second compare level and select
-  assign value01 = win01_q + PM_W'(corr01_q);
-  assign value23 = win23_q + PM_W'(corr23_q);
-  assign diff = value01 - value23;
-  assign pick_upper = diff[PM_W-1] & ~b_force;
-  assign winner = pick_upper ? value23 : value01;
-  assign corr = b_correct ? correction(diff) : 2'd0;
+  // Stage B: second compare level and select. The corrections of the first level
+  // enter the compare as small operands and are added once, with the last one.
+  assign diff = win01_q + PM_W'(corr01_q) - win23_q - PM_W'(corr23_q);
+  assign pick_upper = diff[PM_W-1] & ~b_force & ~b_radix2;
+  assign winner = pick_upper ? win23_q : win01_q;
+  assign winner_corr = pick_upper ? corr23_q : corr01_q;
+  assign corr = (b_correct && !b_radix2) ? correction(diff) : 2'd0;
 
   // A codeword starts from the metrics loaded here in the cycle before its first update
   always_comb begin
     if (b_start)
       metric_next = start_metric;
-    else if (b_radix2)
-      metric_next = value01;
     else
-      metric_next = winner + PM_W'(corr);
+      metric_next = winner + PM_W'({1'b0, winner_corr} + {1'b0, corr});
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module fec_shuffle #(
   parameter int PM_W = 12
 ) (
+  input  logic                 clk,
   input  logic [1:0]           tile_index,
   input  logic                 turbo,
   input  logic                 alpha_init,
@@ -14,7 +15,7 @@ module fec_shuffle #(
   input  logic [4*PM_W-1:0]    link_h_in,
   input  logic [4*PM_W-1:0]    link_v_in,
   input  logic [4*PM_W-1:0]    link_d_in,
-  input  logic [4*PM_W-1:0]    traffic,
+  input  logic [12*PM_W-1:0]   link_traffic,
   output logic [64*PM_W-1:0]   metric_in,
   output logic [8*PM_W-1:0]    alpha_vector,
   output logic [8*PM_W-1:0]    beta_vector,
@@ -43,10 +44,27 @@ module fec_shuffle #(
   assign link_in[2] = link_v_in;
   assign link_in[3] = link_d_in;
 
-  // Link outputs: group l drives link l, or turbo traffic in turbo mode
-  assign link_h_out = turbo ? traffic : metric[1*4*PM_W +: 4*PM_W];
-  assign link_v_out = turbo ? traffic : metric[2*4*PM_W +: 4*PM_W];
-  assign link_d_out = turbo ? traffic : metric[3*4*PM_W +: 4*PM_W];
+  // Link outputs: group l drives link l, or turbo traffic in turbo mode.
+  // Each slot has its own copy of the mode, so that the select needs no buffer tree
+  // within the 120 ps from the clock to the pin.
+  logic [3:0] link_turbo [1:3];
+  logic [4*PM_W-1:0] link_out [1:3];
+
+  always_ff @(posedge clk) begin
+    for (int l = 1; l < 4; l++)
+      link_turbo[l] <= {4{turbo}};
+  end
+
+  always_comb begin
+    for (int l = 1; l < 4; l++)
+      for (int k = 0; k < 4; k++)
+        link_out[l][k*PM_W +: PM_W] = link_turbo[l][k] ? link_traffic[(l-1)*4*PM_W + k*PM_W +: PM_W]
+                                                        : metric[(4*l+k)*PM_W +: PM_W];
+  end
+
+  assign link_h_out = link_out[1];
+  assign link_v_out = link_out[2];
+  assign link_d_out = link_out[3];
 
   // Local 8-state vectors of the two turbo engines
   always_comb begin

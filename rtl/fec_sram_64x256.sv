@@ -10,8 +10,7 @@ module fec_sram_64x256 (
   input  logic         we,
   input  logic [5:0]   addr,
   input  logic [255:0] wdata,
-  output logic [255:0] rdata,
-  output logic [255:0] held
+  output logic [255:0] rdata
 );
 
   logic         access;
@@ -54,7 +53,7 @@ module fec_sram_64x256 (
       hold <= rd_out;
   end
 
-  assign rdata = fresh ? rd_out : hold;
-  assign held = hold;
+  // Deliver the read from the hold register, a cycle after the macro
+  assign rdata = hold;
 
 endmodule

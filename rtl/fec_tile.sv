@@ -81,6 +81,13 @@ module fec_tile #(
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
+  // Register the tile index like every other input, since it is timed as a port
+  logic [1:0] tile;
+
+  always_ff @(posedge clk) begin
+    tile <= tile_index;
+  end
+
   // Clocking, reset, configuration and Viterbi sequencing
   logic               clk_root;
   logic               clk_turbo;
@@ -92,7 +99,7 @@ module fec_tile #(
   logic [20:0]        poly;
   logic               forced_label;
   logic [47:0]        symbols;
-  logic [6*VAL_W-1:0] vit_values;
+  logic [16*(BM_W-1)-1:0] vit_tables;
   logic               bmu_vit_init;
   logic               pe_vit_start;
   logic               pe_vit_init;
@@ -132,7 +139,7 @@ module fec_tile #(
     .poly            (poly),
     .forced_label    (forced_label),
     .symbols         (symbols),
-    .vit_values      (vit_values),
+    .vit_tables      (vit_tables),
     .bmu_vit_init    (bmu_vit_init),
     .pe_vit_start    (pe_vit_start),
     .pe_vit_init     (pe_vit_init),
@@ -173,6 +180,7 @@ module fec_tile #(
   logic [5:0] alpha_write_addr;
   logic       bwd_read;
   logic [5:0] bwd_read_addr;
+  logic       bwd_word_capture;
   logic       border_load;
   logic [4:0] border_read_index;
   logic       beta_source_word;
@@ -202,7 +210,7 @@ module fec_tile #(
     .reset_n            (reset_n),
     .run                (run),
     .turbo              (turbo),
-    .tile_index         (tile_index),
+    .tile_index         (tile),
     .ld_valid           (ld_valid),
     .ld_tile            (ld_tile),
     .ld_slot            (ld_slot),
@@ -261,6 +269,7 @@ module fec_tile #(
     .alpha_write_addr   (alpha_write_addr),
     .bwd_read           (bwd_read),
     .bwd_read_addr      (bwd_read_addr),
+    .bwd_word_capture   (bwd_word_capture),
     .border_load        (border_load),
     .border_read_index  (border_read_index),
     .beta_source_word   (beta_source_word),
@@ -295,7 +304,7 @@ module fec_tile #(
   logic [8*PM_W-1:0]   beta_vector;
   logic [8*PM_W-1:0]   beta_metric;
   logic [8*PM_W-1:0]   beta_start;
-  logic [4*PM_W-1:0]   traffic;
+  logic [12*PM_W-1:0]  link_traffic;
   logic                correct;
 
   assign correct = turbo && logmap;
@@ -311,8 +320,8 @@ module fec_tile #(
     // State 0 starts at 0 and every other state at the floor. In the initialization
     // step states 0 and 32 take candidate 0 and all others candidate 1, whose
     // predecessor is never state 0.
-    assign state_zero = tile_index == 2'd0 && i == 0;
-    assign live = tile_index == 2'd0 && (i == 0 || i == 2);
+    assign state_zero = tile == 2'd0 && i == 0;
+    assign live = tile == 2'd0 && (i == 0 || i == 2);
 
     // The alpha engine holds its metrics through idle forward cycles
     if (i < 8) begin : g_alpha
@@ -347,7 +356,8 @@ module fec_tile #(
   fec_shuffle #(
     .PM_W (PM_W)
   ) u_shuffle (
-    .tile_index   (tile_index),
+    .clk          (clk_root),
+    .tile_index   (tile),
     .turbo        (turbo),
     .alpha_init   (alpha_init),
     .alpha_floor  (alpha_floor),
@@ -358,7 +368,7 @@ module fec_tile #(
     .link_h_in    (link_h_in),
     .link_v_in    (link_v_in),
     .link_d_in    (link_d_in),
-    .traffic      (traffic),
+    .link_traffic (link_traffic),
     .metric_in    (metric_in),
     .alpha_vector (alpha_vector),
     .beta_vector  (beta_vector),
@@ -377,12 +387,12 @@ module fec_tile #(
   ) u_bmu (
     .clk          (clk_root),
     .enable       (run),
-    .tile_index   (tile_index),
+    .tile_index   (tile),
     .turbo        (turbo),
     .vit_init     (bmu_vit_init),
     .forced_label (forced_label),
     .poly         (poly),
-    .vit_values   (vit_values),
+    .vit_tables   (vit_tables),
     .alpha_values (alpha_values),
     .beta_values  (beta_values),
     .branch       (branch)
@@ -394,7 +404,7 @@ module fec_tile #(
   fec_decision u_decision (
     .clk        (clk_root),
     .enable     (run),
-    .tile_index (tile_index),
+    .tile_index (tile),
     .decisions  (decisions),
     .second     (survivor_second),
     .word       (survivor_word)
@@ -403,7 +413,7 @@ module fec_tile #(
   // Banks, loading, link traffic and the read port
   logic [24*Q_W-1:0] tail_symbols;
   logic [2*GS_W-1:0] gammas;
-  logic [2*E_W+1:0]  le_traffic;
+  logic [8*E_W+7:0]  le_traffic;
   logic              busy_banks;
 
   fec_tile_banks #(
@@ -453,7 +463,7 @@ module fec_tile #(
     .link_h_in        (link_h_in),
     .link_v_in        (link_v_in),
     .link_d_in        (link_d_in),
-    .traffic          (traffic),
+    .link_traffic     (link_traffic),
     .busy             (busy_banks)
   );
 
@@ -478,6 +488,7 @@ module fec_tile #(
     .alpha_values      (alpha_values),
     .bwd_read          (bwd_read),
     .bwd_read_addr     (bwd_read_addr),
+    .bwd_word_capture  (bwd_word_capture),
     .beta_source_word  (beta_source_word),
     .beta_source_tail  (beta_source_tail),
     .beta_tail_radix2  (beta_tail_radix2),

@@ -26,6 +26,7 @@ module fec_tile_alpha #(
   // Backward pass
   input  logic                 bwd_read,
   input  logic [5:0]           bwd_read_addr,
+  input  logic                 bwd_word_capture,
   input  logic                 beta_source_word,
   input  logic                 beta_source_tail,
   input  logic                 beta_tail_radix2,
@@ -73,8 +74,7 @@ module fec_tile_alpha #(
   end
 
   logic [WORD_W-1:0] write_word;
-  logic [7*PM_W-1:0] second_alpha;
-  logic [255:0]      rdata;
+  logic [WORD_W-1:0] word;
   logic [255:0]      held;
 
   assign write_word = {word_gammas[GS_W +: GS_W], second_differences, word_gammas[GS_W-1:0], first_differences};
@@ -90,15 +90,14 @@ module fec_tile_alpha #(
     .we         (alpha_write),
     .addr       (alpha_write ? alpha_write_addr : bwd_read_addr),
     .wdata      (256'(write_word)),
-    .rdata      (rdata),
-    .held       (held)
+    .rdata      (held)
   );
 
-  // Take the word from the hold register, which a write does not replace.
-  // Slot 1 is used after the next read, so it gets a register of its own.
+  // Take slot 0's branch inputs from the hold register, which a write does not
+  // replace, and keep the word for the cycles after the next read
   always_ff @(posedge clk) begin
-    if (run && !ext_slot)
-      second_alpha <= held[SLOT_W +: 7*PM_W];
+    if (run && bwd_word_capture)
+      word <= held[WORD_W-1:0];
   end
 
   // Branch inputs of the beta engine: slot 0 straight from the macro, slot 1 a cycle later
@@ -116,12 +115,12 @@ module fec_tile_alpha #(
       beta_values = {VAL_W'($signed(tail_q[3])), VAL_W'($signed(tail_q[2])),
                      VAL_W'($signed(tail_q[1])), VAL_W'($signed(tail_q[0]))};
     else if (beta_source_word)
-      beta_values = terms(held[SLOT_W + 7*PM_W +: GS_W]);
+      beta_values = terms(word[SLOT_W + 7*PM_W +: GS_W]);
     else
-      beta_values = terms(rdata[7*PM_W +: GS_W]);
+      beta_values = terms(held[7*PM_W +: GS_W]);
   end
 
   // Alpha differences for the extrinsic unit, one slot a cycle
-  assign ext_alpha = ext_slot ? second_alpha : held[7*PM_W-1:0];
+  assign ext_alpha = word[int'(ext_slot)*SLOT_W +: 7*PM_W];
 
 endmodule

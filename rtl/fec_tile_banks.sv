@@ -56,13 +56,13 @@ module fec_tile_banks #(
   input  logic                 le_write_odd,
   input  logic                 le_write_final,
   input  logic [7:0]           le_write_addr,
-  input  logic [2*E_W+1:0]     le_traffic,
+  input  logic [8*E_W+7:0]     le_traffic,
 
   // Links
   input  logic [4*PM_W-1:0]    link_h_in,
   input  logic [4*PM_W-1:0]    link_v_in,
   input  logic [4*PM_W-1:0]    link_d_in,
-  output logic [4*PM_W-1:0]    traffic,
+  output logic [12*PM_W-1:0]   link_traffic,
 
   output logic                 busy
 );
@@ -237,7 +237,7 @@ module fec_tile_banks #(
   logic [63:0]      nat_word;
   logic [63:0]      own_word;
   logic [63:0]      ext_word;
-  logic [2*E_W-1:0] ls_sent;
+  logic [8*E_W-1:0] ls_sent;
   logic [2*Q_W-1:0] lp_step;
   logic [2*Q_W-1:0] lp_earlier;
 
@@ -245,13 +245,16 @@ module fec_tile_banks #(
   assign own_word = fwd_sum_odd ? bank_rdata[0] : bank_rdata[1];
   assign ext_word = fwd_sum_odd ? bank_rdata[3] : bank_rdata[2];
 
+  // Keep a copy for the tile and one for each link, so that each drives a single pin
   always_ff @(posedge clk_turbo) begin
     if (run) begin
       for (int e = 0; e < 2; e++) begin
         logic [E_W-1:0] apriori;
+        logic [E_W-1:0] ls;
         apriori = fwd_sum_apriori ? ext_word[e*E_W +: E_W] : '0;
-        ls_sent[e*E_W +: E_W] <= saturate((E_W+1)'($signed(nat_word[3*e*Q_W +: Q_W]))
-                                          + (E_W+1)'($signed(apriori)));
+        ls = saturate((E_W+1)'($signed(nat_word[3*e*Q_W +: Q_W])) + (E_W+1)'($signed(apriori)));
+        for (int c = 0; c < 4; c++)
+          ls_sent[(2*c+e)*E_W +: E_W] <= ls;
         lp_step[e*Q_W +: Q_W] <= own_word[(3*e+1+int'(fwd_sum_half))*Q_W +: Q_W];
       end
       lp_earlier <= lp_step;
@@ -261,8 +264,12 @@ module fec_tile_banks #(
   // Link traffic: the same word on every link
   logic [TRAFFIC_W-1:0] traffic_in [4];
 
-  assign traffic = (4*PM_W)'({le_traffic, ls_sent});
-  assign traffic_in[0] = TRAFFIC_W'(traffic);
+  for (genvar c = 1; c < 4; c++) begin : g_link_traffic
+    assign link_traffic[(c-1)*4*PM_W +: 4*PM_W] = (4*PM_W)'({le_traffic[c*(2*E_W+2) +: 2*E_W+2],
+                                                             ls_sent[c*2*E_W +: 2*E_W]});
+  end
+
+  assign traffic_in[0] = {le_traffic[2*E_W+1:0], ls_sent[2*E_W-1:0]};
   assign traffic_in[1] = TRAFFIC_W'(link_h_in);
   assign traffic_in[2] = TRAFFIC_W'(link_v_in);
   assign traffic_in[3] = TRAFFIC_W'(link_d_in);
@@ -294,8 +301,9 @@ module fec_tile_banks #(
     end
   end
 
-  // Extrinsic values of the own natural sub-blocks, written in the next cycle
+  // Extrinsic values of the own natural sub-blocks, written two cycles later
   logic [2*E_W+1:0] le_received;
+  logic [2*E_W+1:0] le_pending;
 
   always_ff @(posedge clk_turbo) begin
     if (run) begin
@@ -306,10 +314,11 @@ module fec_tile_banks #(
         le_received[e*E_W +: E_W] <= traffic_in[link][2*E_W + slot*E_W +: E_W];
         le_received[2*E_W + e] <= traffic_in[link][4*E_W + slot];
       end
+      le_pending <= le_received;
     end
   end
 
-  assign le_word = {le_received[2*E_W+1:2*E_W] & {2{le_write_final}}, le_received[2*E_W-1:0]};
+  assign le_word = {le_pending[2*E_W+1:2*E_W] & {2{le_write_final}}, le_pending[2*E_W-1:0]};
 
   assign busy = rd_en_q || rd_access || rd_select || rd_out;
 

@@ -1,8 +1,8 @@
 // Tile clocking, reset, configuration and Viterbi sequencing
 
 module fec_tile_ctrl #(
-  parameter int PM_W  = 12,
-  parameter int VAL_W = PM_W - 5
+  parameter int PM_W   = 12,
+  parameter int STEP_W = PM_W - 4
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -30,7 +30,7 @@ module fec_tile_ctrl #(
   output logic [20:0]        poly,
   output logic               forced_label,
   output logic [47:0]        symbols,
-  output logic [6*VAL_W-1:0] vit_values,
+  output logic [16*STEP_W-1:0] vit_tables,
   output logic               bmu_vit_init,
   output logic               pe_vit_start,
   output logic               pe_vit_init,
@@ -115,7 +115,7 @@ module fec_tile_ctrl #(
   assign turbo = mode_q == 2'd2;
 
   // Quantize the symbols of both steps, absent polynomials give zero
-  function automatic logic [VAL_W-1:0] quantize(input logic [7:0] symbol, input logic present);
+  function automatic logic [STEP_W-1:0] quantize(input logic [7:0] symbol, input logic present);
     logic signed [Q_W-1:0] shifted;
     logic signed [Q_W-1:0] low;
     shifted = Q_W'($signed(symbol) >>> (8 - Q_W));
@@ -123,10 +123,30 @@ module fec_tile_ctrl #(
     if (!present)
       quantize = '0;
     else if (shifted < low)
-      quantize = VAL_W'(low);
+      quantize = STEP_W'(low);
     else
-      quantize = VAL_W'(shifted);
+      quantize = STEP_W'(shifted);
   endfunction
+
+  // Branch metric of one step for each of the eight code words
+  logic [STEP_W-1:0] q [6];
+  logic [STEP_W-1:0] step_metric [16];
+
+  always_comb begin
+    for (int j = 0; j < 6; j++)
+      q[j] = quantize(symbols[8*j +: 8], present[j]);
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < 8; c++) begin
+        step_metric[8*t+c] = '0;
+        for (int j = 0; j < 3; j++) begin
+          if (c[j])
+            step_metric[8*t+c] -= q[3*t+j];
+          else
+            step_metric[8*t+c] += q[3*t+j];
+        end
+      end
+    end
+  end
 
   logic [5:0] present;
 
@@ -182,13 +202,14 @@ module fec_tile_ctrl #(
 
   always_ff @(posedge clk_root) begin
     if (run) begin
-      for (int j = 0; j < 6; j++)
-        vit_values[j*VAL_W +: VAL_W] <= quantize(symbols[8*j +: 8], present[j]);
+      for (int c = 0; c < 16; c++)
+        vit_tables[c*STEP_W +: STEP_W] <= step_metric[c];
       stage_stream[2] <= vit_stream_q;
       stage_kind[2] <= vit_kind_q;
       stage_last[2] <= vit_last_q;
       stage_col[2] <= vit_col_q;
       stage_second[2] <= second;
+      bmu_vit_init <= vit_kind_q == 2'd2;
       for (int i = 3; i <= 5; i++) begin
         stage_stream[i] <= stage_stream[i-1];
         stage_kind[i] <= stage_kind[i-1];
@@ -201,7 +222,6 @@ module fec_tile_ctrl #(
 
   // Load the start metrics in the cycle before a codeword's first update.
   // Odd codewords take step 0 alone from the step-a symbols.
-  assign bmu_vit_init = stage_kind[2] == 2'd2;
   assign pe_vit_start = stage_valid[2] && stage_kind[2] != 2'd0;
   assign pe_vit_init = stage_kind[3] == 2'd2;
   assign pe_b_vit_init = stage_kind[4] == 2'd2;

@@ -73,6 +73,7 @@ module fec_tile_turbo_seq (
   // Backward reads, engine and extrinsic sequencing
   output logic        bwd_read,
   output logic [5:0]  bwd_read_addr,
+  output logic        bwd_word_capture,
   output logic        border_load,
   output logic [4:0]  border_read_index,
   output logic        beta_source_word,
@@ -307,39 +308,39 @@ module fec_tile_turbo_seq (
   assign alpha_write = fwd_valid[7] && fwd_odd[7];
   assign alpha_write_addr = fwd_addr[8];
 
-  // Backward pipeline: the engine fields up to index 6, the extrinsic fields up to 10
+  // Backward pipeline: the engine fields up to index 7, the extrinsic fields up to 12
   logic       bwd_go;
-  logic       bwd_valid [2:6];
-  logic       bwd_odd [2:5];
-  logic       bwd_start [2:5];
-  logic       bwd_tail [2:4];
-  logic       bwd_save [2:6];
-  logic [4:0] bwd_save_idx [2:6];
-  logic [1:0] bwd_init;
-  logic [4:0] bwd_border;
-  logic       bwd_blk;
-  logic       bwd_half;
-  logic       ext_go [2:10];
-  logic       ext_odd [2:10];
-  logic       ext_blk [2:10];
-  logic [6:0] ext_nat [2:10];
-  logic       ext_final [2:10];
-  logic [5:0] ext_route [2:9];
+  logic       bwd_valid [2:7];
+  logic       bwd_odd [2:6];
+  logic       bwd_start [2:6];
+  logic       bwd_tail [2:5];
+  logic       bwd_save [2:7];
+  logic [4:0] bwd_save_idx [2:7];
+  logic [1:0] bwd_init [2:3];
+  logic [4:0] bwd_border [2:3];
+  logic       bwd_blk [2:3];
+  logic       bwd_half [2:3];
+  logic       ext_go [2:12];
+  logic       ext_odd [2:12];
+  logic       ext_blk [2:12];
+  logic [6:0] ext_nat [2:12];
+  logic       ext_final [2:12];
+  logic [5:0] ext_route [2:10];
 
   assign bwd_go = run && turbo && tx_valid_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int i = 2; i <= 6; i++)
+      for (int i = 2; i <= 7; i++)
         bwd_valid[i] <= 1'b0;
-      for (int i = 2; i <= 10; i++)
+      for (int i = 2; i <= 12; i++)
         ext_go[i] <= 1'b0;
     end else if (run) begin
       bwd_valid[2] <= bwd_go;
       ext_go[2] <= bwd_go && !tx_tail_q;
-      for (int i = 3; i <= 6; i++)
+      for (int i = 3; i <= 7; i++)
         bwd_valid[i] <= bwd_valid[i-1];
-      for (int i = 3; i <= 10; i++)
+      for (int i = 3; i <= 12; i++)
         ext_go[i] <= ext_go[i-1];
     end
   end
@@ -351,17 +352,21 @@ module fec_tile_turbo_seq (
       bwd_tail[2] <= tx_tail_q;
       bwd_save[2] <= tx_save_q;
       bwd_save_idx[2] <= tx_save_idx_q;
-      bwd_init <= tx_init_q;
-      bwd_border <= tx_border_q;
-      bwd_blk <= tx_blk_q;
-      bwd_half <= tx_half_q;
-      for (int i = 3; i <= 5; i++) begin
+      bwd_init[2] <= tx_init_q;
+      bwd_border[2] <= tx_border_q;
+      bwd_blk[2] <= tx_blk_q;
+      bwd_half[2] <= tx_half_q;
+      bwd_init[3] <= bwd_init[2];
+      bwd_border[3] <= bwd_border[2];
+      bwd_blk[3] <= bwd_blk[2];
+      bwd_half[3] <= bwd_half[2];
+      for (int i = 3; i <= 6; i++) begin
         bwd_odd[i] <= bwd_odd[i-1];
         bwd_start[i] <= bwd_start[i-1];
       end
-      for (int i = 3; i <= 4; i++)
+      for (int i = 3; i <= 5; i++)
         bwd_tail[i] <= bwd_tail[i-1];
-      for (int i = 3; i <= 6; i++) begin
+      for (int i = 3; i <= 7; i++) begin
         bwd_save[i] <= bwd_save[i-1];
         bwd_save_idx[i] <= bwd_save_idx[i-1];
       end
@@ -371,33 +376,34 @@ module fec_tile_turbo_seq (
       ext_final[2] <= tx_final_q;
       ext_route[2] <= {route_backward(tile_index, 1'b1, tx_half_q, tx_perm_q),
                        route_backward(tile_index, 1'b0, tx_half_q, tx_perm_q)};
-      for (int i = 3; i <= 10; i++) begin
+      for (int i = 3; i <= 12; i++) begin
         ext_odd[i] <= ext_odd[i-1];
         ext_blk[i] <= ext_blk[i-1];
         ext_nat[i] <= ext_nat[i-1];
         ext_final[i] <= ext_final[i-1];
       end
-      for (int i = 3; i <= 9; i++)
+      for (int i = 3; i <= 10; i++)
         ext_route[i] <= ext_route[i-1];
     end
   end
 
-  // One alpha word a radix-4 step, read in cycle A
+  // One alpha word a radix-4 step, read in cycle A and kept from the third cycle
   assign bwd_read = bwd_go && !tx_odd_q && !tx_tail_q;
   assign bwd_read_addr = tx_addr_q;
+  assign bwd_word_capture = bwd_valid[3] && !bwd_odd[3];
 
   // Start values, decided in cycle A for both slots
   logic [1:0] start_mode [2];
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      if (!bwd_start[2])
+      if (!bwd_start[3])
         start_mode[e] = START_KEEP;
-      else if (bwd_init == 2'd0)
+      else if (bwd_init[3] == 2'd0)
         start_mode[e] = START_BORDER;
-      else if (bwd_init != 2'd2)
+      else if (bwd_init[3] != 2'd2)
         start_mode[e] = START_ZERO;
-      else if (bwd_tail[2])
+      else if (bwd_tail[3])
         start_mode[e] = START_FLOOR;
       else if (tile_index == 2'd3 && e == 1)
         start_mode[e] = START_KEEP;
@@ -407,22 +413,22 @@ module fec_tile_turbo_seq (
   end
 
   // Cycle A loads both slots' border values, cycle B moves slot 1's forward
-  assign border_load = !bwd_odd[2];
-  assign border_read_index = bwd_border;
+  assign border_load = !bwd_odd[3];
+  assign border_read_index = bwd_border[3];
 
   logic [1:0] second_mode;
   logic [1:0] next_mode;
 
   always_ff @(posedge clk) begin
-    if (run && bwd_valid[2] && !bwd_odd[2])
+    if (run && bwd_valid[3] && !bwd_odd[3])
       second_mode <= start_mode[1];
   end
 
   // Register the start of the slot that enters the beta engine next
   always_comb begin
-    if (!bwd_valid[2])
+    if (!bwd_valid[3])
       next_mode = START_KEEP;
-    else if (bwd_odd[2])
+    else if (bwd_odd[3])
       next_mode = second_mode;
     else
       next_mode = start_mode[0];
@@ -438,42 +444,42 @@ module fec_tile_turbo_seq (
       beta_init <= next_mode != START_KEEP;
       beta_floor <= next_mode == START_FLOOR;
       beta_border <= next_mode == START_BORDER;
-      beta_radix2 <= bwd_valid[2] && bwd_tail[2] && (bwd_odd[2] ? bwd_start[3] : bwd_start[2]);
+      beta_radix2 <= bwd_valid[3] && bwd_tail[3] && (bwd_odd[3] ? bwd_start[4] : bwd_start[3]);
     end
   end
 
   // Branch inputs of the beta engine: from the alpha word, or the tail symbols
-  assign beta_source_word = bwd_odd[2];
-  assign beta_source_tail = bwd_tail[2];
-  assign beta_tail_radix2 = bwd_odd[2] ? bwd_start[3] : bwd_start[2];
-  assign beta_tail_blk = bwd_blk;
-  assign beta_tail_half = bwd_half;
+  assign beta_source_word = bwd_odd[3];
+  assign beta_source_tail = bwd_tail[3];
+  assign beta_tail_radix2 = bwd_odd[3] ? bwd_start[4] : bwd_start[3];
+  assign beta_tail_blk = bwd_blk[3];
+  assign beta_tail_half = bwd_half[3];
 
-  // Slot 0 enters the beta engine three cycles after cycle A, slot 1 a cycle later
-  assign beta_b_radix2 = bwd_tail[4] && (bwd_odd[4] ? bwd_start[5] : bwd_start[4]);
-  assign ext_valid = ext_go[3];
-  assign ext_slot = ext_odd[3];
+  // Slot 0 enters the beta engine four cycles after cycle A, slot 1 a cycle later
+  assign beta_b_radix2 = bwd_tail[5] && (bwd_odd[5] ? bwd_start[6] : bwd_start[5]);
+  assign ext_valid = ext_go[4];
+  assign ext_slot = ext_odd[4];
 
   // Border value of the window start, two cycles after the step's stage A
-  assign border_write = bwd_valid[5] && (bwd_odd[5] ? bwd_save[6] : bwd_save[5]);
-  assign border_write_slot = bwd_odd[5];
-  assign border_write_index = bwd_odd[5] ? bwd_save_idx[6] : bwd_save_idx[5];
+  assign border_write = bwd_valid[6] && (bwd_odd[6] ? bwd_save[7] : bwd_save[6]);
+  assign border_write_slot = bwd_odd[6];
+  assign border_write_index = bwd_odd[6] ? bwd_save_idx[7] : bwd_save_idx[6];
 
-  // Extrinsic values: select at index 9, write bank 2 or 3 at index 10
-  assign bwd_route = ext_route[9];
-  assign le_write = ext_go[10];
-  assign le_write_odd = ext_odd[10];
-  assign le_write_final = ext_final[10];
-  assign le_write_addr = {ext_blk[10], ext_nat[10]};
+  // Extrinsic values: select at index 10, write bank 2 or 3 at index 12
+  assign bwd_route = ext_route[10];
+  assign le_write = ext_go[12];
+  assign le_write_odd = ext_odd[12];
+  assign le_write_final = ext_final[12];
+  assign le_write_addr = {ext_blk[12], ext_nat[12]};
 
   // Busy while a command is in flight
   always_comb begin
     busy = ld_valid_q || ta_valid_q || tx_valid_q || rmw_pending;
     for (int i = 2; i <= 8; i++)
       busy = busy || fwd_valid[i];
-    for (int i = 2; i <= 6; i++)
+    for (int i = 2; i <= 7; i++)
       busy = busy || bwd_valid[i];
-    for (int i = 2; i <= 10; i++)
+    for (int i = 2; i <= 12; i++)
       busy = busy || ext_go[i];
   end
 
