@@ -28,7 +28,7 @@ module fec_bmu #(
   assign generator[1] = poly[13:7];
   assign generator[2] = poly[20:14];
 
-  // Metrics of one turbo step for every label {p == 0, u == 0}
+  // Form one turbo step's metric for every label {p == 0, u == 0}
   function automatic void turbo_step(input logic [VAL_W-1:0] ls, input logic [VAL_W-1:0] lp,
                                      output step_t metric [8]);
     for (int c = 0; c < 8; c++) begin
@@ -54,7 +54,7 @@ module fec_bmu #(
     turbo_step(beta_values[2*VAL_W +: VAL_W], beta_values[3*VAL_W +: VAL_W], beta_second);
   end
 
-  // Step tables by group half: the beta engine takes its second step first
+  // Choose step tables by group half: the beta engine takes its second step first
   step_t table_one [2][8];
   step_t table_two [2][8];
 
@@ -151,7 +151,7 @@ module fec_bmu #(
       end
     end
 
-    // Candidate metrics: the sum of both contexts
+    // Add both contexts into each candidate metric
     for (genvar k = 0; k < 4; k++) begin : g_pe
       for (genvar x = 0; x < 4; x++) begin : g_sum
         logic [BM_W-1:0] sum;

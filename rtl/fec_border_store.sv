@@ -63,7 +63,7 @@ module fec_border_store #(
     end
   end
 
-  // Start vector of the slot in the engine's stage A
+  // Form the start vector of the slot in the engine's stage A
   always_comb begin
     start_metric = '0;
     for (int s = 1; s < 8; s++) begin

@@ -27,7 +27,8 @@ module fec_shuffle #(
 
   localparam logic [PM_W-1:0] FLOOR = PM_W'(-(2 ** (PM_W - 4)));
 
-  // Turbo states of the elements: alpha {k1, g, k0} in groups 0 and 1, beta {g, k0, k1} in groups 2 and 3
+  // Map turbo states to elements: alpha {k1, g, k0} in groups 0 and 1,
+  // beta {g, k0, k1} in groups 2 and 3
   function automatic int alpha_element(input int s);
     return 4 * ((s / 2) % 2) + 2 * (s / 4) + s % 2;
   endfunction
@@ -66,7 +67,7 @@ module fec_shuffle #(
   assign link_v_out = link_out[2];
   assign link_d_out = link_out[3];
 
-  // Local 8-state vectors of the two turbo engines
+  // Form the 8-state vectors of the two turbo engines
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       beta_metric[s*PM_W +: PM_W] = metric[beta_element(s)*PM_W +: PM_W];
@@ -81,7 +82,7 @@ module fec_shuffle #(
     end
   end
 
-  // Candidate metrics of every element in candidate order
+  // Feed every element its candidates in order
   for (genvar g = 0; g < 4; g++) begin : g_group
     for (genvar k = 0; k < 4; k++) begin : g_pe
       for (genvar x = 0; x < 4; x++) begin : g_cand

@@ -53,7 +53,7 @@ module fec_tile_alpha #(
 
   assign alpha_values = terms(gammas[int'(alpha_slot_bmu)*GS_W +: GS_W]);
 
-  // Differences to state 0 of the metrics that enter each step
+  // Subtract state 0 from the metrics that enter each step
   logic [7*PM_W-1:0] differences;
   logic [7*PM_W-1:0] first_differences;
   logic [7*PM_W-1:0] second_differences;
@@ -100,7 +100,7 @@ module fec_tile_alpha #(
       word <= held[WORD_W-1:0];
   end
 
-  // Branch inputs of the beta engine: slot 0 straight from the macro, slot 1 a cycle later
+  // Select the beta engine's branch inputs: slot 0 from the hold register, slot 1 from the kept word
   logic [Q_W-1:0] tail_q [6];
 
   always_comb begin
@@ -120,7 +120,7 @@ module fec_tile_alpha #(
       beta_values = terms(held[7*PM_W +: GS_W]);
   end
 
-  // Alpha differences for the extrinsic unit, one slot a cycle
+  // Pass one slot's differences a cycle to the extrinsic unit
   assign ext_alpha = word[int'(ext_slot)*SLOT_W +: 7*PM_W];
 
 endmodule

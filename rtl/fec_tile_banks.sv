@@ -90,7 +90,7 @@ module fec_tile_banks #(
       saturate = E_W'(v);
   endfunction
 
-  // Read pipeline of the top: register, access, select, output
+  // Pipeline the reads of the top: register, access, select, output
   logic       rd_en_q;
   logic       rd_kind_q;
   logic [9:0] rd_addr_q;
@@ -130,7 +130,7 @@ module fec_tile_banks #(
     end
   end
 
-  // Bank requests
+  // Request the banks
   logic [3:0]  bank_ce;
   logic [3:0]  bank_we;
   logic [7:0]  bank_addr [4];
@@ -219,7 +219,7 @@ module fec_tile_banks #(
       tb_data <= rd_word;
   end
 
-  // Tail symbols of both blocks
+  // Keep the tail symbols of both blocks
   logic [Q_W-1:0] tail [2][12];
 
   always_ff @(posedge clk_turbo) begin
@@ -233,7 +233,7 @@ module fec_tile_banks #(
         tail_symbols[(12*b+i)*Q_W +: Q_W] = tail[b][i];
   end
 
-  // Systematic plus a-priori value of both slots, sent to every tile
+  // Add systematic and a-priori values of both slots for every tile
   logic [63:0]      nat_word;
   logic [63:0]      own_word;
   logic [63:0]      ext_word;
@@ -261,7 +261,7 @@ module fec_tile_banks #(
     end
   end
 
-  // Link traffic: the same word on every link
+  // Send the same traffic word on every link
   logic [TRAFFIC_W-1:0] traffic_in [4];
 
   for (genvar c = 1; c < 4; c++) begin : g_link_traffic
@@ -301,7 +301,7 @@ module fec_tile_banks #(
     end
   end
 
-  // Extrinsic values of the own natural sub-blocks, written two cycles later
+  // Take the extrinsic values of the own natural sub-blocks, written two cycles later
   logic [2*E_W+1:0] le_received;
   logic [2*E_W+1:0] le_pending;
 

@@ -79,7 +79,7 @@ module fec_tile_ctrl #(
     .clk_gated (clk_turbo)
   );
 
-  // Port registers
+  // Register the ports
   logic [1:0] mode_q;
   logic       viterbi;
   logic       vit_valid_q;
@@ -128,7 +128,7 @@ module fec_tile_ctrl #(
       quantize = STEP_W'(shifted);
   endfunction
 
-  // Branch metric of one step for each of the eight code words
+  // Form one step's branch metric for each of the eight code words
   logic [STEP_W-1:0] q [6];
   logic [STEP_W-1:0] step_metric [16];
 
@@ -157,7 +157,7 @@ module fec_tile_ctrl #(
     end
   end
 
-  // Update pipeline: values, branch metrics, stage A, stage B, survivor write
+  // Pipeline the updates: step tables, branch metrics, stage A, stage B, survivor write
   logic       stage_valid [2:5];
   logic       stage_stream [2:5];
   logic [1:0] stage_kind [2:5];
@@ -232,7 +232,7 @@ module fec_tile_ctrl #(
   assign survivor_addr = stage_col[5][8:1];
   assign survivor_second = stage_second[5];
 
-  // Busy while any command is in flight
+  // Report busy while any command is in flight
   assign busy = vit_valid_q || stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5] || busy_units;
 
   always_ff @(posedge clk_root) begin

@@ -106,7 +106,7 @@ module fec_tile_turbo_seq (
   localparam logic [1:0] START_FLOOR = 2'd2;
   localparam logic [1:0] START_BORDER = 2'd3;
 
-  // Port registers
+  // Register the ports
   logic        ld_valid_q;
   logic [1:0]  ld_tile_q;
   logic        ld_slot_q;
@@ -180,7 +180,7 @@ module fec_tile_turbo_seq (
     tx_final_q <= tx_final;
   end
 
-  // Load of one position or tail symbol
+  // Load one position or tail symbol
   logic load_go;
   logic rmw_pending;
 
@@ -213,7 +213,7 @@ module fec_tile_turbo_seq (
   assign load_bank = rmw_pending ? rmw_bank : ld_off_q[0];
   assign load_addr = rmw_pending ? rmw_addr : {ld_blk_q, ld_off_q[7:1]};
 
-  // Sub-block routing over the links
+  // Route sub-blocks over the links
   function automatic logic [2:0] route_forward(input logic [1:0] tile, input logic slot, input logic half,
                                                input logic [23:0] perm);
     logic [2:0] own;
@@ -392,7 +392,7 @@ module fec_tile_turbo_seq (
   assign bwd_read_addr = tx_addr_q;
   assign bwd_word_capture = bwd_valid[3] && !bwd_odd[3];
 
-  // Start values, decided in cycle A for both slots
+  // Decide the start values of both slots in cycle A
   logic [1:0] start_mode [2];
 
   always_comb begin
@@ -448,7 +448,7 @@ module fec_tile_turbo_seq (
     end
   end
 
-  // Branch inputs of the beta engine: from the alpha word, or the tail symbols
+  // Take the beta engine's branch inputs from the alpha word or the tail symbols
   assign beta_source_word = bwd_odd[3];
   assign beta_source_tail = bwd_tail[3];
   assign beta_tail_radix2 = bwd_odd[3] ? bwd_start[4] : bwd_start[3];
@@ -460,19 +460,19 @@ module fec_tile_turbo_seq (
   assign ext_valid = ext_go[4];
   assign ext_slot = ext_odd[4];
 
-  // Border value of the window start, two cycles after the step's stage A
+  // Store the border value two cycles after the step's stage A
   assign border_write = bwd_valid[6] && (bwd_odd[6] ? bwd_save[7] : bwd_save[6]);
   assign border_write_slot = bwd_odd[6];
   assign border_write_index = bwd_odd[6] ? bwd_save_idx[7] : bwd_save_idx[6];
 
-  // Extrinsic values: select at index 10, write bank 2 or 3 at index 12
+  // Select extrinsic values at index 10 and write bank 2 or 3 at index 12
   assign bwd_route = ext_route[10];
   assign le_write = ext_go[12];
   assign le_write_odd = ext_odd[12];
   assign le_write_final = ext_final[12];
   assign le_write_addr = {ext_blk[12], ext_nat[12]};
 
-  // Busy while a command is in flight
+  // Report busy while a command is in flight
   always_comb begin
     busy = ld_valid_q || ta_valid_q || tx_valid_q || rmw_pending;
     for (int i = 2; i <= 8; i++)
