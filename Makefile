@@ -138,8 +138,9 @@ $(TILE)/equivalence/eqcheck.log: $(TILE)/3_place.odb $(TILE)/1_synth.v flow/equi
 	$(call equivalence,$(TILE)/equivalence/job.yaml,$(TILE)/equivalence/eqcheck.log)
 
 doc/images/fec_tile_placed.png: $(TILE)/3_place.def scripts/layout_image.tcl
-	LEVEL=fec_tile DEF_FILE=$(TILE)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEVEL=fec_tile DEF_FILE=$(TILE)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(SRAM_LEFS)" \
 	openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/logs/image.log 2>&1
+	convert $@ -colors 32 $@
 
 # Array synthesis on the tile's abstract
 $(ARRAY)/1_synth.v: $(ARRAY_RTL) $(ARRAY_DESIGN) $(ARRAY_SDC) $(SYNTH_SCRIPT) $(TILE)/views/fec_tile_ss.lib
@@ -147,6 +148,7 @@ $(ARRAY)/1_synth.v: $(ARRAY_RTL) $(ARRAY_DESIGN) $(ARRAY_SDC) $(SYNTH_SCRIPT) $(
 	SYNTH_TOP=fec_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_SDC=constraints/fec_array.func.sdc \
 	SYNTH_LIBS="$(LIB_FILES) $(TILE)/views/fec_tile_ss.lib" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ARRAY)/reports/synth \
 	SYNTH_STAGES=$(ARRAY)/synth_stages SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES=fec_tile \
+	SYNTH_PARAMETERS="PM_W=$(PM_W)" \
 	$(call synthesize,$(ARRAY)/logs/1_synth.log)
 
 # Array layout stages
@@ -162,8 +164,9 @@ $(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb scripts/check_floorpl
 	grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log | tee $@
 
 doc/images/fec_array_placed.png: $(ARRAY)/3_place.def scripts/layout_image.tcl
-	LEVEL=fec_array DEF_FILE=$(ARRAY)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEVEL=fec_array DEF_FILE=$(ARRAY)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" \
 	openroad -no_splash -exit scripts/layout_image.tcl > $(ARRAY)/logs/image.log 2>&1
+	convert $@ -colors 32 $@
 
 # Each stage writes its DEF beside the database
 %.def: %.odb ;

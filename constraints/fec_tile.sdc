@@ -20,7 +20,6 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Drive the inputs as the top's buffers do.

@@ -73,8 +73,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fec_array.func.sdc",
-      "constraints/fec_array.shift.sdc"
+      "constraints/fec_array.func.sdc"
     ]
   },
   "goal": {

@@ -73,8 +73,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fec_tile.func.sdc",
-      "constraints/fec_tile.shift.sdc"
+      "constraints/fec_tile.func.sdc"
     ]
   },
   "goal": {

@@ -13,4 +13,6 @@ Record           Run
 ================ ==============================================================
 ``counts-1.rst`` Cell counts at ``PM_W`` 10 to 13, and the choice of width
 ``tile-1.rst``   First placed tile, and the paths that the RTL has to shorten
+``tile-2.rst``   Placed tile after the RTL's fixes, within the placed target
+``array-1.rst``  First placed top on the placed tile's abstract
 ================ ==============================================================

@@ -72,8 +72,9 @@ if {$level eq "fec_tile"} {
     set utilization_low 44.0
     set utilization_high 54.0
 } else {
-    set utilization_low 20.0
-    set utilization_high 70.0
+    # The top's rows are mostly wiring room for the spine and the channel
+    set utilization_low 10.0
+    set utilization_high 60.0
 }
 check utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
     [format "%.1f%% of the free core (placed, within %.0f to %.0f%%)" $utilization $utilization_low $utilization_high]
