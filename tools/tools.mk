@@ -1,8 +1,10 @@
 # Tool commands of the flow
 
-# Threads and cores of one run
-THREADS ?= 8
-CORES ?= 7-14
+# Threads and cores of one run: eight cores at the top of a large machine,
+# else every core there is
+PROCESSORS := $(shell nproc)
+THREADS ?= $(shell n=$(PROCESSORS); echo $$((n < 8 ? n : 8)))
+CORES ?= $(shell n=$(PROCESSORS); if [ $$n -ge 15 ]; then echo 7-14; else echo 0-$$((n - 1)); fi)
 PIN := taskset -c $(CORES)
 
 # Synthesis: $(call synthesize,LOG)
