@@ -15,4 +15,5 @@ Record           Run
 ``tile-1.rst``   First placed tile, and the paths that the RTL has to shorten
 ``tile-2.rst``   Placed tile after the RTL's fixes, within the placed target
 ``array-1.rst``  First placed top on the placed tile's abstract
+``check-1.rst``  The floorplan check failing on bad databases
 ================ ==============================================================
