@@ -16,4 +16,5 @@ Record           Run
 ``tile-2.rst``   Placed tile after the RTL's fixes, within the placed target
 ``array-1.rst``  First placed top on the placed tile's abstract
 ``check-1.rst``  The floorplan check failing on bad databases
+``clock-1.rst``  First clock tree of the tile, and what it costs the link outputs
 ================ ==============================================================
