@@ -657,6 +657,12 @@ trunk runs up the spine from the south edge. The clock gates of the RTL
 stay in place through synthesis and placement, so the placed timing already
 sees them.
 
+The tile's own tree is built from the tap with LVT buffers (BUFx4, BUFx8 and
+BUFx12f) on M5 wire values. Its first build (run ``clock-1``) has 333
+buffers and a mean latency of 307 ps at the registers, and holds the
+path-metric and stage-A registers within 7 ps of that mean, inside the 20 ps
+that the link budget allows.
+
 Power grid
 ----------
 
