@@ -8,15 +8,16 @@ include tools/tools.mk
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PM_W ?= 10
 
-# Kit views at the slow corner, three threshold flavours
+# Kit views of a corner, three threshold flavours; the flow works at SS
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS := SLVT LVT RVT
-export LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
-	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VT_FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIB_FILES := $(call corner_libs,SS)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -50,9 +51,9 @@ tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-clock: $(TILE)/4_clock.odb
-tile-views: $(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib
+tile-views: $(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib $(TILE)/views/fec_tile_tt.lib $(TILE)/views/fec_tile_ff.lib
 tile-check: $(TILE)/reports/check_floorplan.rpt
-tile-equivalence: $(TILE)/equivalence/eqcheck.log
+tile-equivalence: $(TILE)/equivalence/passed
 tile-image: doc/images/fec_tile_placed.png
 
 array: array-place array-check
@@ -119,10 +120,15 @@ $(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/fec_tile/setup.tcl flow/fec_ti
 $(TILE)/4_clock.odb: $(TILE)/3_place.odb flow/fec_tile/setup.tcl flow/fec_tile/clock.tcl
 	$(call layout,flow/fec_tile/clock.tcl,$(TILE)/logs/4_clock.log)
 
-# Abstract of the placed tile for the top
+# Abstract and timing views of the placed tile for the top, one session a corner
 $(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib &: $(TILE)/3_place.odb flow/fec_tile/views.tcl
 	mkdir -p $(TILE)/views
-	$(call layout,flow/fec_tile/views.tcl,$(TILE)/logs/views.log)
+	VIEW_CORNER=ss $(call layout,flow/fec_tile/views.tcl,$(TILE)/logs/views_ss.log)
+
+$(TILE)/views/fec_tile_%.lib: $(TILE)/3_place.odb flow/fec_tile/views.tcl
+	mkdir -p $(TILE)/views
+	VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	$(call layout,flow/fec_tile/views.tcl,$(TILE)/logs/views_$*.log)
 
 $(TILE)/reports/check_floorplan.rpt: $(TILE)/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=fec_tile DATABASE=$(TILE)/3_place.odb $(call layout,scripts/check_floorplan.tcl,$(TILE)/logs/check_floorplan.log) \
@@ -130,12 +136,14 @@ $(TILE)/reports/check_floorplan.rpt: $(TILE)/3_place.odb scripts/check_floorplan
 	grep -E "^(PASS|FAIL|check_floorplan)" $(TILE)/logs/check_floorplan.log | tee $@
 
 # Equivalence of the placed netlist with the RTL, scan held off
-$(TILE)/equivalence/eqcheck.log: $(TILE)/3_place.odb $(TILE)/1_synth.v flow/equivalence_netlist.tcl tools/eqcheck_job.sh
+$(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v flow/equivalence_netlist.tcl tools/eqcheck_job.sh
 	rm -rf $(TILE)/equivalence && mkdir -p $(TILE)/equivalence/inputs
 	$(call layout,flow/equivalence_netlist.tcl,$(TILE)/logs/equivalence_netlist.log)
 	SYNTH_BLACKBOXES= $(call reference,fec_tile,$(TILE)/equivalence/inputs/reference.v,$(TILE)/logs/reference.log,-G PM_W=$(PM_W) $(TILE_RTL),scan_out)
 	sh tools/eqcheck_job.sh fec_tile $(TILE)/equivalence $(TILE)/synth_stages > $(TILE)/equivalence/job.yaml
-	$(call equivalence,$(TILE)/equivalence/job.yaml,$(TILE)/equivalence/eqcheck.log)
+	$(call equivalence,$(TILE)/equivalence/job.yaml,$(TILE)/logs/eqcheck.log) \
+	  || (tail -n 5 $(TILE)/logs/eqcheck.log; exit 1)
+	touch $@
 
 doc/images/fec_tile_placed.png: $(TILE)/3_place.def scripts/layout_image.tcl
 	LEVEL=fec_tile DEF_FILE=$(TILE)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(SRAM_LEFS)" \

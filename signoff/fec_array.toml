@@ -29,7 +29,7 @@ model = ["models/fakeram7_64x256.v"]
 name = "fec_tile"
 lef = "build/fec_tile/views/fec_tile.lef"
 gds = "build/fec_tile/6_final.gds"
-lib = { slow = "build/fec_tile/views/fec_tile_ss.lib" }
+lib = { slow = "build/fec_tile/views/fec_tile_ss.lib", typical = "build/fec_tile/views/fec_tile_tt.lib", fast = "build/fec_tile/views/fec_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

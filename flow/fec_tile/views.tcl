@@ -9,7 +9,10 @@ source flow/fec_tile/setup.tcl
 # Time the placed tile with an ideal clock, as the top's tree will feed it
 estimate_parasitics -placement
 
-# Write the abstract and the slow-corner view
+# Write the corner's timing view, and the abstract with the slow one
 file mkdir $::env(RESULTS_DIR)/views
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/views/fec_tile.lef
-write_timing_model -library_name fec_tile_ss $::env(RESULTS_DIR)/views/fec_tile_ss.lib
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name fec_tile_$corner $::env(RESULTS_DIR)/views/fec_tile_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/views/fec_tile.lef
+}
