@@ -1,7 +1,6 @@
 #!/bin/sh
-# Equivalence job of one level: TOP FOLDER STAGES
-# The folder holds inputs/reference.v, inputs/reference.v.boxes and
-# inputs/netlist.v; the synthesis stages are copied beside them as hints.
+# Equivalence job of one level
+# Usage: eqcheck_job.sh TOP FOLDER STAGES
 set -e
 top=$1
 folder=$2
@@ -20,7 +19,9 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: free
+reset: {rst_n: 0}
+reset_cycles: 16
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
