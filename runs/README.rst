@@ -8,13 +8,14 @@ before the clock tree. Overflow is the global placer's density overflow
 before the router runs. Areas are in um2 and include the SRAMs or tiles;
 cells count every instance but taps.
 
-================ ==============================================================
-Record           Run
-================ ==============================================================
-``counts-1.rst`` Cell counts at ``PM_W`` 10 to 13, and the choice of width
-``tile-1.rst``   First placed tile, and the paths that the RTL has to shorten
-``tile-2.rst``   Placed tile after the RTL's fixes, within the placed target
-``array-1.rst``  First placed top on the placed tile's abstract
-``check-1.rst``  The floorplan check failing on bad databases
-``clock-1.rst``  First clock tree of the tile, and what it costs the link outputs
-================ ==============================================================
+===================== ================================================================
+Record                Run
+===================== ================================================================
+``counts-1.rst``      Cell counts at ``PM_W`` 10 to 13, and the choice of width
+``tile-1.rst``        First placed tile, and the paths that the RTL has to shorten
+``tile-2.rst``        Placed tile after the RTL's fixes, within the placed target
+``array-1.rst``       First placed top on the placed tile's abstract
+``check-1.rst``       The floorplan check failing on bad databases
+``clock-1.rst``       First clock tree of the tile, and what it costs the link outputs
+``equivalence-1.rst`` The placed tile proved against its RTL
+===================== ================================================================
