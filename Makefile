@@ -57,7 +57,7 @@ tile-equivalence: $(TILE)/equivalence/passed
 tile-image: doc/images/fec_tile_placed.png
 
 array: array-place array-check
-array-synth: $(ARRAY)/1_synth.v
+array-synth: $(ARRAY)/1_synth.v tile-views
 array-floorplan: $(ARRAY)/2_floorplan.odb
 array-place: $(ARRAY)/3_place.odb
 array-check: $(ARRAY)/reports/check_floorplan.rpt
