@@ -46,6 +46,7 @@ module fec_turbo_read (
   logic             word_end;
   logic             word_blk;
 
+  logic             shifted;
   logic [3:0]       in_flight;
   logic [5:0]       committed;
   logic             issue;
@@ -69,8 +70,11 @@ module fec_turbo_read (
   assign committed = {2'b00, in_flight} + {1'b0, word_count} + (td_valid ? 6'd16 : 6'd0);
   assign issue = run && reading && (committed < 6'd32);
 
-  // Returned decisions of the read's slot, offsets j and j + 1
-  assign arrive = run && pipe_valid[DEPTH];
+  // Take the returned decisions in the cycle after the read reaches the last
+  // stage, stall or not. The tile counts its latency on its own copy of the
+  // run enable, one cycle later, so the next read can replace the data in the
+  // second cycle.
+  assign arrive = shifted && pipe_valid[DEPTH];
   assign arrive_data = rd_data[pipe_tile[DEPTH]];
   assign arrive_bits = pipe_slot[DEPTH] ? {arrive_data[3], arrive_data[1]} : {arrive_data[2], arrive_data[0]};
 
@@ -117,6 +121,7 @@ module fec_turbo_read (
     if (!rst_n) begin
       rd_en <= 4'd0;
       rd_addr <= 10'd0;
+      shifted <= 1'b0;
       pipe_valid <= '0;
       for (int d = 0; d <= DEPTH; d++) begin
         pipe_tile[d] <= 2'd0;
@@ -124,20 +129,23 @@ module fec_turbo_read (
         pipe_end[d] <= 1'b0;
         pipe_blk[d] <= 1'b0;
       end
-    end else if (run) begin
-      rd_en <= issue ? (4'd1 << sub[2:1]) : 4'd0;
-      if (issue)
-        rd_addr <= {2'b00, blk, pair};
-      pipe_valid <= {pipe_valid[DEPTH-1:0], issue};
-      pipe_tile[0] <= sub[2:1];
-      pipe_slot[0] <= sub[0];
-      pipe_end[0] <= block_end;
-      pipe_blk[0] <= blk;
-      for (int d = 1; d <= DEPTH; d++) begin
-        pipe_tile[d] <= pipe_tile[d-1];
-        pipe_slot[d] <= pipe_slot[d-1];
-        pipe_end[d] <= pipe_end[d-1];
-        pipe_blk[d] <= pipe_blk[d-1];
+    end else begin
+      shifted <= run;
+      if (run) begin
+        rd_en <= issue ? (4'd1 << sub[2:1]) : 4'd0;
+        if (issue)
+          rd_addr <= {2'b00, blk, pair};
+        pipe_valid <= {pipe_valid[DEPTH-1:0], issue};
+        pipe_tile[0] <= sub[2:1];
+        pipe_slot[0] <= sub[0];
+        pipe_end[0] <= block_end;
+        pipe_blk[0] <= blk;
+        for (int d = 1; d <= DEPTH; d++) begin
+          pipe_tile[d] <= pipe_tile[d-1];
+          pipe_slot[d] <= pipe_slot[d-1];
+          pipe_end[d] <= pipe_end[d-1];
+          pipe_blk[d] <= pipe_blk[d-1];
+        end
       end
     end
   end
