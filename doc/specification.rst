@@ -407,7 +407,10 @@ Decisions are read out 16 cycles after the pair's last backward command. For
 block b and sub-block s, the top reads offset pairs j = 0, 2, 4 and so on
 from tile s / 2 with ``tb_rd_kind`` 1 and ``tb_rd_addr`` = 128 b + j / 2,
 one read a cycle, and keeps the two decisions of slot s mod 2. Block A is
-read before block B, in natural order.
+read before block B, in natural order. The top takes the data of a read in
+the cycle after its fifth run cycle, whether or not the array runs in that
+cycle. The tiles count the latency on their registered copy of ``ctl_run``,
+so after a stall the next read can return one cycle later.
 
 Tile interface
 --------------
