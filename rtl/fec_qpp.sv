@@ -101,7 +101,9 @@ module fec_qpp (
     return result;
   endfunction
 
-  // Natural sub-block of interleaved sub-block s is q + s a mod 8
+  // Natural sub-block of interleaved sub-block s is q + s a mod 8, where
+  // a = f1 + 2 f2 i mod 8, because pi(s W + i) - pi(i) = s W (f1 + 2 f2 i)
+  // modulo K when W is a multiple of 8
   function automatic logic [23:0] permutation(logic [2:0] q, logic [2:0] a);
     logic [23:0] result;
     for (int s = 0; s < 8; s++)

@@ -443,7 +443,8 @@ module fec_turbo_ctrl #(
     .window_end   (bwd_window_end)
   );
 
-  // Align the descriptors with the generators
+  // Delay the descriptors by two stages, so that the backward generator can
+  // load the end of a window two cycles ahead of its first command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fwd1 <= '0;

@@ -43,6 +43,10 @@ module fec_turbo_load (
   // Bytes still needed for the current item
   assign need = (in_tail ? 2'd1 : 2'd3) - have;
   assign enough = sb_count >= {2'b00, need};
+
+  // Issue no command in the run cycle after a slot-1 position, because the
+  // tile writes that position back by read-modify-write. Collect the bytes of
+  // an item that the parser offers in pieces.
   assign issue = run && active && !hold && enough;
   assign collect = run && active && !enough && (sb_count != 4'd0);
 
