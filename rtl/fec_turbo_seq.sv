@@ -46,6 +46,9 @@ module fec_turbo_seq #(
   logic [7:0] next_base;
   logic [7:0] next_first;
   logic [2:0] count;
+  logic       count_last;
+  logic       window_pen;
+  logic       period_last;
 
   mode_t      mode_next;
   logic       active_next;
@@ -64,8 +67,7 @@ module fec_turbo_seq #(
   logic       new_window;
   logic       new_period;
   logic       first_window;
-  logic       step_end;
-  logic       period_last;
+  logic       period_last_next;
   logic [3:0] radix4_final;
   logic [7:0] period_first;
   logic [6:0] span_regular;
@@ -73,8 +75,6 @@ module fec_turbo_seq #(
 
   // Window bounds in radix-4 steps
   assign radix4_final = REVERSE ? 4'd0 : top;
-  assign step_end = odd && (radix4 == radix4_final);
-  assign period_last = (half == last_half) && (blk || !two);
   assign period_first = REVERSE ? {3'b000, win_top, 1'b0} : 8'd0;
 
   // First step of the next window, worked out while the current one runs.
@@ -124,7 +124,7 @@ module fec_turbo_seq #(
           if (!odd) begin
             odd_next = 1'b1;
             step_next = step + 8'd1;
-          end else if (!step_end) begin
+          end else if (!window_end) begin
             odd_next = 1'b0;
             radix4_next = REVERSE ? radix4 - 4'd1 : radix4 + 4'd1;
             step_next = REVERSE ? step - 8'd3 : step + 8'd1;
@@ -137,28 +137,26 @@ module fec_turbo_seq #(
             end else begin
               new_period = 1'b1;
             end
-          end else if (window == win_pen) begin
+          end else if (window_pen) begin
             mode_next = MODE_GAP;
             count_next = 3'd0;
             odd_next = 1'b0;
           end else begin
             new_window = 1'b1;
-            top_next = win_top;
           end
         end
 
         MODE_GAP: begin
           odd_next = !odd;
-          if (count == 3'd3) begin
+          if (count_last) begin
             new_window = 1'b1;
-            top_next = last_top;
           end else begin
             count_next = count + 3'd1;
           end
         end
 
         default: begin
-          if (count == pad - 3'd1) begin
+          if (count_last) begin
             if (period_last)
               active_next = 1'b0;
             else
@@ -177,25 +175,29 @@ module fec_turbo_seq #(
       end
     end
 
-    // Start the next window, or window 0 of a new period
+    // Start the next window, or window 0 of a new period. The values come
+    // from registers alone: a window after the gap is the last one, and a
+    // new window of the same period continues from the current base.
     if (new_period) begin
       mute_next = blk_next && !two;
       window_next = 3'd0;
-      top_next = win_top;
       base_next = 8'd0;
-      step_next = period_first;
     end else if (new_window) begin
       window_next = window + 3'd1;
       base_next = next_base;
-      step_next = next_first;
     end
 
     if (new_period || new_window) begin
       mode_next = MODE_WINDOW;
       odd_next = 1'b0;
-      radix4_next = REVERSE ? top_next : 4'd0;
+      top_next = (mode == MODE_GAP) ? last_top : win_top;
+      radix4_next = REVERSE ? ((mode == MODE_GAP) ? last_top : win_top) : 4'd0;
+      step_next = (active && (mode == MODE_GAP || (mode == MODE_WINDOW && !window_last))) ? next_first : period_first;
     end
   end
+
+  // Last period of the pair, known from the start of the period
+  assign period_last_next = (half_next == last_half) && (blk_next || !two);
 
   // Window count for the alpha slots, muted periods excluded
   always_comb begin
@@ -234,6 +236,9 @@ module fec_turbo_seq #(
       radix4 <= 4'd0;
       odd <= 1'b0;
       count <= 3'd0;
+      count_last <= 1'b0;
+      window_pen <= 1'b0;
+      period_last <= 1'b0;
       slot <= 2'd0;
       cmd <= 1'b0;
       tail <= 1'b0;
@@ -258,6 +263,9 @@ module fec_turbo_seq #(
       radix4 <= radix4_next;
       odd <= odd_next;
       count <= count_next;
+      count_last <= (mode_next == MODE_GAP) ? (count_next == 3'd3) : (count_next == pad - 3'd1);
+      window_pen <= (window_next == win_pen);
+      period_last <= period_last_next;
       slot <= slot_next;
       window_last <= window_last_next;
       cmd <= active_next && (mode_next == MODE_WINDOW) && !mute_next;
