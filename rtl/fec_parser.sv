@@ -47,10 +47,11 @@ module fec_parser (
 
   state_t state;
 
-  logic [63:0] in_data [2];
-  logic [1:0]  in_last;
-  logic        in_wr;
-  logic        in_rd;
+  logic [63:0] in_data [3];
+  logic [2:0]  in_last;
+  logic [1:0]  in_wr;
+  logic [1:0]  in_rd;
+  logic [1:0]  in_next;
   logic [1:0]  in_count;
   logic [1:0]  in_count_next;
   logic        in_push;
@@ -72,29 +73,24 @@ module fec_parser (
   logic [3:0]  code_q;
   logic [3:0]  head_code;
 
-  logic [7:0]  buf_byte [16];
-  logic [3:0]  rd_ptr;
-  logic [4:0]  buf_count;
-  logic [4:0]  real_count;
-  logic [1:0]  half_last;
-  logic        tlast_seen;
+  logic [2:0]  byte_off;
+  logic        tlast_gone;
   logic        taken_last;
   logic        body_vit;
   logic        mal_q;
   logic        err_q;
 
-  logic [4:0]  fill_sum;
-  logic        space;
-  logic        wr_half;
-  logic        fill_real;
-  logic        fill_zero;
+  logic        second_ours;
+  logic [4:0]  real_avail;
   logic [3:0]  take;
   logic        done;
-  logic        last_half;
+  logic [3:0]  end_off;
+  logic        head_done;
+  logic        last_in_second;
   logic        taken_in_last;
   logic        early;
   logic        late;
-  logic [4:0]  real_left;
+  logic [63:0] next_data;
 
   // a length from 1 to 6
   function automatic logic length_bad(input logic [11:0] n);
@@ -168,11 +164,13 @@ module fec_parser (
     header_code = code;
   endfunction
 
-  // input buffer of two beats
+  // input buffer of three beats, so that a registered ready keeps up with
+  // six body bytes a cycle
   assign in_push = s_axis_tvalid && s_axis_tready;
   assign in_valid = (in_count != 2'd0);
   assign head_data = in_data[in_rd];
   assign head_last = in_last[in_rd];
+  assign in_next = (in_rd == 2'd2) ? 2'd0 : in_rd + 2'd1;
   assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
 
   // close the port behind a header that must wait for the array
@@ -183,24 +181,24 @@ module fec_parser (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_wr <= 1'b0;
-      in_rd <= 1'b0;
+      in_wr <= 2'd0;
+      in_rd <= 2'd0;
       in_count <= 2'd0;
       ready_q <= 1'b0;
       hold_q <= 1'b0;
       port_header <= 1'b1;
     end else begin
       if (in_push) begin
-        in_wr <= !in_wr;
+        in_wr <= (in_wr == 2'd2) ? 2'd0 : in_wr + 2'd1;
         in_last[in_wr] <= s_axis_tlast;
         port_header <= s_axis_tlast;
       end
       if (in_pop) begin
-        in_rd <= !in_rd;
+        in_rd <= in_next;
       end
       in_count <= in_count_next;
       hold_q <= hold_next;
-      ready_q <= (in_count_next != 2'd2) && !hold_next;
+      ready_q <= (in_count_next != 2'd3) && !hold_next;
     end
   end
 
@@ -214,78 +212,63 @@ module fec_parser (
 
   assign head_code = header_code(head_data, head_last, cfg_mode);
 
-  // byte buffer
-  assign fill_sum = buf_count + {2'b00, rd_ptr[2:0]};
-  assign space = (fill_sum <= 5'd8);
-  assign wr_half = (fill_sum == 5'd0) ? rd_ptr[3] : !rd_ptr[3];
-  assign fill_real = (state == ST_BODY) && space && !tlast_seen && in_valid;
-  assign fill_zero = (state == ST_BODY) && space && tlast_seen;
+  // Body bytes are read from the input buffer at a byte offset. Bytes past
+  // the packet's tlast beat read as zero erasures.
+  assign second_ours = (in_count >= 2'd2) && !head_last;
+  assign real_avail = (tlast_gone || !in_valid) ? 5'd0 : (5'd8 - {2'b00, byte_off}) + (second_ours ? 5'd8 : 5'd0);
   assign take = (state != ST_BODY) ? 4'd0 : (body_vit ? vit_take : tc_take);
   assign done = (state == ST_BODY) && (body_vit ? vit_done : tc_done);
+  assign end_off = {1'b0, byte_off} + take;
+  assign head_done = (state == ST_BODY) && !tlast_gone && in_valid && end_off[3];
+
+  assign next_data = in_data[in_next];
 
   always_comb begin
+    logic [3:0] pos;
     for (int i = 0; i < 8; i++) begin
-      sb_data[8 * i +: 8] = buf_byte[rd_ptr + 4'(i)];
+      pos = {1'b0, byte_off} + 4'(i);
+      if (tlast_gone || (pos[3] && !second_ours)) begin
+        sb_data[8 * i +: 8] = 8'd0;
+      end else begin
+        sb_data[8 * i +: 8] = pos[3] ? next_data[8 * pos[2:0] +: 8] : head_data[8 * pos[2:0] +: 8];
+      end
     end
   end
 
-  assign sb_count = (buf_count >= 5'd8) ? 4'd8 : buf_count[3:0];
+  assign sb_count = (tlast_gone || (in_valid && head_last) || (real_avail >= 5'd8)) ? 4'd8 : real_avail[3:0];
 
   // detect early and late ends
-  assign last_half = (({1'b0, rd_ptr[2:0]} + take) > 4'd8) ? !rd_ptr[3] : rd_ptr[3];
-  assign taken_in_last = (take != 4'd0) ? half_last[last_half] : taken_last;
-  assign early = ({1'b0, take} > real_count);
+  assign last_in_second = (end_off > 4'd8);
+  assign taken_in_last = (take == 4'd0) ? taken_last : (tlast_gone || (last_in_second ? !second_ours || in_last[in_next] : head_last));
+  assign early = ({1'b0, take} > real_avail);
   assign late = done && !taken_in_last;
-  assign real_left = early ? 5'd0 : real_count - {1'b0, take};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_ptr <= 4'd0;
-      buf_count <= 5'd0;
-      real_count <= 5'd0;
-      half_last <= 2'b00;
-      tlast_seen <= 1'b0;
+      byte_off <= 3'd0;
+      tlast_gone <= 1'b0;
       taken_last <= 1'b0;
       mal_q <= 1'b0;
     end else if (state == ST_DISPATCH) begin
-      rd_ptr <= 4'd0;
-      buf_count <= 5'd0;
-      real_count <= 5'd0;
-      tlast_seen <= hdr_last_q;
+      byte_off <= 3'd0;
+      tlast_gone <= hdr_last_q;
       taken_last <= 1'b0;
       if (vit_start || tc_start) begin
         mal_q <= 1'b0;
       end
     end else if (state == ST_BODY) begin
-      if (done) begin
-        rd_ptr <= 4'd0;
-        buf_count <= 5'd0;
-        real_count <= 5'd0;
-      end else begin
-        rd_ptr <= rd_ptr + take;
-        buf_count <= buf_count - {1'b0, take} + ((fill_real || fill_zero) ? 5'd8 : 5'd0);
-        real_count <= real_left + (fill_real ? 5'd8 : 5'd0);
-      end
-      if (fill_real || fill_zero) begin
-        half_last[wr_half] <= fill_zero || head_last;
-      end
-      if (fill_real && head_last) begin
-        tlast_seen <= 1'b1;
+      byte_off <= end_off[2:0];
+      if (head_done && head_last) begin
+        tlast_gone <= 1'b1;
       end
       if (take != 4'd0) begin
-        taken_last <= half_last[last_half];
+        taken_last <= taken_in_last;
       end
       if (early || late) begin
         mal_q <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_real || fill_zero) begin
-      for (int i = 0; i < 8; i++) begin
-        buf_byte[{wr_half, 3'(i)}] <= fill_real ? head_data[8 * i +: 8] : 8'd0;
-      end
+    end else begin
+      byte_off <= 3'd0;
     end
   end
 
@@ -324,7 +307,7 @@ module fec_parser (
         release_hold = err_ack;
       end
       ST_BODY: begin
-        in_pop = fill_real;
+        in_pop = head_done;
       end
       ST_DROP: begin
         in_pop = in_valid;
@@ -379,7 +362,7 @@ module fec_parser (
         end
         ST_BODY: begin
           if (done) begin
-            state <= (tlast_seen || (fill_real && head_last)) ? ST_HEADER : ST_DROP;
+            state <= (tlast_gone || (head_done && head_last)) ? ST_HEADER : ST_DROP;
           end
         end
         ST_DROP: begin

@@ -35,10 +35,6 @@ package fec_top_pkg;
     logic        stream;
     logic        first;
     logic        init;
-    logic        pair;
-    logic [11:0] length;
-    logic [3:0]  tag;
-    logic        pid;
     logic [47:0] sym;
   } vit_item_t;
 

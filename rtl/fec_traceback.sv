@@ -79,9 +79,10 @@ module fec_traceback
   rd_tag_t     tag_tile;
   rd_tag_t     tag_pipe [READ_DELAY];
   rd_tag_t     col_tag;
+  logic        col_here;
 
-  // column and traceback stages
-  logic [255:0] col_q;
+  // traceback stages
+  logic [255:0] col;
   logic [5:0]   state_r [2];
   logic [5:0]   a_state;
   logic [1:0]   a_x1;
@@ -257,7 +258,6 @@ module fec_traceback
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_tile <= '0;
-      col_tag <= '0;
       for (int i = 0; i < READ_DELAY; i++) begin
         tag_pipe[i] <= '0;
       end
@@ -269,25 +269,23 @@ module fec_traceback
         for (int i = 1; i < READ_DELAY; i++) begin
           tag_pipe[i] <= tag_pipe[i - 1];
         end
-        col_tag <= tag_pipe[READ_DELAY - 1];
       end
     end
   end
 
-  // capture the gathered column
-  always_ff @(posedge clk) begin
-    if (run_tile && tag_pipe[READ_DELAY - 1].valid) begin
-      col_q <= tb_data;
-    end
-  end
+  // The tiles hold tb_data until the next read returns, so the column is
+  // used straight from their port registers.
+  assign col_tag = tag_pipe[READ_DELAY - 1];
+  assign col_here = run_tile && col_tag.valid;
+  assign col = tb_data;
 
   // stage A: decision of the second update and candidates of the first
   assign a_state = col_tag.first ? 6'd0 : state_r[col_tag.stream];
-  assign a_x1 = col_tag.half ? 2'd0 : col_q[{a_state[1:0], 1'b1, a_state[3:2], a_state[5:4], 1'b0} +: 2];
+  assign a_x1 = col_tag.half ? 2'd0 : col[{a_state[1:0], 1'b1, a_state[3:2], a_state[5:4], 1'b0} +: 2];
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      a_cand[2 * x +: 2] = col_q[{2'(x), 1'b0, a_state[1:0], a_state[3:2], 1'b0} +: 2];
+      a_cand[2 * x +: 2] = col[{2'(x), 1'b0, a_state[1:0], a_state[3:2], 1'b0} +: 2];
     end
   end
 
@@ -418,7 +416,7 @@ module fec_traceback
           end
         end
         RB_WAIT: begin
-          if (run_tile && tag_pipe[READ_DELAY - 1].valid && tag_pipe[READ_DELAY - 1].readback) begin
+          if (col_here && col_tag.readback) begin
             rb_beat <= 3'd0;
             rb_state <= RB_EMIT;
           end
@@ -442,7 +440,7 @@ module fec_traceback
 
   // beat to the output unit
   assign beat_valid = rb_push || vit_beat;
-  assign beat_data = rb_push ? col_q[32 * rb_beat +: 32] : vit_data;
+  assign beat_data = rb_push ? col[32 * rb_beat +: 32] : vit_data;
   assign beat_last = rb_push ? ((rb_left == 9'd0) && (rb_beat == 3'd7)) : (ro[sel].final_tb && last_beat);
   assign beat_user = rb_push ? {4'd0, 1'b0, rb_stream, 2'd2} : {ro[sel].tag, pkt_malformed[ro[sel].pid], sel, 2'd0};
 

@@ -91,14 +91,6 @@ module fec_viterbi_sched
   logic        take_item;
   logic        load_ok;
   logic [10:0] eu;
-  logic [8:0]  base_eff;
-  logic [10:0] ulast_eff;
-  logic [4:0]  slides_eff;
-  logic [6:0]  btot_eff;
-  logic [4:0]  lbits_eff;
-  logic [3:0]  tag_eff;
-  logic        pid_eff;
-  logic        odd_eff;
   logic [10:0] head_updates;
   logic [8:0]  head_cols;
   logic [11:0] head_bits;
@@ -177,10 +169,6 @@ module fec_viterbi_sched
     new_item.stream = pf_cur;
     new_item.first = pf_first[pf_cur];
     new_item.init = cur_single;
-    new_item.pair = pf_pair;
-    new_item.length = pf_length[pf_cur];
-    new_item.tag = pf_tag[pf_cur];
-    new_item.pid = cur_pid;
     new_item.sym = item_sym;
   end
 
@@ -269,47 +257,43 @@ module fec_viterbi_sched
   assign load_ok = !stream_busy || match;
   assign cmd_full = load ? load_ok : cmd_full_q;
 
-  // codeword sizes of a first item
-  assign head_updates = head.length[11:1];
+  // Sizes of a codeword at its first item. The next packet starts only after
+  // the issue stage has taken this packet's items, so the prefetch registers
+  // still hold them.
+  assign head_updates = pf_length[tp][11:1];
   assign head_cols = 9'(({1'b0, head_updates} + 12'd1) >> 1);
-  assign head_bits = head.length - 12'd6;
+  assign head_bits = pf_length[tp] - 12'd6;
 
+  // A codeword has at least three updates, so its first item is never its
+  // last and never ends a traceback window. Jobs use the stored values only.
   assign eu = head.first ? 11'd0 : upd[tp];
-  assign base_eff = head.first ? col_ptr[tp] : base[tp];
-  assign ulast_eff = head.first ? head_updates - 11'd1 : upd_last[tp];
-  assign slides_eff = head.first ? 5'd0 : slides[tp];
-  assign btot_eff = head.first ? 7'(({1'b0, head_bits} + 13'd31) >> 5) : beats_total[tp];
-  assign lbits_eff = head.first ? head_bits[4:0] : last_bits[tp];
-  assign tag_eff = head.first ? head.tag : cw_tag[tp];
-  assign pid_eff = head.first ? head.pid : cw_pid[tp];
-  assign odd_eff = head.first ? head.length[0] : cw_odd[tp];
   assign is_update = !head.init;
-  assign col = base_eff + eu[9:1];
-  assign last_upd = (eu == ulast_eff);
+  assign col = (head.first ? col_ptr[tp] : base[tp]) + eu[9:1];
+  assign last_upd = !head.first && (upd[tp] == upd_last[tp]);
 
   // traceback jobs
-  assign sliding = is_update && (eu[5:0] == 6'd63) && (eu[10:6] != 5'd0) && !last_upd;
-  assign final_job = is_update && last_upd;
-  assign final_reads = 7'({1'b0, eu[10:1]} + 11'd1 - {1'b0, slides_eff, 5'd0});
-  assign final_beats = 4'(btot_eff - {slides_eff, 2'b00});
+  assign sliding = !head.first && (upd[tp][5:0] == 6'd63) && (upd[tp][10:6] != 5'd0) && !last_upd;
+  assign final_job = !head.first && last_upd;
+  assign final_reads = 7'({1'b0, upd[tp][10:1]} + 11'd1 - {1'b0, slides[tp], 5'd0});
+  assign final_beats = 4'(beats_total[tp] - {slides[tp], 2'b00});
 
   assign job_valid = take_item && (sliding || final_job);
   assign job_stream = tp;
 
   always_comb begin
     job.col = col;
-    job.pos = eu[6:1];
+    job.pos = upd[tp][6:1];
     job.reads = sliding ? 7'd64 : final_reads;
     job.final_tb = final_job;
-    job.half = final_job && !eu[0];
-    job.step0 = odd_eff && (slides_eff == 5'd0);
+    job.half = final_job && !upd[tp][0];
+    job.step0 = cw_odd[tp] && (slides[tp] == 5'd0);
     job.beats = sliding ? 4'd4 : final_beats;
-    job.group = slides_eff[0];
-    job.odd = odd_eff;
-    job.first = (slides_eff == 5'd0);
-    job.last_bits = lbits_eff;
-    job.tag = tag_eff;
-    job.pid = pid_eff;
+    job.group = slides[tp][0];
+    job.odd = cw_odd[tp];
+    job.first = (slides[tp] == 5'd0);
+    job.last_bits = last_bits[tp];
+    job.tag = cw_tag[tp];
+    job.pid = cw_pid[tp];
   end
 
   always_ff @(posedge clk) begin
@@ -337,26 +321,26 @@ module fec_viterbi_sched
         if (head.first) begin
           act[tp] <= 1'b1;
           expect_first[tp] <= 1'b0;
-          if (!tp && head.pair) begin
+          if (!tp && pf_pair) begin
             expect_first[1] <= 1'b1;
           end
           base[tp] <= col_ptr[tp];
           col_ptr[tp] <= col_ptr[tp] + head_cols;
-          upd_last[tp] <= ulast_eff;
-          beats_total[tp] <= btot_eff;
-          last_bits[tp] <= lbits_eff;
-          cw_tag[tp] <= head.tag;
-          cw_pid[tp] <= head.pid;
-          cw_odd[tp] <= head.length[0];
+          upd_last[tp] <= head_updates - 11'd1;
+          beats_total[tp] <= 7'(({1'b0, head_bits} + 13'd31) >> 5);
+          last_bits[tp] <= head_bits[4:0];
+          cw_tag[tp] <= pf_tag[tp];
+          cw_pid[tp] <= cur_pid;
+          cw_odd[tp] <= pf_length[tp][0];
         end
         upd[tp] <= is_update ? eu + 11'd1 : 11'd0;
-        if (last_upd && is_update) begin
+        if (last_upd) begin
           act[tp] <= 1'b0;
         end
-        if (sliding) begin
-          slides[tp] <= slides_eff + 5'd1;
-        end else begin
-          slides[tp] <= slides_eff;
+        if (head.first) begin
+          slides[tp] <= 5'd0;
+        end else if (sliding) begin
+          slides[tp] <= slides[tp] + 5'd1;
         end
       end
     end
@@ -376,7 +360,7 @@ module fec_viterbi_sched
       vit_stream <= tp;
       if (take_item) begin
         vit_kind <= head.init ? 2'd2 : (head.first ? 2'd1 : 2'd0);
-        vit_last <= last_upd && is_update;
+        vit_last <= last_upd;
         vit_col <= col;
         vit_sym <= head.sym;
       end
