@@ -121,7 +121,7 @@ Bits    Field
 59:56   Tag of block A
 55:52   Tag of block B
 51      1 when block B follows block A, 0 for block A alone
-50:46   K / 64, from 4 to 32
+50:46   K / 64, from 4 to 31, or 0 for K = 2048
 45:35   QPP coefficient f1, odd and less than K
 34:24   QPP coefficient f2, even and less than K
 ======= ==================================================================
