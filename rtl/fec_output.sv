@@ -47,10 +47,10 @@ module fec_output (
 
   // Beats of the traceback and readback are pushed in tile-run cycles and are
   // never refused. The run enable keeps a free entry for each of them, and the
-  // turbo and error beats leave that entry alone.
+  // turbo and error beats wait while such a beat is offered.
   assign array_push = run_tile && beat_valid;
   assign reserved = count + {2'b00, run};
-  assign side_ok = !array_push && (reserved <= 3'(DEPTH - 1));
+  assign side_ok = !beat_valid && (reserved <= 3'(DEPTH - 1));
   assign td_ready = side_ok;
   assign td_push = td_valid && side_ok;
   assign err_push = err_valid && side_ok && !td_valid;
@@ -59,9 +59,9 @@ module fec_output (
   assign room = (reserved + {2'b00, push}) <= 3'(DEPTH - 1);
 
   always_comb begin
-    if (array_push) begin
+    if (beat_valid) begin
       push_word = {beat_user, beat_last, beat_data};
-    end else if (td_push) begin
+    end else if (td_valid) begin
       push_word = {td_tag, td_err, td_blk, 2'd1, td_last, td_data};
     end else begin
       push_word = {err_user, 1'b1, err_data};
@@ -87,8 +87,10 @@ module fec_output (
     end
   end
 
+  // Write the free entry in every cycle, so that the late push only moves the
+  // pointer.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != 3'(DEPTH)) begin
       mem[wr_ptr] <= push_word;
     end
   end

@@ -38,6 +38,7 @@ module fec_parser (
 
   typedef enum logic [2:0] {
     ST_HEADER,
+    ST_CHECK,
     ST_DISPATCH,
     ST_ERROR,
     ST_BODY,
@@ -54,6 +55,7 @@ module fec_parser (
   logic [1:0]  in_next;
   logic [1:0]  in_count;
   logic [1:0]  in_count_next;
+  logic [1:0]  in_count_push;
   logic        in_push;
   logic        in_pop;
   logic        in_valid;
@@ -74,6 +76,9 @@ module fec_parser (
   logic [3:0]  head_code;
 
   logic [2:0]  byte_off;
+  logic [2:0]  sel_off;
+  logic [1:0]  sel_rd;
+  logic [1:0]  sel_next;
   logic        tlast_gone;
   logic        taken_last;
   logic        body_vit;
@@ -90,7 +95,16 @@ module fec_parser (
   logic        taken_in_last;
   logic        early;
   logic        late;
-  logic [63:0] next_data;
+  logic [63:0] sel_head;
+  logic [63:0] sel_second;
+  logic [3:0]  check_take;
+  logic [4:0]  check_avail;
+  logic        check_done;
+  logic        check_second;
+  logic        check_ours;
+  logic        check_head_last;
+  logic        check_next_last;
+  logic        check_gone;
 
   // a length from 1 to 6
   function automatic logic length_bad(input logic [11:0] n);
@@ -101,7 +115,7 @@ module fec_parser (
     pair_bad = ((n0 == 12'd0) && (n1 == 12'd0)) || length_bad(n0) || length_bad(n1);
   endfunction
 
-  // K / 64 is a 5-bit field; 0 stands for 32 (K = 2048)
+  // The 5-bit field carries K / 64 = 32 (K = 2048) as 0
   // K is a multiple of 64, so f < K compares the bits above 5
   function automatic logic turbo_bad(input logic [4:0] k64, input logic [4:0] f1_high, input logic f1_low, input logic [4:0] f2_high, input logic f2_low);
     logic k_ok;
@@ -171,7 +185,8 @@ module fec_parser (
   assign head_data = in_data[in_rd];
   assign head_last = in_last[in_rd];
   assign in_next = (in_rd == 2'd2) ? 2'd0 : in_rd + 2'd1;
-  assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
+  assign in_count_push = in_count + {1'b0, in_push};
+  assign in_count_next = in_count_push - {1'b0, in_pop};
 
   // close the port behind a header that must wait for the array
   assign port_pair = (s_axis_tdata[63:60] == 4'd2) && (cfg_mode == 2'd1) && !pair_bad(s_axis_tdata[51:40], s_axis_tdata[39:28]);
@@ -183,6 +198,8 @@ module fec_parser (
     if (!rst_n) begin
       in_wr <= 2'd0;
       in_rd <= 2'd0;
+      sel_rd <= 2'd0;
+      sel_next <= 2'd1;
       in_count <= 2'd0;
       ready_q <= 1'b0;
       hold_q <= 1'b0;
@@ -195,10 +212,12 @@ module fec_parser (
       end
       if (in_pop) begin
         in_rd <= in_next;
+        sel_rd <= in_next;
+        sel_next <= (in_next == 2'd2) ? 2'd0 : in_next + 2'd1;
       end
       in_count <= in_count_next;
       hold_q <= hold_next;
-      ready_q <= (in_count_next != 2'd3) && !hold_next;
+      ready_q <= ((in_count_push != 2'd3) || in_pop) && !hold_next;
     end
   end
 
@@ -210,7 +229,7 @@ module fec_parser (
 
   assign s_axis_tready = ready_q && ports_open;
 
-  assign head_code = header_code(head_data, head_last, cfg_mode);
+  assign head_code = header_code(hdr_q, hdr_last_q, cfg_mode);
 
   // Body bytes are read from the input buffer at a byte offset. Bytes past
   // the packet's tlast beat read as zero erasures.
@@ -221,54 +240,81 @@ module fec_parser (
   assign end_off = {1'b0, byte_off} + take;
   assign head_done = (state == ST_BODY) && !tlast_gone && in_valid && end_off[3];
 
-  assign next_data = in_data[in_next];
+  // The byte select has its own copies of the offset and pointers, which
+  // would otherwise fan out to every bit of sb_data.
+  assign sel_head = in_data[sel_rd];
+  assign sel_second = in_data[sel_next];
 
   always_comb begin
     logic [3:0] pos;
     for (int i = 0; i < 8; i++) begin
-      pos = {1'b0, byte_off} + 4'(i);
+      pos = {1'b0, sel_off} + 4'(i);
       if (tlast_gone || (pos[3] && !second_ours)) begin
         sb_data[8 * i +: 8] = 8'd0;
       end else begin
-        sb_data[8 * i +: 8] = pos[3] ? next_data[8 * pos[2:0] +: 8] : head_data[8 * pos[2:0] +: 8];
+        sb_data[8 * i +: 8] = pos[3] ? sel_second[8 * pos[2:0] +: 8] : sel_head[8 * pos[2:0] +: 8];
       end
     end
   end
 
   assign sb_count = (tlast_gone || (in_valid && head_last) || (real_avail >= 5'd8)) ? 4'd8 : real_avail[3:0];
 
-  // detect early and late ends
-  assign last_in_second = (end_off > 4'd8);
-  assign taken_in_last = (take == 4'd0) ? taken_last : (tlast_gone || (last_in_second ? !second_ours || in_last[in_next] : head_last));
-  assign early = ({1'b0, take} > real_avail);
-  assign late = done && !taken_in_last;
+  // Check for early and late ends a cycle later, from registered copies, to
+  // keep the check off the path from the consumer's take.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_take <= 4'd0;
+      check_done <= 1'b0;
+    end else begin
+      check_take <= take;
+      check_done <= done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_avail <= real_avail;
+    check_second <= (end_off > 4'd8);
+    check_ours <= second_ours;
+    check_head_last <= head_last;
+    check_next_last <= in_last[in_next];
+    check_gone <= tlast_gone;
+  end
+
+  assign last_in_second = check_second;
+  assign taken_in_last = (check_take == 4'd0) ? taken_last : (check_gone || (last_in_second ? !check_ours || check_next_last : check_head_last));
+  assign early = ({1'b0, check_take} > check_avail);
+  assign late = check_done && !taken_in_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       byte_off <= 3'd0;
+      sel_off <= 3'd0;
       tlast_gone <= 1'b0;
       taken_last <= 1'b0;
       mal_q <= 1'b0;
-    end else if (state == ST_DISPATCH) begin
-      byte_off <= 3'd0;
-      tlast_gone <= hdr_last_q;
-      taken_last <= 1'b0;
-      if (vit_start || tc_start) begin
-        mal_q <= 1'b0;
+    end else begin
+      if (state == ST_BODY) begin
+        byte_off <= end_off[2:0];
+        sel_off <= end_off[2:0];
+      end else begin
+        byte_off <= 3'd0;
+        sel_off <= 3'd0;
       end
-    end else if (state == ST_BODY) begin
-      byte_off <= end_off[2:0];
-      if (head_done && head_last) begin
+      if (state == ST_DISPATCH) begin
+        tlast_gone <= hdr_last_q;
+      end else if ((state == ST_BODY) && head_done && head_last) begin
         tlast_gone <= 1'b1;
       end
-      if (take != 4'd0) begin
+      if (state == ST_DISPATCH) begin
+        taken_last <= 1'b0;
+      end else if (check_take != 4'd0) begin
         taken_last <= taken_in_last;
       end
-      if (early || late) begin
+      if (vit_start || tc_start) begin
+        mal_q <= 1'b0;
+      end else if (early || late) begin
         mal_q <= 1'b1;
       end
-    end else begin
-      byte_off <= 3'd0;
     end
   end
 
@@ -335,9 +381,12 @@ module fec_parser (
           if (in_valid) begin
             hdr_q <= head_data;
             hdr_last_q <= head_last;
-            code_q <= head_code;
-            state <= ST_DISPATCH;
+            state <= ST_CHECK;
           end
+        end
+        ST_CHECK: begin
+          code_q <= head_code;
+          state <= ST_DISPATCH;
         end
         ST_DISPATCH: begin
           body_vit <= (hdr_q[63:60] == 4'd2);

@@ -63,17 +63,19 @@ module fec_traceback
 
   // read issue
   logic        tp;
-  tb_job_t     head;
-  logic        head_ok;
-  logic        job_start;
-  logic        job_issue;
+  tb_job_t     head [2];
+  logic [1:0]  can_start;
+  logic [1:0]  slot_now;
+  logic [1:0]  job_start;
+  logic [1:0]  job_issue;
   logic        rb_issue;
-  logic [8:0]  rd_col;
-  logic [5:0]  rd_pos;
-  logic [6:0]  rd_left;
-  logic [5:0]  rd_skip;
-  logic        rd_step0;
-  logic        rd_slot;
+  logic [8:0]  rd_col [2];
+  logic [5:0]  rd_pos [2];
+  logic [6:0]  rd_left [2];
+  logic [5:0]  rd_skip [2];
+  logic [1:0]  rd_step0;
+  logic [1:0]  rd_slot;
+  rd_tag_t     stream_tag [2];
   rd_tag_t     new_tag;
   rd_tag_t     tag_q;
   rd_tag_t     tag_tile;
@@ -87,13 +89,12 @@ module fec_traceback
   logic [5:0]   a_state;
   logic [1:0]   a_x1;
   logic [7:0]   a_cand;
-  logic         sa_valid;
-  logic         sa_stream;
+  logic [1:0]   sa_hit;
+  logic [1:0]   sa_write;
+  logic [1:0]   sa_done;
   logic [5:0]   sa_state;
   logic [1:0]   sa_x1;
   logic [7:0]   sa_cand;
-  logic         sa_decode;
-  logic         sa_last;
   logic         sa_step0;
   logic [5:0]   sa_pos;
   logic         sa_slot;
@@ -151,10 +152,10 @@ module fec_traceback
         if (job_valid && (job_stream == r[0])) begin
           q_wr[r] <= !q_wr[r];
         end
-        if (job_start && (tp == r[0])) begin
+        if (job_start[r]) begin
           q_rd[r] <= !q_rd[r];
         end
-        q_count[r] <= q_count[r] + {1'b0, job_valid && (job_stream == r[0])} - {1'b0, job_start && (tp == r[0])};
+        q_count[r] <= q_count[r] + {1'b0, job_valid && (job_stream == r[0])} - {1'b0, job_start[r]};
       end
     end
   end
@@ -167,36 +168,50 @@ module fec_traceback
 
   assign job_waiting = {q_count[1] == 2'd2, q_count[0] == 2'd2};
 
-  // A final traceback starts only when its stream has no job in flight and an
-  // empty reversal buffer, because it may write every position.
+  // Each stream prepares its next read, and the run-cycle parity only picks
+  // one of them. A final traceback starts only when its stream has no job in
+  // flight and an empty reversal buffer, because it may write every position.
   assign tp = !par;
-  assign head = q_mem[tp][q_rd[tp]];
-  assign head_ok = (q_count[tp] != 2'd0) && (q_wait[tp][q_rd[tp]] == 4'd0) && (!head.final_tb || ((inflight[tp] == 2'd0) && !ro_valid[tp]));
-  assign job_start = run && !cur_act[tp] && head_ok && (rb_state == RB_IDLE);
-  assign job_issue = run && (cur_act[tp] || job_start);
   assign rb_issue = run && (rb_state == RB_ISSUE) && (rb_stream == tp);
 
-  assign rd_col = job_start ? head.col : cur_col[tp];
-  assign rd_pos = job_start ? head.pos : cur_pos[tp];
-  assign rd_left = job_start ? head.reads : cur_left[tp];
-  assign rd_skip = job_start ? (head.final_tb ? 6'd0 : 6'd32) : cur_skip[tp];
-  assign rd_step0 = job_start ? head.step0 : cur_step0[tp];
-  assign rd_slot = job_start ? slot_next[tp] : cur_slot[tp];
-
   always_comb begin
-    new_tag.valid = job_issue || rb_issue;
-    new_tag.readback = rb_issue;
-    new_tag.stream = tp;
-    new_tag.first = job_start;
-    new_tag.half = job_start && head.half;
-    new_tag.decode = (rd_skip == 6'd0);
-    new_tag.last = (rd_left == 7'd1);
-    new_tag.step0 = (rd_left == 7'd1) && rd_step0;
-    new_tag.pos = rd_pos;
-    new_tag.slot = rd_slot;
+    for (int r = 0; r < 2; r++) begin
+      head[r] = q_mem[r][q_rd[r]];
+      can_start[r] = !cur_act[r] && (q_count[r] != 2'd0) && (q_wait[r][q_rd[r]] == 4'd0) && (rb_state == RB_IDLE)
+                     && (!head[r].final_tb || ((inflight[r] == 2'd0) && !ro_valid[r]));
+      slot_now[r] = run && (tp == r[0]);
+      job_start[r] = slot_now[r] && can_start[r];
+      job_issue[r] = slot_now[r] && (cur_act[r] || can_start[r]);
+      rd_col[r] = can_start[r] ? head[r].col : cur_col[r];
+      rd_pos[r] = can_start[r] ? head[r].pos : cur_pos[r];
+      rd_left[r] = can_start[r] ? head[r].reads : cur_left[r];
+      rd_skip[r] = can_start[r] ? (head[r].final_tb ? 6'd0 : 6'd32) : cur_skip[r];
+      rd_step0[r] = can_start[r] ? head[r].step0 : cur_step0[r];
+      rd_slot[r] = can_start[r] ? slot_next[r] : cur_slot[r];
+      stream_tag[r].valid = cur_act[r] || can_start[r];
+      stream_tag[r].readback = 1'b0;
+      stream_tag[r].stream = r[0];
+      stream_tag[r].first = can_start[r];
+      stream_tag[r].half = can_start[r] && head[r].half;
+      stream_tag[r].decode = (rd_skip[r] == 6'd0);
+      stream_tag[r].last = (rd_left[r] == 7'd1);
+      stream_tag[r].step0 = (rd_left[r] == 7'd1) && rd_step0[r];
+      stream_tag[r].pos = rd_pos[r];
+      stream_tag[r].slot = rd_slot[r];
+    end
   end
 
-  // step the current jobs
+  always_comb begin
+    new_tag = stream_tag[tp];
+    if (rb_issue) begin
+      new_tag = '0;
+      new_tag.valid = 1'b1;
+      new_tag.readback = 1'b1;
+      new_tag.stream = tp;
+    end
+  end
+
+  // step the current jobs, with the select after the arithmetic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_act <= 2'b00;
@@ -209,30 +224,36 @@ module fec_traceback
         cur_left[r] <= 7'd0;
         cur_skip[r] <= 6'd0;
       end
-    end else if (job_issue) begin
-      cur_act[tp] <= (rd_left != 7'd1);
-      cur_col[tp] <= rd_col - 9'd1;
-      cur_pos[tp] <= rd_pos - 6'd1;
-      cur_left[tp] <= rd_left - 7'd1;
-      cur_skip[tp] <= (rd_skip == 6'd0) ? 6'd0 : rd_skip - 6'd1;
-      cur_step0[tp] <= rd_step0;
-      cur_slot[tp] <= rd_slot;
-      if (job_start) begin
-        slot_next[tp] <= !slot_next[tp];
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (job_issue[r]) begin
+          cur_act[r] <= (rd_left[r] != 7'd1);
+          cur_col[r] <= can_start[r] ? head[r].col - 9'd1 : cur_col[r] - 9'd1;
+          cur_pos[r] <= can_start[r] ? head[r].pos - 6'd1 : cur_pos[r] - 6'd1;
+          cur_left[r] <= can_start[r] ? head[r].reads - 7'd1 : cur_left[r] - 7'd1;
+          cur_skip[r] <= can_start[r] ? (head[r].final_tb ? 6'd0 : 6'd31) : ((cur_skip[r] == 6'd0) ? 6'd0 : cur_skip[r] - 6'd1);
+          cur_step0[r] <= rd_step0[r];
+          cur_slot[r] <= rd_slot[r];
+        end
+        if (job_start[r]) begin
+          slot_next[r] <= !slot_next[r];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_start) begin
-      out_info[tp][slot_next[tp]].beats <= head.beats;
-      out_info[tp][slot_next[tp]].group <= head.group;
-      out_info[tp][slot_next[tp]].odd <= head.odd;
-      out_info[tp][slot_next[tp]].first <= head.first;
-      out_info[tp][slot_next[tp]].final_tb <= head.final_tb;
-      out_info[tp][slot_next[tp]].last_bits <= head.last_bits;
-      out_info[tp][slot_next[tp]].tag <= head.tag;
-      out_info[tp][slot_next[tp]].pid <= head.pid;
+    for (int r = 0; r < 2; r++) begin
+      if (job_start[r]) begin
+        out_info[r][slot_next[r]].beats <= head[r].beats;
+        out_info[r][slot_next[r]].group <= head[r].group;
+        out_info[r][slot_next[r]].odd <= head[r].odd;
+        out_info[r][slot_next[r]].first <= head[r].first;
+        out_info[r][slot_next[r]].final_tb <= head[r].final_tb;
+        out_info[r][slot_next[r]].last_bits <= head[r].last_bits;
+        out_info[r][slot_next[r]].tag <= head[r].tag;
+        out_info[r][slot_next[r]].pid <= head[r].pid;
+      end
     end
   end
 
@@ -243,12 +264,12 @@ module fec_traceback
       rd_addr <= 10'd0;
       tag_q <= '0;
     end else if (run) begin
-      rd_en <= job_issue || rb_issue;
+      rd_en <= new_tag.valid;
       tag_q <= new_tag;
-      if (job_issue) begin
-        rd_addr <= {tp, rd_col[0], rd_col[8:1]};
-      end else if (rb_issue) begin
+      if (rb_issue) begin
         rd_addr <= {rb_stream, rb_col[0], rb_col[8:1]};
+      end else if (new_tag.valid) begin
+        rd_addr <= {tp, rd_col[tp][0], rd_col[tp][8:1]};
       end
     end
   end
@@ -289,22 +310,26 @@ module fec_traceback
     end
   end
 
+  // one-hot stream flags, to keep the stream bit off the buffer enables
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sa_valid <= 1'b0;
+      sa_hit <= 2'b00;
+      sa_write <= 2'b00;
+      sa_done <= 2'b00;
     end else if (run_tile) begin
-      sa_valid <= col_tag.valid && !col_tag.readback;
+      for (int r = 0; r < 2; r++) begin
+        sa_hit[r] <= col_tag.valid && !col_tag.readback && (col_tag.stream == r[0]);
+        sa_write[r] <= col_tag.valid && !col_tag.readback && (col_tag.stream == r[0]) && col_tag.decode;
+        sa_done[r] <= col_tag.valid && !col_tag.readback && (col_tag.stream == r[0]) && col_tag.last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (run_tile) begin
-      sa_stream <= col_tag.stream;
       sa_state <= a_state;
       sa_x1 <= a_x1;
       sa_cand <= a_cand;
-      sa_decode <= col_tag.decode;
-      sa_last <= col_tag.last;
       sa_step0 <= col_tag.step0;
       sa_pos <= col_tag.pos;
       sa_slot <= col_tag.slot;
@@ -315,13 +340,15 @@ module fec_traceback
   assign b_x0 = sa_cand[2 * sa_x1 +: 2];
 
   always_ff @(posedge clk) begin
-    if (run_tile && sa_valid) begin
-      state_r[sa_stream] <= {sa_state[1:0], sa_x1, b_x0};
-      if (sa_decode) begin
-        rev[sa_stream][4 * sa_pos +: 4] <= sa_state[5:2];
+    for (int r = 0; r < 2; r++) begin
+      if (run_tile && sa_hit[r]) begin
+        state_r[r] <= {sa_state[1:0], sa_x1, b_x0};
+        if (sa_step0) begin
+          step0_bit[r] <= sa_state[1];
+        end
       end
-      if (sa_step0) begin
-        step0_bit[sa_stream] <= sa_state[1];
+      if (run_tile && sa_write[r]) begin
+        rev[r][4 * sa_pos +: 4] <= sa_state[5:2];
       end
     end
   end
@@ -332,7 +359,7 @@ module fec_traceback
       inflight[1] <= 2'd0;
     end else begin
       for (int r = 0; r < 2; r++) begin
-        inflight[r] <= inflight[r] + {1'b0, job_start && (tp == r[0])} - {1'b0, run_tile && sa_valid && sa_last && (sa_stream == r[0])};
+        inflight[r] <= inflight[r] + {1'b0, job_start[r]} - {1'b0, run_tile && sa_done[r]};
       end
     end
   end
@@ -373,12 +400,14 @@ module fec_traceback
           ro_valid[sel] <= 1'b0;
         end
       end
-      if (run_tile && sa_valid && sa_last) begin
-        ro_valid[sa_stream] <= 1'b1;
-        ro_started[sa_stream] <= 1'b0;
-        ro[sa_stream] <= out_info[sa_stream][sa_slot];
-        ro_beats[sa_stream] <= out_info[sa_stream][sa_slot].beats;
-        ro_group[sa_stream] <= {out_info[sa_stream][sa_slot].group, 2'b00};
+      for (int r = 0; r < 2; r++) begin
+        if (run_tile && sa_done[r]) begin
+          ro_valid[r] <= 1'b1;
+          ro_started[r] <= 1'b0;
+          ro[r] <= out_info[r][sa_slot];
+          ro_beats[r] <= out_info[r][sa_slot].beats;
+          ro_group[r] <= {out_info[r][sa_slot].group, 2'b00};
+        end
       end
     end
   end

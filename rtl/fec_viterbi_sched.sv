@@ -39,7 +39,8 @@ module fec_viterbi_sched
   logic        pf_active;
   logic        pf_cur;
   logic [11:0] pf_left [2];
-  logic [2:0]  pf_phase [2];
+  logic [2:0]  pf_phase_a [2];
+  logic [2:0]  pf_phase_b [2];
   logic [1:0]  pf_first;
   logic [1:0]  pf_odd;
   logic [11:0] pf_length [2];
@@ -47,19 +48,27 @@ module fec_viterbi_sched
   logic        pf_pair;
   logic [5:0]  pf_pres [2];
   logic [2:0]  pf_need [2];
+  logic [17:0] pf_src [2];
+  logic        pf_sel;
   logic        done_q;
+  logic        done_qq;
 
   logic [5:0]  cur_pres;
+  logic [17:0] cur_src;
   logic [2:0]  cur_need;
   logic        cur_single;
   logic        pf_push;
   logic        pf_last;
-  logic [2:0]  phase_one;
-  logic [2:0]  phase_two;
-  logic [2:0]  phase_next;
-  logic [5:0]  pres_next;
+  logic [5:0]  pres_next [2];
+  logic [2:0]  need_next [2];
+  logic [2:0]  phase_c [2];
+  logic [2:0]  start_one;
+  logic [2:0]  start_two;
+  logic [2:0]  start_three;
   logic [47:0] item_sym;
   logic [5:0]  start_pres [2];
+  logic [17:0] src_next [2];
+  logic [17:0] start_src [2];
 
   // item buffer
   vit_item_t   fifo_mem [2];
@@ -101,6 +110,7 @@ module fec_viterbi_sched
   logic        final_job;
   logic [6:0]  final_reads;
   logic [3:0]  final_beats;
+  tb_job_t     new_job;
 
   // packet status
   logic        cur_pid;
@@ -125,6 +135,18 @@ module fec_viterbi_sched
     item_pres = {second, step_pres(ph, mask, poly)};
   endfunction
 
+  // source byte of each symbol slot: the number of kept slots below it
+  function automatic logic [17:0] slot_sources(input logic [5:0] v);
+    logic [2:0] n;
+    logic [17:0] src;
+    n = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      src[3 * i +: 3] = n;
+      n = n + {2'b00, v[i]};
+    end
+    slot_sources = src;
+  endfunction
+
   function automatic logic [2:0] count_ones(input logic [5:0] v);
     logic [2:0] n;
     n = 3'd0;
@@ -134,8 +156,10 @@ module fec_viterbi_sched
     count_ones = n;
   endfunction
 
-  // select the next item of the packet
-  assign cur_pres = pf_pres[pf_cur];
+  // Select the next item of the packet. The byte select has its own copy of
+  // the stream register, which would otherwise fan out to every symbol bit.
+  assign cur_pres = pf_pres[pf_sel];
+  assign cur_src = pf_src[pf_sel];
   assign cur_need = pf_need[pf_cur];
   assign cur_single = pf_first[pf_cur] && pf_odd[pf_cur];
   assign pf_push = pf_active && (fifo_count != 2'd2) && (sb_count >= {1'b0, cur_need});
@@ -143,25 +167,29 @@ module fec_viterbi_sched
   assign sb_take = pf_push ? {1'b0, cur_need} : 4'd0;
   assign sb_done = pf_push && pf_last;
 
-  // advance the puncturing phase
-  assign phase_one = next_phase(pf_phase[pf_cur], cfg_period);
-  assign phase_two = next_phase(phase_one, cfg_period);
-  assign phase_next = cur_single ? phase_one : phase_two;
-  assign pres_next = item_pres(phase_next, 1'b0, cfg_period, cfg_mask, cfg_poly);
+  // Each stream keeps the phases of the two steps after its next item, so
+  // that the item after it needs no phase arithmetic.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      pres_next[r] = {step_pres(pf_phase_b[r], cfg_mask, cfg_poly), step_pres(pf_phase_a[r], cfg_mask, cfg_poly)};
+      need_next[r] = count_ones(pres_next[r]);
+      src_next[r] = slot_sources(pres_next[r]);
+      phase_c[r] = next_phase(pf_phase_b[r], cfg_period);
+    end
+  end
 
+  assign start_one = next_phase(3'd0, cfg_period);
+  assign start_two = next_phase(start_one, cfg_period);
+  assign start_three = next_phase(start_two, cfg_period);
   assign start_pres[0] = item_pres(3'd0, header[12], cfg_period, cfg_mask, cfg_poly);
   assign start_pres[1] = item_pres(3'd0, header[0], cfg_period, cfg_mask, cfg_poly);
+  assign start_src[0] = slot_sources(start_pres[0]);
+  assign start_src[1] = slot_sources(start_pres[1]);
 
   // insert erasures for punctured symbols
   always_comb begin
-    logic [2:0] slot;
-    slot = 3'd0;
     for (int i = 0; i < 6; i++) begin
-      item_sym[8 * i +: 8] = 8'd0;
-      if (cur_pres[i]) begin
-        item_sym[8 * i +: 8] = sb_data[8 * slot +: 8];
-        slot = slot + 3'd1;
-      end
+      item_sym[8 * i +: 8] = cur_pres[i] ? sb_data[8 * cur_src[3 * i +: 3] +: 8] : 8'd0;
     end
   end
 
@@ -176,23 +204,29 @@ module fec_viterbi_sched
     if (!rst_n) begin
       pf_active <= 1'b0;
       pf_cur <= 1'b0;
+      pf_sel <= 1'b0;
       pf_first <= 2'b00;
       pf_odd <= 2'b00;
       pf_pair <= 1'b0;
       done_q <= 1'b0;
+      done_qq <= 1'b0;
       for (int r = 0; r < 2; r++) begin
         pf_left[r] <= 12'd0;
-        pf_phase[r] <= 3'd0;
+        pf_phase_a[r] <= 3'd0;
+        pf_phase_b[r] <= 3'd0;
         pf_length[r] <= 12'd0;
         pf_tag[r] <= 4'd0;
         pf_pres[r] <= 6'd0;
         pf_need[r] <= 3'd0;
+        pf_src[r] <= 18'd0;
       end
     end else begin
       done_q <= sb_done;
+      done_qq <= done_q;
       if (start) begin
         pf_active <= 1'b1;
         pf_cur <= (header[23:12] == 12'd0);
+        pf_sel <= (header[23:12] == 12'd0);
         pf_first <= 2'b11;
         pf_odd <= {header[0], header[12]};
         pf_pair <= (header[11:0] != 12'd0);
@@ -202,19 +236,26 @@ module fec_viterbi_sched
         pf_length[1] <= header[11:0];
         pf_tag[0] <= header[31:28];
         pf_tag[1] <= header[27:24];
+        pf_phase_a[0] <= header[12] ? start_one : start_two;
+        pf_phase_b[0] <= header[12] ? start_two : start_three;
+        pf_phase_a[1] <= header[0] ? start_one : start_two;
+        pf_phase_b[1] <= header[0] ? start_two : start_three;
         for (int r = 0; r < 2; r++) begin
-          pf_phase[r] <= 3'd0;
           pf_pres[r] <= start_pres[r];
           pf_need[r] <= count_ones(start_pres[r]);
+          pf_src[r] <= start_src[r];
         end
       end else if (pf_push) begin
         pf_left[pf_cur] <= pf_left[pf_cur] - 12'd1;
-        pf_phase[pf_cur] <= phase_next;
+        pf_phase_a[pf_cur] <= phase_c[pf_cur];
+        pf_phase_b[pf_cur] <= next_phase(phase_c[pf_cur], cfg_period);
         pf_first[pf_cur] <= 1'b0;
-        pf_pres[pf_cur] <= pres_next;
-        pf_need[pf_cur] <= count_ones(pres_next);
+        pf_pres[pf_cur] <= pres_next[pf_cur];
+        pf_need[pf_cur] <= need_next[pf_cur];
+        pf_src[pf_cur] <= src_next[pf_cur];
         if (pf_left[!pf_cur] != 12'd0) begin
           pf_cur <= !pf_cur;
+          pf_sel <= !pf_cur;
         end
         if (pf_last) begin
           pf_active <= 1'b0;
@@ -277,23 +318,37 @@ module fec_viterbi_sched
   assign final_reads = 7'({1'b0, upd[tp][10:1]} + 11'd1 - {1'b0, slides[tp], 5'd0});
   assign final_beats = 4'(beats_total[tp] - {slides[tp], 2'b00});
 
-  assign job_valid = take_item && (sliding || final_job);
-  assign job_stream = tp;
-
   always_comb begin
-    job.col = col;
-    job.pos = upd[tp][6:1];
-    job.reads = sliding ? 7'd64 : final_reads;
-    job.final_tb = final_job;
-    job.half = final_job && !upd[tp][0];
-    job.step0 = cw_odd[tp] && (slides[tp] == 5'd0);
-    job.beats = sliding ? 4'd4 : final_beats;
-    job.group = slides[tp][0];
-    job.odd = cw_odd[tp];
-    job.first = (slides[tp] == 5'd0);
-    job.last_bits = last_bits[tp];
-    job.tag = cw_tag[tp];
-    job.pid = cw_pid[tp];
+    new_job.col = col;
+    new_job.pos = upd[tp][6:1];
+    new_job.reads = sliding ? 7'd64 : final_reads;
+    new_job.final_tb = final_job;
+    new_job.half = final_job && !upd[tp][0];
+    new_job.step0 = cw_odd[tp] && (slides[tp] == 5'd0);
+    new_job.beats = sliding ? 4'd4 : final_beats;
+    new_job.group = slides[tp][0];
+    new_job.odd = cw_odd[tp];
+    new_job.first = (slides[tp] == 5'd0);
+    new_job.last_bits = last_bits[tp];
+    new_job.tag = cw_tag[tp];
+    new_job.pid = cw_pid[tp];
+  end
+
+  // hand the job to the traceback a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      job_stream <= 1'b0;
+    end else begin
+      job_valid <= take_item && (sliding || final_job);
+      job_stream <= tp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_item) begin
+      job <= new_job;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -384,7 +439,7 @@ module fec_viterbi_sched
         malformed[!cur_pid] <= 1'b0;
       end else if (pf_active && sb_malformed) begin
         malformed[cur_pid] <= 1'b1;
-      end else if (done_q) begin
+      end else if (done_qq) begin
         resolved[cur_pid] <= 1'b1;
         malformed[cur_pid] <= malformed[cur_pid] || sb_malformed;
       end
@@ -401,7 +456,7 @@ module fec_viterbi_sched
   assign pkt_resolved = resolved;
   assign pkt_malformed = malformed;
 
-  assign ready = !pf_active && !done_q && (fifo_count == 2'd0) && (act == 2'b00) && (expect_first == 2'b00) && (job_waiting == 2'b00) && (out_count[!cur_pid] == 2'd0);
-  assign busy = pf_active || done_q || (fifo_count != 2'd0) || (act != 2'b00) || (expect_first != 2'b00) || (out_count[0] != 2'd0) || (out_count[1] != 2'd0);
+  assign ready = !pf_active && !done_q && !done_qq && !job_valid && (fifo_count == 2'd0) && (act == 2'b00) && (expect_first == 2'b00) && (job_waiting == 2'b00) && (out_count[!cur_pid] == 2'd0);
+  assign busy = pf_active || done_q || done_qq || (fifo_count != 2'd0) || (act != 2'b00) || (expect_first != 2'b00) || (out_count[0] != 2'd0) || (out_count[1] != 2'd0);
 
 endmodule
