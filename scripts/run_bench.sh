@@ -20,7 +20,20 @@ if [ ! -f "$rtl/fec_array.sv" ]; then
   echo "0 passed, ${#tests[@]} failed"
   exit 1
 fi
-sources=("$rtl"/*.sv "$root"/models/*.v "$root/tb/fec_model_pkg.sv" "$root/tb/fec_array_tb.sv")
+# Take the RTL in the design's own order, which puts packages first
+mapfile -t design_files < <(python3 -c 'import json, sys
+for name in json.load(open(sys.argv[1]))["files"]:
+    print(name)' "$root/designs/fec_array.json")
+if [ ${#design_files[@]} -eq 0 ]; then
+  echo "no file list in designs/fec_array.json"
+  echo "0 passed, ${#tests[@]} failed"
+  exit 1
+fi
+sources=()
+for name in "${design_files[@]}"; do
+  sources+=("$rtl/${name#rtl/}")
+done
+sources+=("$root"/models/*.v "$root/tb/fec_model_pkg.sv" "$root/tb/fec_array_tb.sv")
 
 # Build the bench
 mkdir -p "$build"

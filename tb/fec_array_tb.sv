@@ -156,7 +156,7 @@ package fec_array_tb_pkg;
   endfunction
 
   // Headers
-  function automatic bit [63:0] config_header(fec_cfg_t c);
+  function automatic bit [63:0] config_packet_header(fec_cfg_t c);
     /*verilator no_inline_task*/
     bit [63:0] h;
     h = '0;
@@ -173,7 +173,7 @@ package fec_array_tb_pkg;
     return h;
   endfunction
 
-  function automatic bit [63:0] viterbi_header(bit [3:0] tag0, bit [3:0] tag1, int n0, int n1);
+  function automatic bit [63:0] pair_header(bit [3:0] tag0, bit [3:0] tag1, int n0, int n1);
     /*verilator no_inline_task*/
     bit [63:0] h;
     h = '0;
@@ -186,7 +186,7 @@ package fec_array_tb_pkg;
   endfunction
 
   // K = 2048 gives K / 64 = 32, which the five-bit field carries as 0
-  function automatic bit [63:0] turbo_header(bit [3:0] tag_a, bit [3:0] tag_b, bit two, int k, int f1, int f2);
+  function automatic bit [63:0] turbo_pair_header(bit [3:0] tag_a, bit [3:0] tag_b, bit two, int k, int f1, int f2);
     /*verilator no_inline_task*/
     bit [63:0] h;
     h = '0;
@@ -200,7 +200,7 @@ package fec_array_tb_pkg;
     return h;
   endfunction
 
-  function automatic bit [63:0] readback_header(bit stream, int first, int count);
+  function automatic bit [63:0] readback_packet_header(bit stream, int first, int count);
     /*verilator no_inline_task*/
     bit [63:0] h;
     h = '0;
@@ -824,7 +824,7 @@ module fec_array_tb;
     beats = body_beats(body.size(), tlast_move);
     malformed = (tlast_move != 0) && (beats != (body.size() + 7) / 8);
     received = (8 * beats < body.size()) ? 8 * beats : body.size();
-    header = viterbi_header(tags[0], tags[1], n0, n1);
+    header = pair_header(tags[0], tags[1], n0, n1);
     id = new_packet(name, 1'b0);
 
     // Decode each stream with the model from the symbols that arrive
@@ -878,7 +878,7 @@ module fec_array_tb;
     bit [63:0] header;
     byte body[$];
     int id;
-    header = config_header(c);
+    header = config_packet_header(c);
     if (config_valid(c) && header != cfg_beat(c))
       mismatch($sformatf("%s: header %h, model gives %h", name, header, cfg_beat(c)));
     id = new_packet(name, 1'b1);
@@ -897,7 +897,7 @@ module fec_array_tb;
     byte body[$];
     int id;
     int col;
-    header = readback_header(stream, first, count);
+    header = readback_packet_header(stream, first, count);
     id = new_packet(name, 1'b1);
     if (extra_beats > 0) begin
       expect_error(id, 4, header);
@@ -982,7 +982,7 @@ module fec_array_tb;
     // Encode and map each block
     for (int b = 0; b < blocks; b++) begin
       all_data[b] = new[k];
-      foreach (all_data[b][i])
+      for (int i = 0; i < k; i++)
         all_data[b][i] = data_bit();
       if (turbo_encoder_wrong(k, f1, f2, all_data[b], p1, p2, tail) != 0)
         mismatch($sformatf("%s: model turbo encoder differs from the specification's", name));
@@ -1006,7 +1006,7 @@ module fec_array_tb;
     beats = body_beats(body.size(), tlast_move);
     malformed = (tlast_move != 0) && (beats != (body.size() + 7) / 8);
     received = (8 * beats < body.size()) ? 8 * beats : body.size();
-    header = turbo_header(tags[0], tags[1], two, k, f1, f2);
+    header = turbo_pair_header(tags[0], tags[1], two, k, f1, f2);
     id = new_packet(name, 1'b0);
 
     // Decode each block with the model from the bytes that arrive
@@ -1145,7 +1145,8 @@ module fec_array_tb;
       return;
     end
     e = expect_pop(ch);
-    if (m_axis_tdata != e.data || m_axis_tlast != e.last || (m_axis_tuser & e.user_mask) != (e.user & e.user_mask))
+    if (m_axis_tdata !== e.data || m_axis_tlast !== e.last ||
+        (m_axis_tuser & e.user_mask) !== (e.user & e.user_mask))
       mismatch($sformatf("%s beat %0d: expected data %h last %b user %h, got data %h last %b user %h",
                          packet_name[e.packet], e.index, e.data, e.last, e.user & e.user_mask, m_axis_tdata,
                          m_axis_tlast, m_axis_tuser & e.user_mask));
@@ -1238,9 +1239,9 @@ module fec_array_tb;
       if (reset_edges_low == 0) begin
         // The first edge that sees rst_n low may still complete a transfer
         if (checking) begin
-          if (s_axis_tvalid && s_axis_tready)
+          if (s_axis_tvalid && s_axis_tready === 1'b1)
             take_input();
-          if (m_axis_tvalid && m_axis_tready)
+          if (m_axis_tvalid === 1'b1 && m_axis_tready)
             take_output();
         end
         flush_for_reset();
@@ -1248,10 +1249,10 @@ module fec_array_tb;
         reset_window = 1'b1;
         checking = 1'b1;
       end else begin
-        if (s_axis_tready)
-          mismatch("s_axis_tready high while rst_n is low");
-        if (m_axis_tvalid)
-          mismatch("m_axis_tvalid high while rst_n is low");
+        if (s_axis_tready !== 1'b0)
+          mismatch("s_axis_tready high or unknown while rst_n is low");
+        if (m_axis_tvalid !== 1'b0)
+          mismatch("m_axis_tvalid high or unknown while rst_n is low");
       end
       reset_edges_low++;
       reset_edges_high = 0;
@@ -1260,11 +1261,11 @@ module fec_array_tb;
       if (reset_window) begin
         reset_edges_high++;
         if (reset_edges_high <= 2) begin
-          if (s_axis_tready)
-            mismatch("s_axis_tready high before the reset is released");
-          if (m_axis_tvalid)
-            mismatch("m_axis_tvalid high before the reset is released");
-        end else if (s_axis_tready) begin
+          if (s_axis_tready !== 1'b0)
+            mismatch("s_axis_tready high or unknown before the reset is released");
+          if (m_axis_tvalid !== 1'b0)
+            mismatch("m_axis_tvalid high or unknown before the reset is released");
+        end else if (s_axis_tready === 1'b1) begin
           reset_window = 1'b0;
           reopen_cycle = cycle;
           note($sformatf("s_axis_tready rose %0d cycles after the release", reset_edges_high - 2));
@@ -1274,9 +1275,12 @@ module fec_array_tb;
         end
       end
       if (checking && !(reset_window && reset_edges_high <= 2)) begin
-        if (s_axis_tvalid && s_axis_tready)
+        if ($isunknown({s_axis_tready, m_axis_tvalid}))
+          mismatch($sformatf("unknown handshake output: s_axis_tready %b m_axis_tvalid %b", s_axis_tready,
+                             m_axis_tvalid));
+        if (s_axis_tvalid && s_axis_tready === 1'b1)
           take_input();
-        if (m_axis_tvalid && m_axis_tready)
+        if (m_axis_tvalid === 1'b1 && m_axis_tready)
           take_output();
       end
     end
@@ -1674,7 +1678,7 @@ module fec_array_tb;
     viterbi_pair("pair 600/600 cut by a reset", 600, 600, 4.0);
     wait_accepted(last_id, 20);
     apply_reset("s_axis in the middle of a codeword packet", 5);
-    send_rejected("codeword header offered through the reset, in idle mode", viterbi_header(4'd1, 4'd2, 40, 40), 10, 1);
+    send_rejected("codeword header offered through the reset, in idle mode", pair_header(4'd1, 4'd2, 40, 40), 10, 1);
     check_reopen_accept(last_id);
     send_config("configuration rate 1/2 after the reset", rate_cfg("1/2"));
     send_readback("readback of columns kept through the reset", 0, kept_start, kept_columns);
@@ -1735,7 +1739,7 @@ module fec_array_tb;
     wait_accepted(id, packet_beats[id]);
     wait_cycles(30);
     apply_reset("configuration held at the parser", 4);
-    send_rejected("codeword header offered through the reset, in idle mode", viterbi_header(4'd3, 4'd4, 30, 30), 5, 1);
+    send_rejected("codeword header offered through the reset, in idle mode", pair_header(4'd3, 4'd4, 30, 30), 5, 1);
     check_reopen_accept(last_id);
     send_config("configuration rate 1/2", rate_cfg("1/2"));
     viterbi_pair("pair 60/60", 60, 60, 4.0);
@@ -1754,7 +1758,7 @@ module fec_array_tb;
     wait_cycles(60);
     apply_reset("turbo decoding", 5);
     send_rejected("turbo header offered through the reset, in idle mode",
-                  turbo_header(4'd5, 4'd6, 1'b1, 256, 15, 32), 3, 1);
+                  turbo_pair_header(4'd5, 4'd6, 1'b1, 256, 15, 32), 3, 1);
     check_reopen_accept(last_id);
     send_config("configuration log-MAP, one iteration", turbo_cfg(1'b1, 1));
     turbo_pair("K 256 pair cut while leaving", 256, 15, 32, 1'b1, 1.0);
@@ -1855,11 +1859,11 @@ module fec_array_tb;
     viterbi_pair("pair 60/61 on the unchanged configuration", 60, 61, 4.0);
 
     note("lengths out of range and a turbo pair in Viterbi mode");
-    send_rejected("codeword pair with both lengths zero", viterbi_header(4'd1, 4'd2, 0, 0), 0, 3);
-    send_rejected("codeword pair with length 5", viterbi_header(4'd1, 4'd2, 5, 100), 13, 3);
-    send_rejected("codeword pair with length 1", viterbi_header(4'd1, 4'd2, 100, 1), 0, 3);
-    send_rejected("codeword pair with lengths 6", viterbi_header(4'd1, 4'd2, 6, 6), 3, 3);
-    send_rejected("turbo pair in Viterbi mode", turbo_header(4'd1, 4'd2, 1'b0, 256, 15, 32), 98, 1);
+    send_rejected("codeword pair with both lengths zero", pair_header(4'd1, 4'd2, 0, 0), 0, 3);
+    send_rejected("codeword pair with length 5", pair_header(4'd1, 4'd2, 5, 100), 13, 3);
+    send_rejected("codeword pair with length 1", pair_header(4'd1, 4'd2, 100, 1), 0, 3);
+    send_rejected("codeword pair with lengths 6", pair_header(4'd1, 4'd2, 6, 6), 3, 3);
+    send_rejected("turbo pair in Viterbi mode", turbo_pair_header(4'd1, 4'd2, 1'b0, 256, 15, 32), 98, 1);
     viterbi_pair("single codeword 7/0 after the rejected packets", 7, 0, 4.0);
 
     note("early and late tlast");
@@ -1888,16 +1892,16 @@ module fec_array_tb;
 
     note("idle mode");
     send_config("configuration idle", idle_cfg());
-    send_rejected("codeword pair in idle mode", viterbi_header(4'd2, 4'd3, 50, 50), 13, 1);
+    send_rejected("codeword pair in idle mode", pair_header(4'd2, 4'd3, 50, 50), 13, 1);
 
     note("turbo packets");
     send_config("configuration max-log-MAP, two iterations", turbo_cfg(1'b0, 2));
-    send_rejected("codeword pair in turbo mode", viterbi_header(4'd3, 4'd4, 100, 100), 50, 1);
-    send_rejected("turbo pair with K / 64 of 2", turbo_header(4'd1, 4'd2, 1'b1, 128, 15, 32), 0, 3);
-    send_rejected("turbo pair with an even f1", turbo_header(4'd1, 4'd2, 1'b1, 256, 16, 32), 5, 3);
-    send_rejected("turbo pair with an odd f2", turbo_header(4'd1, 4'd2, 1'b1, 256, 15, 33), 0, 3);
-    send_rejected("turbo pair with f1 above K", turbo_header(4'd1, 4'd2, 1'b0, 256, 257, 32), 0, 3);
-    send_rejected("turbo pair with f2 above K", turbo_header(4'd1, 4'd2, 1'b0, 256, 15, 258), 0, 3);
+    send_rejected("codeword pair in turbo mode", pair_header(4'd3, 4'd4, 100, 100), 50, 1);
+    send_rejected("turbo pair with K / 64 of 2", turbo_pair_header(4'd1, 4'd2, 1'b1, 128, 15, 32), 0, 3);
+    send_rejected("turbo pair with an even f1", turbo_pair_header(4'd1, 4'd2, 1'b1, 256, 16, 32), 5, 3);
+    send_rejected("turbo pair with an odd f2", turbo_pair_header(4'd1, 4'd2, 1'b1, 256, 15, 33), 0, 3);
+    send_rejected("turbo pair with f1 above K", turbo_pair_header(4'd1, 4'd2, 1'b0, 256, 257, 32), 0, 3);
+    send_rejected("turbo pair with f2 above K", turbo_pair_header(4'd1, 4'd2, 1'b0, 256, 15, 258), 0, 3);
     turbo_pair("K 256 pair with tlast after 50 body beats", 256, 15, 32, 1'b1, 1.0, 50 - 195);
     turbo_pair("K 256 block with three extra beats", 256, 15, 32, 1'b0, 1.0, 3);
     turbo_pair("K 256 pair after the malformed packets", 256, 15, 32, 1'b1, 1.0);
@@ -1942,7 +1946,7 @@ module fec_array_tb;
 
     note("idle mode and turbo after an idle stretch");
     send_config("configuration idle", idle_cfg());
-    send_rejected("codeword pair in idle mode", viterbi_header(4'd5, 4'd6, 50, 50), 13, 1);
+    send_rejected("codeword pair in idle mode", pair_header(4'd5, 4'd6, 50, 50), 13, 1);
     wait_drained("idle mode");
     wait_cycles(300);
     send_config("configuration rate 1/2", rate_cfg("1/2"));
