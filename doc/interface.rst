@@ -198,13 +198,14 @@ pair's output. Output beats of one stream or block keep their order.
 Reset
 -----
 
-``rst_n`` is sampled by two flip-flops on ``clk``, so a reset takes effect
-on the second rising edge after ``rst_n`` falls, and is released on the
-second rising edge after it rises. The ports close first:
-``s_axis_tready`` and ``m_axis_tvalid`` fall from registers on the first of
-those edges and stay low until every tile has left reset. The reset clears
-all packets in flight, the configuration registers, the column pointers and
-the output queue; SRAM contents are kept. ``rst_n`` must stay low for at
-least four clock cycles. After the release, ``s_axis_tready`` rises within
-16 cycles, and the first beat accepted is taken as a header. In
+``rst_n`` is sampled by a two-flop synchronizer on ``clk``. The ports close
+first: ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second
+rising edge that sees ``rst_n`` low, so a transfer can still complete on the
+first two edges. The internal reset starts one cycle later, and it clears such
+a transfer with every other packet in flight. The ports stay closed until
+every tile has left reset. The reset also clears the configuration registers,
+the column pointers and the output queue; SRAM contents are kept. ``rst_n``
+must stay low for at least four clock cycles. After the release,
+``s_axis_tready`` rises within 17 cycles, and the first beat accepted is
+taken as a header. In
 ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly.

@@ -523,10 +523,10 @@ registers that capture ``ctl_idle`` and ``rst_n`` sit on the ungated clock.
 While the tile's reset is asserted, and for eight cycles after, every gate is
 on. In ``test_mode`` every gate is on.
 
-The top's reset control samples ``rst_n`` in two flip-flops. On the first
-edge that sees it low it closes ``s_axis_tready`` and ``m_axis_tvalid``
-through registers; the internal reset starts one cycle later and passes to
-the tiles through a two-stage pipeline. On release the reset leaves the top
+The top's reset control samples ``rst_n`` in a two-flop synchronizer whose
+output gates ``s_axis_tready`` and ``m_axis_tvalid``, so the ports close on
+the second edge that sees ``rst_n`` low. The internal reset is one register
+later and passes to the tiles through a two-stage pipeline. On release the reset leaves the top
 and then the tiles, and the ports open after a count that covers the
 pipeline and the gates' eight cycles.
 

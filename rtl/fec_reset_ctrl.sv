@@ -13,8 +13,8 @@ module fec_reset_ctrl (
   // 3 cycles after the top and keep their gates on for 8 more.
   localparam int OPEN_CYCLES = 12;
 
-  logic       first_n;
   logic       sync_n;
+  logic       int_n;
   logic       pipe_n;
   logic [3:0] tile_q;
   logic [3:0] open_count;
@@ -24,15 +24,20 @@ module fec_reset_ctrl (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .first_n  (first_n),
     .sync_n   (sync_n)
   );
 
-  assign rst_int_n = sync_n;
+  // Start the internal reset one cycle after the ports close, so that no
+  // beat is taken by logic that is already in reset.
+  always_ff @(posedge clk) begin
+    int_n <= sync_n;
+  end
+
+  assign rst_int_n = test_mode ? rst_n : int_n;
 
   // pipeline the reset to the tiles
   always_ff @(posedge clk) begin
-    pipe_n <= sync_n;
+    pipe_n <= rst_int_n;
     tile_q <= {4{pipe_n}};
   end
 
@@ -40,7 +45,7 @@ module fec_reset_ctrl (
 
   // count until every tile is out of reset
   always_ff @(posedge clk) begin
-    if (!sync_n) begin
+    if (!rst_int_n) begin
       open_count <= 4'd0;
       open_q <= 1'b0;
     end else begin
@@ -51,8 +56,8 @@ module fec_reset_ctrl (
     end
   end
 
-  // close the ports from the first sampling flop
-  assign ports_open = open_q & first_n;
+  // close the ports from the synchronizer's output
+  assign ports_open = open_q & sync_n;
   assign array_ready = open_q;
 
 endmodule

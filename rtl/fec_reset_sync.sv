@@ -3,7 +3,6 @@ module fec_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic first_n,
   output logic sync_n
 );
 
@@ -17,7 +16,6 @@ module fec_reset_sync (
   end
 
   // bypass in test mode
-  assign first_n = test_mode ? rst_n : stage1;
   assign sync_n = test_mode ? rst_n : stage2;
 
 endmodule
