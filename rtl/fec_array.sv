@@ -1,6 +1,6 @@
 // Decoder array top level
 module fec_array #(
-  parameter int PM_W = 12
+  parameter int PM_W = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -400,9 +400,8 @@ module fec_array #(
   end
 
   // tiles: SW, SE, NW, NE
-  fec_tile #(
-    .PM_W(PM_W)
-  ) u_tile0 (
+  // The tiles are hardened at their own default width, which PM_W must equal.
+  fec_tile u_tile0 (
     .clk        (clk),
     .rst_n      (tile_rst_n[0]),
     .tile_index (2'd0),
@@ -465,9 +464,7 @@ module fec_array #(
     .tile_busy  (tile_busy[0])
   );
 
-  fec_tile #(
-    .PM_W(PM_W)
-  ) u_tile1 (
+  fec_tile u_tile1 (
     .clk        (clk),
     .rst_n      (tile_rst_n[1]),
     .tile_index (2'd1),
@@ -530,9 +527,7 @@ module fec_array #(
     .tile_busy  (tile_busy[1])
   );
 
-  fec_tile #(
-    .PM_W(PM_W)
-  ) u_tile2 (
+  fec_tile u_tile2 (
     .clk        (clk),
     .rst_n      (tile_rst_n[2]),
     .tile_index (2'd2),
@@ -595,9 +590,7 @@ module fec_array #(
     .tile_busy  (tile_busy[2])
   );
 
-  fec_tile #(
-    .PM_W(PM_W)
-  ) u_tile3 (
+  fec_tile u_tile3 (
     .clk        (clk),
     .rst_n      (tile_rst_n[3]),
     .tile_index (2'd3),

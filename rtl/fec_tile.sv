@@ -1,7 +1,7 @@
 // Trellis-decoder partition
 
 module fec_tile #(
-  parameter int PM_W = 12
+  parameter int PM_W = 10
 ) (
   input  logic              clk,
   input  logic              rst_n,
