@@ -426,7 +426,7 @@ module fec_array_tb;
   // Run settings
   string test_name = "workload";
   real period_ns = 1.111;
-  int pm_w = 12;
+  int pm_w = 10;
   int seed = 1;
   int max_cycles = 300000;
   int stall_limit = 20000;
