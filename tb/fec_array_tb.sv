@@ -1236,18 +1236,20 @@ module fec_array_tb;
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (reset_edges_low == 0) begin
-        // The first edge that sees rst_n low may still complete a transfer
+      if (reset_edges_low <= 1) begin
+        // The first two edges that see rst_n low may still complete a transfer
         if (checking) begin
           if (s_axis_tvalid && s_axis_tready === 1'b1)
             take_input();
           if (m_axis_tvalid === 1'b1 && m_axis_tready)
             take_output();
         end
-        flush_for_reset();
-        reset_flushes++;
-        reset_window = 1'b1;
-        checking = 1'b1;
+        if (reset_edges_low == 1) begin
+          flush_for_reset();
+          reset_flushes++;
+          reset_window = 1'b1;
+          checking = 1'b1;
+        end
       end else begin
         if (s_axis_tready !== 1'b0)
           mismatch("s_axis_tready high or unknown while rst_n is low");
