@@ -677,3 +677,15 @@ the channel and the bands, and a mesh of 1.6 um straps every 20 um on M8 and
 M9, joined to the tiles' M5 straps by via stacks. M6 and M7 carry no straps.
 The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
 top.
+
+The top is fed only at the chip's supply bumps, never at every strap. Until
+chip integration confirms them, the grid is designed for flip-chip bumps on a
+50 um square grid, VDD and VSS alternating in a checkerboard, with each bump
+fed over a 16 um square of M9 strap. The device carries two arrays, whose
+origins fall at different points of that grid, so the M8 and M9 mesh is sized
+for both placements: bump centres at (25 + 50 i, 25 + 50 j) um and at
+(50 i, 50 j) um from the array's lower-left corner. The static drop is judged
+at the worse of the two. At 54% utilization the SRAMs alone draw
+4 x 2.5 + 3 mW a tile, 52 mW in all, or 83 mA at 0.63 V, so the 12.6 mV of
+the top's share leaves at most 0.15 ohm of effective grid resistance before
+any logic current is counted.
