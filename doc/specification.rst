@@ -685,7 +685,6 @@ fed over a 16 um square of M9 strap. The device carries two arrays, whose
 origins fall at different points of that grid, so the M8 and M9 mesh is sized
 for both placements: bump centres at (25 + 50 i, 25 + 50 j) um and at
 (50 i, 50 j) um from the array's lower-left corner. The static drop is judged
-at the worse of the two. At 54% utilization the SRAMs alone draw
-4 x 2.5 + 3 mW a tile, 52 mW in all, or 83 mA at 0.63 V, so the 12.6 mV of
+at the worse of the two. The SRAMs alone draw 4 x 2.5 + 3 mW a tile, 52 mW in all, or 83 mA at 0.63 V, so the 12.6 mV of
 the top's share leaves at most 0.15 ohm of effective grid resistance before
 any logic current is counted.
