@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/model/check"
+build="${MODEL_BUILD:-$root/build/model/check}"
 mkdir -p "$build"
 
 # Build the bench

@@ -344,8 +344,11 @@ module fec_model_check;
     expect_true(wrong == 0, "forced label decisions");
   endtask
 
-  task automatic check_turbo(int k, int f1, int f2, bit logmap, int pm_w, int iterations, real amplitude,
-                            real ebn0_db);
+  // Decode one noisy turbo block. Errors within five steps of a sub-block start or
+  // three of its end are counted apart as edge errors.
+  task automatic turbo_block(int k, int f1, int f2, bit logmap, int pm_w, int iterations, real amplitude,
+                             real ebn0_db, output int raw_errors, output int first_errors, output int errors,
+                             output int edge_errors, output bit sized);
     fec_cfg_t c;
     bit data[];
     bit sys[];
@@ -361,9 +364,6 @@ module fec_model_check;
     int app_all[];
     int ext_all[];
     real sigma;
-    int raw_errors;
-    int errors;
-    int edge_errors;
 
     c = cfg_reset();
     c.mode = 2;
@@ -389,6 +389,7 @@ module fec_model_check;
     first_half = new[k];
     for (int i = 0; i < k; i++)
       first_half[i] = app_all[i] < 0;
+    first_errors = count_errors(first_half, data);
     errors = 0;
     edge_errors = 0;
     foreach (decoded[i])
@@ -398,12 +399,49 @@ module fec_model_check;
         else
           errors++;
       end
+    sized = app_all.size() == 2 * iterations * k && ext_all.size() == 2 * iterations * k;
+  endtask
+
+  task automatic check_turbo(int k, int f1, int f2, bit logmap, int pm_w, int iterations, real amplitude,
+                             real ebn0_db);
+    int raw_errors;
+    int first_errors;
+    int errors;
+    int edge_errors;
+    bit sized;
+
+    turbo_block(k, f1, f2, logmap, pm_w, iterations, amplitude, ebn0_db, raw_errors, first_errors, errors,
+                edge_errors, sized);
     $display("  turbo K=%0d %s P=%0d %0d it, level %0.0f, %.1f dB: %0d in, %0d after half 0, %0d out, %0d at edges",
-             k, logmap ? "log-MAP" : "max-log", pm_w, iterations, amplitude, ebn0_db, raw_errors,
-             count_errors(first_half, data), errors, edge_errors);
-    expect_true(errors == 0, $sformatf("turbo K=%0d logmap=%0d P=%0d decodes", k, logmap, pm_w));
-    expect_true(app_all.size() == 2 * iterations * k && ext_all.size() == 2 * iterations * k,
-                "turbo trace size");
+             k, logmap ? "log-MAP" : "max-log", pm_w, iterations, amplitude, ebn0_db, raw_errors, first_errors,
+             errors, edge_errors);
+    expect_true(errors + edge_errors == 0, $sformatf("turbo K=%0d logmap=%0d P=%0d decodes", k, logmap, pm_w));
+    expect_true(sized, "turbo trace size");
+  endtask
+
+  // Count the blocks that keep errors after six log-MAP iterations at P = 12
+  task automatic check_floor(int k, int f1, int f2, real ebn0_db, int blocks);
+    int raw_errors;
+    int first_errors;
+    int errors;
+    int edge_errors;
+    bit sized;
+    int failed_blocks;
+    int edge_blocks;
+    int bit_errors;
+
+    failed_blocks = 0;
+    edge_blocks = 0;
+    bit_errors = 0;
+    for (int block = 0; block < blocks; block++) begin
+      turbo_block(k, f1, f2, 1'b1, 12, 6, 32.0, ebn0_db, raw_errors, first_errors, errors, edge_errors, sized);
+      failed_blocks += int'(errors + edge_errors > 0);
+      edge_blocks += int'(errors == 0 && edge_errors > 0);
+      bit_errors += errors + edge_errors;
+    end
+    $display("  floor K=%0d %.1f dB: %0d of %0d blocks with errors, %0d of them only at edges, %0d bit errors",
+             k, ebn0_db, failed_blocks, blocks, edge_blocks, bit_errors);
+    expect_true(failed_blocks == 0, $sformatf("floor K=%0d %.1f dB", k, ebn0_db));
   endtask
 
   initial begin
@@ -412,6 +450,7 @@ module fec_model_check;
     fec_cfg_t punctured;
     fec_cfg_t five_sixths;
     fec_cfg_t seven_eighths;
+    int floor_blocks;
 
     check_arithmetic();
     check_encoders();
@@ -465,9 +504,7 @@ module fec_model_check;
 
     // At P = 10 the symbols get a higher level, because Q = 4 keeps only the top four
     // bits and the log-MAP correction table assumes about four metric steps for each
-    // unit of log-likelihood. Sub-blocks start and end from zero metrics in both
-    // constituents, so the few bits at their edges keep little extrinsic information
-    // and their errors are counted apart.
+    // unit of log-likelihood.
     $display("turbo");
     check_turbo(256, 15, 32, 1'b1, 12, 6, 32.0, 4.0);
     check_turbo(256, 15, 32, 1'b0, 12, 6, 32.0, 4.0);
@@ -485,6 +522,13 @@ module fec_model_check;
     check_turbo(2048, 31, 64, 1'b0, 10, 6, 64.0, 2.0);
     check_turbo(2048, 31, 64, 1'b1, 13, 6, 32.0, 2.0);
     check_turbo(2048, 31, 64, 1'b0, 13, 6, 32.0, 2.0);
+
+    // Blocks are added with +floor_blocks=N, for example 240 for a closer estimate
+    if (!$value$plusargs("floor_blocks=%d", floor_blocks))
+      floor_blocks = 24;
+    $display("turbo error floor");
+    check_floor(256, 15, 32, 3.5, floor_blocks);
+    check_floor(2048, 31, 64, 2.0, floor_blocks);
 
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0)

@@ -568,8 +568,10 @@ package fec_model_pkg;
   endfunction
 
   // One half-iteration of one block, with ls and lp in the constituent's step order.
-  // Entry (8 sub + n) * 8 + s of border holds state s of border n L in sub-block sub.
-  // It is read when 'have_border' is set and rewritten in every case.
+  // Entry (8 sub + n) * 8 + s of border holds state s of beta(n L) in sub-block sub, so
+  // n = 0 holds its beta(0), and entry (64 + sub) * 8 + s holds state s of its alpha(W).
+  // Every value is rewritten, and the values of the previous half-iteration of this
+  // constituent are read when 'have_border' is set.
   function automatic void turbo_half(fec_cfg_t c, int pm_w, int k, int ls[], int lp[], int tail_q[6],
                                      bit have_border, ref int border[], output int app[]);
     /* verilator no_inline_task */
@@ -580,11 +582,13 @@ package fec_model_pkg;
     int start;
     int stop;
     int alpha[][8];
+    int alpha_start[8];
     int beta_even[8];
     int beta_odd[8];
     int beta_next[8];
     int tail_beta[8];
     int stored[8];
+    int previous[];
     int low;
     bit logmap;
 
@@ -595,31 +599,47 @@ package fec_model_pkg;
     low = wrap(-floor_offset(pm_w), pm_w);
     app = new[k];
     alpha = new[w + 1];
+    previous = border;
     trb_tail_beta(pm_w, logmap, tail_q, tail_beta);
 
     for (int sub = 0; sub < 8; sub++) begin
       base = sub * w;
 
+      // Start from state 0, or from the end of the sub-block before
+      if (sub == 0) begin
+        for (int s = 0; s < 8; s++)
+          alpha_start[s] = (s != 0) ? low : 0;
+      end else if (have_border) begin
+        for (int s = 0; s < 8; s++)
+          stored[s] = previous[(64 + sub - 1) * 8 + s];
+        border_restore(pm_w, stored, alpha_start);
+      end else begin
+        alpha_start = '{default: 0};
+      end
+      alpha[0] = alpha_start;
+
       // Run the forward pass over the sub-block
-      for (int s = 0; s < 8; s++)
-        alpha[0][s] = (sub == 0 && s != 0) ? low : 0;
       for (int j = 0; 2 * j < w; j++) begin
         trb_forward2(pm_w, logmap, alpha[2 * j], ls[base + 2 * j], lp[base + 2 * j], alpha[2 * j + 1]);
         trb_forward4(pm_w, logmap, alpha[2 * j], ls[base + 2 * j], lp[base + 2 * j],
                      ls[base + 2 * j + 1], lp[base + 2 * j + 1], alpha[2 * j + 2]);
       end
+      border[(64 + sub) * 8] = 0;
+      for (int s = 1; s < 8; s++)
+        border[(64 + sub) * 8 + s] = border_pack(pm_w, alpha[w][s], alpha[w][0]);
 
-      // Run the backward pass window by window
+      // Run the backward pass window by window. The last window of a sub-block starts
+      // from the start of the sub-block after it.
       for (int n = 0; n < windows; n++) begin
         start = n * l;
         stop = (start + l < w) ? start + l : w;
-        if (n == windows - 1 && sub == 7)
+        if (n == windows - 1 && sub == 7) begin
           beta_even = tail_beta;
-        else if (n == windows - 1 || !have_border)
+        end else if (!have_border) begin
           beta_even = '{default: 0};
-        else begin
+        end else begin
           for (int s = 0; s < 8; s++)
-            stored[s] = border[(8 * sub + n + 1) * 8 + s];
+            stored[s] = (n == windows - 1) ? previous[8 * (sub + 1) * 8 + s] : previous[(8 * sub + n + 1) * 8 + s];
           border_restore(pm_w, stored, beta_even);
         end
 
@@ -633,11 +653,9 @@ package fec_model_pkg;
           beta_even = beta_next;
         end
 
-        if (n > 0) begin
-          border[(8 * sub + n) * 8] = 0;
-          for (int s = 1; s < 8; s++)
-            border[(8 * sub + n) * 8 + s] = border_pack(pm_w, beta_even[s], beta_even[0]);
-        end
+        border[(8 * sub + n) * 8] = 0;
+        for (int s = 1; s < 8; s++)
+          border[(8 * sub + n) * 8 + s] = border_pack(pm_w, beta_even[s], beta_even[0]);
       end
     end
   endfunction
@@ -671,8 +689,8 @@ package fec_model_pkg;
     ext_new = new[k];
     ls = new[k];
     lp = new[k];
-    border0 = new[8 * 8 * 8];
-    border1 = new[8 * 8 * 8];
+    border0 = new[72 * 8];
+    border1 = new[72 * 8];
     app_all = new[halves * k];
     ext_all = new[halves * k];
     dec = new[k];
