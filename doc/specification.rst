@@ -190,20 +190,30 @@ therefore takes the branch into the lower end state (feedback bit a = 0)
 first, whatever its input u.
 
 Forward recursion: alpha at the start of sub-block 0 is 0 for state 0 and -F
-elsewhere; at the start of every other sub-block it is 0 for all states. The
-forward pass runs over the whole sub-block in radix-4 steps
-(alpha(k + 2) from alpha(k)).
+elsewhere. At the start of every other sub-block s it is the alpha edge of
+sub-block s - 1, which is alpha(W) of that sub-block in the previous
+half-iteration of the same block and constituent. The forward pass runs over
+the whole sub-block in radix-4 steps (alpha(k + 2) from alpha(k)).
 
-Backward recursion: each window runs from its end to its start. Its start
-value at the window's end is, in this order of precedence: the tail value
-at the end of sub-block 7; 0 for all states at the end of any other
-sub-block; the value stored by the previous half-iteration of the same block
-and constituent at that border; 0 for all states in the first half-iteration
-of that constituent. The stored value at border nL keeps, for states 1 to 7, the difference
-d(s) = beta(nL)(s) - beta(nL)(0) (read as a signed P-bit number) as
-sat_6(d >>> 2), limited to plus and minus 31. It is restored as beta(0) = 0
-and beta(s) = stored(s) << 2. Window n (n = 1 or more) stores beta(nL) after
-its last backward step in every half-iteration, whatever its own start value.
+Backward recursion: each window runs from its end to its start. The last
+window of sub-block 7 starts from the tail value. The last window of any other
+sub-block s starts from the beta edge of sub-block s + 1, which is beta(0) of
+that sub-block in the previous half-iteration of the same block and
+constituent. Every other window starts from the value that the previous
+half-iteration of the same block and constituent stored at the border where
+the window ends.
+
+In the first half-iteration of each constituent, all these start values are 0
+for all states, except those of sub-block 0 and the tail value. A
+half-iteration starts only from values stored by an earlier half-iteration,
+never from a value that it stored itself.
+
+A stored value keeps, for states 1 to 7, the difference d(s) = m(s) - m(0) of
+the metric vector m (read as a signed P-bit number) as sat_6(d >>> 2), limited
+to plus and minus 31. It is restored as m(0) = 0 and m(s) = stored(s) << 2. In
+every half-iteration, whatever its own start values, window n stores beta(nL)
+after its last backward step, so window 0 stores the beta edge beta(0) of its
+sub-block, and the forward pass stores the alpha edge alpha(W).
 
 The tail value is beta(K) of the terminated trellis: beta(K + 3) is 0 for
 state 0 and -F elsewhere, and three backward steps with the tail symbols
@@ -263,8 +273,35 @@ for La at the natural offsets in cycles A and B and written with extrinsic
 values in cycles B and A. The alpha SRAM is written once and read once in
 each radix-4 step. No SRAM sees two accesses in one cycle.
 
-Border values are kept in registers of the tile, 28 entries of two 42-bit
-vectors (both slots): 2 blocks x 2 constituents x 7 borders.
+Border and edge values are kept in registers of the tile as 42-bit vectors
+in the stored form, one for each slot. An entry holds both slots for one block
+b and constituent c. Each tile keeps the values that its own sub-blocks start
+from.
+
+=============== ======= ======================================================
+Store           Entries Slot e of the entry
+=============== ======= ======================================================
+Borders         28      beta(nL) of the slot, entry 14 b + 7 c + n - 1
+Beta edges      4       Start value at the end of the slot, entry 28 + 2 b + c
+Alpha edges     4       Start value of the slot, entry 2 b + c
+Edge latch      1       Beta edge entry of the running half-iteration
+=============== ======= ======================================================
+
+The store holds 74 vectors (3108 bits). The edge entries and the latch have a
+valid bit for each slot, and a value that is not valid reads as 0 for all
+states. A load command of block b, whichever tile it addresses, clears the
+valid bits of both constituents of b.
+
+The edge latch avoids a race. Window 0's save command comes (N - 2) L + 6
+cycles before the first command of the last window, so at N = 2 the last
+window would take its start values while the new beta edges are still being
+written. At window 0's save command the tile therefore copies the beta edge
+entry of the running block and constituent into the latch, before any new
+value is written, and the last window of every sub-block starts from the
+latch. The next copy follows at least 22 cycles after the last window has
+started. Alpha edges need no latch,
+because a half-iteration reads them when it starts and they are replaced only
+after it has ended.
 
 Hazard rule: the top keeps at least 24 cycles between the last backward
 command of a block's half-iteration and the first forward command of its next
@@ -290,7 +327,7 @@ E - 1 to 0        Ls of slot 0, forward
 4E - 1 to 3E      Le of slot 1, backward
 4E                Decision of slot 0, backward
 4E + 1            Decision of slot 1, backward
-4P - 1 to 4E + 2  Zero
+4P - 1 to 4E + 2  Edge values
 ================= ==============================
 
 Cycles are counted in run cycles from the cycle c in which the top drives a
@@ -307,6 +344,36 @@ s mod 2, where s is the entry of ``tx_perm`` that equals n (n itself in
 half-iteration 0), and writes them to bank 2 in cycle c + 12 and to bank 3
 in cycle c + 13, 12 cycles after each step's command. Fields of cycles
 without a command are ignored.
+
+Edge values
+~~~~~~~~~~~
+
+The top 18 link bits carry edge values between neighbouring tiles in three
+cycles. In cycle k of a transfer (k = 0, 1, 2), bits 4E + 6i + 7 to 4E + 6i + 2
+hold the stored value of state 3k + i + 1 (i = 0, 1, 2), so the third cycle
+carries state 7 alone. The bits are zero outside transfers. Tile t sends the
+alpha edge of its slot 1 to tile t + 1 over link t ^ (t + 1), and the beta
+edge of its slot 0 to tile t - 1 over link t ^ (t - 1). An even tile
+therefore sends alpha edges on ``link_h`` and beta edges on ``link_d``, an odd
+tile the reverse, and ``link_v`` carries none. The edges between the two slots
+of a tile stay inside it. Tile 0 ignores the alpha values and tile 3 the beta
+values that reach it. A receiving tile takes the timing and the entry of a
+transfer from its own copy of the commands.
+
+A half-iteration starts with its first forward command (``ta_first``) in
+cycle c. If a half-iteration has run since the last load command, the alpha
+engine still holds its alpha(W), and the tile stores it under that
+half-iteration's block and constituent: slot 0's in cycle c + 6 as the start
+value of slot 1, and slot 1's in cycle c + 7, which it sends in cycles c + 8
+to c + 10 as the start value of slot 0 in tile t + 1. The new half-iteration
+reads its own alpha edges in cycle c + 6 (slot 0) and c + 7 (slot 1).
+
+For the save command of window 0 in cycle c, the tile copies the beta edge
+entry into the latch in cycle c + 3. It stores beta(0) of slot 1 in cycle
+c + 7 as the end value of slot 0, and sends beta(0) of slot 0 in cycles c + 7
+to c + 9 as the end value of slot 1 in tile t - 1. Every transfer thus ends
+within 10 cycles of its command, and the next half-iteration of the same
+block and constituent starts four periods later.
 
 Loading
 ~~~~~~~
@@ -371,7 +438,8 @@ K        Cycles    APP values a cycle
 ======== ========= ===================
 
 The border value at nL (n = 1 to 7) of block b for constituent c is kept in
-entry 14 b + 7 c + n - 1. The command fields follow these rules.
+entry 14 b + 7 c + n - 1, and its beta edges in entry 28 + 2 b + c. The
+command fields follow these rules.
 
 =============== ===============================================================
 Field           Rule
@@ -387,8 +455,9 @@ Field           Rule
 ``tx_init``     2 in window N - 1 and in the tail commands, 1 in the other
                 windows of half-iterations 0 and 1, 0 otherwise
 ``tx_border``   Entry of the border at (n + 1) L, for window n below N - 1
-``tx_save``     Cycle A of the last backward step of window n, for n of 1 or
-                more, with ``tx_save_idx`` the entry of the border at nL
+``tx_save``     Cycle A of the last backward step of every window n, with
+                ``tx_save_idx`` the entry of the border at nL for n of 1 or
+                more and the beta edge entry for n = 0
 ``tx_final``    Every backward command of the block's last half-iteration
 =============== ===============================================================
 
@@ -401,7 +470,7 @@ beta(K + 3) and takes the radix-2 step K + 2, and the second takes the
 radix-4 step over K + 1 and K. Their ``tx_nat``, ``tx_perm`` and ``tx_addr``
 are zero. Every other sub-block idles in these cycles. Window N - 1 then
 starts with ``tx_init`` 2, so tile 3 slot 1 continues from beta(K) and every
-other sub-block starts from zero.
+other sub-block starts from its edge latch.
 
 Decisions are read out 16 cycles after the pair's last backward command. For
 block b and sub-block s, the top reads offset pairs j = 0, 2, 4 and so on
@@ -477,7 +546,7 @@ tx_perm        24     in      As ta_perm, for this step
 tx_addr        6      in      Alpha SRAM word to read
 tx_start       1      in      First backward step of a window
 tx_init        2      in      Start value: 0 stored border, 1 zero,
-                              2 tail, 3 zero without storing
+                              2 tail or edge, 3 zero without storing
 tx_border      5      in      Border entry to load at the start
 tx_save        1      in      Last backward step of a window: store
 tx_save_idx    5      in      Border entry to store
