@@ -7,7 +7,7 @@ module fec_shuffle #(
   input  logic [1:0]           tile_index,
   input  logic                 turbo,
   input  logic                 alpha_init,
-  input  logic                 alpha_floor,
+  input  logic [8*PM_W-1:0]    alpha_start,
   input  logic                 beta_init,
   input  logic                 beta_radix2,
   input  logic [8*PM_W-1:0]    beta_start,
@@ -17,6 +17,7 @@ module fec_shuffle #(
   input  logic [4*PM_W-1:0]    link_d_in,
   input  logic [12*PM_W-1:0]   link_traffic,
   output logic [64*PM_W-1:0]   metric_in,
+  output logic [8*PM_W-1:0]    alpha_metric,
   output logic [8*PM_W-1:0]    alpha_vector,
   output logic [8*PM_W-1:0]    beta_vector,
   output logic [8*PM_W-1:0]    beta_metric,
@@ -24,8 +25,6 @@ module fec_shuffle #(
   output logic [4*PM_W-1:0]    link_v_out,
   output logic [4*PM_W-1:0]    link_d_out
 );
-
-  localparam logic [PM_W-1:0] FLOOR = PM_W'(-(2 ** (PM_W - 4)));
 
   // Map turbo states to elements: alpha {k1, g, k0} in groups 0 and 1,
   // beta {g, k0, k1} in groups 2 and 3
@@ -70,11 +69,12 @@ module fec_shuffle #(
   // Form the 8-state vectors of the two turbo engines
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      alpha_metric[s*PM_W +: PM_W] = metric[alpha_element(s)*PM_W +: PM_W];
       beta_metric[s*PM_W +: PM_W] = metric[beta_element(s)*PM_W +: PM_W];
       if (alpha_init)
-        alpha_vector[s*PM_W +: PM_W] = (alpha_floor && s != 0) ? FLOOR : '0;
+        alpha_vector[s*PM_W +: PM_W] = alpha_start[s*PM_W +: PM_W];
       else
-        alpha_vector[s*PM_W +: PM_W] = metric[alpha_element(s)*PM_W +: PM_W];
+        alpha_vector[s*PM_W +: PM_W] = alpha_metric[s*PM_W +: PM_W];
       if (beta_init)
         beta_vector[s*PM_W +: PM_W] = beta_start[s*PM_W +: PM_W];
       else

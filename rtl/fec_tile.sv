@@ -174,6 +174,11 @@ module fec_tile #(
   logic       alpha_enable;
   logic       alpha_init;
   logic       alpha_floor;
+  logic [1:0] alpha_start_entry;
+  logic       alpha_start_slot;
+  logic       alpha_keep;
+  logic       alpha_send;
+  logic [1:0] alpha_edge_entry;
   logic       alpha_keep_first;
   logic       alpha_keep_second;
   logic       alpha_write;
@@ -198,6 +203,14 @@ module fec_tile #(
   logic       border_write;
   logic       border_write_slot;
   logic [4:0] border_write_index;
+  logic       border_edge;
+  logic [1:0] edge_valid;
+  logic       edge_latch;
+  logic [1:0] edge_latch_entry;
+  logic       beta_send;
+  logic [1:0] beta_send_entry;
+  logic       edge_clear;
+  logic       edge_clear_blk;
   logic [5:0] bwd_route;
   logic       le_write;
   logic       le_write_odd;
@@ -263,6 +276,11 @@ module fec_tile #(
     .alpha_enable       (alpha_enable),
     .alpha_init         (alpha_init),
     .alpha_floor        (alpha_floor),
+    .alpha_start_entry  (alpha_start_entry),
+    .alpha_start_slot   (alpha_start_slot),
+    .alpha_keep         (alpha_keep),
+    .alpha_send         (alpha_send),
+    .alpha_edge_entry   (alpha_edge_entry),
     .alpha_keep_first   (alpha_keep_first),
     .alpha_keep_second  (alpha_keep_second),
     .alpha_write        (alpha_write),
@@ -287,6 +305,14 @@ module fec_tile #(
     .border_write       (border_write),
     .border_write_slot  (border_write_slot),
     .border_write_index (border_write_index),
+    .border_edge        (border_edge),
+    .edge_valid         (edge_valid),
+    .edge_latch         (edge_latch),
+    .edge_latch_entry   (edge_latch_entry),
+    .beta_send          (beta_send),
+    .beta_send_entry    (beta_send_entry),
+    .edge_clear         (edge_clear),
+    .edge_clear_blk     (edge_clear_blk),
     .bwd_route          (bwd_route),
     .le_write           (le_write),
     .le_write_odd       (le_write_odd),
@@ -300,6 +326,8 @@ module fec_tile #(
   logic [32-1:0]       decisions;
   logic [64*PM_W-1:0]  metric_in;
   logic [64*BM_W-1:0]  branch;
+  logic [8*PM_W-1:0]   alpha_metric;
+  logic [8*PM_W-1:0]   alpha_start;
   logic [8*PM_W-1:0]   alpha_vector;
   logic [8*PM_W-1:0]   beta_vector;
   logic [8*PM_W-1:0]   beta_metric;
@@ -360,7 +388,7 @@ module fec_tile #(
     .tile_index   (tile),
     .turbo        (turbo),
     .alpha_init   (alpha_init),
-    .alpha_floor  (alpha_floor),
+    .alpha_start  (alpha_start),
     .beta_init    (beta_init),
     .beta_radix2  (beta_radix2),
     .beta_start   (beta_start),
@@ -370,6 +398,7 @@ module fec_tile #(
     .link_d_in    (link_d_in),
     .link_traffic (link_traffic),
     .metric_in    (metric_in),
+    .alpha_metric (alpha_metric),
     .alpha_vector (alpha_vector),
     .beta_vector  (beta_vector),
     .beta_metric  (beta_metric),
@@ -414,6 +443,8 @@ module fec_tile #(
   logic [24*Q_W-1:0] tail_symbols;
   logic [2*GS_W-1:0] gammas;
   logic [8*E_W+7:0]  le_traffic;
+  logic [17:0]       edge_h_out;
+  logic [17:0]       edge_d_out;
   logic              busy_banks;
 
   fec_tile_banks #(
@@ -460,6 +491,7 @@ module fec_tile #(
     .le_write_final   (le_write_final),
     .le_write_addr    (le_write_addr),
     .le_traffic       (le_traffic),
+    .edge_traffic     ({edge_d_out, 18'd0, edge_h_out}),
     .link_h_in        (link_h_in),
     .link_v_in        (link_v_in),
     .link_d_in        (link_d_in),
@@ -500,21 +532,43 @@ module fec_tile #(
     .ext_alpha         (ext_alpha)
   );
 
-  // Border values of the backward recursion
+  // Border values and sub-block edges of both recursions
   fec_border_store #(
     .PM_W (PM_W)
   ) u_border (
-    .clk          (clk_turbo),
-    .run          (run),
-    .beta_metric  (beta_metric),
-    .write        (border_write),
-    .write_slot   (border_write_slot),
-    .write_index  (border_write_index),
-    .load         (border_load),
-    .read_index   (border_read_index),
-    .start_floor  (beta_floor),
-    .start_border (beta_border),
-    .start_metric (beta_start)
+    .clk               (clk_turbo),
+    .reset_n           (reset_n),
+    .run               (run),
+    .tile_index        (tile),
+    .beta_metric       (beta_metric),
+    .write             (border_write),
+    .write_slot        (border_write_slot),
+    .write_index       (border_write_index),
+    .load              (border_load),
+    .read_index        (border_read_index),
+    .start_floor       (beta_floor),
+    .start_border      (beta_border),
+    .start_metric      (beta_start),
+    .edge_clear        (edge_clear),
+    .edge_clear_blk    (edge_clear_blk),
+    .edge_latch        (edge_latch),
+    .edge_latch_entry  (edge_latch_entry),
+    .border_edge       (border_edge),
+    .edge_valid        (edge_valid),
+    .beta_send         (beta_send),
+    .beta_send_entry   (beta_send_entry),
+    .alpha_metric      (alpha_metric),
+    .alpha_keep        (alpha_keep),
+    .alpha_send        (alpha_send),
+    .alpha_edge_entry  (alpha_edge_entry),
+    .alpha_floor       (alpha_floor),
+    .alpha_start_entry (alpha_start_entry),
+    .alpha_start_slot  (alpha_start_slot),
+    .alpha_start       (alpha_start),
+    .edge_h_in         (link_h_in[4*PM_W-1 -: 18]),
+    .edge_d_in         (link_d_in[4*PM_W-1 -: 18]),
+    .edge_h_out        (edge_h_out),
+    .edge_d_out        (edge_d_out)
   );
 
   // APP and extrinsic values

@@ -59,6 +59,7 @@ module fec_tile_banks #(
   input  logic [8*E_W+7:0]     le_traffic,
 
   // Links
+  input  logic [53:0]          edge_traffic,
   input  logic [4*PM_W-1:0]    link_h_in,
   input  logic [4*PM_W-1:0]    link_v_in,
   input  logic [4*PM_W-1:0]    link_d_in,
@@ -261,12 +262,13 @@ module fec_tile_banks #(
     end
   end
 
-  // Send the same traffic word on every link
+  // Send the same traffic word on every link, with the edge values in the top 18 bits
   logic [TRAFFIC_W-1:0] traffic_in [4];
 
   for (genvar c = 1; c < 4; c++) begin : g_link_traffic
-    assign link_traffic[(c-1)*4*PM_W +: 4*PM_W] = (4*PM_W)'({le_traffic[c*(2*E_W+2) +: 2*E_W+2],
-                                                             ls_sent[c*2*E_W +: 2*E_W]});
+    assign link_traffic[(c-1)*4*PM_W +: 4*PM_W] = {edge_traffic[(c-1)*18 +: 18],
+                                                   le_traffic[c*(2*E_W+2) +: 2*E_W+2],
+                                                   ls_sent[c*2*E_W +: 2*E_W]};
   end
 
   assign traffic_in[0] = {le_traffic[2*E_W+1:0], ls_sent[2*E_W-1:0]};

@@ -65,6 +65,11 @@ module fec_tile_turbo_seq (
   output logic        alpha_enable,
   output logic        alpha_init,
   output logic        alpha_floor,
+  output logic [1:0]  alpha_start_entry,
+  output logic        alpha_start_slot,
+  output logic        alpha_keep,
+  output logic        alpha_send,
+  output logic [1:0]  alpha_edge_entry,
   output logic        alpha_keep_first,
   output logic        alpha_keep_second,
   output logic        alpha_write,
@@ -91,6 +96,14 @@ module fec_tile_turbo_seq (
   output logic        border_write,
   output logic        border_write_slot,
   output logic [4:0]  border_write_index,
+  output logic        border_edge,
+  input  logic [1:0]  edge_valid,
+  output logic        edge_latch,
+  output logic [1:0]  edge_latch_entry,
+  output logic        beta_send,
+  output logic [1:0]  beta_send_entry,
+  output logic        edge_clear,
+  output logic        edge_clear_blk,
   output logic [5:0]  bwd_route,
   output logic        le_write,
   output logic        le_write_odd,
@@ -207,6 +220,10 @@ module fec_tile_turbo_seq (
     end
   end
 
+  // Clear a block's edge values at any load command of that block, in every tile
+  assign edge_clear = run && turbo && ld_valid_q;
+  assign edge_clear_blk = ld_blk_q;
+
   assign load_read = load_go && !ld_tail_q && ld_slot_q;
   assign load_write = (load_go && !ld_tail_q && !ld_slot_q) || rmw_pending;
   assign load_slot = rmw_pending;
@@ -244,6 +261,7 @@ module fec_tile_turbo_seq (
   logic       fwd_first [2:7];
   logic [5:0] fwd_addr [2:8];
   logic [5:0] fwd_route_q [2:3];
+  logic       fwd_blk;
   logic       fwd_half;
   logic       fwd_apriori;
   logic       fwd_go;
@@ -268,6 +286,7 @@ module fec_tile_turbo_seq (
       fwd_addr[2] <= ta_addr_q;
       fwd_route_q[2] <= {route_forward(tile_index, 1'b1, ta_half_q, ta_perm_q),
                          route_forward(tile_index, 1'b0, ta_half_q, ta_perm_q)};
+      fwd_blk <= ta_blk_q;
       fwd_half <= ta_half_q;
       fwd_apriori <= ta_apriori_q;
       for (int i = 3; i <= 7; i++) begin
@@ -296,13 +315,50 @@ module fec_tile_turbo_seq (
   // Slot 0 enters the alpha engine six cycles after cycle A, slot 1 a cycle later
   assign alpha_slot_bmu = fwd_odd[5];
   assign alpha_enable = fwd_valid[6];
-  // Register the start of the alpha engine a cycle ahead, since it fans out to every input
+  // Register the start of the alpha engine a cycle ahead, since it fans out to every input.
+  // Index 2 holds a later command of the same half-iteration, so it gives the block and
+  // constituent.
   always_ff @(posedge clk) begin
     if (run) begin
       alpha_init <= fwd_odd[5] ? fwd_first[6] : fwd_first[5];
       alpha_floor <= tile_index == 2'd0 && !fwd_odd[5];
+      alpha_start_entry <= {fwd_blk, fwd_half};
+      alpha_start_slot <= fwd_odd[5];
     end
   end
+
+  // Take alpha(W) of the previous half-iteration as the next one starts. The alpha
+  // engine still holds it, for slot 0 in the first cycle of the start and for slot 1
+  // in the second.
+  logic alpha_second;
+  logic previous_valid;
+  logic [1:0] previous_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      alpha_keep <= 1'b0;
+      alpha_second <= 1'b0;
+    end else if (run) begin
+      alpha_keep <= fwd_valid[5] && !fwd_odd[5] && fwd_first[5] && previous_valid;
+      alpha_second <= fwd_valid[5] && fwd_odd[5] && fwd_first[6];
+    end
+  end
+
+  // Track the block and constituent of the last half-iteration since the last load
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      previous_valid <= 1'b0;
+    end else if (edge_clear) begin
+      previous_valid <= 1'b0;
+    end else if (run && alpha_second) begin
+      previous_valid <= 1'b1;
+      previous_entry <= {fwd_blk, fwd_half};
+    end
+  end
+
+  assign alpha_send = alpha_second && previous_valid;
+  assign alpha_edge_entry = previous_entry;
+
   assign alpha_keep_first = fwd_valid[6] && !fwd_odd[6];
   assign alpha_keep_second = fwd_valid[6] && fwd_odd[6];
   assign alpha_write = fwd_valid[7] && fwd_odd[7];
@@ -407,14 +463,22 @@ module fec_tile_turbo_seq (
         start_mode[e] = START_FLOOR;
       else if (tile_index == 2'd3 && e == 1)
         start_mode[e] = START_KEEP;
+      else if (edge_valid[e])
+        start_mode[e] = START_BORDER;
       else
         start_mode[e] = START_ZERO;
     end
   end
 
-  // Cycle A loads both slots' border values, cycle B moves slot 1's forward
+  // Cycle A loads both slots' border values, cycle B moves slot 1's forward.
+  // The last window starts from the edge values latched at window 0's save.
   assign border_load = !bwd_odd[3];
   assign border_read_index = bwd_border[3];
+  assign border_edge = bwd_init[3] == 2'd2 && !bwd_tail[3];
+
+  // Latch the edge values of the previous half-iteration before window 0 replaces them
+  assign edge_latch = bwd_valid[3] && !bwd_odd[3] && bwd_save[3] && bwd_save_idx[3][4:2] == 3'b111;
+  assign edge_latch_entry = bwd_save_idx[3][1:0];
 
   logic [1:0] second_mode;
   logic [1:0] next_mode;
@@ -460,10 +524,21 @@ module fec_tile_turbo_seq (
   assign ext_valid = ext_go[4];
   assign ext_slot = ext_odd[4];
 
-  // Store the border value two cycles after the step's stage A
-  assign border_write = bwd_valid[6] && (bwd_odd[6] ? bwd_save[7] : bwd_save[6]);
-  assign border_write_slot = bwd_odd[6];
-  assign border_write_index = bwd_odd[6] ? bwd_save_idx[7] : bwd_save_idx[6];
+  // Store the border value two cycles after the step's stage A. At an edge entry
+  // beta(0) of slot 1 is the end value of slot 0, and that of slot 0 goes to tile t - 1.
+  logic       save_now;
+  logic [4:0] save_index;
+  logic       save_edge;
+
+  assign save_now = bwd_valid[6] && (bwd_odd[6] ? bwd_save[7] : bwd_save[6]);
+  assign save_index = bwd_odd[6] ? bwd_save_idx[7] : bwd_save_idx[6];
+  assign save_edge = save_index[4:2] == 3'b111;
+
+  assign border_write = save_now && (bwd_odd[6] || !save_edge);
+  assign border_write_slot = bwd_odd[6] && !save_edge;
+  assign border_write_index = save_index;
+  assign beta_send = save_now && save_edge && !bwd_odd[6];
+  assign beta_send_entry = save_index[1:0];
 
   // Select extrinsic values at index 10 and write bank 2 or 3 at index 12
   assign bwd_route = ext_route[10];

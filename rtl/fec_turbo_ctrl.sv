@@ -541,8 +541,10 @@ module fec_turbo_ctrl #(
         else
           tx_init <= 2'd0;
         tx_border <= bwd2.window_last ? 5'd0 : border_base + {2'b00, bwd2.window};
-        tx_save <= bwd2.cmd && (bwd2.window != 3'd0) && (bwd2.radix4 == 4'd0) && !bwd2.odd;
-        tx_save_idx <= (bwd2.window == 3'd0) ? 5'd0 : border_base + {2'b00, bwd2.window} - 5'd1;
+        // Window 0 stores the start of its sub-block in entry 28 + 2 b + c
+        tx_save <= bwd2.cmd && (bwd2.radix4 == 4'd0) && !bwd2.odd;
+        tx_save_idx <= (bwd2.window == 3'd0) ? {3'b111, bwd2.blk, bwd2.half_odd}
+                                             : border_base + {2'b00, bwd2.window} - 5'd1;
       end
     end
   end
