@@ -739,7 +739,8 @@ module fec_array_tb;
           if (8 * i + k < body.size())
             word[8 * k +: 8] = body[8 * i + k];
       end else begin
-        word = {lcg_next(data_state), lcg_next(data_state)};
+        word[63:32] = lcg_next(data_state);
+        word[31:0] = lcg_next(data_state);
       end
       b.data = word;
       b.last = (i == beats - 1);
@@ -930,6 +931,8 @@ module fec_array_tb;
     bit seen[];
     int p;
     seen = new[k];
+    foreach (seen[i])
+      seen[i] = 1'b0;
     for (int i = 0; i < k; i++) begin
       p = qpp_position(k, f1, f2, i);
       if (p != qpp(k, f1, f2, i))
@@ -1187,6 +1190,7 @@ module fec_array_tb;
   // Drive inputs on the falling edge
   always @(negedge clk) begin
     bit gap;
+    bit [63:0] filler;
     rst_n <= (reset_low_left == 0);
     if (reset_low_left > 0)
       reset_low_left--;
@@ -1212,7 +1216,9 @@ module fec_array_tb;
         s_axis_tlast <= in_queue[0].last;
       end else begin
         s_axis_tvalid <= 1'b0;
-        s_axis_tdata <= {lcg_next(flow_state), lcg_next(flow_state)};
+        filler[63:32] = lcg_next(flow_state);
+        filler[31:0] = lcg_next(flow_state);
+        s_axis_tdata <= filler;
         s_axis_tlast <= lcg_below(flow_state, 2) == 1;
       end
     end
@@ -1548,6 +1554,7 @@ module fec_array_tb;
     int magnitude;
     int second_column[64];
     bit [255:0] seconds[];
+    bit code;
     real sigma;
 
     // Open check: every state takes candidate x, which arrives over link x ^ tile
@@ -1575,7 +1582,8 @@ module fec_array_tb;
     send_config("configuration rate 1/3 for the short check", c);
     sigma = noise_sigma(21.0, 3.0, 0.0);
     for (int i = 0; i < 24; i++) begin
-      fixed[i] = channel_symbol(data_bit(), 21.0, sigma, data_state);
+      code = data_bit();
+      fixed[i] = channel_symbol(code, 21.0, sigma, data_state);
       if (i >= 18) begin
         magnitude = (fixed[i] < 0) ? -int'(fixed[i]) : int'(fixed[i]);
         if (magnitude < (1 << (14 - pm_w)))
