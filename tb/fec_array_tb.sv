@@ -1180,7 +1180,8 @@ module fec_array_tb;
     real half;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
-    half = period_ns / 2.0;
+    // Round the high phase to whole picoseconds so that both phases add up to the period exactly
+    half = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
       #(half) clk = 1'b1;
       #(period_ns - half) clk = 1'b0;
