@@ -18,4 +18,5 @@ Record                Run
 ``check-1.rst``       The floorplan check failing on bad databases
 ``clock-1.rst``       First clock tree of the tile, and what it costs the link outputs
 ``equivalence-1.rst`` The placed tile proved against its RTL
+``tile-3.rst``        Placed tile with the edge store between sub-blocks
 ===================== ================================================================
