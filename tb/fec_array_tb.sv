@@ -946,7 +946,7 @@ module fec_array_tb;
 
   // Turbo pair (or block A alone) at Eb/N0 in dB with the current configuration
   function automatic int build_turbo_pair(string name, int k, int f1, int f2, bit two, real ebn0_db,
-                                          int tlast_move);
+                                          int tlast_move, real amplitude);
     byte body[$];
     bit p1[];
     bit p2[];
@@ -958,7 +958,6 @@ module fec_array_tb;
     bit dec[];
     bit [3:0] tags[2];
     bit [63:0] header;
-    real amplitude;
     real sigma;
     int blocks;
     int block_bytes;
@@ -975,7 +974,6 @@ module fec_array_tb;
     bit all_data[2][];
 
     qpp_check(k, f1, f2);
-    amplitude = 20.0;
     sigma = noise_sigma(amplitude, 3.0, ebn0_db);
     blocks = two ? 2 : 1;
     block_bytes = 3 * k + 12;
@@ -1317,6 +1315,7 @@ module fec_array_tb;
     int            n0;
     int            n1;
     real           ebn0;
+    real           amplitude;
     int            move;
     int            k;
     int            f1;
@@ -1354,7 +1353,7 @@ module fec_array_tb;
         CMD_SYMBOLS: last_id = build_viterbi_symbols(command.name, command.n0, command.n1, command_y0, command_y1, 0,
                                                      1'b0, command_d0, command_d1);
         CMD_TURBO: last_id = build_turbo_pair(command.name, command.k, command.f1, command.f2, command.two,
-                                              command.ebn0, command.move);
+                                              command.ebn0, command.move, command.amplitude);
         CMD_READBACK: last_id = build_readback(command.name, command.stream, command.first, command.count,
                                                command.extra);
         default: last_id = build_rejected(command.name, command.header, command.extra, command.code);
@@ -1396,7 +1395,8 @@ module fec_array_tb;
     issue(cmd);
   endtask
 
-  task automatic turbo_pair(string name, int k, int f1, int f2, bit two, real ebn0_db, int tlast_move = 0);
+  task automatic turbo_pair(string name, int k, int f1, int f2, bit two, real ebn0_db, int tlast_move = 0,
+                            real amplitude = 20.0);
     command_t cmd;
     cmd.kind = CMD_TURBO;
     cmd.name = name;
@@ -1406,6 +1406,7 @@ module fec_array_tb;
     cmd.two = two;
     cmd.ebn0 = ebn0_db;
     cmd.move = tlast_move;
+    cmd.amplitude = amplitude;
     issue(cmd);
   endtask
 
@@ -1667,6 +1668,12 @@ module fec_array_tb;
     send_config("configuration log-MAP, one iteration", turbo_cfg(1'b1, 1));
     turbo_pair("K 2048 block A alone, log-MAP, one iteration", 2048, 31, 64, 1'b0, 1.5);
     turbo_pair("noise-free K 512 pair, log-MAP, one iteration", 512, 31, 64, 1'b1, 99.0);
+
+    // Strong symbols drive the APP and extrinsic values into saturation
+    send_config("configuration log-MAP, four iterations", turbo_cfg(1'b1, 4));
+    turbo_pair("noise-free K 256 pair of full-scale symbols", 256, 15, 32, 1'b1, 99.0, 0, 127.0);
+    send_config("configuration max-log-MAP, three iterations", turbo_cfg(1'b0, 3));
+    turbo_pair("K 320 pair of full-scale symbols at 4 dB", 320, 21, 120, 1'b1, 4.0, 0, 100.0);
     wait_drained("turbo blocks");
   endtask
 
@@ -1916,6 +1923,10 @@ module fec_array_tb;
     turbo_pair("K 256 pair with tlast after 50 body beats", 256, 15, 32, 1'b1, 1.0, 50 - 195);
     turbo_pair("K 256 block with three extra beats", 256, 15, 32, 1'b0, 1.0, 3);
     turbo_pair("K 256 pair after the malformed packets", 256, 15, 32, 1'b1, 1.0);
+    turbo_pair("K 256 pair with tlast after 49 body beats, right behind a pair", 256, 15, 32, 1'b1, 1.0, 49 - 195);
+    turbo_pair("K 256 pair with tlast after 121 body beats", 256, 15, 32, 1'b1, 1.0, 121 - 195);
+    turbo_pair("K 256 pair with tlast on the header", 256, 15, 32, 1'b1, 1.0, -195);
+    turbo_pair("K 256 pair with two extra beats, right behind a malformed pair", 256, 15, 32, 1'b1, 1.0, 2);
     wait_drained("packet checks");
   endtask
 
