@@ -101,7 +101,7 @@ module fec_traceback
   logic [1:0]   b_x0;
 
   // reversal buffers and output
-  logic [255:0] rev [2];
+  logic [1:0][255:0] rev;
   logic [1:0]   step0_bit;
   logic [1:0]   ro_valid;
   tb_out_t      ro [2];
@@ -347,8 +347,17 @@ module fec_traceback
           step0_bit[r] <= sa_state[1];
         end
       end
-      if (run_tile && sa_write[r]) begin
-        rev[r][4 * sa_pos +: 4] <= sa_state[5:2];
+    end
+  end
+
+  // Write the reversal buffers nibble by nibble with constant indices, since
+  // synthesis lost the variable part-select write into the buffer array.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int p = 0; p < 64; p++) begin
+        if (run_tile && sa_write[r] && (sa_pos == 6'(p))) begin
+          rev[r][4 * p +: 4] <= sa_state[5:2];
+        end
       end
     end
   end
