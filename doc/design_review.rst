@@ -192,3 +192,43 @@ Second review
        supply assignment that the top's grid is fed at and sized for; they
        must be confirmed at chip integration for both array placements.
      - IR-drop sign-off of the top (first full pass).
+
+Findings from model runs
+------------------------
+
+Two more faults were found by running the reference model on long series of
+noisy blocks. Each changed the plan and got the same treatment as a review
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M-1
+     - Alpha restarted at zero at every sub-block start and beta at every
+       sub-block end. QPP maps sub-block starts onto sub-block starts, so the
+       bits next to an edge got little information from either constituent:
+       at K = 2048, log-MAP, 2.0 dB, 45 of 240 blocks had errors, all at
+       edges.
+     - high
+     - Each sub-block edge starts from the neighbouring sub-block's value of
+       the previous pass of the same block and constituent, kept in the
+       border format and sent between tiles over spare link bits. The same
+       runs then gave no block with errors.
+     - Model run ``scripts/run_model_check.sh`` (24 blocks of each size, no
+       errored block allowed); testbench runs ``turbo`` and ``workload``,
+       bit-exact against the model.
+   * - M-2
+     - With a fixed correction table, log-MAP at P = 10 over-corrects when
+       symbols use the scale of P = 12: at K = 256, 2.5 dB, 44 errors where
+       max-log-MAP made none.
+     - medium
+     - The specification states the symbol scale that the table assumes,
+       2^(10 - Q) input steps a log-likelihood unit.
+     - Model run ``scripts/run_model_check.sh``; testbench run ``turbo``
+       uses full-scale symbols at P = 10.
