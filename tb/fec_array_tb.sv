@@ -607,6 +607,8 @@ module fec_array_tb;
   bit reset_window = 1'b0;
   int reset_flushes = 0;
   int reopen_cycle = 0;
+  bit out_waiting = 1'b0;
+  bit [40:0] out_waiting_beat = '0;
 
   // Flow control, in parts per thousand
   int in_gap_pm = 0;
@@ -1292,6 +1294,17 @@ module fec_array_tb;
       end
     end
 
+    // Check that an offered output beat stays until it is taken
+    if (checking && rst_n && !reset_window) begin
+      if (out_waiting && (m_axis_tvalid !== 1'b1 || {m_axis_tdata, m_axis_tlast, m_axis_tuser} !== out_waiting_beat))
+        mismatch($sformatf("m_axis beat %h withdrawn or changed to valid %b, %h before it was taken", out_waiting_beat,
+                           m_axis_tvalid, {m_axis_tdata, m_axis_tlast, m_axis_tuser}));
+      out_waiting = m_axis_tvalid === 1'b1 && !m_axis_tready;
+      out_waiting_beat = {m_axis_tdata, m_axis_tlast, m_axis_tuser};
+    end else begin
+      out_waiting = 1'b0;
+    end
+
     // Watchdogs
     if (errors > mismatch_limit)
       abort_run("too many mismatches");
@@ -1843,6 +1856,7 @@ module fec_array_tb;
   task automatic test_packets();
     fec_cfg_t bad;
     int needed;
+    int id;
 
     in_gap_pm = 50;
     out_stall_pm = 100;
@@ -1927,6 +1941,16 @@ module fec_array_tb;
     turbo_pair("K 256 pair with tlast after 121 body beats", 256, 15, 32, 1'b1, 1.0, 121 - 195);
     turbo_pair("K 256 pair with tlast on the header", 256, 15, 32, 1'b1, 1.0, -195);
     turbo_pair("K 256 pair with two extra beats, right behind a malformed pair", 256, 15, 32, 1'b1, 1.0, 2);
+    wait_drained("malformed turbo pairs");
+
+    note("malformed turbo pair loaded while the pair ahead is read out");
+    turbo_pair("K 1024 pair read out slowly", 1024, 31, 64, 1'b1, 1.0);
+    id = last_id;
+    turbo_pair("K 256 pair with tlast after 10 body beats, loaded behind it", 256, 15, 32, 1'b1, 1.0, 10 - 195);
+    wait_output(id, 2);
+    out_block = 1'b1;
+    wait_cycles(300);
+    out_block = 1'b0;
     wait_drained("packet checks");
   endtask
 
