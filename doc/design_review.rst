@@ -180,7 +180,7 @@ Second review
      - A traceback depth of 64 steps leaves bits near the end of each
        decode block wrong at rates 5/6 and 7/8.
      - medium
-     - Traceback depth and decode block of 128 steps (64 updates), which
+     - Traceback depth and decode block of 192 steps (96 updates), which
        still needs one column read a cycle.
      - Model run ``scripts/run_model_check.sh``: error counts at rate 7/8
        against a full-length traceback.

@@ -112,9 +112,9 @@ Traceback
 ~~~~~~~~~
 
 Updates of a codeword are numbered 0 to U - 1. Sliding traceback number t
-(t = 1, 2, ...) runs while 64(t + 1) < U: it starts in state 0 after update
-64(t + 1) - 1, traces back 64 updates without output, and decodes updates
-64(t - 1) to 64t - 1. The final traceback starts in state 0 after update
+(t = 1, 2, ...) runs while 96(t + 1) < U: it starts in state 0 after update
+96(t + 1) - 1, traces back 96 updates without output, and decodes updates
+96(t - 1) to 96t - 1. The final traceback starts in state 0 after update
 U - 1 and decodes every update not yet decoded. Tracing from state s through
 a decision x gives the predecessor p = 4s mod 64 + x; the update decodes the
 bits b0 = s bit 4 and b1 = s bit 5, in that order. Step 0 of an odd codeword
@@ -122,9 +122,11 @@ is decoded by the traceback that decodes update 0 (sliding traceback 1 when
 there is one), as bit 5 of the state reached after update 0. Of the N
 decoded bits the last six (the tail) are dropped.
 
-A traceback depth of 128 steps keeps the truncation loss small up to rate
-5/6. At rate 7/8 the usual rule asks for about 120 steps, so 128 is the
-smallest power of two that serves every rate the puncturing mask can give.
+The depth of 192 steps is chosen so that rate 7/8 decodes as well as a
+full-length traceback. In model runs at rate 7/8 (24 codewords of 4095 steps
+at 3.5, 4.0 and 4.5 dB Eb/N0), a depth of 128 steps gave 1.14 to 1.39 times
+the bit errors of a full-length traceback, and 192 steps gave 0.92 to 1.00
+times.
 
 Bank schedule
 ~~~~~~~~~~~~~

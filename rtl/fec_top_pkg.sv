@@ -4,7 +4,7 @@ package fec_top_pkg;
   // traceback job, written by the scheduler
   typedef struct packed {
     logic [8:0] col;
-    logic [5:0] pos;
+    logic [6:0] pos;
     logic [6:0] reads;
     logic       final_tb;
     logic       half;
@@ -48,7 +48,7 @@ package fec_top_pkg;
     logic       decode;
     logic       last;
     logic       step0;
-    logic [5:0] pos;
+    logic [6:0] pos;
     logic       slot;
   } rd_tag_t;
 

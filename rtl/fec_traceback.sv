@@ -34,6 +34,10 @@ module fec_traceback
   localparam int READ_DELAY = 4;
   // run cycles from an update command until its column may be read
   localparam logic [3:0] JOB_WAIT = 4'd14;
+  // columns a sliding job reads before it decodes
+  localparam logic [5:0] SKIP_READS = 6'd48;
+  // reversal buffer columns a stream, two decode blocks
+  localparam int BUF_COLS = 96;
 
   typedef enum logic [1:0] {
     RB_IDLE,
@@ -52,7 +56,7 @@ module fec_traceback
   // current job a stream
   logic [1:0]  cur_act;
   logic [8:0]  cur_col [2];
-  logic [5:0]  cur_pos [2];
+  logic [6:0]  cur_pos [2];
   logic [6:0]  cur_left [2];
   logic [5:0]  cur_skip [2];
   logic [1:0]  cur_step0;
@@ -70,7 +74,7 @@ module fec_traceback
   logic [1:0]  job_issue;
   logic        rb_issue;
   logic [8:0]  rd_col [2];
-  logic [5:0]  rd_pos [2];
+  logic [6:0]  rd_pos [2];
   logic [6:0]  rd_left [2];
   logic [5:0]  rd_skip [2];
   logic [1:0]  rd_step0;
@@ -96,22 +100,23 @@ module fec_traceback
   logic [1:0]   sa_x1;
   logic [7:0]   sa_cand;
   logic         sa_step0;
-  logic [5:0]   sa_pos;
+  logic [6:0]   sa_pos;
   logic         sa_slot;
   logic [1:0]   b_x0;
 
   // reversal buffers and output
-  logic [1:0][255:0] rev;
+  logic [1:0][4 * BUF_COLS - 1:0] rev;
   logic [1:0]   step0_bit;
   logic [1:0]   ro_valid;
   tb_out_t      ro [2];
   logic [3:0]   ro_beats [2];
-  logic [2:0]   ro_group [2];
+  logic [3:0]   ro_group [2];
   logic [1:0]   ro_started;
   logic [1:0]   carry;
   logic         rr;
   logic [1:0]   ro_ready;
   logic         sel;
+  logic [31:0]  stream_chunk [2];
   logic [31:0]  chunk;
   logic         carry_in;
   logic [31:0]  vit_data;
@@ -185,7 +190,7 @@ module fec_traceback
       rd_col[r] = can_start[r] ? head[r].col : cur_col[r];
       rd_pos[r] = can_start[r] ? head[r].pos : cur_pos[r];
       rd_left[r] = can_start[r] ? head[r].reads : cur_left[r];
-      rd_skip[r] = can_start[r] ? (head[r].final_tb ? 6'd0 : 6'd32) : cur_skip[r];
+      rd_skip[r] = can_start[r] ? (head[r].final_tb ? 6'd0 : SKIP_READS) : cur_skip[r];
       rd_step0[r] = can_start[r] ? head[r].step0 : cur_step0[r];
       rd_slot[r] = can_start[r] ? slot_next[r] : cur_slot[r];
       stream_tag[r].valid = cur_act[r] || can_start[r];
@@ -211,6 +216,11 @@ module fec_traceback
     end
   end
 
+  // previous buffer position, wrapping
+  function automatic logic [6:0] pos_before(input logic [6:0] pos);
+    pos_before = (pos == 7'd0) ? 7'(BUF_COLS - 1) : pos - 7'd1;
+  endfunction
+
   // step the current jobs, with the select after the arithmetic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,7 +230,7 @@ module fec_traceback
       slot_next <= 2'b00;
       for (int r = 0; r < 2; r++) begin
         cur_col[r] <= 9'd0;
-        cur_pos[r] <= 6'd0;
+        cur_pos[r] <= 7'd0;
         cur_left[r] <= 7'd0;
         cur_skip[r] <= 6'd0;
       end
@@ -229,9 +239,9 @@ module fec_traceback
         if (job_issue[r]) begin
           cur_act[r] <= (rd_left[r] != 7'd1);
           cur_col[r] <= can_start[r] ? head[r].col - 9'd1 : cur_col[r] - 9'd1;
-          cur_pos[r] <= can_start[r] ? head[r].pos - 6'd1 : cur_pos[r] - 6'd1;
+          cur_pos[r] <= can_start[r] ? pos_before(head[r].pos) : pos_before(cur_pos[r]);
           cur_left[r] <= can_start[r] ? head[r].reads - 7'd1 : cur_left[r] - 7'd1;
-          cur_skip[r] <= can_start[r] ? (head[r].final_tb ? 6'd0 : 6'd31) : ((cur_skip[r] == 6'd0) ? 6'd0 : cur_skip[r] - 6'd1);
+          cur_skip[r] <= can_start[r] ? (head[r].final_tb ? 6'd0 : SKIP_READS - 6'd1) : ((cur_skip[r] == 6'd0) ? 6'd0 : cur_skip[r] - 6'd1);
           cur_step0[r] <= rd_step0[r];
           cur_slot[r] <= rd_slot[r];
         end
@@ -354,8 +364,8 @@ module fec_traceback
   // synthesis lost the variable part-select write into the buffer array.
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      for (int p = 0; p < 64; p++) begin
-        if (run_tile && sa_write[r] && (sa_pos == 6'(p))) begin
+      for (int p = 0; p < BUF_COLS; p++) begin
+        if (run_tile && sa_write[r] && (sa_pos == 7'(p))) begin
           rev[r][4 * p +: 4] <= sa_state[5:2];
         end
       end
@@ -380,8 +390,15 @@ module fec_traceback
     end
   end
 
+  // pick each stream's chunk ahead of the late stream select
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      stream_chunk[r] = rev[r][32 * ro_group[r] +: 32];
+    end
+  end
+
   assign sel = (ro_ready == 2'b11) ? rr : ro_ready[1];
-  assign chunk = rev[sel][32 * ro_group[sel] +: 32];
+  assign chunk = stream_chunk[sel];
   assign carry_in = (ro[sel].first && !ro_started[sel]) ? step0_bit[sel] : carry[sel];
   assign last_beat = (ro_beats[sel] == 4'd1);
   assign keep_mask = (ro[sel].final_tb && last_beat && (ro[sel].last_bits != 5'd0)) ? ~(32'hffffffff << ro[sel].last_bits) : 32'hffffffff;
@@ -397,14 +414,14 @@ module fec_traceback
       for (int r = 0; r < 2; r++) begin
         ro[r] <= '0;
         ro_beats[r] <= 4'd0;
-        ro_group[r] <= 3'd0;
+        ro_group[r] <= 4'd0;
       end
     end else begin
       if (vit_push) begin
         rr <= !sel;
         ro_started[sel] <= 1'b1;
         ro_beats[sel] <= ro_beats[sel] - 4'd1;
-        ro_group[sel] <= ro_group[sel] + 3'd1;
+        ro_group[sel] <= (ro_group[sel] == 4'(BUF_COLS / 8 - 1)) ? 4'd0 : ro_group[sel] + 4'd1;
         if (last_beat) begin
           ro_valid[sel] <= 1'b0;
         end
@@ -415,7 +432,7 @@ module fec_traceback
           ro_started[r] <= 1'b0;
           ro[r] <= out_info[r][sa_slot];
           ro_beats[r] <= out_info[r][sa_slot].beats;
-          ro_group[r] <= {out_info[r][sa_slot].group, 2'b00};
+          ro_group[r] <= out_info[r][sa_slot].group ? 4'(BUF_COLS / 16) : 4'd0;
         end
       end
     end

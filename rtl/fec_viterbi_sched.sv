@@ -83,10 +83,12 @@ module fec_viterbi_sched
   logic [1:0]  expect_first;
   logic [10:0] upd [2];
   logic [10:0] upd_last [2];
+  logic [7:0]  upd_pair [2];
   logic [8:0]  base [2];
   logic [8:0]  col_ptr [2];
   logic [4:0]  slides [2];
-  logic [6:0]  beats_total [2];
+  logic [9:0]  done_cols [2];
+  logic [6:0]  beats_left [2];
   logic [4:0]  last_bits [2];
   logic [3:0]  cw_tag [2];
   logic [1:0]  cw_pid;
@@ -100,6 +102,7 @@ module fec_viterbi_sched
   logic        take_item;
   logic        load_ok;
   logic [10:0] eu;
+  logic [7:0]  ep;
   logic [10:0] head_updates;
   logic [8:0]  head_cols;
   logic [11:0] head_bits;
@@ -308,24 +311,26 @@ module fec_viterbi_sched
   // A codeword has at least three updates, so its first item is never its
   // last and never ends a traceback window. Jobs use the stored values only.
   assign eu = head.first ? 11'd0 : upd[tp];
+  assign ep = head.first ? 8'd0 : upd_pair[tp];
   assign is_update = !head.init;
   assign col = (head.first ? col_ptr[tp] : base[tp]) + eu[9:1];
   assign last_upd = !head.first && (upd[tp] == upd_last[tp]);
 
-  // traceback jobs
-  assign sliding = !head.first && (upd[tp][5:0] == 6'd63) && (upd[tp][10:6] != 5'd0) && !last_upd;
+  // Traceback jobs. upd_pair is the update count modulo 192, which marks the
+  // ends of decode blocks (95 and 191) without a division by 96.
+  assign sliding = !head.first && !last_upd && ((upd_pair[tp] == 8'd191) || ((upd_pair[tp] == 8'd95) && (slides[tp] != 5'd0)));
   assign final_job = !head.first && last_upd;
-  assign final_reads = 7'({1'b0, upd[tp][10:1]} + 11'd1 - {1'b0, slides[tp], 5'd0});
-  assign final_beats = 4'(beats_total[tp] - {slides[tp], 2'b00});
+  assign final_reads = 7'({1'b0, upd[tp][10:1]} + 11'd1 - {1'b0, done_cols[tp]});
+  assign final_beats = 4'(beats_left[tp]);
 
   always_comb begin
     new_job.col = col;
-    new_job.pos = upd[tp][6:1];
-    new_job.reads = sliding ? 7'd64 : final_reads;
+    new_job.pos = upd_pair[tp][7:1];
+    new_job.reads = sliding ? 7'd96 : final_reads;
     new_job.final_tb = final_job;
     new_job.half = final_job && !upd[tp][0];
     new_job.step0 = cw_odd[tp] && (slides[tp] == 5'd0);
-    new_job.beats = sliding ? 4'd4 : final_beats;
+    new_job.beats = sliding ? 4'd6 : final_beats;
     new_job.group = slides[tp][0];
     new_job.odd = cw_odd[tp];
     new_job.first = (slides[tp] == 5'd0);
@@ -361,10 +366,12 @@ module fec_viterbi_sched
       for (int r = 0; r < 2; r++) begin
         upd[r] <= 11'd0;
         upd_last[r] <= 11'd0;
+        upd_pair[r] <= 8'd0;
         base[r] <= 9'd0;
         col_ptr[r] <= 9'd0;
         slides[r] <= 5'd0;
-        beats_total[r] <= 7'd0;
+        done_cols[r] <= 10'd0;
+        beats_left[r] <= 7'd0;
         last_bits[r] <= 5'd0;
         cw_tag[r] <= 4'd0;
       end
@@ -382,20 +389,24 @@ module fec_viterbi_sched
           base[tp] <= col_ptr[tp];
           col_ptr[tp] <= col_ptr[tp] + head_cols;
           upd_last[tp] <= head_updates - 11'd1;
-          beats_total[tp] <= 7'(({1'b0, head_bits} + 13'd31) >> 5);
+          beats_left[tp] <= 7'(({1'b0, head_bits} + 13'd31) >> 5);
           last_bits[tp] <= head_bits[4:0];
           cw_tag[tp] <= pf_tag[tp];
           cw_pid[tp] <= cur_pid;
           cw_odd[tp] <= pf_length[tp][0];
         end
         upd[tp] <= is_update ? eu + 11'd1 : 11'd0;
+        upd_pair[tp] <= (is_update && (ep != 8'd191)) ? ep + 8'd1 : 8'd0;
         if (last_upd) begin
           act[tp] <= 1'b0;
         end
         if (head.first) begin
           slides[tp] <= 5'd0;
+          done_cols[tp] <= 10'd0;
         end else if (sliding) begin
           slides[tp] <= slides[tp] + 5'd1;
+          done_cols[tp] <= done_cols[tp] + 10'd48;
+          beats_left[tp] <= beats_left[tp] - 7'd6;
         end
       end
     end

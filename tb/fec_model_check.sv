@@ -482,21 +482,21 @@ module fec_model_check;
     $display("viterbi, light noise");
     for (int w = 10; w <= 13; w++) begin
       check_viterbi("rate 1/2", half_rate, w, 1001, 4.5, 1'b1, 1'b1);
-      check_viterbi("rate 1/2", half_rate, w, 300, 4.5, 1'b1, 1'b0);
-      check_viterbi("rate 1/3", third_rate, w, 512, 4.0, 1'b1, 1'b1);
-      check_viterbi("rate 1/3", third_rate, w, 129, 4.0, 1'b1, 1'b0);
+      check_viterbi("rate 1/2", half_rate, w, 450, 4.5, 1'b1, 1'b0);
+      check_viterbi("rate 1/3", third_rate, w, 768, 4.0, 1'b1, 1'b1);
+      check_viterbi("rate 1/3", third_rate, w, 193, 4.0, 1'b1, 1'b0);
       check_viterbi("rate 3/4", punctured, w, 777, 6.5, 1'b1, 1'b1);
       check_viterbi("rate 3/4", punctured, w, 8, 6.5, 1'b1, 1'b0);
       check_viterbi("rate 3/4 shortest", punctured, w, 7, 6.5, 1'b1, 1'b0);
     end
 
-    // Starting every traceback in state 0 costs more depth than starting in the best
-    // state, so rate 7/8 loses noticeably more than the lower rates.
+    // Rate 7/8 needs the deepest traceback and sets its depth, so it gets the
+    // tightest allowance.
     $display("traceback depth");
     check_traceback_depth("rate 1/2", half_rate, 2.0, 4, 1.25);
     check_traceback_depth("rate 3/4", punctured, 3.0, 4, 1.25);
     check_traceback_depth("rate 5/6", five_sixths, 3.5, 12, 1.25);
-    check_traceback_depth("rate 7/8", seven_eighths, 4.0, 12, 2.0);
+    check_traceback_depth("rate 7/8", seven_eighths, 4.0, 12, 1.1);
 
     $display("forced label");
     check_forced_label(10);

@@ -325,17 +325,17 @@ package fec_model_pkg;
     first = n_steps % 2;
     bits = new[n_steps];
     sliding = 0;
-    while (64 * (sliding + 2) < updates)
+    while (96 * (sliding + 2) < updates)
       sliding++;
 
     for (int t = 1; t <= sliding; t++) begin
-      s = vit_trace(dec, first, 0, 64 * (t + 1) - 1, 64 * t, 1'b0, bits);
-      s = vit_trace(dec, first, s, 64 * t - 1, 64 * (t - 1), 1'b1, bits);
+      s = vit_trace(dec, first, 0, 96 * (t + 1) - 1, 96 * t, 1'b0, bits);
+      s = vit_trace(dec, first, s, 96 * t - 1, 96 * (t - 1), 1'b1, bits);
       if (t == 1 && first == 1)
         bits[0] = s[5];
     end
 
-    s = vit_trace(dec, first, 0, updates - 1, 64 * sliding, 1'b1, bits);
+    s = vit_trace(dec, first, 0, updates - 1, 96 * sliding, 1'b1, bits);
     if (sliding == 0 && first == 1)
       bits[0] = s[5];
 
