@@ -166,7 +166,10 @@ module fec_turbo_read (
         if (move)
           word[1:0] <= arrive_bits;
         else
-          word[{word_count[3:0], 1'b0} +: 2] <= arrive_bits;
+          for (int pair_bits = 0; pair_bits < 16; pair_bits++) begin
+            if (word_count[3:0] == 4'(pair_bits))
+              word[2 * pair_bits +: 2] <= arrive_bits;
+          end
         word_end <= pipe_end[DEPTH];
         word_blk <= pipe_blk[DEPTH];
       end
