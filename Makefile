@@ -52,7 +52,7 @@ tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-clock: $(TILE)/4_clock.odb
 tile-views: $(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib $(TILE)/views/fec_tile_tt.lib $(TILE)/views/fec_tile_ff.lib
-tile-check: $(TILE)/reports/check_floorplan.rpt
+tile-check: $(TILE)/reports/check_floorplan.rpt $(TILE)/reports/check_placed.rpt
 tile-equivalence: $(TILE)/equivalence/passed
 tile-image: doc/images/fec_tile_placed.png
 
@@ -134,6 +134,14 @@ $(TILE)/reports/check_floorplan.rpt: $(TILE)/3_place.odb scripts/check_floorplan
 	LEVEL=fec_tile DATABASE=$(TILE)/3_place.odb $(call layout,scripts/check_floorplan.tcl,$(TILE)/logs/check_floorplan.log) \
 	  || (grep -E "^(PASS|FAIL|check_floorplan)" $(TILE)/logs/check_floorplan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(TILE)/logs/check_floorplan.log | tee $@
+
+# Flow guards: constraints that match nothing, unconstrained endpoints,
+# illegal macros and unconnected supplies
+$(TILE)/reports/check_placed.rpt: $(TILE)/3_place.odb scripts/check_placed.tcl $(TILE_SDC)
+	LEVEL=fec_tile DATABASE=$(TILE)/3_place.odb SDC_FILES=constraints/fec_tile.func.sdc \
+	  $(call layout,scripts/check_placed.tcl,$(TILE)/logs/check_placed.log) \
+	  || (grep -E "^(PASS|FAIL|check_placed| +un)" $(TILE)/logs/check_placed.log; exit 1)
+	grep -E "^(PASS|FAIL|check_placed)" $(TILE)/logs/check_placed.log | tee $@
 
 # Equivalence of the placed netlist with the RTL, scan held off
 $(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v flow/equivalence_netlist.tcl tools/eqcheck_job.sh

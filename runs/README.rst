@@ -18,5 +18,6 @@ Record                Run
 ``check-1.rst``       The floorplan check failing on bad databases
 ``clock-1.rst``       First clock tree of the tile, and what it costs the link outputs
 ``equivalence-1.rst`` The placed tile proved against its RTL
+``check-2.rst``       The flow guards on the placed tile, and their failing inputs
 ``tile-3.rst``        Placed tile with the edge store between sub-blocks
 ===================== ================================================================
