@@ -12,7 +12,9 @@ the top level ``fec_array``.
 
 Throughout, P is the path-metric width ``PM_W`` (10 to 13), Q = P - 6 is the
 quantized symbol width, E = P - 5 is the width of extrinsic and combined
-systematic values, and F = 2^(P-4) is the floor offset. All metric arithmetic
+systematic values, and F = 2^(P-4) is the floor offset. The design is built
+at P = 10, the accepted width nearest the planned cell counts at the first
+synthesis (run ``counts-1``), so Q = 4 and E = 5. All metric arithmetic
 is modulo 2^P. A comparison "a > b" of two metrics means that (a - b) mod 2^P,
 read as a signed P-bit number, is positive.
 
