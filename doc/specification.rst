@@ -175,6 +175,29 @@ log-likelihood ratios to 2^(10 - Q) input steps a unit (16 at P = 12, 64 at
 P = 10). At other scales log-MAP still decodes, but its correction is too
 large or too small; max-log-MAP does not depend on the scale.
 
+Normalization bound in turbo mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch metrics of one step span at most |Ls| + |Lp|, which is below
+2^(E-1) + 2^(Q-1) = 1.5 x 2^(P-6). Three steps join every state of the
+8-state trellis to every other, so the spread of alpha or beta is at most
+three spans plus the corrections, 3 x 3 = 9. A start value spreads by at
+most 2 x 124 = 248 (a restored border or edge value) or F (state 0 of
+sub-block 0). A radix-4 step adds two spans and two corrections to the
+values it compares. The largest difference is therefore
+max(248, F, 3 x span + 9) + 2 x span + 6, which stays below 2^(P-1) at every
+width, so modulo compares, APP differences and the seven alpha differences
+of the alpha word are exact in P bits.
+
+====== ====== ================== ==========
+P      span   largest difference 2^(P-1)
+====== ====== ================== ==========
+10     24     302                512
+11     48     350                1024
+12     96     783                2048
+13     192    975                4096
+====== ====== ================== ==========
+
 Sub-blocks and windows
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -264,6 +287,19 @@ alpha       one word a radix-4 step for both slots: seven differences
             alpha(s) - alpha(0), s = 1 to 7, then for each of the two steps
             Ls and Lp; window slot = window count mod 4, 16 words each
 =========== ===================================================================
+
+The alpha word holds 14 P bits of differences and 4 (E + Q) bits of
+branch inputs, 22 P - 44 bits in all, so it fits the 256-bit word at every
+width.
+
+====== ============= ============
+P      alpha word    spare bits
+====== ============= ============
+10     176           80
+11     198           58
+12     220           36
+13     242           14
+====== ============= ============
 
 The words hold both sub-blocks of a tile at one offset, and QPP maps all
 eight sub-blocks at one step to one common natural offset, so every tile
