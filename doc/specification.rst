@@ -194,7 +194,7 @@ P      span   largest difference 2^(P-1)
 ====== ====== ================== ==========
 10     24     302                512
 11     48     350                1024
-12     96     783                2048
+12     96     495                2048
 13     192    975                4096
 ====== ====== ================== ==========
 
