@@ -74,7 +74,7 @@ First review
      - high
      - Idle request and reset capture registers on the ungated tap clock.
        The reset, stretched by eight cycles, forces every gate on.
-     - Testbench runs ``reset`` and ``switch_idle``; the four-state reset
+     - Testbench runs ``reset`` and ``modes``; the four-state reset
        check (issue of the first full pass).
    * - DR-7
      - Registered AXI outputs against 600 ps of insertion delay: 750 ps of
