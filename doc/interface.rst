@@ -206,6 +206,7 @@ a transfer with every other packet in flight. The ports stay closed until
 every tile has left reset. The reset also clears the configuration registers,
 the column pointers and the output queue; SRAM contents are kept. ``rst_n``
 must stay low for at least four clock cycles. After the release,
-``s_axis_tready`` rises within 17 cycles, and the first beat accepted is
-taken as a header. In
+``s_axis_tready`` rises right after the 16th rising edge of ``clk`` that sees
+``rst_n`` high, so the first beat, which is taken as a header, can be accepted
+on the 17th. In
 ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly.

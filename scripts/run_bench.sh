@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build="${BENCH_BUILD:-$root/build/bench}"
 rtl="${BENCH_RTL:-$root/rtl}"
 period=1.111
-all_tests=(workload zero_db metric_wires viterbi turbo reset stalls packets modes)
+all_tests=(workload zero_db metric_wires viterbi turbo reset stalls packets modes codes readback)
 if [ $# -gt 0 ]; then
   tests=("$@")
 else

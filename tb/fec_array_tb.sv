@@ -107,6 +107,41 @@ package fec_array_tb_pkg;
     endcase
   endfunction
 
+  // Random valid Viterbi code that keeps a symbol in every phase
+  function automatic fec_cfg_t random_code(inout bit [63:0] state);
+    /*verilator no_inline_task*/
+    fec_cfg_t c;
+    bit [31:0] r;
+    bit [6:0] g[3];
+    int period;
+    bit [23:0] mask;
+    bit any;
+    r = lcg_next(state);
+    g[0] = (r[6:0] == 7'd0) ? 7'o171 : r[6:0];
+    g[1] = r[13:7];
+    g[2] = r[20] ? r[27:21] : 7'd0;
+    period = 1 + lcg_below(state, 8);
+    mask = lcg_next(state);
+    for (int p = 0; p < period; p++) begin
+      any = 1'b0;
+      for (int j = 0; j < 3; j++)
+        if (g[j] != 7'd0 && mask[8 * j + p])
+          any = 1'b1;
+      if (!any)
+        mask[p] = 1'b1;
+    end
+    c.mode = 1;
+    c.logmap = 1'b0;
+    c.iterations = 1;
+    c.poly0 = g[0];
+    c.poly1 = g[1];
+    c.poly2 = g[2];
+    c.period = period;
+    c.mask = mask;
+    c.force_label = 1'b0;
+    return c;
+  endfunction
+
   function automatic bit [6:0] poly_of(fec_cfg_t c, int j);
     return (j == 0) ? c.poly0 : (j == 1) ? c.poly1 : c.poly2;
   endfunction
@@ -607,6 +642,8 @@ module fec_array_tb;
   bit reset_window = 1'b0;
   int reset_flushes = 0;
   int reopen_cycle = 0;
+  // The first beat can be taken on the 17th rising edge that sees rst_n high
+  localparam int OPEN_EDGE = 17;
   bit out_waiting = 1'b0;
   bit [40:0] out_waiting_beat = '0;
 
@@ -1274,13 +1311,15 @@ module fec_array_tb;
             mismatch("s_axis_tready high or unknown before the reset is released");
           if (m_axis_tvalid !== 1'b0)
             mismatch("m_axis_tvalid high or unknown before the reset is released");
-        end else if (s_axis_tready === 1'b1) begin
+        end else if (s_axis_tready === 1'b1 || reset_edges_high == OPEN_EDGE) begin
           reset_window = 1'b0;
           reopen_cycle = cycle;
           note($sformatf("s_axis_tready rose %0d cycles after the release", reset_edges_high - 2));
-        end else if (reset_edges_high > 2 + 17) begin
-          mismatch("s_axis_tready still low 17 cycles after the release");
-          reset_window = 1'b0;
+          if (s_axis_tready !== 1'b1)
+            mismatch($sformatf("s_axis_tready still low at edge %0d after the release", OPEN_EDGE));
+          else if (reset_edges_high != OPEN_EDGE)
+            mismatch($sformatf("s_axis_tready open at edge %0d after the release, expected edge %0d",
+                               reset_edges_high, OPEN_EDGE));
         end
       end
       if (checking && !(reset_window && reset_edges_high <= 2)) begin
@@ -2006,6 +2045,107 @@ module fec_array_tb;
     wait_drained("traffic after the turbo idle stretch");
   endtask
 
+  // Other polynomials, puncturing patterns and random codes
+  task automatic test_codes();
+    fec_cfg_t c;
+    string text;
+
+    out_stall_pm = 100;
+    in_gap_pm = 50;
+
+    note("rate 1/3 codes of polynomials 117 and 127 with 133 or 155");
+    c = make_cfg(1, 1'b0, 1, 7'o117, 7'o127, 7'o133, 1, 24'h010101, 1'b0);
+    send_config("configuration rate 1/3, polynomials 117, 127, 133", c);
+    viterbi_pair("pair 301/300 with polynomials 117, 127, 133", 301, 300, 2.0);
+    readback_last("readback of stream 0, polynomials 117, 127, 133", 0);
+    readback_last("readback of stream 1, polynomials 117, 127, 133", 1);
+    c = make_cfg(1, 1'b0, 1, 7'o117, 7'o127, 7'o155, 1, 24'h010101, 1'b0);
+    send_config("configuration rate 1/3, polynomials 117, 127, 155", c);
+    viterbi_pair("pair 257/258 with polynomials 117, 127, 155", 257, 258, 2.0);
+    readback_last("readback of stream 0, polynomials 117, 127, 155", 0);
+    readback_last("readback of stream 1, polynomials 117, 127, 155", 1);
+
+    note("rate 1/3 punctured over three phases");
+    c = make_cfg(1, 1'b0, 1, 7'o133, 7'o171, 7'o165, 3, 24'h060503, 1'b0);
+    send_config("configuration of period 3, masks 3, 5 and 6", c);
+    viterbi_pair("pair 199/200 of period 3", 199, 200, 3.0);
+    readback_last("readback of stream 0 of period 3", 0);
+    readback_last("readback of stream 1 of period 3", 1);
+
+    note("random codes");
+    for (int i = 0; i < 8; i++) begin
+      c = random_code(data_state);
+      text = $sformatf("polynomials %o, %o, %o, period %0d, mask %h", c.poly0, c.poly1, c.poly2, c.period, c.mask);
+      send_config($sformatf("configuration %0d, %s", i, text), c);
+      viterbi_pair($sformatf("pair 101/102 of random code %0d", i), 101, 102, 3.0);
+      readback_last($sformatf("readback of stream 0, random code %0d", i), 0);
+      readback_last($sformatf("readback of stream 1, random code %0d", i), 1);
+    end
+    wait_drained("code variants");
+  endtask
+
+  // Hold four beats at the output, so that the array runs every other cycle while the final
+  // tracebacks of an odd pair end one run cycle apart, stream 1 first. Step 0 differs between the
+  // streams, so that a bit taken from the wrong stream shows.
+  task automatic alternate_runs(int n1);
+    byte y0[];
+    byte y1[];
+    bit d0[];
+    bit d1[];
+    int id;
+
+    do begin
+      if (make_viterbi_stream(cfg_now, n1 + 2, 32.0, 0.0, data_state, y0, d0) != 0 ||
+          make_viterbi_stream(cfg_now, n1, 32.0, 0.0, data_state, y1, d1) != 0)
+        mismatch("model encoder differs from the specification's");
+    end while (d0[0] == d1[0]);
+    wait_drained("output ahead of the held beats");
+    out_block = 1'b1;
+    viterbi_pair("pair 70/70 whose four beats stay in the output", 70, 70, 4.0);
+    send_viterbi_symbols($sformatf("pair %0d/%0d decoded at half rate", n1 + 2, n1), n1 + 2, n1, y0, y1, d0, d1);
+    id = last_id;
+    wait_accepted(id, packet_beats[id]);
+    wait_cycles(4 * n1 + 500);
+    out_block = 1'b0;
+    wait_drained("half-rate pair");
+  endtask
+
+  // Stalls between a survivor read and its use, and between step 0 and its output
+  task automatic test_readback();
+    int lengths[6] = '{11, 27, 51, 103, 203, 299};
+    int noisy_start;
+    int noisy_columns;
+
+    in_gap_pm = 300;
+    in_burst_pm = 5;
+    in_burst_max = 40;
+    out_stall_pm = 500;
+    out_burst_pm = 5;
+    out_burst_max = 60;
+    send_config("configuration rate 1/2", rate_cfg("1/2"));
+
+    note("odd pairs whose stream 1 ends its final traceback first");
+    foreach (lengths[i]) begin
+      viterbi_pair($sformatf("pair %0d/%0d", lengths[i] + 2, lengths[i]), lengths[i] + 2, lengths[i], 3.0);
+      viterbi_pair($sformatf("pair %0d/%0d", lengths[i] + 4, lengths[i]), lengths[i] + 4, lengths[i], 3.0);
+    end
+
+    note("odd pairs decoded while the array runs every other cycle");
+    alternate_runs(103);
+    alternate_runs(51);
+    alternate_runs(203);
+
+    note("readbacks with output stalls, each followed by a pair with input gaps");
+    viterbi_pair("noisy pair 1001/1000", 1001, 1000, 2.0);
+    noisy_start = last_start[1];
+    noisy_columns = last_columns[1];
+    readback_last("readback of stream 0 of the noisy pair", 0);
+    viterbi_pair("pair 301/300 behind the readback of stream 0", 301, 300, 3.0);
+    send_readback("readback of stream 1 of the noisy pair", 1, noisy_start, noisy_columns);
+    viterbi_pair("pair 201/200 behind the readback of stream 1", 201, 200, 3.0);
+    wait_drained("stalled readbacks");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2017,6 +2157,8 @@ module fec_array_tb;
       "stalls": test_stalls();
       "packets": test_packets();
       "modes": test_modes();
+      "codes": test_codes();
+      "readback": test_readback();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     wait_drained("the run's traffic");
