@@ -8,17 +8,18 @@ before the clock tree. Overflow is the global placer's density overflow
 before the router runs. Areas are in um2 and include the SRAMs or tiles;
 cells count every instance but taps.
 
-===================== ================================================================
-Record                Run
-===================== ================================================================
-``counts-1.rst``      Cell counts at ``PM_W`` 10 to 13, and the choice of width
-``tile-1.rst``        First placed tile, and the paths that the RTL has to shorten
-``tile-2.rst``        Placed tile after the RTL's fixes, within the placed target
-``array-1.rst``       First placed top on the placed tile's abstract
-``array-2.rst``       Top placed on the final trial RTL
-``check-1.rst``       The floorplan check failing on bad databases
-``clock-1.rst``       First clock tree of the tile, and what it costs the link outputs
-``equivalence-1.rst`` The placed tile proved against its RTL
-``check-2.rst``       The flow guards on the placed tile, and their failing inputs
-``tile-3.rst``        Placed tile with the edge store between sub-blocks
-===================== ================================================================
+======================= ================================================================
+Record                  Run
+======================= ================================================================
+``counts-1.rst``        Cell counts at ``PM_W`` 10 to 13, and the choice of width
+``tile-1.rst``          First placed tile, and the paths that the RTL has to shorten
+``tile-2.rst``          Placed tile after the RTL's fixes, within the placed target
+``array-1.rst``         First placed top on the placed tile's abstract
+``array-2.rst``         Top placed on the final trial RTL
+``check-1.rst``         The floorplan check failing on bad databases
+``clock-1.rst``         First clock tree of the tile, and what it costs the link outputs
+``equivalence-1.rst``   The placed tile proved against its RTL
+``check-2.rst``         The flow guards on the placed tile, and their failing inputs
+``signoff-early-1.rst`` Early sign-off checks of both levels and the CI run
+``tile-3.rst``          Placed tile with the edge store between sub-blocks
+======================= ================================================================

@@ -1,0 +1,43 @@
+signoff-early-1: early sign-off checks and the CI run
+=====================================================
+
+The CI entry point (``.ci/run``) ran on a clean clone of commit ``5b893f3``
+with an empty home folder, in 14 minutes 39 seconds. Every check passed but
+the mutants, which caught 23 of 30 mutants over all modules against a bar of
+26 (the control draw passed). The survivors then got better tests.
+
+The early sign-off run of the tile read its placed DEF, with ideal clocks
+and no parasitics:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 11 s
+    PASS  exceptions   3 of 3 items passed, 180 s
+    PASS  constrained  19 of 19 items passed, 180 s
+    PASS  sdc          20 of 20 items passed, 181 s
+    figures: timed_endpoints=29904 exceptions=2 excepted_endpoints=0
+    SIGNOFF PARTIAL fec_tile (not signed off): 5 passed; ...
+
+The top's early run read its synthesized netlist, with the tiles as the
+placed tile's views:
+
+::
+
+    N/A   placement    a netlist has no taps to judge
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  exceptions   3 of 3 items passed, 49 s
+    PASS  constrained  19 of 19 items passed, 49 s
+    PASS  sdc          20 of 20 items passed, 50 s
+    figures: timed_endpoints=9431 exceptions=4 excepted_endpoints=3110 max_delays_ns=1.111
+    SIGNOFF PARTIAL fec_array (not signed off): 4 passed; ...
+
+The 3110 excepted endpoints of the top are the paths from ``rst_n``, which
+has a one-period maximum delay because it is asynchronous. They reach that
+many registers because synthesis merged the test-mode bypass multiplexers of
+the reset with later gates, so the case analysis on ``test_mode`` does not
+cut them in the timer. The bypass has to stay a multiplexer of its own
+before the crossing check of a whole sign-off run can pass; that is not done
+yet.
+
+Not run: every check that needs a routed layout, and the whole sign-off.
