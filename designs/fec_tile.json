@@ -60,7 +60,9 @@
       "+test=reset",
       "+test=stalls",
       "+test=packets",
-      "+test=modes"
+      "+test=modes",
+      "+test=codes",
+      "+test=readback"
     ]
   },
   "spec": "doc/specification.rst",
