@@ -4,7 +4,27 @@ signoff-early-1: early sign-off checks and the CI run
 The CI entry point (``.ci/run``) ran on a clean clone of commit ``5b893f3``
 with an empty home folder, in 14 minutes 39 seconds. Every check passed but
 the mutants, which caught 23 of 30 mutants over all modules against a bar of
-26 (the control draw passed). The survivors then got better tests.
+26 (the control draw passed). The survivors then got better tests: two new
+runs (``codes`` and ``readback``) and an exact check of when the ports open
+after reset. On a clean clone of commit ``5365331`` the whole CI run passed
+in 13 minutes 59 seconds (``9 passed, 0 failed``):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        14 of 14 items passed, 45 s
+    PASS  mutants      2 of 2 items passed, 464 s
+    figures: bench_viterbi_bits_per_cycle=1.93 bench_turbo_app_per_cycle=7.68 ...
+    SIGNOFF PARTIAL fec_array (not signed off): 4 passed; ...
+
+The mutants caught 26 of 30 over all modules and 18 of 20 in control logic.
+Of the four that survive the first draw, one is logically equivalent (a
+forced bit of a saturation compare that cannot change its result), one sits
+in tail logic whose result the tile overwrites, one acts only when a tile
+stalls with its backward pipeline full, which the turbo schedule never does,
+and one only delays idle gating, which the specification does not time at
+the ports. The two control survivors also change only idle gating and power.
 
 The early sign-off run of the tile read its placed DEF, with ideal clocks
 and no parasitics:

@@ -18,13 +18,14 @@ listed in [tools/README.rst](tools/README.rst).
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed, with
-scan flops and clock gates in, but neither is routed, and the sign-off
-command has run only its early checks (constraints and taps on the placed
-databases), the testbench and the mutants. The RTL is not frozen.
+scan flops and clock gates in, but neither is routed and there is no clock
+tree yet. The sign-off command has run its early checks (constraints and
+taps on the placed databases), the testbench and the mutants, and these
+pass. The RTL is not frozen.
 
 ## Targets and results
 
-Results at commit `5a263ff` unless a run names another. Placed timing is at
+Results at commit `5365331` unless a run names another. Placed timing is at
 the SS corner with scan flops, clock gates, 5% OCV and 33 ps of setup
 uncertainty, before any clock tree (ideal clocks). The top is placed on the
 abstract and timing view of the placed tile, so its figures are estimates.
@@ -48,7 +49,8 @@ abstract and timing view of the placed tile, so its figures are estimates.
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | 3% per rail (1% tile, 2% top) | not measured | |
 | Placed design equal to RTL | proved | tile proved equivalent | [equivalence-1](runs/equivalence-1.rst) |
-| Sign-off | SIGNOFF PASS at both levels | early checks PARTIAL at both levels; testbench passes 12 of 12 items | |
+| Testbench and mutants | every run passes; 85% of 30 mutants and 70% of 20 in control logic caught | 11 runs pass; 26 of 30 and 18 of 20 caught | [signoff-early-1](runs/signoff-early-1.rst) |
+| Sign-off | SIGNOFF PASS at both levels | not run; early checks SIGNOFF PARTIAL at both levels | [signoff-early-1](runs/signoff-early-1.rst) |
 
 ## Building and testing
 
