@@ -701,11 +701,14 @@ The tile is drawn as the SE copy ``u_tile1`` in R0, with the spine on its
 west edge and the vertical neighbour on its north edge. Its core is 2778
 sites by 418 rows (150.012 um by 112.86 um), inside a margin of 0.54 um.
 
-The core size comes from the first synthesis of the full RTL at
-``PM_W`` = 10 (run ``counts-1``), which gave 5590 um2 of standard cells. Scan flops add
-0.073 um2 to each of the 6332 flops (6052 um2), and the tree, repair and
-hold cells are expected to add 12% up to routing (6780 um2). At 54% that
-needs 12550 um2 beside the 4365 um2 of the five SRAMs, so 16920 um2 of core.
+The core size was set from the first synthesis of the full RTL at
+``PM_W`` = 10 (run ``counts-1``), which gave 5590 um2 of standard cells. Scan
+flops add 0.073 um2 to each of the 6332 flops (6052 um2), and the tree,
+repair and hold cells are expected to add 12% up to routing (6780 um2). At
+54% that needs 12550 um2 beside the 4365 um2 of the five SRAMs, so 16920 um2
+of core. The RTL of run ``tile-3`` gives 5515 um2 of standard cells with
+7136 flops, which leads to 6036 um2 with scan, 6760 um2 at routing and
+16884 um2 of core, so the core still fits within 0.3%.
 
 ================== ======== ======== ==============================================
 SRAM               Place    Turned   Pins face
