@@ -75,7 +75,7 @@ First review
      - Idle request and reset capture registers on the ungated tap clock.
        The reset, stretched by eight cycles, forces every gate on.
      - Testbench runs ``reset`` and ``modes``; the four-state reset
-       check (issue of the first full pass).
+       check, not run yet.
    * - DR-7
      - Registered AXI outputs against 600 ps of insertion delay: 750 ps of
        arrival against 628 ps required.
@@ -99,8 +99,8 @@ First review
      - South survivor columns, north symbol and configuration buses and scan
        run on M6 and M7 over the tiles. The spine keeps M3 and M5 for the
        diagonal links.
-     - Top global route with no overflow (first full pass); the floorplan
-       check holds the layer settings.
+     - Top global route with no overflow, not run yet; the floorplan check
+       holds the layer settings.
    * - DR-10
      - The link paths leave 28 ps for skew between tiles before OCV on the
        branches and tap spread.
@@ -110,7 +110,7 @@ First review
        mean latency; hold buffers go after the fan-out in the receiving
        tile.
      - Placed timing of the tile with its port budgets; flat timing of all
-       link paths (first full pass).
+       link paths, not run yet.
    * - DR-11
      - A column read is lost when the run enable falls in the next cycle,
        which corrupts up to 64 decoded bits.
@@ -191,7 +191,7 @@ Second review
      - Not built yet. The specification states the bump pitch, offsets and
        supply assignment that the top's grid is fed at and sized for; they
        must be confirmed at chip integration for both array placements.
-     - IR-drop sign-off of the top (first full pass).
+     - IR-drop sign-off of the top, not run yet.
 
 Findings from model runs
 ------------------------
