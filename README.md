@@ -48,9 +48,23 @@ abstract and timing view of the placed tile, so its figures are estimates.
 | Hold buffers | under 10% of cell area | not yet repaired | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | 3% per rail (1% tile, 2% top) | not measured | |
-| Placed design equal to RTL | proved | tile proved equivalent | [equivalence-1](runs/equivalence-1.rst) |
+| Placed design equal to RTL | proved | placed tile proved equivalent, in every CI run | [equivalence-1](runs/equivalence-1.rst), [signoff-early-1](runs/signoff-early-1.rst) |
 | Testbench and mutants | every run passes; 85% of 30 mutants and 70% of 20 in control logic caught | 11 runs pass; 26 of 30 and 18 of 20 caught | [signoff-early-1](runs/signoff-early-1.rst) |
 | Sign-off | SIGNOFF PASS at both levels | not run; early checks SIGNOFF PARTIAL at both levels | [signoff-early-1](runs/signoff-early-1.rst) |
+
+## Open items
+
+- Both levels are larger than planned, though within the limits: the border
+  and edge stores of the turbo decoder alone hold 3108 bits a tile.
+- The tile's first clock tree costs the link outputs 59 ps of setup
+  ([clock-1](runs/clock-1.rst)); the top's H-tree is not built.
+- Synthesis merges the test-mode bypass of the reset with later gates, so
+  `rst_n` reaches 3110 registers in the timer
+  ([signoff-early-1](runs/signoff-early-1.rst)).
+- The bump grid that the top's power grid is designed for is an assumption
+  until chip integration confirms it.
+- Four mutants of the first draw and two of the control draw survive; the
+  record says why no test at the ports can catch them.
 
 ## Building and testing
 
