@@ -242,7 +242,7 @@ check routing_layers [expr {[llength [lsort -unique $bad]] == 0 && $setting_ok}]
 if {$level eq "fec_tile"} {
     set synchronizer {}
 } else {
-    set synchronizer {u_reset.u_sync.*}
+    set synchronizer {u_reset.u_sync[./]*}
 }
 set synchronizer_flops {}
 set stray {}
@@ -259,7 +259,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-check scan_flops [expr {[llength $stray] == 0 && [dict size $scan_flops] > 0 && [llength $synchronizer_flops] <= 2}] \
+check scan_flops [expr {[llength $stray] == 0 && [dict size $scan_flops] > 0 && [llength $synchronizer_flops] == ($synchronizer eq "" ? 0 : 2)}] \
     "[dict size $scan_flops] scan flops, [llength $synchronizer_flops] synchronizer flops off the chains, [llength $stray] other flops [lrange $stray 0 4]"
 
 # Loads that a net reaches through buffers and inverters, each with the

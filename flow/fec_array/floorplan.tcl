@@ -100,7 +100,7 @@ source flow/fec_array/power_grid.tcl
 
 # Swap the top's own flops for scan flops, but for the reset synchronizer's
 source flow/scan.tcl
-scan_swap_flops scan_en {u_reset.u_sync.*}
+scan_swap_flops scan_en {u_reset.u_sync[./]*}
 global_connect
 
 # Report and write
