@@ -56,8 +56,11 @@ The 3110 excepted endpoints of the top are the paths from ``rst_n``, which
 has a one-period maximum delay because it is asynchronous. They reach that
 many registers because synthesis merged the test-mode bypass multiplexers of
 the reset with later gates, so the case analysis on ``test_mode`` does not
-cut them in the timer. The bypass has to stay a multiplexer of its own
-before the crossing check of a whole sign-off run can pass; that is not done
-yet.
+cut them in the timer. A trial that kept the synchronizer's wrapper whole in
+synthesis did not help: the multiplexer was built as an OA222 gate with a
+consensus term, through which ``rst_n`` still reaches the output when
+``test_mode`` is 0. The bypass needs cells of its own, instantiated in the
+wrapper and kept, before the crossing check of a whole sign-off run can
+pass. That is not done yet, and the trial was not kept.
 
 Not run: every check that needs a routed layout, and the whole sign-off.

@@ -59,7 +59,8 @@ abstract and timing view of the placed tile, so its figures are estimates.
 - The tile's first clock tree costs the link outputs 59 ps of setup
   ([clock-1](runs/clock-1.rst)); the top's H-tree is not built.
 - Synthesis merges the test-mode bypass of the reset with later gates, so
-  `rst_n` reaches 3110 registers in the timer
+  `rst_n` reaches 3110 registers in the timer; the bypass needs cells of its
+  own in the synchronizer's wrapper
   ([signoff-early-1](runs/signoff-early-1.rst)).
 - The bump grid that the top's power grid is designed for is an assumption
   until chip integration confirms it.
