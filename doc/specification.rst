@@ -125,10 +125,10 @@ there is one), as bit 5 of the state reached after update 0. Of the N
 decoded bits the last six (the tail) are dropped.
 
 The depth of 192 steps is chosen so that rate 7/8 decodes as well as a
-full-length traceback. In model runs at rate 7/8 (24 codewords of 4095 steps
-at 3.5, 4.0 and 4.5 dB Eb/N0), a depth of 128 steps gave 1.14 to 1.39 times
-the bit errors of a full-length traceback, and 192 steps gave 0.92 to 1.00
-times.
+full-length traceback. In the model's self-check
+(``scripts/run_model_check.sh``) at rate 7/8 and 4.0 dB, it gives 258 bit
+errors, as many as a full-length traceback, where the earlier depth of 128
+steps gave 287 in the same check.
 
 Bank schedule
 ~~~~~~~~~~~~~
