@@ -170,7 +170,10 @@ Code Cause
 A codeword or turbo packet whose ``s_axis_tlast`` comes early is completed
 with zero symbols (erasures). One whose ``s_axis_tlast`` comes late has the
 extra beats discarded. In both cases the outputs of its blocks carry the
-malformed flag (``m_axis_tuser`` bit 3), and no error beat is sent.
+malformed flag (``m_axis_tuser`` bit 3), and no error beat is sent. A
+long codeword's early output can leave before the parser has seen the
+packet's end, so those beats can lack the flag; the beats of each block's
+final traceback, and every beat of a turbo block, carry it.
 
 Output
 ------
