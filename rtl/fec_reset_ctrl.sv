@@ -24,7 +24,9 @@ module fec_reset_ctrl (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .sync_n   (sync_n)
+    .held_n   ({tile_q, int_n}),
+    .sync_n   (sync_n),
+    .reset_n  ({tile_rst_n, rst_int_n})
   );
 
   // Start the internal reset one cycle after the ports close, so that no
@@ -33,15 +35,11 @@ module fec_reset_ctrl (
     int_n <= sync_n;
   end
 
-  assign rst_int_n = test_mode ? rst_n : int_n;
-
   // pipeline the reset to the tiles
   always_ff @(posedge clk) begin
     pipe_n <= rst_int_n;
     tile_q <= {4{pipe_n}};
   end
-
-  assign tile_rst_n = test_mode ? {4{rst_n}} : tile_q;
 
   // count until every tile is out of reset
   always_ff @(posedge clk) begin
