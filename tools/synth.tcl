@@ -51,6 +51,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Keep the reset synchronizer's bypass cells, so that case analysis on
+# test_mode cuts the reset pin from the logic
+set bypass_cells [get_cells -hierarchical *u_sync*]
+puts "synth: [llength $bypass_cells] reset bypass cells kept"
+if {[llength $bypass_cells]} {
+    set_dont_touch $bypass_cells
+}
+
 # Give each constant output its own tie cell, so that scan can take it over
 set_tie_cells -per_port
 
