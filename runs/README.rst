@@ -16,6 +16,7 @@ Record                  Run
 ``tile-2.rst``          Placed tile after the RTL's fixes, within the placed target
 ``array-1.rst``         First placed top on the placed tile's abstract
 ``array-2.rst``         Top placed on the final trial RTL
+``array-3.rst``         Top with the reset bypass in cells of its own
 ``check-1.rst``         The floorplan check failing on bad databases
 ``clock-1.rst``         First clock tree of the tile, and what it costs the link outputs
 ``equivalence-1.rst``   The placed tile proved against its RTL

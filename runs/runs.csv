@@ -7,3 +7,4 @@ array-1,2026-12-21,fec_array,placement,94.5,0,14.2,0.100,,71429.5,16821
 clock-1,2026-12-21,fec_tile,clock tree,-59.0,-10.0,-80.1,,,,
 tile-3,2026-12-21,fec_tile,placement,-12.1,-0.25,-9.6,0.098,,10746.2,44081
 array-2,2026-12-21,fec_array,placement,114.3,0,12.5,,,71532.1,20414
+array-3,2026-12-21,fec_array,placement,96.6,0,15.4,,,71531.7,20371

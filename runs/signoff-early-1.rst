@@ -6,8 +6,10 @@ with an empty home folder, in 14 minutes 39 seconds. Every check passed but
 the mutants, which caught 23 of 30 mutants over all modules against a bar of
 26 (the control draw passed). The survivors then got better tests: two new
 runs (``codes`` and ``readback``) and an exact check of when the ports open
-after reset. On a clean clone of commit ``5365331`` the whole CI run passed
-in 13 minutes 59 seconds (``9 passed, 0 failed``):
+after reset. On clean clones of commits ``5365331`` and ``87e2c7d`` (the
+latter with the reset bypass of ``array-3``) the whole CI run passed in
+13 minutes 59 seconds and 13 minutes 27 seconds (``9 passed, 0 failed``),
+with the same mutant results:
 
 ::
 
@@ -61,6 +63,7 @@ synthesis did not help: the multiplexer was built as an OA222 gate with a
 consensus term, through which ``rst_n`` still reaches the output when
 ``test_mode`` is 0. The bypass needs cells of its own, instantiated in the
 wrapper and kept, before the crossing check of a whole sign-off run can
-pass. That is not done yet, and the trial was not kept.
+pass. The trial was not kept; run ``array-3`` then built the bypass from
+instantiated cells, which brought the count down to 14.
 
 Not run: every check that needs a routed layout, and the whole sign-off.

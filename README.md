@@ -25,7 +25,7 @@ pass. The RTL is not frozen.
 
 ## Targets and results
 
-Results at commit `5365331` unless a run names another. Placed timing is at
+Results at commit `87e2c7d` unless a run names another. Placed timing is at
 the SS corner with scan flops, clock gates, 5% OCV and 33 ps of setup
 uncertainty, before any clock tree (ideal clocks). The top is placed on the
 abstract and timing view of the placed tile, so its figures are estimates.
@@ -33,13 +33,13 @@ abstract and timing view of the placed tile, so its figures are estimates.
 | Target | Requirement | Result | Run |
 |---|---|---|---|
 | Clock, partition | 1.111 ns at SS, placed WNS within -55 ps for now | WNS -12.1 ps, TNS -0.25 ns, all at link output pins | [tile-3](runs/tile-3.rst) |
-| Clock, top | 1.111 ns at SS | WNS +114.3 ps, hold +12.5 ps (estimate) | [array-2](runs/array-2.rst) |
+| Clock, top | 1.111 ns at SS | WNS +96.6 ps, hold +15.4 ps (estimate) | [array-3](runs/array-3.rst) |
 | Viterbi throughput | at least 1.9 bits a cycle | 1.93 | testbench `workload` |
 | Turbo throughput | at least 7.5 APP values a cycle | 7.68 | testbench `workload` |
 | Path-metric width | 10 to 13, nearest the planned size | 10 | [counts-1](runs/counts-1.rst) |
 | Cells of a tile | about 27,000 (limit 54,000) | 40,575 at synthesis | [tile-3](runs/tile-3.rst) |
-| Cells of the top's own logic | about 13,000 (limit 26,000) | 15,304 at synthesis | [array-2](runs/array-2.rst) |
-| Cells in all | about 121,000 | 177,604 at synthesis (4 x 40,575 + 15,304) | tile-3, array-2 |
+| Cells of the top's own logic | about 13,000 (limit 26,000) | 15,235 at synthesis | [array-3](runs/array-3.rst) |
+| Cells in all | about 121,000 | 177,535 at synthesis (4 x 40,575 + 15,235) | tile-3, array-3 |
 | Partition utilization | 54% when routed | 50.8% of the free core, placed | [tile-3](runs/tile-3.rst) |
 | Channels between tiles | at most 12 um | spine 11.99 um, channel 11.88 um | [array-2](runs/array-2.rst) |
 | Outline | 1.0 to 1.3 times as wide as high | 314.2 x 258.7 um, 1.21 | [array-2](runs/array-2.rst) |
@@ -58,10 +58,6 @@ abstract and timing view of the placed tile, so its figures are estimates.
   and edge stores of the turbo decoder alone hold 3108 bits a tile.
 - The tile's first clock tree costs the link outputs 59 ps of setup
   ([clock-1](runs/clock-1.rst)); the top's H-tree is not built.
-- Synthesis merges the test-mode bypass of the reset with later gates, so
-  `rst_n` reaches 3110 registers in the timer; the bypass needs cells of its
-  own in the synchronizer's wrapper
-  ([signoff-early-1](runs/signoff-early-1.rst)).
 - The bump grid that the top's power grid is designed for is an assumption
   until chip integration confirms it.
 - Four mutants of the first draw and two of the control draw survive; the
