@@ -66,4 +66,10 @@ wrapper and kept, before the crossing check of a whole sign-off run can
 pass. The trial was not kept; run ``array-3`` then built the bypass from
 instantiated cells, which brought the count down to 14.
 
+A gate-level run of the testbench (``signoff run --only gatesim``) on the
+top's synthesized netlist of run ``array-2``, with the tiles as their RTL,
+passed all 11 runs from three random start states and from all ones. Its
+twelfth item, the same on the final netlist, failed because no routed
+netlist exists yet.
+
 Not run: every check that needs a routed layout, and the whole sign-off.
