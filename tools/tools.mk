@@ -31,3 +31,8 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+
+# Four-state simulation of the scan shift and reset checks, with the cell
+# models' timing off. The scripts run it as
+# sh -c "$(simulate_four_state)" simulator FILELIST TOP
+simulate_four_state = $(PIN) poppy sim --threads 2 -nospecify -f $$1 --top $$2
