@@ -192,3 +192,5 @@ clean-tile:
 
 clean-array:
 	rm -rf $(ARRAY)
+
+include scripts/verification.mk
