@@ -23,4 +23,6 @@ Record                  Run
 ``check-2.rst``         The flow guards on the placed tile, and their failing inputs
 ``signoff-early-1.rst`` Early sign-off checks of both levels and the CI run
 ``tile-3.rst``          Placed tile with the edge store between sub-blocks
+``scan-1.rst``          Scan shift through every chain of the placed netlists
+``reset-x-1.rst``       Four-state reset check of the array RTL
 ======================= ================================================================
