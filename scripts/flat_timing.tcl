@@ -2,7 +2,7 @@
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "1"}]
+set estimated [expr {[info exists ::env(ESTIMATED_LEVELS)] ? [string trim $::env(ESTIMATED_LEVELS)] : ""}]
 set reports $::env(REPORTS_DIR)
 set failures 0
 
@@ -32,8 +32,8 @@ proc give_up {reason} {
 }
 
 puts "flat_timing: mode $mode, corner $corner"
-if {$estimate} {
-    puts "ESTIMATE: the parasitics were estimated from the placement, so every figure below is an estimate"
+if {$estimated ne ""} {
+    puts "ESTIMATE: the parasitics of [join $estimated { and }] were estimated from the placement, so every figure below is an estimate"
 }
 
 # Find every input before reading any
@@ -57,7 +57,7 @@ set tiles [lsort [lmap cell [get_cells -filter "ref_name == fec_tile" *] {get_fu
 if {$tiles ne {u_tile0 u_tile1 u_tile2 u_tile3}} {
     give_up "link: tile instances are '$tiles', not u_tile0 to u_tile3"
 }
-puts "flat_timing: linked fec_array with [llength [get_cells -hierarchical *]] leaf and tile instances"
+puts "flat_timing: linked fec_array with [join $tiles {, }]"
 
 # Read the top's parasitics and the tile's for each copy
 read_spef $::env(ARRAY_SPEF)
@@ -198,7 +198,7 @@ if {$corner eq "ss" && $mode eq "func"} {
     check insertion_delay [expr {$latest <= $insertion_limit}] [format "%.1f ps (limit %g ps)" $latest $insertion_limit]
 }
 
-puts "flat_timing: $mode $corner, $failures failed[expr {$estimate ? ", estimates" : ""}]"
+puts "flat_timing: $mode $corner, $failures failed[expr {$estimated ne "" ? ", estimates" : ""}]"
 if {$failures} {
     exit 1
 }

@@ -8,22 +8,17 @@ ARRAY_SPEF ?= $(ARRAY)/6_final.spef
 TILE_NETLIST ?= $(TILE)/6_final.v
 ARRAY_NETLIST ?= $(ARRAY)/6_final.v
 
-# ESTIMATE=1 takes parasitics estimated from the placed databases in place
-# of the extracted ones, for work before routing. Every figure is then an
-# estimate, and the scripts say so.
+# ESTIMATE names the levels (fec_tile, fec_array, or 1 for both) whose
+# parasitics are estimated from the placed database in place of the
+# extracted ones, for work before routing. The scripts then mark every
+# figure that rests on them as an estimate.
 ESTIMATE ?= 0
 ESTIMATE_DIR = $(TARGETS_DIR)/estimate
-ifeq ($(ESTIMATE),1)
-FLAT_TILE_SPEF = $(ESTIMATE_DIR)/fec_tile.spef
-FLAT_TILE_NETLIST = $(ESTIMATE_DIR)/fec_tile.v
-FLAT_ARRAY_SPEF = $(ESTIMATE_DIR)/fec_array.spef
-FLAT_ARRAY_NETLIST = $(ESTIMATE_DIR)/fec_array.v
-else
-FLAT_TILE_SPEF = $(TILE_SPEF)
-FLAT_TILE_NETLIST = $(TILE_NETLIST)
-FLAT_ARRAY_SPEF = $(ARRAY_SPEF)
-FLAT_ARRAY_NETLIST = $(ARRAY_NETLIST)
-endif
+estimated = $(filter $(1),$(if $(filter 1,$(ESTIMATE)),fec_tile fec_array,$(ESTIMATE)))
+FLAT_TILE_SPEF = $(if $(call estimated,fec_tile),$(ESTIMATE_DIR)/fec_tile.spef,$(TILE_SPEF))
+FLAT_TILE_NETLIST = $(if $(call estimated,fec_tile),$(ESTIMATE_DIR)/fec_tile.v,$(TILE_NETLIST))
+FLAT_ARRAY_SPEF = $(if $(call estimated,fec_array),$(ESTIMATE_DIR)/fec_array.spef,$(ARRAY_SPEF))
+FLAT_ARRAY_NETLIST = $(if $(call estimated,fec_array),$(ESTIMATE_DIR)/fec_array.v,$(ARRAY_NETLIST))
 
 FLAT_RUNS := func:ss func:ff shift:ss shift:ff
 FLAT_LIBS_ss = $(call corner_libs,SS)
@@ -35,17 +30,20 @@ TARGET_LINES := "^(PASS|FAIL|ESTIMATE|Error|check_targets|flat_timing|estimate_p
 # Flat timing in each mode and corner, every run to its end
 flat-timing:
 	mkdir -p $(TARGETS_DIR)/logs $(ESTIMATE_DIR)
-	@if [ "$(ESTIMATE)" = 1 ]; then \
-	  echo "estimating parasitics of $(TILE_DATABASE) and $(ARRAY_DATABASE)"; \
-	  LEVEL=fec_tile DATABASE=$(TILE_DATABASE) SPEF_FILE=$(FLAT_TILE_SPEF) NETLIST_FILE=$(FLAT_TILE_NETLIST) \
-	  ADDITIONAL_LEFS="$(SRAM_LEFS)" ADDITIONAL_LIBS="$(SRAM_LIBS)" \
-	    $(call layout,scripts/estimate_parasitics.tcl,$(TARGETS_DIR)/logs/estimate_tile.log) \
-	    || { grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/estimate_tile.log; exit 1; }; \
-	  LEVEL=fec_array DATABASE=$(ARRAY_DATABASE) SPEF_FILE=$(FLAT_ARRAY_SPEF) NETLIST_FILE=$(FLAT_ARRAY_NETLIST) \
-	  ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" ADDITIONAL_LIBS="$(TILE)/views/fec_tile_ss.lib" \
-	    $(call layout,scripts/estimate_parasitics.tcl,$(TARGETS_DIR)/logs/estimate_array.log) \
-	    || { grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/estimate_array.log; exit 1; }; \
-	fi
+ifneq ($(call estimated,fec_tile),)
+	@echo "estimating parasitics of $(TILE_DATABASE)"
+	@LEVEL=fec_tile DATABASE=$(TILE_DATABASE) SPEF_FILE=$(FLAT_TILE_SPEF) NETLIST_FILE=$(FLAT_TILE_NETLIST) \
+	ADDITIONAL_LEFS="$(SRAM_LEFS)" ADDITIONAL_LIBS="$(SRAM_LIBS)" \
+	  $(call layout,scripts/estimate_parasitics.tcl,$(TARGETS_DIR)/logs/estimate_tile.log) \
+	  || { grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/estimate_tile.log; exit 1; }
+endif
+ifneq ($(call estimated,fec_array),)
+	@echo "estimating parasitics of $(ARRAY_DATABASE)"
+	@LEVEL=fec_array DATABASE=$(ARRAY_DATABASE) SPEF_FILE=$(FLAT_ARRAY_SPEF) NETLIST_FILE=$(FLAT_ARRAY_NETLIST) \
+	ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" ADDITIONAL_LIBS="$(TILE)/views/fec_tile_ss.lib" \
+	  $(call layout,scripts/estimate_parasitics.tcl,$(TARGETS_DIR)/logs/estimate_array.log) \
+	  || { grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/estimate_array.log; exit 1; }
+endif
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
@@ -55,7 +53,7 @@ flat-timing:
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner LIB_FILES="$$libs" ADDITIONAL_LIBS="$(SRAM_LIBS)" \
 	  ARRAY_NETLIST=$(FLAT_ARRAY_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  ARRAY_SPEF=$(FLAT_ARRAY_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) \
-	  ESTIMATE=$(ESTIMATE) REPORTS_DIR=$(TARGETS_DIR)/reports \
+	  ESTIMATED_LEVELS="$(call estimated,fec_tile fec_array)" REPORTS_DIR=$(TARGETS_DIR)/reports \
 	    $(call layout,scripts/flat_timing.tcl,$$log) || status=1; \
 	  grep -E $(TARGET_LINES) $$log; \
 	done; \
@@ -67,11 +65,11 @@ check-targets:
 	mkdir -p $(TARGETS_DIR)/logs
 	@rm -f $(TARGETS_DIR)/fec_tile.figures; \
 	status=0; \
-	LEVEL=fec_tile DATABASE=$(TILE_DATABASE) SPEF_FILE=$(TILE_SPEF) ESTIMATE=$(ESTIMATE) \
+	LEVEL=fec_tile DATABASE=$(TILE_DATABASE) SPEF_FILE=$(TILE_SPEF) ESTIMATE=$(if $(call estimated,fec_tile),1,0) \
 	FIGURES_FILE=$(TARGETS_DIR)/fec_tile.figures ADDITIONAL_LEFS="$(SRAM_LEFS)" ADDITIONAL_LIBS="$(SRAM_LIBS)" \
 	  $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/logs/check_targets_tile.log) || status=1; \
 	grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/check_targets_tile.log; \
-	LEVEL=fec_array DATABASE=$(ARRAY_DATABASE) TILE_FIGURES=$(TARGETS_DIR)/fec_tile.figures \
+	LEVEL=fec_array DATABASE=$(ARRAY_DATABASE) TILE_FIGURES=$(TARGETS_DIR)/fec_tile.figures ESTIMATE=0 \
 	ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" ADDITIONAL_LIBS= \
 	  $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/logs/check_targets_array.log) || status=1; \
 	grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/check_targets_array.log; \
