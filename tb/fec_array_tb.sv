@@ -1717,6 +1717,10 @@ module fec_array_tb;
     turbo_pair("K 256 pair back to back, first", 256, 15, 32, 1'b1, 1.5);
     turbo_pair("K 256 pair back to back, second", 256, 15, 32, 1'b1, 1.5);
     turbo_pair("K 1024 pair, max-log-MAP, two iterations", 1024, 31, 64, 1'b1, 0.8);
+
+    // Sub-blocks of 80 and 72 steps end in a window of 16 and of 8 steps
+    turbo_pair("K 640 pair, max-log-MAP, two iterations", 640, 39, 80, 1'b1, 1.0);
+    turbo_pair("K 576 block A alone, max-log-MAP, two iterations", 576, 65, 96, 1'b0, 1.0);
     send_config("configuration log-MAP, one iteration", turbo_cfg(1'b1, 1));
     turbo_pair("K 2048 block A alone, log-MAP, one iteration", 2048, 31, 64, 1'b0, 1.5);
     turbo_pair("noise-free K 512 pair, log-MAP, one iteration", 512, 31, 64, 1'b1, 99.0);
@@ -1889,6 +1893,15 @@ module fec_array_tb;
     send_config("configuration log-MAP, two iterations", turbo_cfg(1'b1, 2));
     turbo_pair("K 512 pair with stalls", 512, 31, 64, 1'b1, 1.0);
     wait_drained("turbo traffic with stalls");
+
+    // Offer a beat in one cycle of five, so that the loader often has to join a position from two beats
+    note("turbo pair from a slow source");
+    in_burst_pm = 0;
+    out_burst_pm = 0;
+    in_gap_pm = 800;
+    out_stall_pm = 100;
+    turbo_pair("K 256 pair from a slow source", 256, 15, 32, 1'b1, 1.0);
+    wait_drained("turbo pair from a slow source");
   endtask
 
   // Malformed packets, configurations and ordering
