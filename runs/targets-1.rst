@@ -93,6 +93,15 @@ utilization rose from 52.3% to 52.9%, 1.1 points under the target. The stage-A r
 spread a little more on extracted wires (+9.6 ps at the latest), still well
 inside the 20 ps window.
 
+The top's clock-tree database, with the H-tree and hold repair, was built
+the same day by flow scripts that are not yet in the repository. Under the
+routed tile it passed as well, and hold repair added 230 cells to the top::
+
+    PASS  slvt_fec_array: 1.1% of cells (184 of 17345, taps, fill and decap left out; limit 28%)
+    PASS  hold_area_fec_array: 0.76% of standard-cell area (230 hold cells, 20.2 of 2651.8 um2; limit under 10%)
+    PASS  slvt_array: 9.4% of cells (19224 of 205129, four tiles and the top; limit 28%)
+    PASS  hold_area_array: 2.37% of standard-cell area (8074 hold cells, 693.0 of 29251.6 um2; limit under 10%)
+
 Failing inputs
 --------------
 
@@ -131,7 +140,7 @@ The bad inputs were made in the build folder and are not kept.
 Not checked
 -----------
 
-The top is placed, not routed, and has neither its H-tree nor hold repair,
-so its cell counts and the shares of the whole array will move. The run
+The top is not routed, so its cell counts and the shares of the whole array
+will still move. The run
 reads the tile's SPEF without checking that it covers every net (flat timing
 does check this). The latency window was measured at SS only.
