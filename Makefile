@@ -18,10 +18,14 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export LIB_FILES := $(call corner_libs,SS)
+export FAST_LIB_FILES := $(call corner_libs,FF)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Cells kept out of synthesis and repair: pin-starved sizes, scan flops and
 # clock gates (placed by scan and by the RTL), and the one flop with Q only
@@ -31,6 +35,14 @@ export THREADS
 
 # Sources of a level, from its design file
 design_files = $(shell python3 -c 'import json,sys,os; print(" ".join(json.load(open(sys.argv[1]))["files"]) if os.path.exists(sys.argv[1]) else "")' $(1))
+
+# Sources count by their content, not their dates, so that a new checkout
+# of the same files rebuilds nothing. Each stage depends on a file that holds
+# the hash of its sources and is written again only when that hash changes.
+HASHES ?= build/hashes
+sources = $(shell mkdir -p $(HASHES) && hash=$$(cat $(2) | md5sum | cut -d' ' -f1) && \
+	{ [ -f $(HASHES)/$(1) ] && [ "$$(cat $(HASHES)/$(1))" = "$$hash" ] || echo $$hash > $(HASHES)/$(1); } && \
+	echo $(HASHES)/$(1))
 
 TILE ?= build/fec_tile
 ARRAY ?= build/fec_array
@@ -42,8 +54,8 @@ TILE_SDC := constraints/fec_tile.func.sdc constraints/fec_tile.shift.sdc constra
 ARRAY_SDC := constraints/fec_array.func.sdc constraints/fec_array.shift.sdc constraints/fec_array.sdc
 SCAN_SCRIPT := flow/scan.tcl
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-check tile-equivalence tile-image tile-counts
-.PHONY: array array-synth array-floorplan array-place array-check array-image array-counts
+.PHONY: tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-final tile-gds tile-views tile-check tile-equivalence tile-image tile-counts
+.PHONY: array array-synth array-floorplan array-place array-clock array-route array-final array-gds array-check array-image array-counts
 .PHONY: clean-tile clean-array
 
 tile: tile-place tile-check
@@ -51,6 +63,9 @@ tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-clock: $(TILE)/4_clock.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
 tile-views: $(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib $(TILE)/views/fec_tile_tt.lib $(TILE)/views/fec_tile_ff.lib
 tile-check: $(TILE)/reports/check_floorplan.rpt $(TILE)/reports/check_placed.rpt
 tile-equivalence: $(TILE)/equivalence/passed
@@ -60,6 +75,10 @@ array: array-place array-check
 array-synth: $(ARRAY)/1_synth.v tile-views
 array-floorplan: $(ARRAY)/2_floorplan.odb
 array-place: $(ARRAY)/3_place.odb
+array-clock: $(ARRAY)/4_clock.odb
+array-route: $(ARRAY)/5_route.odb
+array-final: $(ARRAY)/6_final.odb
+array-gds: $(ARRAY)/6_final.gds
 array-check: $(ARRAY)/reports/check_floorplan.rpt
 array-image: doc/images/fec_array_placed.png
 
@@ -76,9 +95,11 @@ $(ARRAY)/%: export REPORTS_DIR := $(ARRAY)/reports
 $(ARRAY)/%: export SDC_FILE := constraints/fec_array.func.sdc
 $(ARRAY)/%: export ADDITIONAL_LEFS := $(TILE)/views/fec_tile.lef
 $(ARRAY)/%: export ADDITIONAL_LIBS := $(TILE)/views/fec_tile_ss.lib
+$(ARRAY)/%: export ADDITIONAL_FAST_LIBS := $(TILE)/views/fec_tile_ff.lib
+$(ARRAY)/%: export TILE_LATENCY_FILE := $(TILE)/6_final_latency.txt
 
 # Tile synthesis
-$(TILE)/1_synth.v: $(TILE_RTL) $(TILE_DESIGN) $(TILE_SDC) $(SYNTH_SCRIPT)
+$(TILE)/1_synth.v: $(call sources,tile_synth,$(TILE_RTL) $(TILE_DESIGN) $(TILE_SDC) $(SYNTH_SCRIPT))
 	mkdir -p $(TILE)/logs $(TILE)/reports
 	SYNTH_TOP=fec_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/fec_tile.func.sdc \
 	SYNTH_LIBS="$(LIB_FILES) $(SRAM_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE)/reports/synth \
@@ -111,40 +132,51 @@ array-counts:
 	done
 
 # Tile layout stages
-$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/fec_tile/setup.tcl flow/fec_tile/floorplan.tcl flow/fec_tile/power_grid.tcl $(SCAN_SCRIPT) $(TILE_SDC)
+$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(call sources,tile_floorplan,flow/fec_tile/setup.tcl flow/fec_tile/floorplan.tcl flow/fec_tile/power_grid.tcl $(SCAN_SCRIPT) $(TILE_SDC))
 	$(call layout,flow/fec_tile/floorplan.tcl,$(TILE)/logs/2_floorplan.log)
 
-$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/fec_tile/setup.tcl flow/fec_tile/place.tcl $(SCAN_SCRIPT)
+$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb $(call sources,tile_place,flow/fec_tile/setup.tcl flow/fec_tile/place.tcl $(SCAN_SCRIPT))
 	$(call layout,flow/fec_tile/place.tcl,$(TILE)/logs/3_place.log)
 
-$(TILE)/4_clock.odb: $(TILE)/3_place.odb flow/fec_tile/setup.tcl flow/fec_tile/clock.tcl
+$(TILE)/4_clock.odb: $(TILE)/3_place.odb $(call sources,tile_clock,flow/fec_tile/setup.tcl flow/fec_tile/clock.tcl)
 	$(call layout,flow/fec_tile/clock.tcl,$(TILE)/logs/4_clock.log)
 
-# Abstract and timing views of the placed tile for the top, one session a corner
-$(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib &: $(TILE)/3_place.odb flow/fec_tile/views.tcl
+$(TILE)/5_route.odb: $(TILE)/4_clock.odb $(call sources,tile_route,flow/fec_tile/setup.tcl flow/fec_tile/route.tcl tools/hooks/routed_repair.tcl)
+	$(call layout,flow/fec_tile/route.tcl,$(TILE)/logs/5_route.log)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE)/6_final_latency.txt &: $(TILE)/5_route.odb $(call sources,tile_final,flow/fec_tile/setup.tcl flow/fec_tile/final.tcl)
+	$(call layout,flow/fec_tile/final.tcl,$(TILE)/logs/6_final.log)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(call sources,tile_gds,scripts/gds_merge.py)
+	$(PYTHON) scripts/gds_merge.py --def $< --top fec_tile --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
+	  --out $@ > $(TILE)/logs/6_gds.log 2>&1 || (tail -n 5 $(TILE)/logs/6_gds.log; exit 1)
+
+# Abstract and timing views of the routed tile for the top, one session a corner
+$(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib &: $(TILE)/6_final.odb $(call sources,tile_views,flow/fec_tile/views.tcl)
 	mkdir -p $(TILE)/views
 	VIEW_CORNER=ss $(call layout,flow/fec_tile/views.tcl,$(TILE)/logs/views_ss.log)
 
-$(TILE)/views/fec_tile_%.lib: $(TILE)/3_place.odb flow/fec_tile/views.tcl
+$(TILE)/views/fec_tile_%.lib: $(TILE)/6_final.odb $(call sources,tile_views,flow/fec_tile/views.tcl)
 	mkdir -p $(TILE)/views
 	VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
 	$(call layout,flow/fec_tile/views.tcl,$(TILE)/logs/views_$*.log)
 
-$(TILE)/reports/check_floorplan.rpt: $(TILE)/3_place.odb scripts/check_floorplan.tcl
+$(TILE)/reports/check_floorplan.rpt: $(TILE)/3_place.odb $(call sources,tile_check_floorplan,scripts/check_floorplan.tcl)
 	LEVEL=fec_tile DATABASE=$(TILE)/3_place.odb $(call layout,scripts/check_floorplan.tcl,$(TILE)/logs/check_floorplan.log) \
 	  || (grep -E "^(PASS|FAIL|check_floorplan)" $(TILE)/logs/check_floorplan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(TILE)/logs/check_floorplan.log | tee $@
 
 # Flow guards: constraints that match nothing, unconstrained endpoints,
 # illegal macros and unconnected supplies
-$(TILE)/reports/check_placed.rpt: $(TILE)/3_place.odb scripts/check_placed.tcl $(TILE_SDC)
+$(TILE)/reports/check_placed.rpt: $(TILE)/3_place.odb $(call sources,tile_check_placed,scripts/check_placed.tcl $(TILE_SDC))
 	LEVEL=fec_tile DATABASE=$(TILE)/3_place.odb SDC_FILES=constraints/fec_tile.func.sdc \
 	  $(call layout,scripts/check_placed.tcl,$(TILE)/logs/check_placed.log) \
 	  || (grep -E "^(PASS|FAIL|check_placed| +un)" $(TILE)/logs/check_placed.log; exit 1)
 	grep -E "^(PASS|FAIL|check_placed)" $(TILE)/logs/check_placed.log | tee $@
 
 # Equivalence of the placed netlist with the RTL, scan held off
-$(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v flow/equivalence_netlist.tcl tools/eqcheck_job.sh
+$(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v $(call sources,tile_equivalence,flow/equivalence_netlist.tcl tools/eqcheck_job.sh)
 	rm -rf $(TILE)/equivalence && mkdir -p $(TILE)/equivalence/inputs
 	$(call layout,flow/equivalence_netlist.tcl,$(TILE)/logs/equivalence_netlist.log)
 	SYNTH_BLACKBOXES= $(call reference,fec_tile,$(TILE)/equivalence/inputs/reference.v,$(TILE)/logs/reference.log,-G PM_W=$(PM_W) $(TILE_RTL),scan_out)
@@ -159,7 +191,7 @@ doc/images/fec_tile_placed.png: $(TILE)/3_place.def scripts/layout_image.tcl
 	convert $@ -colors 32 $@
 
 # Array synthesis on the tile's abstract
-$(ARRAY)/1_synth.v: $(ARRAY_RTL) $(ARRAY_DESIGN) $(ARRAY_SDC) $(SYNTH_SCRIPT) $(TILE)/views/fec_tile_ss.lib
+$(ARRAY)/1_synth.v: $(call sources,array_synth,$(ARRAY_RTL) $(ARRAY_DESIGN) $(ARRAY_SDC) $(SYNTH_SCRIPT)) $(TILE)/views/fec_tile_ss.lib
 	mkdir -p $(ARRAY)/logs $(ARRAY)/reports
 	SYNTH_TOP=fec_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_SDC=constraints/fec_array.func.sdc \
 	SYNTH_LIBS="$(LIB_FILES) $(TILE)/views/fec_tile_ss.lib" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ARRAY)/reports/synth \
@@ -168,13 +200,27 @@ $(ARRAY)/1_synth.v: $(ARRAY_RTL) $(ARRAY_DESIGN) $(ARRAY_SDC) $(SYNTH_SCRIPT) $(
 	$(call synthesize,$(ARRAY)/logs/1_synth.log)
 
 # Array layout stages
-$(ARRAY)/2_floorplan.odb: $(ARRAY)/1_synth.v $(TILE)/views/fec_tile.lef flow/fec_array/setup.tcl flow/fec_array/floorplan.tcl flow/fec_array/power_grid.tcl $(SCAN_SCRIPT) $(ARRAY_SDC)
+$(ARRAY)/2_floorplan.odb: $(ARRAY)/1_synth.v $(TILE)/views/fec_tile.lef $(call sources,array_floorplan,flow/fec_array/setup.tcl flow/fec_array/floorplan.tcl flow/fec_array/power_grid.tcl $(SCAN_SCRIPT) $(ARRAY_SDC))
 	$(call layout,flow/fec_array/floorplan.tcl,$(ARRAY)/logs/2_floorplan.log)
 
-$(ARRAY)/3_place.odb: $(ARRAY)/2_floorplan.odb flow/fec_array/setup.tcl flow/fec_array/place.tcl $(SCAN_SCRIPT)
+$(ARRAY)/3_place.odb: $(ARRAY)/2_floorplan.odb $(call sources,array_place,flow/fec_array/setup.tcl flow/fec_array/place.tcl $(SCAN_SCRIPT))
 	$(call layout,flow/fec_array/place.tcl,$(ARRAY)/logs/3_place.log)
 
-$(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb scripts/check_floorplan.tcl
+$(ARRAY)/4_clock.odb: $(ARRAY)/3_place.odb $(call sources,array_clock,flow/fec_array/setup.tcl flow/fec_array/clock.tcl flow/fec_array/htree.tcl tools/hooks/htree_routing.tcl) $(TILE)/views/fec_tile_ff.lib $(TILE)/6_final_latency.txt
+	$(call layout,flow/fec_array/clock.tcl,$(ARRAY)/logs/4_clock.log)
+
+$(ARRAY)/5_route.odb: $(ARRAY)/4_clock.odb $(call sources,array_route,flow/fec_array/setup.tcl flow/fec_array/route.tcl tools/hooks/routed_repair.tcl)
+	$(call layout,flow/fec_array/route.tcl,$(ARRAY)/logs/5_route.log)
+
+$(ARRAY)/6_final.odb $(ARRAY)/6_final.def $(ARRAY)/6_final.v $(ARRAY)/6_final.spef &: $(ARRAY)/5_route.odb $(call sources,array_final,flow/fec_array/setup.tcl flow/fec_array/final.tcl)
+	$(call layout,flow/fec_array/final.tcl,$(ARRAY)/logs/6_final.log)
+
+$(ARRAY)/6_final.gds: $(ARRAY)/6_final.def $(TILE)/6_final.gds $(call sources,array_gds,scripts/gds_merge.py)
+	$(PYTHON) scripts/gds_merge.py --def $< --top fec_array --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(TILE)/views/fec_tile.lef --gds $(CELL_GDS) $(TILE)/6_final.gds \
+	  --out $@ > $(ARRAY)/logs/6_gds.log 2>&1 || (tail -n 5 $(ARRAY)/logs/6_gds.log; exit 1)
+
+$(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb $(call sources,array_check_floorplan,scripts/check_floorplan.tcl)
 	LEVEL=fec_array DATABASE=$(ARRAY)/3_place.odb $(call layout,scripts/check_floorplan.tcl,$(ARRAY)/logs/check_floorplan.log) \
 	  || (grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log | tee $@
@@ -193,4 +239,15 @@ clean-tile:
 clean-array:
 	rm -rf $(ARRAY)
 
+# Run a script of your own on a level's settings: make tile-run SCRIPT=FILE
+.PHONY: tile-run array-run
+tile-run: $(TILE)/run/$(notdir $(SCRIPT))
+array-run: $(ARRAY)/run/$(notdir $(SCRIPT))
+$(TILE)/run/% $(ARRAY)/run/%: FORCE
+	mkdir -p $(dir $@)
+	$(call layout,$(SCRIPT),$@.log)
+.PHONY: FORCE
+FORCE:
+
 include scripts/verification.mk
+include scripts/targets.mk

@@ -16,6 +16,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Double the derate on the tiles' SRAMs where the tiles are read flat, since
+# their models are typical only
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_64x256}]
+if {[llength $sram_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_check $sram_cells
+}
+
 # Drivers and loads of the surroundings
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

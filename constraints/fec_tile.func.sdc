@@ -16,10 +16,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Link inputs
 set link_inputs [get_ports {link_h_in* link_v_in* link_d_in*}]
-set_input_delay {*}$outside -max 428 $link_inputs
+set_input_delay {*}$outside -max 388 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 
 # Link outputs
 set link_outputs [get_ports {link_h_out* link_v_out* link_d_out*}]
-set_output_delay {*}$outside -max 958 $link_outputs
+set_output_delay {*}$outside -max 898 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

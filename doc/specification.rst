@@ -661,24 +661,31 @@ follows.
 =============================================== ======
 Share of the link path                           ps
 =============================================== ======
-Sending tile, clock to link output pin           120
+Sending tile, clock to link output pin           180
 Spine wire                                       100
 Clock allowance between tiles                    50
-Receiving tile, link input pin to stage-A         650
+Receiving tile, link input pin to stage-A         690
 Setup uncertainty                                33
-Held back for flat timing                        158
+Held back for flat timing                        58
 Period                                           1111
 =============================================== ======
 
 The clock allowance stands for the 48 ps of OCV on the H-tree branches below
 the trunk and the 15 ps of tap spread, with each tile's path-metric and
-stage-A registers within 20 ps of its mean latency. The 158 ps that are left
+stage-A registers within 20 ps of its mean latency. The 58 ps that are left
 belong to neither level. Flat timing uses them for the derate on the spine
 wire and for the real skew between branches.
 
+The tile's own timing charges each end of a link with the OCV of the tile's
+tree against its mean arrival, about 25 ps for a tree of 270 ps, and every
+output pin needs a port buffer. With the first shares of 120 ps and 650 ps,
+the tile's tree left the link outputs up to 44 ps short and the link inputs
+30 ps short (run ``clock-2``), so 60 ps and 40 ps of the held-back share went
+to the two tiles.
+
 The tile's constraints turn the shares into port delays. An output delay of
-1111 - 33 - 120 = 958 ps leaves the sending tile 120 ps to its pin, and an
-input delay of 1111 - 33 - 650 = 428 ps leaves the receiving tile 650 ps from
+1111 - 33 - 180 = 898 ps leaves the sending tile 180 ps to its pin, and an
+input delay of 1111 - 33 - 690 = 388 ps leaves the receiving tile 690 ps from
 its pin. Every other tile port is registered inside the tile, which keeps
 250 ps between the pin and the register, so those ports get
 1111 - 33 - 250 = 828 ps. Every minimum delay is 0. In shift mode every port
@@ -687,8 +694,8 @@ gets 4000 ps, as at the top.
 ============================================================ =========== ============
 Tile ports (func mode)                                       Input delay Output delay
 ============================================================ =========== ============
-``link_h_in``, ``link_v_in``, ``link_d_in``                  428 ps
-``link_h_out``, ``link_v_out``, ``link_d_out``                           958 ps
+``link_h_in``, ``link_v_in``, ``link_d_in``                  388 ps
+``link_h_out``, ``link_v_out``, ``link_d_out``                           898 ps
 Every other port                                             828 ps      828 ps
 ============================================================ =========== ============
 

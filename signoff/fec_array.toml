@@ -37,6 +37,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"
 
+# Supplies enter only at the bumps: a 50 um checkerboard whose first bump
+# centre lies at (25, 25) um, each bump over 16 um of M9 strap. Written by
+# scripts/bump_sources.py --die 314.19 258.636.
+[power]
+sources.VDD = [["M9", 24.800, 17.000], ["M9", 24.800, 21.000], ["M9", 24.800, 25.000], ["M9", 24.800, 29.000], ["M9", 24.800, 33.000], ["M9", 24.800, 117.000], ["M9", 24.800, 121.000], ["M9", 24.800, 125.000], ["M9", 24.800, 129.000], ["M9", 24.800, 133.000], ["M9", 24.800, 217.000], ["M9", 24.800, 221.000], ["M9", 24.800, 225.000], ["M9", 24.800, 229.000], ["M9", 24.800, 233.000], ["M9", 124.800, 17.000], ["M9", 124.800, 21.000], ["M9", 124.800, 25.000], ["M9", 124.800, 29.000], ["M9", 124.800, 33.000], ["M9", 124.800, 117.000], ["M9", 124.800, 121.000], ["M9", 124.800, 125.000], ["M9", 124.800, 129.000], ["M9", 124.800, 133.000], ["M9", 124.800, 217.000], ["M9", 124.800, 221.000], ["M9", 124.800, 225.000], ["M9", 124.800, 229.000], ["M9", 124.800, 233.000], ["M9", 224.800, 17.000], ["M9", 224.800, 21.000], ["M9", 224.800, 25.000], ["M9", 224.800, 29.000], ["M9", 224.800, 33.000], ["M9", 224.800, 117.000], ["M9", 224.800, 121.000], ["M9", 224.800, 125.000], ["M9", 224.800, 129.000], ["M9", 224.800, 133.000], ["M9", 224.800, 217.000], ["M9", 224.800, 221.000], ["M9", 224.800, 225.000], ["M9", 224.800, 229.000], ["M9", 224.800, 233.000]]
+sources.VSS = [["M9", 27.400, 67.000], ["M9", 27.400, 71.000], ["M9", 27.400, 75.000], ["M9", 27.400, 79.000], ["M9", 27.400, 83.000], ["M9", 27.400, 167.000], ["M9", 27.400, 171.000], ["M9", 27.400, 175.000], ["M9", 27.400, 179.000], ["M9", 27.400, 183.000], ["M9", 67.400, 17.000], ["M9", 67.400, 21.000], ["M9", 67.400, 25.000], ["M9", 67.400, 29.000], ["M9", 67.400, 33.000], ["M9", 67.400, 117.000], ["M9", 67.400, 121.000], ["M9", 67.400, 125.000], ["M9", 67.400, 129.000], ["M9", 67.400, 133.000], ["M9", 67.400, 217.000], ["M9", 67.400, 221.000], ["M9", 67.400, 225.000], ["M9", 67.400, 229.000], ["M9", 67.400, 233.000], ["M9", 127.400, 67.000], ["M9", 127.400, 71.000], ["M9", 127.400, 75.000], ["M9", 127.400, 79.000], ["M9", 127.400, 83.000], ["M9", 127.400, 167.000], ["M9", 127.400, 171.000], ["M9", 127.400, 175.000], ["M9", 127.400, 179.000], ["M9", 127.400, 183.000], ["M9", 167.400, 17.000], ["M9", 167.400, 21.000], ["M9", 167.400, 25.000], ["M9", 167.400, 29.000], ["M9", 167.400, 33.000], ["M9", 167.400, 117.000], ["M9", 167.400, 121.000], ["M9", 167.400, 125.000], ["M9", 167.400, 129.000], ["M9", 167.400, 133.000], ["M9", 167.400, 217.000], ["M9", 167.400, 221.000], ["M9", 167.400, 225.000], ["M9", 167.400, 229.000], ["M9", 167.400, 233.000], ["M9", 227.400, 67.000], ["M9", 227.400, 71.000], ["M9", 227.400, 75.000], ["M9", 227.400, 79.000], ["M9", 227.400, 83.000], ["M9", 227.400, 167.000], ["M9", 227.400, 171.000], ["M9", 227.400, 175.000], ["M9", 227.400, 179.000], ["M9", 227.400, 183.000], ["M9", 267.400, 17.000], ["M9", 267.400, 21.000], ["M9", 267.400, 25.000], ["M9", 267.400, 29.000], ["M9", 267.400, 33.000], ["M9", 267.400, 117.000], ["M9", 267.400, 121.000], ["M9", 267.400, 125.000], ["M9", 267.400, 129.000], ["M9", 267.400, 133.000], ["M9", 267.400, 217.000], ["M9", 267.400, 221.000], ["M9", 267.400, 225.000], ["M9", 267.400, 229.000], ["M9", 267.400, 233.000]]
+
 # rst_n is sampled by two flip-flops in functional mode; test_mode bypasses them
 [[crossing]]
 scheme = "synchroniser"

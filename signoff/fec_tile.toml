@@ -30,12 +30,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"
 
 # Port budgets against the mean clock arrival, derived in the specification's
-# section on partition port budgets. Link inputs leave 650 ps in the tile, and
-# link outputs reach their pins 120 ps after the clock.
+# section on partition port budgets. Link inputs leave 690 ps in the tile, and
+# link outputs reach their pins 180 ps after the clock.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.428]
+input_ns = [0.0, 0.388]
 output_ns = [0.0, 0.828]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -44,7 +44,7 @@ against = "mean"
 [[timing.port]]
 name = "link_*_out*"
 modes = ["func"]
-output_ns = [0.0, 0.958]
+output_ns = [0.0, 0.898]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"

@@ -9,13 +9,16 @@ set tile_master [$db findMaster fec_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 
-# Two mirrored pairs beside a spine of 222 sites and a channel of 44 rows,
-# with a south band for input and control and a north band for output
-set spine 11.988
-set channel 11.88
+# Two mirrored pairs beside a spine and a channel, with a south band for
+# input and control and a north band for output. The west tiles stand
+# 0.018 um in from the edge and the channel is 11.856 um high, so that the
+# pins of every mirrored copy fall on the top's M3 and M4 tracks.
+set west_x 0.018
+set spine 11.97
+set channel 11.856
 set south_band 10.8
 set north_band 8.1
-set die_width [expr {2 * $tile_width + $spine}]
+set die_width [expr {2 * ($west_x + $tile_width) + $spine}]
 set die_height [expr {$south_band + 2 * $tile_height + $channel + $north_band}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -26,12 +29,12 @@ puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Place the tiles: u_tile1 is the drawn copy, the others its mirrors
-set east_x [expr {$tile_width + $spine}]
+set east_x [expr {$west_x + $tile_width + $spine}]
 set north_y [expr {$south_band + $tile_height + $channel}]
 set tile_places [dict create \
-    u_tile0 [list 0 $south_band MY] \
+    u_tile0 [list $west_x $south_band MY] \
     u_tile1 [list $east_x $south_band R0] \
-    u_tile2 [list 0 $north_y R180] \
+    u_tile2 [list $west_x $north_y R180] \
     u_tile3 [list $east_x $north_y MX]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fec_tile"} continue

@@ -16,11 +16,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-add_pdn_connect -grid core -layers {M8 M9}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Tiles: their M5 straps join the M8 mesh through stacked vias
+# Tiles: their M5 straps join the M8 mesh through stacked vias. The via
+# arrays are spread out, since the default cut pitch breaks the V6 and V8
+# spacing rules.
 define_pdn_grid -name tiles -macro -cells fec_tile
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -12,9 +12,11 @@ global_placement -density $placement_density -pad_left 1 -pad_right 1
 scan_stitch {0 1 2 3 4 5 6 7}
 global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
 
-# Buffer and size against the slew, capacitance and fanout limits
+# Put a buffer on every port, and buffer and size against the slew,
+# capacitance and fanout limits with a margin for the routes
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

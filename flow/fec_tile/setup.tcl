@@ -5,8 +5,21 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+
+# Load the slow corner, and the fast one where hold is repaired.
+# A view of one corner is written in a session that loads only that corner.
+if {[info exists ::env(FAST_LIB_FILES)] && ![info exists single_corner]} {
+    define_corners ss ff
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
 }
 set_thread_count $::env(THREADS)
 
@@ -21,5 +34,8 @@ if {[info exists stage_input]} {
 
 # Read the functional constraints and the wire values
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,13 +1,15 @@
 # Tile abstract for the top
 
-# Read the placed tile with constraints that name no driver.
-# A timing view would otherwise count the clock port's driver into every arc.
+# Read the routed tile in a session of one corner, with constraints that
+# name no driver. A timing view would otherwise count the clock port's
+# driver into every arc, and a view written with several corners loaded
+# would take the slow corner's clock-to-output times.
 set views_without_drivers 1
-set stage_input $::env(RESULTS_DIR)/3_place.odb
+set single_corner 1
+set ::clock_tree_built 1
+set stage_input $::env(RESULTS_DIR)/6_final.odb
 source flow/fec_tile/setup.tcl
-
-# Time the placed tile with an ideal clock, as the top's tree will feed it
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Write the corner's timing view, and the abstract with the slow one
 file mkdir $::env(RESULTS_DIR)/views
