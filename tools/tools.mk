@@ -36,3 +36,10 @@ tool-versions:
 # models' timing off. The scripts run it as
 # sh -c "$(simulate_four_state)" simulator FILELIST TOP
 simulate_four_state = $(PIN) poppy sim --threads 2 -nospecify -f $$1 --top $$2
+
+# Gate-level simulation that writes the nets' activity from a time on, with flops
+# drawn at random and memories at 0:
+# $(call simulate_activity,FILELIST,TOP,PLUSARGS,SAIF,SCOPE,FROM_PS,LOG)
+simulate_activity = $(PIN) poppy sim -f $(1) --top $(2) $(3) -nospecify -initreg random:1 --x-initial 0 \
+	--threads $(THREADS) --build-threads $(THREADS) --cache $(dir $(4))cache \
+	--activity $(4) --activity-scope $(5) --activity-from $(6) > $(7) 2>&1
