@@ -50,3 +50,34 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk, as the interface states"
+
+# Code that no input at the ports can reach
+[[coverage.exclude]]
+module = "fec_extrinsic"
+text = ["if (app_wide > $signed", "else if (app_wide < -$signed"]
+reason = "Quantized symbols, Ls and La limited to E bits and start values stored in six bits keep every APP within the bound of the specification's section Normalization bound in turbo mode (302 against 512 at P = 10), so the APP never wraps in P bits"
+
+[[coverage.exclude]]
+module = "fec_parser"
+text = ["if (err_ack) begin"]
+reason = "The parser enters the error state only when the array and the output queue are drained, and nothing can push another beat while it waits there, so the queue takes the error beat in the first cycle"
+
+[[coverage.exclude]]
+module = "fec_turbo_ctrl"
+text = ["if (sb_malformed && newest == AT_PENDING)"]
+reason = "The malformed flag is cleared when the parser starts a turbo pair, and only the pair's body can raise it again, which the loader does not take until the pair has left the pending place"
+
+[[coverage.exclude]]
+module = "fec_turbo_ctrl"
+text = ["if (newest == AT_PENDING)"]
+reason = "A pair is pending only after a start, which also makes it the newest, and nothing else moves the newest pair on before its load begins"
+
+[[coverage.exclude]]
+module = "fec_turbo_ctrl"
+text = ["iterations <= (cfg_iterations == 4'd0)"]
+reason = "A configuration with zero iterations is rejected with error code 2 and the reset value is one, so cfg_iterations is never zero"
+
+[[coverage.exclude]]
+module = "fec_turbo_load"
+text = ["else if (have == 2'd1)"]
+reason = "The loader collects only the last one or two bytes of a beat, and in the next cycle the parser offers no byte or at least eight, so it never collects twice for one position and have is 0 whenever it collects"

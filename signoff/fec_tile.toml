@@ -163,3 +163,9 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+# Code that no input at the ports can reach
+[[coverage.exclude]]
+module = "fec_extrinsic"
+text = ["if (app_wide > $signed", "else if (app_wide < -$signed"]
+reason = "Quantized symbols, Ls and La limited to E bits and start values stored in six bits keep every APP within the bound of the specification's section Normalization bound in turbo mode (302 against 512 at P = 10), so the APP never wraps in P bits"
