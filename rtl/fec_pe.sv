@@ -2,7 +2,8 @@
 
 module fec_pe #(
   parameter int PM_W = 12,
-  parameter int BM_W = PM_W - 3
+  parameter int BM_W = PM_W - 3,
+  parameter bit LINK_COPY = 1'b1
 ) (
   input  logic              clk,
   input  logic              enable,
@@ -17,6 +18,7 @@ module fec_pe #(
   input  logic              b_radix2,
   input  logic              b_start,
   output logic [PM_W-1:0]   metric,
+  output logic [PM_W-1:0]   metric_link,
   output logic [1:0]        decision
 );
 
@@ -99,6 +101,17 @@ module fec_pe #(
       metric   <= metric_next;
       decision <= {pick_upper, pick_upper ? pick3_q : pick1_q};
     end
+  end
+
+  // A copy of the metric drives the link output alone, so that the link pin
+  // is not slowed by the local loads of the metric
+  if (LINK_COPY) begin : g_link_copy
+    always_ff @(posedge clk) begin
+      if (enable)
+        metric_link <= metric_next;
+    end
+  end else begin : g_no_link_copy
+    assign metric_link = metric;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module fec_shuffle #(
   input  logic                 beta_radix2,
   input  logic [8*PM_W-1:0]    beta_start,
   input  logic [16*PM_W-1:0]   metric,
+  input  logic [16*PM_W-1:0]   metric_link,
   input  logic [4*PM_W-1:0]    link_h_in,
   input  logic [4*PM_W-1:0]    link_v_in,
   input  logic [4*PM_W-1:0]    link_d_in,
@@ -45,21 +46,20 @@ module fec_shuffle #(
   assign link_in[3] = link_d_in;
 
   // Link outputs: group l drives link l, or turbo traffic in turbo mode.
-  // Each slot has its own copy of the mode, so that the select needs no buffer tree
-  // within the 120 ps from the clock to the pin.
-  logic [3:0] link_turbo [1:3];
+  // Each bit has its own copy of the mode, so that the select of its
+  // multiplexer needs no buffer between the clock and the pin.
+  logic [4*PM_W-1:0] link_turbo [1:3];
   logic [4*PM_W-1:0] link_out [1:3];
 
   always_ff @(posedge clk) begin
     for (int l = 1; l < 4; l++)
-      link_turbo[l] <= {4{turbo}};
+      link_turbo[l] <= {4*PM_W{turbo}};
   end
 
   always_comb begin
     for (int l = 1; l < 4; l++)
-      for (int k = 0; k < 4; k++)
-        link_out[l][k*PM_W +: PM_W] = link_turbo[l][k] ? link_traffic[(l-1)*4*PM_W + k*PM_W +: PM_W]
-                                                        : metric[(4*l+k)*PM_W +: PM_W];
+      for (int b = 0; b < 4*PM_W; b++)
+        link_out[l][b] = link_turbo[l][b] ? link_traffic[(l-1)*4*PM_W + b] : metric_link[4*l*PM_W + b];
   end
 
   assign link_h_out = link_out[1];

@@ -323,6 +323,7 @@ module fec_tile #(
 
   // Processing elements, group g drives link g
   logic [16*PM_W-1:0]  metric;
+  logic [16*PM_W-1:0]  metric_link;
   logic [32-1:0]       decisions;
   logic [64*PM_W-1:0]  metric_in;
   logic [64*BM_W-1:0]  branch;
@@ -361,7 +362,8 @@ module fec_tile #(
     end
 
     fec_pe #(
-      .PM_W (PM_W)
+      .PM_W      (PM_W),
+      .LINK_COPY (i >= 4)
     ) u_pe (
       .clk           (clk_root),
       .enable        (enable),
@@ -376,6 +378,7 @@ module fec_tile #(
       .b_radix2      (radix2),
       .b_start       (!turbo && pe_vit_start),
       .metric        (metric[i*PM_W +: PM_W]),
+      .metric_link   (metric_link[i*PM_W +: PM_W]),
       .decision      (decisions[2*i +: 2])
     );
   end
@@ -393,6 +396,7 @@ module fec_tile #(
     .beta_radix2  (beta_radix2),
     .beta_start   (beta_start),
     .metric       (metric),
+    .metric_link  (metric_link),
     .link_h_in    (link_h_in),
     .link_v_in    (link_v_in),
     .link_d_in    (link_d_in),
