@@ -69,7 +69,7 @@ tile-gds: $(TILE)/6_final.gds
 tile-views: $(TILE)/views/fec_tile.lef $(TILE)/views/fec_tile_ss.lib $(TILE)/views/fec_tile_tt.lib $(TILE)/views/fec_tile_ff.lib
 tile-check: $(TILE)/reports/check_floorplan.rpt $(TILE)/reports/check_placed.rpt
 tile-equivalence: $(TILE)/equivalence/passed
-tile-image: doc/images/fec_tile_placed.png
+tile-image: doc/images/fec_tile_routed.png
 
 array: array-place array-check
 array-synth: $(ARRAY)/1_synth.v tile-views
@@ -80,7 +80,7 @@ array-route: $(ARRAY)/5_route.odb
 array-final: $(ARRAY)/6_final.odb
 array-gds: $(ARRAY)/6_final.gds
 array-check: $(ARRAY)/reports/check_floorplan.rpt
-array-image: doc/images/fec_array_placed.png
+array-image: doc/images/fec_array_routed.png
 
 # Settings of each level for the layout scripts
 $(TILE)/%: export DESIGN_NAME := fec_tile
@@ -185,8 +185,8 @@ $(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v $(call sources
 	  || (tail -n 5 $(TILE)/logs/eqcheck.log; exit 1)
 	touch $@
 
-doc/images/fec_tile_placed.png: $(TILE)/3_place.def scripts/layout_image.tcl
-	LEVEL=fec_tile DEF_FILE=$(TILE)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(SRAM_LEFS)" \
+doc/images/fec_tile_routed.png: $(TILE)/6_final.def scripts/layout_image.tcl
+	LEVEL=fec_tile DEF_FILE=$(TILE)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(SRAM_LEFS)" \
 	openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/logs/image.log 2>&1
 	convert $@ -colors 32 $@
 
@@ -225,10 +225,24 @@ $(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb $(call sources,array_
 	  || (grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log | tee $@
 
-doc/images/fec_array_placed.png: $(ARRAY)/3_place.def scripts/layout_image.tcl
-	LEVEL=fec_array DEF_FILE=$(ARRAY)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" \
+doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
+	LEVEL=fec_array DEF_FILE=$(ARRAY)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" \
 	openroad -no_splash -exit scripts/layout_image.tcl > $(ARRAY)/logs/image.log 2>&1
 	convert $@ -colors 32 $@
+
+# Every level from its sources to GDS, the sign-off of each, then the
+# project's own checks. Each check runs even when one before it fails.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds tile-views array-gds
+	@status=0; \
+	for config in signoff/fec_tile.toml signoff/fec_array.toml; do \
+	  signoff run $$config -j $(THREADS) || status=1; \
+	done; \
+	for check in scan-shift reset-xcheck flat-timing check-targets idle-power; do \
+	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Each stage writes its DEF beside the database
 %.def: %.odb ;

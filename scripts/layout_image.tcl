@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a level
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -6,12 +6,15 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Drop the grid from this session's copy, so that cells and macros show
+# Drop the grid and the signal wires from this session's copy, so that cells,
+# macros and the clock wires show
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
         }
+    } elseif {[$net getSigType] ne "CLOCK" && ![string match htree* [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 puts "image: $::env(IMAGE)"

@@ -1,7 +1,7 @@
 # Scan shift and reset checks
 
-# The placed netlists stand in for the final ones until the flow writes them
-SCAN_STAGE ?= 3_place
+# The final netlists by default; SCAN_STAGE=3_place takes the placed ones
+SCAN_STAGE ?= 6_final
 SCAN_TILE_NETLIST ?= $(TILE)/$(SCAN_STAGE).v
 SCAN_ARRAY_NETLIST ?= $(ARRAY)/$(SCAN_STAGE).v
 

@@ -13,6 +13,10 @@ write_sdc $::env(RESULTS_DIR)/6_final.sdc
 # Extract the wires and time both corners on them
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read the wires back into each corner, since the extraction fills only one
+read_spef -corner ss $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner ff $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max -digits 1 > $::env(REPORTS_DIR)/6_final_wns.rpt
 report_tns -digits 1 >> $::env(REPORTS_DIR)/6_final_wns.rpt
 report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/6_final_wns.rpt

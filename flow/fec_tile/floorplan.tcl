@@ -4,8 +4,8 @@ source flow/fec_tile/setup.tcl
 set block [ord::get_db_block]
 
 # Outline of the SE copy in R0, with the spine to the west and the vertical
-# neighbour to the north. The core is 2778 sites by 418 rows.
-set core_width 150.012
+# neighbour to the north. The core is 2738 sites by 418 rows.
+set core_width 147.852
 set core_height 112.86
 set core_margin 0.54
 initialize_floorplan -site asap7sc7p5t \
