@@ -265,3 +265,4 @@ FORCE:
 
 include scripts/verification.mk
 include scripts/targets.mk
+include scripts/power.mk
