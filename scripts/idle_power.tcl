@@ -74,11 +74,9 @@ proc read_nets {file scopes} {
     set kinds {}
     set duration 0
     set timescale ""
-    foreach scope $scopes {
-        dict set found $scope {}
-    }
     set scope_path [dict create]
     foreach scope $scopes {
+        dict set found $scope {}
         dict set scope_path [split $scope /] $scope
     }
     while {[gets $handle line] >= 0} {
@@ -96,8 +94,10 @@ proc read_nets {file scopes} {
                 set path [lrange $path 0 end-1]
             }
             set kinds [lrange $kinds 0 end-1]
-        } elseif {[regexp {^\(DURATION (\d+)\)$} $line -> duration]} {
-        } elseif {[regexp {^\(TIMESCALE (.*)\)$} $line -> timescale]} {
+        } elseif {[regexp {^\(DURATION (\d+)\)$} $line -> value]} {
+            set duration $value
+        } elseif {[regexp {^\(TIMESCALE (.*)\)$} $line -> value]} {
+            set timescale $value
         }
     }
     close $handle
@@ -128,6 +128,8 @@ proc annotate {nets duration} {
         if {[llength $pins]} {
             set_power_activity -pins $pins -activity $activity -duty $duty -clock clk
         }
+
+        # Leave out the clock port, which keeps the clock's own activity
         set port [get_ports -quiet $name]
         if {$port ne "" && [get_property $port direction] eq "input" && $name ne "clk"} {
             set_power_activity -input_ports $port -activity $activity -duty $duty -clock clk
@@ -177,6 +179,9 @@ set figures_file [open $out_dir/$level.figures w]
 foreach window $windows {
     puts "reading $out_dir/$window.saif"
     set activity [read_nets $out_dir/$window.saif $scopes]
+    if {$failures} {
+        exit 1
+    }
     set duration [dict get $activity duration]
     puts [format "%s window: %.1f ns, %.1f cycles" $window [expr {$duration / 1000.0}] [expr {$duration / $period}]]
 
