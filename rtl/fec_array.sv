@@ -205,8 +205,20 @@ module fec_array #(
     .pending       (parser_pending)
   );
 
+  // Stop the clock of the scheduler, traceback and turbo controller while
+  // the array idles. The gate opens in the cycle that work appears, before
+  // any of them can take a command, and stays open through reset.
+  logic clk_units;
+
+  fec_clock_gate u_units_gate (
+    .clk       (clk),
+    .enable    (!ctl_idle || work),
+    .test_mode (test_mode),
+    .clk_gated (clk_units)
+  );
+
   fec_viterbi_sched u_sched (
-    .clk          (clk),
+    .clk          (clk_units),
     .rst_n        (rst_int_n),
     .run          (run_q),
     .par          (par_q),
@@ -240,7 +252,7 @@ module fec_array #(
   );
 
   fec_traceback u_traceback (
-    .clk          (clk),
+    .clk          (clk_units),
     .rst_n        (rst_int_n),
     .run          (run_q),
     .run_tile     (run_tile_q),
@@ -301,7 +313,7 @@ module fec_array #(
   fec_turbo_ctrl #(
     .PM_W(PM_W)
   ) u_turbo (
-    .clk           (clk),
+    .clk           (clk_units),
     .rst_n         (rst_int_n),
     .run           (run_q),
     .cfg_iterations(cfg_iterations),

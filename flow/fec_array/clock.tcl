@@ -7,9 +7,17 @@ source flow/fec_array/setup.tcl
 source flow/fec_array/htree.tcl
 source tools/hooks/htree_routing.tcl
 
-# Build the own registers' tree below their branch of the trunk
+# Build the own registers' tree below their branch of the trunk, with the
+# nets behind the top's clock gates, which get no tree unless named
+set own_clock_nets [list htree_own]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend own_clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "clock: own clock nets $own_clock_nets"
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets htree_own -root_buf BUFx12f_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets $own_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 detailed_placement
 
