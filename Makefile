@@ -209,8 +209,11 @@ $(ARRAY)/3_place.odb: $(ARRAY)/2_floorplan.odb $(call sources,array_place,flow/f
 $(ARRAY)/4_clock.odb: $(ARRAY)/3_place.odb $(call sources,array_clock,flow/fec_array/setup.tcl flow/fec_array/clock.tcl flow/fec_array/htree.tcl tools/hooks/htree_routing.tcl) $(TILE)/views/fec_tile_ff.lib $(TILE)/6_final_latency.txt
 	$(call layout,flow/fec_array/clock.tcl,$(ARRAY)/logs/4_clock.log)
 
-$(ARRAY)/5_route.odb: $(ARRAY)/4_clock.odb $(call sources,array_route,flow/fec_array/setup.tcl flow/fec_array/route.tcl tools/hooks/routed_repair.tcl)
-	$(call layout,flow/fec_array/route.tcl,$(ARRAY)/logs/5_route.log)
+$(ARRAY)/5_1_route.odb: $(ARRAY)/4_clock.odb $(call sources,array_route,flow/fec_array/setup.tcl flow/fec_array/route.tcl tools/hooks/routed_repair.tcl)
+	$(call layout,flow/fec_array/route.tcl,$(ARRAY)/logs/5_1_route.log)
+
+$(ARRAY)/5_route.odb: $(ARRAY)/5_1_route.odb $(call sources,array_route_shift,flow/fec_array/setup.tcl flow/fec_array/route_shift.tcl tools/hooks/routed_repair.tcl $(ARRAY_SDC))
+	$(call layout,flow/fec_array/route_shift.tcl,$(ARRAY)/logs/5_2_route_shift.log)
 
 $(ARRAY)/6_final.odb $(ARRAY)/6_final.def $(ARRAY)/6_final.v $(ARRAY)/6_final.spef &: $(ARRAY)/5_route.odb $(call sources,array_final,flow/fec_array/setup.tcl flow/fec_array/final.tcl)
 	$(call layout,flow/fec_array/final.tcl,$(ARRAY)/logs/6_final.log)

@@ -8,10 +8,10 @@ parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH
 parser.add_argument("--bump-pitch", type=float, default=50.0)
 parser.add_argument("--bump-offset", type=float, default=25.0)
 parser.add_argument("--pad", type=float, default=16.0, help="side of the strap square under a bump")
-parser.add_argument("--strap-pitch", type=float, default=20.0)
+parser.add_argument("--strap-pitch", type=float, default=10.0)
 parser.add_argument("--strap-offset", type=float, default=4.0)
 parser.add_argument("--strap-width", type=float, default=1.6)
-parser.add_argument("--strap-spacing", type=float, default=1.0)
+parser.add_argument("--strap-spacing", type=float, default=3.4)
 parser.add_argument("--layer", default="M9")
 args = parser.parse_args()
 width, height = args.die

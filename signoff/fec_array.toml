@@ -39,10 +39,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 
 # Supplies enter only at the bumps: a 50 um checkerboard whose first bump
 # centre lies at (25, 25) um, each bump over 16 um of M9 strap. Written by
-# scripts/bump_sources.py --die 314.19 258.636.
+# scripts/bump_sources.py --die 309.87 258.636.
 [power]
-sources.VDD = [["M9", 24.800, 17.000], ["M9", 24.800, 21.000], ["M9", 24.800, 25.000], ["M9", 24.800, 29.000], ["M9", 24.800, 33.000], ["M9", 24.800, 117.000], ["M9", 24.800, 121.000], ["M9", 24.800, 125.000], ["M9", 24.800, 129.000], ["M9", 24.800, 133.000], ["M9", 24.800, 217.000], ["M9", 24.800, 221.000], ["M9", 24.800, 225.000], ["M9", 24.800, 229.000], ["M9", 24.800, 233.000], ["M9", 124.800, 17.000], ["M9", 124.800, 21.000], ["M9", 124.800, 25.000], ["M9", 124.800, 29.000], ["M9", 124.800, 33.000], ["M9", 124.800, 117.000], ["M9", 124.800, 121.000], ["M9", 124.800, 125.000], ["M9", 124.800, 129.000], ["M9", 124.800, 133.000], ["M9", 124.800, 217.000], ["M9", 124.800, 221.000], ["M9", 124.800, 225.000], ["M9", 124.800, 229.000], ["M9", 124.800, 233.000], ["M9", 224.800, 17.000], ["M9", 224.800, 21.000], ["M9", 224.800, 25.000], ["M9", 224.800, 29.000], ["M9", 224.800, 33.000], ["M9", 224.800, 117.000], ["M9", 224.800, 121.000], ["M9", 224.800, 125.000], ["M9", 224.800, 129.000], ["M9", 224.800, 133.000], ["M9", 224.800, 217.000], ["M9", 224.800, 221.000], ["M9", 224.800, 225.000], ["M9", 224.800, 229.000], ["M9", 224.800, 233.000]]
-sources.VSS = [["M9", 27.400, 67.000], ["M9", 27.400, 71.000], ["M9", 27.400, 75.000], ["M9", 27.400, 79.000], ["M9", 27.400, 83.000], ["M9", 27.400, 167.000], ["M9", 27.400, 171.000], ["M9", 27.400, 175.000], ["M9", 27.400, 179.000], ["M9", 27.400, 183.000], ["M9", 67.400, 17.000], ["M9", 67.400, 21.000], ["M9", 67.400, 25.000], ["M9", 67.400, 29.000], ["M9", 67.400, 33.000], ["M9", 67.400, 117.000], ["M9", 67.400, 121.000], ["M9", 67.400, 125.000], ["M9", 67.400, 129.000], ["M9", 67.400, 133.000], ["M9", 67.400, 217.000], ["M9", 67.400, 221.000], ["M9", 67.400, 225.000], ["M9", 67.400, 229.000], ["M9", 67.400, 233.000], ["M9", 127.400, 67.000], ["M9", 127.400, 71.000], ["M9", 127.400, 75.000], ["M9", 127.400, 79.000], ["M9", 127.400, 83.000], ["M9", 127.400, 167.000], ["M9", 127.400, 171.000], ["M9", 127.400, 175.000], ["M9", 127.400, 179.000], ["M9", 127.400, 183.000], ["M9", 167.400, 17.000], ["M9", 167.400, 21.000], ["M9", 167.400, 25.000], ["M9", 167.400, 29.000], ["M9", 167.400, 33.000], ["M9", 167.400, 117.000], ["M9", 167.400, 121.000], ["M9", 167.400, 125.000], ["M9", 167.400, 129.000], ["M9", 167.400, 133.000], ["M9", 167.400, 217.000], ["M9", 167.400, 221.000], ["M9", 167.400, 225.000], ["M9", 167.400, 229.000], ["M9", 167.400, 233.000], ["M9", 227.400, 67.000], ["M9", 227.400, 71.000], ["M9", 227.400, 75.000], ["M9", 227.400, 79.000], ["M9", 227.400, 83.000], ["M9", 227.400, 167.000], ["M9", 227.400, 171.000], ["M9", 227.400, 175.000], ["M9", 227.400, 179.000], ["M9", 227.400, 183.000], ["M9", 267.400, 17.000], ["M9", 267.400, 21.000], ["M9", 267.400, 25.000], ["M9", 267.400, 29.000], ["M9", 267.400, 33.000], ["M9", 267.400, 117.000], ["M9", 267.400, 121.000], ["M9", 267.400, 125.000], ["M9", 267.400, 129.000], ["M9", 267.400, 133.000], ["M9", 267.400, 217.000], ["M9", 267.400, 221.000], ["M9", 267.400, 225.000], ["M9", 267.400, 229.000], ["M9", 267.400, 233.000]]
+sources.VDD = [["M9", 24.800, 17.000], ["M9", 24.800, 21.000], ["M9", 24.800, 25.000], ["M9", 24.800, 29.000], ["M9", 24.800, 33.000], ["M9", 24.800, 117.000], ["M9", 24.800, 121.000], ["M9", 24.800, 125.000], ["M9", 24.800, 129.000], ["M9", 24.800, 133.000], ["M9", 24.800, 217.000], ["M9", 24.800, 221.000], ["M9", 24.800, 225.000], ["M9", 24.800, 229.000], ["M9", 24.800, 233.000], ["M9", 74.800, 67.000], ["M9", 74.800, 71.000], ["M9", 74.800, 75.000], ["M9", 74.800, 79.000], ["M9", 74.800, 83.000], ["M9", 74.800, 167.000], ["M9", 74.800, 171.000], ["M9", 74.800, 175.000], ["M9", 74.800, 179.000], ["M9", 74.800, 183.000], ["M9", 124.800, 17.000], ["M9", 124.800, 21.000], ["M9", 124.800, 25.000], ["M9", 124.800, 29.000], ["M9", 124.800, 33.000], ["M9", 124.800, 117.000], ["M9", 124.800, 121.000], ["M9", 124.800, 125.000], ["M9", 124.800, 129.000], ["M9", 124.800, 133.000], ["M9", 124.800, 217.000], ["M9", 124.800, 221.000], ["M9", 124.800, 225.000], ["M9", 124.800, 229.000], ["M9", 124.800, 233.000], ["M9", 174.800, 67.000], ["M9", 174.800, 71.000], ["M9", 174.800, 75.000], ["M9", 174.800, 79.000], ["M9", 174.800, 83.000], ["M9", 174.800, 167.000], ["M9", 174.800, 171.000], ["M9", 174.800, 175.000], ["M9", 174.800, 179.000], ["M9", 174.800, 183.000], ["M9", 224.800, 17.000], ["M9", 224.800, 21.000], ["M9", 224.800, 25.000], ["M9", 224.800, 29.000], ["M9", 224.800, 33.000], ["M9", 224.800, 117.000], ["M9", 224.800, 121.000], ["M9", 224.800, 125.000], ["M9", 224.800, 129.000], ["M9", 224.800, 133.000], ["M9", 224.800, 217.000], ["M9", 224.800, 221.000], ["M9", 224.800, 225.000], ["M9", 224.800, 229.000], ["M9", 224.800, 233.000], ["M9", 274.800, 67.000], ["M9", 274.800, 71.000], ["M9", 274.800, 75.000], ["M9", 274.800, 79.000], ["M9", 274.800, 83.000], ["M9", 274.800, 167.000], ["M9", 274.800, 171.000], ["M9", 274.800, 175.000], ["M9", 274.800, 179.000], ["M9", 274.800, 183.000]]
+sources.VSS = [["M9", 19.800, 67.000], ["M9", 19.800, 71.000], ["M9", 19.800, 75.000], ["M9", 19.800, 79.000], ["M9", 19.800, 83.000], ["M9", 29.800, 67.000], ["M9", 29.800, 71.000], ["M9", 29.800, 75.000], ["M9", 29.800, 79.000], ["M9", 29.800, 83.000], ["M9", 19.800, 167.000], ["M9", 19.800, 171.000], ["M9", 19.800, 175.000], ["M9", 19.800, 179.000], ["M9", 19.800, 183.000], ["M9", 29.800, 167.000], ["M9", 29.800, 171.000], ["M9", 29.800, 175.000], ["M9", 29.800, 179.000], ["M9", 29.800, 183.000], ["M9", 69.800, 17.000], ["M9", 69.800, 21.000], ["M9", 69.800, 25.000], ["M9", 69.800, 29.000], ["M9", 69.800, 33.000], ["M9", 79.800, 17.000], ["M9", 79.800, 21.000], ["M9", 79.800, 25.000], ["M9", 79.800, 29.000], ["M9", 79.800, 33.000], ["M9", 69.800, 117.000], ["M9", 69.800, 121.000], ["M9", 69.800, 125.000], ["M9", 69.800, 129.000], ["M9", 69.800, 133.000], ["M9", 79.800, 117.000], ["M9", 79.800, 121.000], ["M9", 79.800, 125.000], ["M9", 79.800, 129.000], ["M9", 79.800, 133.000], ["M9", 69.800, 217.000], ["M9", 69.800, 221.000], ["M9", 69.800, 225.000], ["M9", 69.800, 229.000], ["M9", 69.800, 233.000], ["M9", 79.800, 217.000], ["M9", 79.800, 221.000], ["M9", 79.800, 225.000], ["M9", 79.800, 229.000], ["M9", 79.800, 233.000], ["M9", 119.800, 67.000], ["M9", 119.800, 71.000], ["M9", 119.800, 75.000], ["M9", 119.800, 79.000], ["M9", 119.800, 83.000], ["M9", 129.800, 67.000], ["M9", 129.800, 71.000], ["M9", 129.800, 75.000], ["M9", 129.800, 79.000], ["M9", 129.800, 83.000], ["M9", 119.800, 167.000], ["M9", 119.800, 171.000], ["M9", 119.800, 175.000], ["M9", 119.800, 179.000], ["M9", 119.800, 183.000], ["M9", 129.800, 167.000], ["M9", 129.800, 171.000], ["M9", 129.800, 175.000], ["M9", 129.800, 179.000], ["M9", 129.800, 183.000], ["M9", 169.800, 17.000], ["M9", 169.800, 21.000], ["M9", 169.800, 25.000], ["M9", 169.800, 29.000], ["M9", 169.800, 33.000], ["M9", 179.800, 17.000], ["M9", 179.800, 21.000], ["M9", 179.800, 25.000], ["M9", 179.800, 29.000], ["M9", 179.800, 33.000], ["M9", 169.800, 117.000], ["M9", 169.800, 121.000], ["M9", 169.800, 125.000], ["M9", 169.800, 129.000], ["M9", 169.800, 133.000], ["M9", 179.800, 117.000], ["M9", 179.800, 121.000], ["M9", 179.800, 125.000], ["M9", 179.800, 129.000], ["M9", 179.800, 133.000], ["M9", 169.800, 217.000], ["M9", 169.800, 221.000], ["M9", 169.800, 225.000], ["M9", 169.800, 229.000], ["M9", 169.800, 233.000], ["M9", 179.800, 217.000], ["M9", 179.800, 221.000], ["M9", 179.800, 225.000], ["M9", 179.800, 229.000], ["M9", 179.800, 233.000], ["M9", 219.800, 67.000], ["M9", 219.800, 71.000], ["M9", 219.800, 75.000], ["M9", 219.800, 79.000], ["M9", 219.800, 83.000], ["M9", 229.800, 67.000], ["M9", 229.800, 71.000], ["M9", 229.800, 75.000], ["M9", 229.800, 79.000], ["M9", 229.800, 83.000], ["M9", 219.800, 167.000], ["M9", 219.800, 171.000], ["M9", 219.800, 175.000], ["M9", 219.800, 179.000], ["M9", 219.800, 183.000], ["M9", 229.800, 167.000], ["M9", 229.800, 171.000], ["M9", 229.800, 175.000], ["M9", 229.800, 179.000], ["M9", 229.800, 183.000], ["M9", 269.800, 17.000], ["M9", 269.800, 21.000], ["M9", 269.800, 25.000], ["M9", 269.800, 29.000], ["M9", 269.800, 33.000], ["M9", 279.800, 17.000], ["M9", 279.800, 21.000], ["M9", 279.800, 25.000], ["M9", 279.800, 29.000], ["M9", 279.800, 33.000], ["M9", 269.800, 117.000], ["M9", 269.800, 121.000], ["M9", 269.800, 125.000], ["M9", 269.800, 129.000], ["M9", 269.800, 133.000], ["M9", 279.800, 117.000], ["M9", 279.800, 121.000], ["M9", 279.800, 125.000], ["M9", 279.800, 129.000], ["M9", 279.800, 133.000], ["M9", 269.800, 217.000], ["M9", 269.800, 221.000], ["M9", 269.800, 225.000], ["M9", 269.800, 229.000], ["M9", 269.800, 233.000], ["M9", 279.800, 217.000], ["M9", 279.800, 221.000], ["M9", 279.800, 225.000], ["M9", 279.800, 229.000], ["M9", 279.800, 233.000]]
 
 # rst_n is sampled by two flip-flops in functional mode; test_mode bypasses them
 [[crossing]]

@@ -29,6 +29,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"
 
+# Input bits that the tile never reads
+[[allow]]
+what = "unread_input"
+names = ["sym_data[0]", "sym_data[1]", "sym_data[2]", "sym_data[3]", "sym_data[8]", "sym_data[9]", "sym_data[10]", "sym_data[11]", "sym_data[16]", "sym_data[17]", "sym_data[18]", "sym_data[19]", "sym_data[24]", "sym_data[25]", "sym_data[26]", "sym_data[27]", "sym_data[32]", "sym_data[33]", "sym_data[34]", "sym_data[35]", "sym_data[40]", "sym_data[41]", "sym_data[42]", "sym_data[43]"]
+reason = "each 8-bit symbol is quantized to its upper Q = 4 bits at PM_W = 10 (specification, Symbol quantization), so the lower four bits of every byte of sym_data are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["ta_nat[0]", "ta_own[0]", "tx_nat[0]"]
+reason = "the tile addresses its banks by radix-4 step, two trellis steps to a word, so it takes the word offset from bits 7:1 and bit 0 of these offsets is not read"
+
 # Port budgets against the mean clock arrival, derived in the specification's
 # section on partition port budgets. Link inputs leave 690 ps in the tile, and
 # link outputs reach their pins 180 ps after the clock.

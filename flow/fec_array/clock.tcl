@@ -9,7 +9,7 @@ source tools/hooks/htree_routing.tcl
 
 # Build the own registers' tree below their branch of the trunk, with the
 # nets behind the top's clock gates, which get no tree unless named
-set own_clock_nets [list htree_own]
+set own_clock_nets [list htree_own_clk]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend own_clock_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -36,61 +36,88 @@ proc rise_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-# Delay the own branch until its registers' mean latency matches that of
-# the tiles' registers, the tap's arrival plus the tile's own mean latency
+# Registers' clock pins below a clock net, through buffers and gates
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {BUF*} $master] || [string match {ICG*} $master]} {
+            set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+            lappend sinks {*}[clock_sinks [[$inst findITerm $output] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks "[$inst getName]/CLK"
+        }
+    }
+    return $sinks
+}
+
+# Mean rise arrival over a list of pins
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival [get_pins $pin]]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Delay each branch of the top's own registers until their mean latency
+# matches that of the tiles' registers, the tap's arrival plus the tile's
+# own mean latency. BUFx4 delay buffers go in ahead of the branch buffer one
+# at a time, and the last one comes out again where it overshoots by more
+# than half its delay.
 set latency_file [open $::env(TILE_LATENCY_FILE)]
 set tile_latency [string trim [read $latency_file]]
 close $latency_file
 set target [expr {[rise_arrival u_tile0/clk] + $tile_latency}]
-set own_latency [mean_clock_arrival clk ss]
-puts "clock: tiles' registers at [format %.1f $target] ps, own registers at [format %.1f $own_latency] ps"
+puts "clock: tiles' registers at [format %.1f $target] ps"
 set block [ord::get_db_block]
-set own_input [[$block findInst htree_own] findITerm A]
-set own_box [[$block findInst htree_own] getBBox]
-set own_x [expr {([$own_box xMin] + [$own_box xMax]) / 2}]
-set own_y [expr {([$own_box yMin] + [$own_box yMax]) / 2}]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-unset_dont_touch [get_nets htree_trunk]
-set delays 0
-while {$delays < 24} {
-    set before $own_latency
-    set delay [odb::dbInst_create $block $delay_master htree_delay$delays]
-    [$delay findITerm A] connect [$own_input getNet]
-    set delay_net [odb::dbNet_create $block htree_delay$delays]
-    $delay_net setSigType CLOCK
-    $own_input disconnect
-    $own_input connect $delay_net
-    [$delay findITerm Y] connect $delay_net
-    place_centred $delay [expr {$own_x - [ord::microns_to_dbu 1.08] * ($delays + 1)}] $own_y
-    estimate_parasitics -placement
-    set own_latency [mean_clock_arrival clk ss]
-    set step [expr {$own_latency - $before}]
-
-    # Take the last buffer out again where it overshoots by over half a step
-    if {$own_latency > $target + $step / 2} {
-        set delay_net [$own_input getNet]
-        foreach iterm [$delay_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set delay [$iterm getInst]
-            }
-        }
-        set upstream [[$delay findITerm A] getNet]
-        $own_input disconnect
-        $own_input connect $upstream
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delay_net
+unset_dont_touch [get_nets htree_trunk_clk]
+foreach branch {htree_own htree_gates} side {-1 1} {
+    set branch_inst [$block findInst $branch]
+    set branch_input [$branch_inst findITerm A]
+    set box [$branch_inst getBBox]
+    set branch_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set branch_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks [clock_sinks [[$branch_inst findITerm Y] getNet]]
+    set latency [mean_arrival $sinks]
+    puts "clock: $branch, [llength $sinks] registers at [format %.1f $latency] ps"
+    set delays 0
+    while {$delays < 24} {
+        set before $latency
+        set name ${branch}_delay$delays
+        set delay [odb::dbInst_create $block $delay_master $name]
+        [$delay findITerm A] connect [$branch_input getNet]
+        set delay_net [odb::dbNet_create $block ${name}_clk]
+        $delay_net setSigType CLOCK
+        $branch_input disconnect
+        $branch_input connect $delay_net
+        [$delay findITerm Y] connect $delay_net
+        place_centred $delay [expr {$branch_x + $side * [ord::microns_to_dbu 1.08] * ($delays + 1)}] $branch_y
         estimate_parasitics -placement
-        set own_latency [mean_clock_arrival clk ss]
-        break
+        set latency [mean_arrival $sinks]
+        set step [expr {$latency - $before}]
+        if {$latency > $target + $step / 2} {
+            set upstream [[$delay findITerm A] getNet]
+            $branch_input disconnect
+            $branch_input connect $upstream
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            set latency [mean_arrival $sinks]
+            break
+        }
+        set_dont_touch [get_cells $name]
+        incr delays
     }
-    incr delays
+    puts "clock: $branch, $delays delay buffers, registers at [format %.1f $latency] ps"
 }
-puts "clock: $delays delay buffers, own registers at [format %.1f $own_latency] ps"
 global_connect
-set_dont_touch [get_nets htree_trunk]
-if {$delays > 0} {
-    set_dont_touch [get_cells htree_delay*]
-}
+set_dont_touch [get_nets htree_trunk_clk]
 detailed_placement
 check_placement -verbose
 

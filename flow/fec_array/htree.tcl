@@ -60,12 +60,12 @@ proc place_centred {inst x y} {
     error "htree: no row for [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
-# Make a buffer of the tree and its output net
+# Make a buffer of the tree and its output net, named after it with _clk
 proc tree_buffer {name input x y} {
     global block buffer_master
     set inst [odb::dbInst_create $block $buffer_master $name]
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     place_centred $inst $x $y
@@ -83,18 +83,25 @@ set bar_net [tree_buffer htree_center $trunk_net $center_x $center_y]
 set west_net [tree_buffer htree_tap_west $bar_net $west_x $center_y]
 set east_net [tree_buffer htree_tap_east $bar_net $east_x $center_y]
 
-# Branch the top's own registers off the trunk, beside the centre buffer
+# Branch the top's own registers off the trunk beside the centre buffer,
+# one branch for the registers on the free clock and one for the clock
+# gates, so that each can be delayed to the tiles' latency on its own
 set own_y [expr {$center_y - [ord::microns_to_dbu 2.16]}]
 set own_net [tree_buffer htree_own $trunk_net $center_x $own_y]
+set gates_y [expr {$center_y + [ord::microns_to_dbu 2.16]}]
+set gates_net [tree_buffer htree_gates $trunk_net $center_x $gates_y]
 
-# Move every load: tiles to their tap, the rest to the own branch
+# Move every load: tiles to their tap, clock gates to their branch, the rest
+# to the own branch
 foreach load $loads {
     set inst [$load getInst]
-    set pin [[$load getMTerm] getName]
+    set master [[$inst getMaster] getName]
     $load disconnect
-    if {[[$inst getMaster] getName] eq "fec_tile"} {
+    if {$master eq "fec_tile"} {
         set tap [expr {[lindex [dict get $taps [$inst getName]] 0] == $west_x ? $west_net : $east_net}]
         $load connect $tap
+    } elseif {[string match ICG* $master]} {
+        $load connect $gates_net
     } else {
         $load connect $own_net
     }
@@ -102,11 +109,11 @@ foreach load $loads {
 foreach net [list $trunk_net $bar_net $west_net $east_net] {
     puts "htree: [$net getName] drives [llength [$net getITerms]] pins"
 }
-puts "htree: [llength [$own_net getITerms]] pins on the own branch"
+puts "htree: [llength [$own_net getITerms]] pins on the own branch, [llength [$gates_net getITerms]] on the gates' branch"
 
 # Keep the tree as it is laid through repair
 foreach name {htree_trunk htree_center htree_tap_west htree_tap_east} {
     set_dont_touch [get_cells $name]
 }
-set_dont_touch [get_nets {htree_trunk htree_center htree_tap_west htree_tap_east}]
+set_dont_touch [get_nets {htree_trunk_clk htree_center_clk htree_tap_west_clk htree_tap_east_clk}]
 global_connect

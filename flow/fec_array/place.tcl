@@ -12,11 +12,30 @@ global_placement -density $placement_density -pad_left 1 -pad_right 1
 scan_stitch {32 33 34 35}
 global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
 
-# Put a buffer on every port, and buffer and size against the slew,
-# capacitance and fanout limits with a margin for the routes
+# Put a buffer on every port, also on the inputs that buffer_ports passes over
 buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL \
+                -buffer_name port_buffer -net_name port_net
+            break
+        }
+    }
+}
+
+# Buffer and size against the slew, capacitance and fanout limits with a
+# margin for the routes. The modes hold scan_en and test_mode constant, so
+# their case analysis is lifted here, or their trees are left unrepaired.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 

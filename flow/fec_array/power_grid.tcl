@@ -7,13 +7,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails in the top's rows, M5 straps between the tiles, and a mesh on M8
-# and M9 over everything. M6 and M7 carry only the via stacks.
+# and M9 over everything. M6 and M7 carry only the via stacks. The M9 straps
+# of each net repeat every 10 um, so that a 16 um bump pad meets a strap of
+# its net wherever the bump grid falls.
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}

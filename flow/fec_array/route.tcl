@@ -31,11 +31,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 set ::routing_top_layer M7
 source tools/hooks/routed_repair.tcl
 
-# Fill the rows and join the fillers to the supplies
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-
-# Write the database and the DEF
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_def $::env(RESULTS_DIR)/5_route.def
+# Write the routed database, before the shift mode's hold repair and fill
+write_db $::env(RESULTS_DIR)/5_1_route.odb
