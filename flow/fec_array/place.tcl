@@ -29,13 +29,43 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Keep every port's buffer through repair, which otherwise takes some out
+# again for speed (m_axis_tready's)
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq "clk" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+
 # Buffer and size against the slew, capacitance and fanout limits with a
 # margin for the routes. The modes hold scan_en and test_mode constant, so
 # their case analysis is lifted here, or their trees are left unrepaired.
+# Later repairs never see these trees again, so they get a wider margin,
+# since the tree and the routes added 18% to their slew.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Keep the buffer trees of scan_en and test_mode, which later repairs see as
+# constant and would take apart
+proc keep_tree {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+            keep_tree [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach port {scan_en test_mode} {
+    keep_tree [[$block findBTerm $port] getNet]
+}
 detailed_placement
 check_placement -verbose
 
