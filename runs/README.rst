@@ -6,7 +6,9 @@ run that decided something has a record beside it. Times are in ps at the
 slow corner, with 5% OCV and the setup uncertainty, and with ideal clocks
 before the clock tree. Overflow is the global placer's density overflow
 before the router runs. Areas are in um2 and include the SRAMs or tiles;
-cells count every instance but taps.
+cells count every instance but taps. Routed rows (stage final) give the
+sign-off's setup and hold slack for the tile and the flat timing's for the
+top (setup at SS, hold at FF), and the router's checker count as DRC.
 
 ======================= ================================================================
 Record                  Run
@@ -25,4 +27,13 @@ Record                  Run
 ``tile-3.rst``          Placed tile with the edge store between sub-blocks
 ``scan-1.rst``          Scan shift through every chain of the placed netlists
 ``reset-x-1.rst``       Four-state reset check of the array RTL
+``targets-1.rst``       The layout targets that sign-off does not measure, and their failing inputs
+``flat-1.rst``          First flat timing of both levels
+``coverage-1.rst``      Line and branch coverage, tests added and exclusions
+``clock-2.rst``         Tile tree with SLVT buffers, and the link budgets
+``route-1.rst``         Both levels routed and merged to GDS, flat timing and targets
+``power-1.rst``         Idle standard-cell power against full load
+``route-2.rst``         The frozen outline, link copies and the top's clock gate
+``power-2.rst``         Idle power with the top's clock gate
+``signoff-1.rst``       Whole sign-off runs of both levels
 ======================= ================================================================

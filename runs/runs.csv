@@ -8,3 +8,8 @@ clock-1,2026-12-21,fec_tile,clock tree,-59.0,-10.0,-80.1,,,,
 tile-3,2026-12-21,fec_tile,placement,-12.1,-0.25,-9.6,0.098,,10746.2,44081
 array-2,2026-12-21,fec_array,placement,114.3,0,12.5,,,71532.1,20414
 array-3,2026-12-21,fec_array,placement,96.6,0,15.4,,,71531.7,20371
+clock-2,2026-12-21,fec_tile,clock tree,-7.4,-0.07,5.1,,,,
+route-1,2026-12-21,fec_tile,final,3.2,0,8.6,,0,11026,46844
+route-1,2026-12-21,fec_array,final,13.2,0,8.8,,0,71564,17676
+route-2,2026-12-21,fec_tile,final,20.6,0,2.1,,0,11086,46885
+route-2,2026-12-21,fec_array,final,28.9,0,7.9,,0,70761,20503
