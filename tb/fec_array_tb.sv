@@ -512,6 +512,7 @@ module fec_array_tb;
 
   typedef struct {
     bit [31:0] data;
+    bit [31:0] data_mask;
     bit        last;
     bit [7:0]  user;
     bit [7:0]  user_mask;
@@ -627,6 +628,13 @@ module fec_array_tb;
   int last_start[2] = '{0, 0};
   int last_columns[2] = '{0, 0};
 
+  // Turbo bank image of the last pair: the extrinsic value of each natural position, where every
+  // half-iteration from the second iteration up to the last gives the same value
+  int turbo_blocks = 0;
+  int turbo_k = 0;
+  int turbo_le[2][];
+  bit turbo_le_fixed[2][];
+
   fec_cfg_t cfg_now;
   int tag_next = 1;
 
@@ -730,9 +738,10 @@ module fec_array_tb;
   endfunction
 
   function automatic void expect_beat(int ch, bit [31:0] data, bit last, bit [7:0] user, bit [7:0] user_mask,
-                                      int id, int index);
+                                      int id, int index, bit [31:0] data_mask = '1);
     out_beat_t e;
     e.data = data;
+    e.data_mask = data_mask;
     e.last = last;
     e.user = user;
     e.user_mask = user_mask;
@@ -1011,6 +1020,8 @@ module fec_array_tb;
     byte all_p2[2][];
     byte all_tail[2][12];
     bit all_data[2][];
+    int app_all[];
+    int ext_all[];
 
     qpp_check(k, f1, f2);
     sigma = noise_sigma(amplitude, 3.0, ebn0_db);
@@ -1062,7 +1073,8 @@ module fec_array_tb;
       end
       for (int t = 0; t < 12; t++)
         y_tail[t] = (base + 3 * k + t < received) ? all_tail[b][t] : 8'sd0;
-      turbo_decode(cfg_now, pm_w, k, f1, f2, y_sys, y_p1, y_p2, y_tail, dec);
+      turbo_trace(cfg_now, pm_w, k, f1, f2, y_sys, y_p1, y_p2, y_tail, app_all, ext_all, dec);
+      keep_turbo_image(b, k, f1, f2, ext_all);
       if (dec.size() != k)
         mismatch($sformatf("%s: model gave %0d decisions for K %0d", name, dec.size(), k));
       errors_seen = 0;
@@ -1074,8 +1086,79 @@ module fec_array_tb;
         mismatch($sformatf("%s: model decodes a noise-free block wrongly", name));
       expect_bits(CH_TURBO_A + b, dec, {tags[b], malformed, 1'(b), 2'd1}, id);
     end
+    turbo_blocks = blocks;
+    turbo_k = k;
     forget_columns();
     queue_packet(id, header, body, beats);
+    return id;
+  endfunction
+
+  // Keep the extrinsic values that banks 2 and 3 hold from the end of the second iteration up to
+  // the last half-iteration
+  function automatic void keep_turbo_image(int b, int k, int f1, int f2, int ext_all[]);
+    int halves;
+    int position;
+    int value;
+    halves = ext_all.size() / k;
+    turbo_le[b] = new[k];
+    turbo_le_fixed[b] = new[k];
+    foreach (turbo_le_fixed[b][p])
+      turbo_le_fixed[b][p] = halves >= 4;
+    for (int h = 2; h < halves - 1; h++)
+      for (int i = 0; i < k; i++) begin
+        position = (h % 2 == 0) ? i : qpp(k, f1, f2, i);
+        value = ext_all[h * k + i];
+        if (h == 2)
+          turbo_le[b][position] = value;
+        else if (value != turbo_le[b][position])
+          turbo_le_fixed[b][position] = 1'b0;
+      end
+  endfunction
+
+  // Read back the extrinsic words of a turbo block that a reset cut after its second iteration and
+  // before its last half-iteration. Column j of stream 1 holds offset j of block A, and column
+  // 256 + j that of block B. The decision bits must be zero, because only the last half-iteration
+  // writes decisions, and an extrinsic field is compared only where every half-iteration in that
+  // stretch gives the same value.
+  function automatic int build_turbo_readback(string name, int block, int count);
+    bit [63:0] header;
+    byte body[$];
+    int id;
+    int e_w;
+    int w;
+    int fixed;
+    int position;
+    int value;
+    bit [31:0] word;
+    bit [31:0] mask;
+
+    if (block >= turbo_blocks || count > turbo_k / 8)
+      abort_run($sformatf("%s: the last turbo pair has no block %0d with %0d offsets", name, block, count));
+    e_w = ext_width(pm_w);
+    w = turbo_k / 8;
+    fixed = 0;
+    header = readback_packet_header(1'b1, 256 * block, count);
+    id = new_packet(name, 1'b1);
+    for (int j = 0; j < count; j++)
+      for (int t = 0; t < 4; t++) begin
+        word = '0;
+        mask = '1;
+        for (int e = 0; e < 2; e++) begin
+          position = (2 * t + e) * w + j;
+          value = turbo_le[block][position];
+          if (turbo_le_fixed[block][position])
+            fixed++;
+          for (int i = 0; i < e_w; i++) begin
+            word[e * e_w + i] = value[i];
+            mask[e * e_w + i] = turbo_le_fixed[block][position];
+          end
+        end
+        expect_beat(CH_READBACK, word, 1'b0, 8'h02, 8'h03, id, 8 * j + 2 * t, mask);
+        expect_beat(CH_READBACK, '0, j == count - 1 && t == 3, 8'h02, 8'h03, id, 8 * j + 2 * t + 1);
+      end
+    note($sformatf("%s: %0d of %0d extrinsic values are the same in every half-iteration that can have written them",
+                   name, fixed, 8 * count));
+    queue_packet(id, header, body, 0);
     return id;
   endfunction
 
@@ -1185,11 +1268,11 @@ module fec_array_tb;
       return;
     end
     e = expect_pop(ch);
-    if (m_axis_tdata !== e.data || m_axis_tlast !== e.last ||
+    if ((m_axis_tdata & e.data_mask) !== (e.data & e.data_mask) || m_axis_tlast !== e.last ||
         (m_axis_tuser & e.user_mask) !== (e.user & e.user_mask))
-      mismatch($sformatf("%s beat %0d: expected data %h last %b user %h, got data %h last %b user %h",
-                         packet_name[e.packet], e.index, e.data, e.last, e.user & e.user_mask, m_axis_tdata,
-                         m_axis_tlast, m_axis_tuser & e.user_mask));
+      mismatch($sformatf("%s beat %0d: expected data %h (mask %h) last %b user %h, got data %h last %b user %h",
+                         packet_name[e.packet], e.index, e.data, e.data_mask, e.last, e.user & e.user_mask,
+                         m_axis_tdata, m_axis_tlast, m_axis_tuser & e.user_mask));
     if (output_count[e.packet] == 0)
       output_first[e.packet] = cycle;
     output_count[e.packet]++;
@@ -1358,7 +1441,8 @@ module fec_array_tb;
   // Packet commands
   // One worker process builds every packet, so each heavy step has a single call site and the tests
   // hold only these short requests.
-  typedef enum int {CMD_CONFIG, CMD_VITERBI, CMD_SYMBOLS, CMD_TURBO, CMD_READBACK, CMD_REJECTED} command_kind_t;
+  typedef enum int {CMD_CONFIG, CMD_VITERBI, CMD_SYMBOLS, CMD_TURBO, CMD_READBACK, CMD_TURBO_READBACK,
+                    CMD_REJECTED} command_kind_t;
 
   typedef struct {
     command_kind_t kind;
@@ -1408,6 +1492,7 @@ module fec_array_tb;
                                               command.ebn0, command.move, command.amplitude);
         CMD_READBACK: last_id = build_readback(command.name, command.stream, command.first, command.count,
                                                command.extra);
+        CMD_TURBO_READBACK: last_id = build_turbo_readback(command.name, command.first, command.count);
         default: last_id = build_rejected(command.name, command.header, command.extra, command.code);
       endcase
       command_done++;
@@ -1470,6 +1555,15 @@ module fec_array_tb;
     cmd.first = first;
     cmd.count = count;
     cmd.extra = extra_beats;
+    issue(cmd);
+  endtask
+
+  task automatic turbo_readback(string name, int block, int count);
+    command_t cmd;
+    cmd.kind = CMD_TURBO_READBACK;
+    cmd.name = name;
+    cmd.first = block;
+    cmd.count = count;
     issue(cmd);
   endtask
 
@@ -1842,6 +1936,20 @@ module fec_array_tb;
     check_reopen_accept(last_id);
     turbo_pair("K 256 pair after the turbo resets", 256, 15, 32, 1'b1, 1.0);
     wait_drained("turbo traffic after the resets");
+
+    // Reset eleven periods of 42 cycles after the last beat, in the third of four iterations, when both
+    // blocks have finished their second iteration and neither has reached its last half-iteration.
+    // The banks keep the extrinsic words through the reset.
+    send_config("configuration max-log-MAP, four iterations", turbo_cfg(1'b0, 4));
+    turbo_pair("K 256 pair of full-scale symbols cut between half-iterations", 256, 15, 32, 1'b1, 99.0, 0, 127.0);
+    id = last_id;
+    wait_accepted(id, packet_beats[id]);
+    wait_cycles(11 * 42);
+    apply_reset("turbo decoding in its third iteration", 4);
+    wait_reopen();
+    turbo_readback("readback of block A's extrinsic words after the reset", 0, 32);
+    turbo_readback("readback of block B's extrinsic words after the reset", 1, 32);
+    wait_drained("readback of the turbo banks");
 
     // Reset while the array is idle and gated
     send_config("configuration rate 1/2", rate_cfg("1/2"));
