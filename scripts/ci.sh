@@ -42,11 +42,14 @@ tools_present() {
 
 check tools tools_present
 check model_self_check scripts/run_model_check.sh
-check lock_design_bench_mutants signoff run signoff/fec_array.toml --only lock,design,bench,mutants -j 12 --out build/ci/signoff_bench
+check reset_xcheck make reset-xcheck
+check lock_design_bench_mutants_coverage signoff run signoff/fec_array.toml --only lock,design,bench,mutants,coverage -j 12 --out build/ci/signoff_bench
 check tile_place make tile-place
 check tile_checks make tile-check
 check tile_equivalence make tile-equivalence
 check tile_early signoff run signoff/fec_tile.toml --early build/fec_tile/3_place.def --out build/ci/early_tile
+check tile_route make tile-gds tile-views
+check scan_shift_tile make scan-shift-tile
 check array_synth make array-synth
 check array_early signoff run signoff/fec_array.toml --early build/fec_array/1_synth.v --out build/ci/early_array
 
