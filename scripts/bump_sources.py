@@ -8,17 +8,20 @@ parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH
 parser.add_argument("--bump-pitch", type=float, default=50.0)
 parser.add_argument("--bump-offset", type=float, default=25.0)
 parser.add_argument("--pad", type=float, default=16.0, help="side of the strap square under a bump")
-parser.add_argument("--strap-pitch", type=float, default=10.0)
+parser.add_argument("--strap-pitch", type=float, default=5.0)
 parser.add_argument("--strap-offset", type=float, default=4.0)
-parser.add_argument("--strap-width", type=float, default=1.6)
-parser.add_argument("--strap-spacing", type=float, default=3.4)
+parser.add_argument("--strap-width", type=float, default=2.0)
+parser.add_argument("--strap-spacing", type=float, default=0.5)
 parser.add_argument("--layer", default="M9")
+parser.add_argument("--first-net", default="VSS", help="net of the strap on the offset")
 args = parser.parse_args()
 width, height = args.die
 
-# Centre lines of the vertical straps of each net
+# Centre lines of the vertical straps of each net. The grid centres a strap
+# of the ground net on the offset, and the power net's one strap width and
+# spacing to its right.
 def strap_centres(first):
-    x = args.strap_offset + args.strap_width / 2
+    x = args.strap_offset
     if not first:
         x += args.strap_width + args.strap_spacing
     centres = []
@@ -27,7 +30,8 @@ def strap_centres(first):
         x += args.strap_pitch
     return centres
 
-straps = {"VDD": strap_centres(True), "VSS": strap_centres(False)}
+second_net = "VDD" if args.first_net == "VSS" else "VSS"
+straps = {args.first_net: strap_centres(True), second_net: strap_centres(False)}
 
 # Bumps in a checkerboard, VDD where the indices add up to an even number.
 # Each bump feeds the straps of its net under its pad, at five points each.

@@ -38,11 +38,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"
 
 # Supplies enter only at the bumps: a 50 um checkerboard whose first bump
-# centre lies at (25, 25) um, each bump over 16 um of M9 strap. Written by
+# centre lies at (25, 25) um, each bump over the M9 straps of its net under a
+# 16 um pad, at five points a strap. Written by
 # scripts/bump_sources.py --die 309.87 258.636.
 [power]
-sources.VDD = [["M9", 24.800, 17.000], ["M9", 24.800, 21.000], ["M9", 24.800, 25.000], ["M9", 24.800, 29.000], ["M9", 24.800, 33.000], ["M9", 24.800, 117.000], ["M9", 24.800, 121.000], ["M9", 24.800, 125.000], ["M9", 24.800, 129.000], ["M9", 24.800, 133.000], ["M9", 24.800, 217.000], ["M9", 24.800, 221.000], ["M9", 24.800, 225.000], ["M9", 24.800, 229.000], ["M9", 24.800, 233.000], ["M9", 74.800, 67.000], ["M9", 74.800, 71.000], ["M9", 74.800, 75.000], ["M9", 74.800, 79.000], ["M9", 74.800, 83.000], ["M9", 74.800, 167.000], ["M9", 74.800, 171.000], ["M9", 74.800, 175.000], ["M9", 74.800, 179.000], ["M9", 74.800, 183.000], ["M9", 124.800, 17.000], ["M9", 124.800, 21.000], ["M9", 124.800, 25.000], ["M9", 124.800, 29.000], ["M9", 124.800, 33.000], ["M9", 124.800, 117.000], ["M9", 124.800, 121.000], ["M9", 124.800, 125.000], ["M9", 124.800, 129.000], ["M9", 124.800, 133.000], ["M9", 124.800, 217.000], ["M9", 124.800, 221.000], ["M9", 124.800, 225.000], ["M9", 124.800, 229.000], ["M9", 124.800, 233.000], ["M9", 174.800, 67.000], ["M9", 174.800, 71.000], ["M9", 174.800, 75.000], ["M9", 174.800, 79.000], ["M9", 174.800, 83.000], ["M9", 174.800, 167.000], ["M9", 174.800, 171.000], ["M9", 174.800, 175.000], ["M9", 174.800, 179.000], ["M9", 174.800, 183.000], ["M9", 224.800, 17.000], ["M9", 224.800, 21.000], ["M9", 224.800, 25.000], ["M9", 224.800, 29.000], ["M9", 224.800, 33.000], ["M9", 224.800, 117.000], ["M9", 224.800, 121.000], ["M9", 224.800, 125.000], ["M9", 224.800, 129.000], ["M9", 224.800, 133.000], ["M9", 224.800, 217.000], ["M9", 224.800, 221.000], ["M9", 224.800, 225.000], ["M9", 224.800, 229.000], ["M9", 224.800, 233.000], ["M9", 274.800, 67.000], ["M9", 274.800, 71.000], ["M9", 274.800, 75.000], ["M9", 274.800, 79.000], ["M9", 274.800, 83.000], ["M9", 274.800, 167.000], ["M9", 274.800, 171.000], ["M9", 274.800, 175.000], ["M9", 274.800, 179.000], ["M9", 274.800, 183.000]]
-sources.VSS = [["M9", 19.800, 67.000], ["M9", 19.800, 71.000], ["M9", 19.800, 75.000], ["M9", 19.800, 79.000], ["M9", 19.800, 83.000], ["M9", 29.800, 67.000], ["M9", 29.800, 71.000], ["M9", 29.800, 75.000], ["M9", 29.800, 79.000], ["M9", 29.800, 83.000], ["M9", 19.800, 167.000], ["M9", 19.800, 171.000], ["M9", 19.800, 175.000], ["M9", 19.800, 179.000], ["M9", 19.800, 183.000], ["M9", 29.800, 167.000], ["M9", 29.800, 171.000], ["M9", 29.800, 175.000], ["M9", 29.800, 179.000], ["M9", 29.800, 183.000], ["M9", 69.800, 17.000], ["M9", 69.800, 21.000], ["M9", 69.800, 25.000], ["M9", 69.800, 29.000], ["M9", 69.800, 33.000], ["M9", 79.800, 17.000], ["M9", 79.800, 21.000], ["M9", 79.800, 25.000], ["M9", 79.800, 29.000], ["M9", 79.800, 33.000], ["M9", 69.800, 117.000], ["M9", 69.800, 121.000], ["M9", 69.800, 125.000], ["M9", 69.800, 129.000], ["M9", 69.800, 133.000], ["M9", 79.800, 117.000], ["M9", 79.800, 121.000], ["M9", 79.800, 125.000], ["M9", 79.800, 129.000], ["M9", 79.800, 133.000], ["M9", 69.800, 217.000], ["M9", 69.800, 221.000], ["M9", 69.800, 225.000], ["M9", 69.800, 229.000], ["M9", 69.800, 233.000], ["M9", 79.800, 217.000], ["M9", 79.800, 221.000], ["M9", 79.800, 225.000], ["M9", 79.800, 229.000], ["M9", 79.800, 233.000], ["M9", 119.800, 67.000], ["M9", 119.800, 71.000], ["M9", 119.800, 75.000], ["M9", 119.800, 79.000], ["M9", 119.800, 83.000], ["M9", 129.800, 67.000], ["M9", 129.800, 71.000], ["M9", 129.800, 75.000], ["M9", 129.800, 79.000], ["M9", 129.800, 83.000], ["M9", 119.800, 167.000], ["M9", 119.800, 171.000], ["M9", 119.800, 175.000], ["M9", 119.800, 179.000], ["M9", 119.800, 183.000], ["M9", 129.800, 167.000], ["M9", 129.800, 171.000], ["M9", 129.800, 175.000], ["M9", 129.800, 179.000], ["M9", 129.800, 183.000], ["M9", 169.800, 17.000], ["M9", 169.800, 21.000], ["M9", 169.800, 25.000], ["M9", 169.800, 29.000], ["M9", 169.800, 33.000], ["M9", 179.800, 17.000], ["M9", 179.800, 21.000], ["M9", 179.800, 25.000], ["M9", 179.800, 29.000], ["M9", 179.800, 33.000], ["M9", 169.800, 117.000], ["M9", 169.800, 121.000], ["M9", 169.800, 125.000], ["M9", 169.800, 129.000], ["M9", 169.800, 133.000], ["M9", 179.800, 117.000], ["M9", 179.800, 121.000], ["M9", 179.800, 125.000], ["M9", 179.800, 129.000], ["M9", 179.800, 133.000], ["M9", 169.800, 217.000], ["M9", 169.800, 221.000], ["M9", 169.800, 225.000], ["M9", 169.800, 229.000], ["M9", 169.800, 233.000], ["M9", 179.800, 217.000], ["M9", 179.800, 221.000], ["M9", 179.800, 225.000], ["M9", 179.800, 229.000], ["M9", 179.800, 233.000], ["M9", 219.800, 67.000], ["M9", 219.800, 71.000], ["M9", 219.800, 75.000], ["M9", 219.800, 79.000], ["M9", 219.800, 83.000], ["M9", 229.800, 67.000], ["M9", 229.800, 71.000], ["M9", 229.800, 75.000], ["M9", 229.800, 79.000], ["M9", 229.800, 83.000], ["M9", 219.800, 167.000], ["M9", 219.800, 171.000], ["M9", 219.800, 175.000], ["M9", 219.800, 179.000], ["M9", 219.800, 183.000], ["M9", 229.800, 167.000], ["M9", 229.800, 171.000], ["M9", 229.800, 175.000], ["M9", 229.800, 179.000], ["M9", 229.800, 183.000], ["M9", 269.800, 17.000], ["M9", 269.800, 21.000], ["M9", 269.800, 25.000], ["M9", 269.800, 29.000], ["M9", 269.800, 33.000], ["M9", 279.800, 17.000], ["M9", 279.800, 21.000], ["M9", 279.800, 25.000], ["M9", 279.800, 29.000], ["M9", 279.800, 33.000], ["M9", 269.800, 117.000], ["M9", 269.800, 121.000], ["M9", 269.800, 125.000], ["M9", 269.800, 129.000], ["M9", 269.800, 133.000], ["M9", 279.800, 117.000], ["M9", 279.800, 121.000], ["M9", 279.800, 125.000], ["M9", 279.800, 129.000], ["M9", 279.800, 133.000], ["M9", 269.800, 217.000], ["M9", 269.800, 221.000], ["M9", 269.800, 225.000], ["M9", 269.800, 229.000], ["M9", 269.800, 233.000], ["M9", 279.800, 217.000], ["M9", 279.800, 221.000], ["M9", 279.800, 225.000], ["M9", 279.800, 229.000], ["M9", 279.800, 233.000]]
+sources.VDD = [["M9", 21.500, 17.000], ["M9", 21.500, 21.000], ["M9", 21.500, 25.000], ["M9", 21.500, 29.000], ["M9", 21.500, 33.000], ["M9", 26.500, 17.000], ["M9", 26.500, 21.000], ["M9", 26.500, 25.000], ["M9", 26.500, 29.000], ["M9", 26.500, 33.000], ["M9", 31.500, 17.000], ["M9", 31.500, 21.000], ["M9", 31.500, 25.000], ["M9", 31.500, 29.000], ["M9", 31.500, 33.000], ["M9", 21.500, 117.000], ["M9", 21.500, 121.000], ["M9", 21.500, 125.000], ["M9", 21.500, 129.000], ["M9", 21.500, 133.000], ["M9", 26.500, 117.000], ["M9", 26.500, 121.000], ["M9", 26.500, 125.000], ["M9", 26.500, 129.000], ["M9", 26.500, 133.000], ["M9", 31.500, 117.000], ["M9", 31.500, 121.000], ["M9", 31.500, 125.000], ["M9", 31.500, 129.000], ["M9", 31.500, 133.000], ["M9", 21.500, 217.000], ["M9", 21.500, 221.000], ["M9", 21.500, 225.000], ["M9", 21.500, 229.000], ["M9", 21.500, 233.000], ["M9", 26.500, 217.000], ["M9", 26.500, 221.000], ["M9", 26.500, 225.000], ["M9", 26.500, 229.000], ["M9", 26.500, 233.000], ["M9", 31.500, 217.000], ["M9", 31.500, 221.000], ["M9", 31.500, 225.000], ["M9", 31.500, 229.000], ["M9", 31.500, 233.000], ["M9", 71.500, 67.000], ["M9", 71.500, 71.000], ["M9", 71.500, 75.000], ["M9", 71.500, 79.000], ["M9", 71.500, 83.000], ["M9", 76.500, 67.000], ["M9", 76.500, 71.000], ["M9", 76.500, 75.000], ["M9", 76.500, 79.000], ["M9", 76.500, 83.000], ["M9", 81.500, 67.000], ["M9", 81.500, 71.000], ["M9", 81.500, 75.000], ["M9", 81.500, 79.000], ["M9", 81.500, 83.000], ["M9", 71.500, 167.000], ["M9", 71.500, 171.000], ["M9", 71.500, 175.000], ["M9", 71.500, 179.000], ["M9", 71.500, 183.000], ["M9", 76.500, 167.000], ["M9", 76.500, 171.000], ["M9", 76.500, 175.000], ["M9", 76.500, 179.000], ["M9", 76.500, 183.000], ["M9", 81.500, 167.000], ["M9", 81.500, 171.000], ["M9", 81.500, 175.000], ["M9", 81.500, 179.000], ["M9", 81.500, 183.000], ["M9", 121.500, 17.000], ["M9", 121.500, 21.000], ["M9", 121.500, 25.000], ["M9", 121.500, 29.000], ["M9", 121.500, 33.000], ["M9", 126.500, 17.000], ["M9", 126.500, 21.000], ["M9", 126.500, 25.000], ["M9", 126.500, 29.000], ["M9", 126.500, 33.000], ["M9", 131.500, 17.000], ["M9", 131.500, 21.000], ["M9", 131.500, 25.000], ["M9", 131.500, 29.000], ["M9", 131.500, 33.000], ["M9", 121.500, 117.000], ["M9", 121.500, 121.000], ["M9", 121.500, 125.000], ["M9", 121.500, 129.000], ["M9", 121.500, 133.000], ["M9", 126.500, 117.000], ["M9", 126.500, 121.000], ["M9", 126.500, 125.000], ["M9", 126.500, 129.000], ["M9", 126.500, 133.000], ["M9", 131.500, 117.000], ["M9", 131.500, 121.000], ["M9", 131.500, 125.000], ["M9", 131.500, 129.000], ["M9", 131.500, 133.000], ["M9", 121.500, 217.000], ["M9", 121.500, 221.000], ["M9", 121.500, 225.000], ["M9", 121.500, 229.000], ["M9", 121.500, 233.000], ["M9", 126.500, 217.000], ["M9", 126.500, 221.000], ["M9", 126.500, 225.000], ["M9", 126.500, 229.000], ["M9", 126.500, 233.000], ["M9", 131.500, 217.000], ["M9", 131.500, 221.000], ["M9", 131.500, 225.000], ["M9", 131.500, 229.000], ["M9", 131.500, 233.000], ["M9", 171.500, 67.000], ["M9", 171.500, 71.000], ["M9", 171.500, 75.000], ["M9", 171.500, 79.000], ["M9", 171.500, 83.000], ["M9", 176.500, 67.000], ["M9", 176.500, 71.000], ["M9", 176.500, 75.000], ["M9", 176.500, 79.000], ["M9", 176.500, 83.000], ["M9", 181.500, 67.000], ["M9", 181.500, 71.000], ["M9", 181.500, 75.000], ["M9", 181.500, 79.000], ["M9", 181.500, 83.000], ["M9", 171.500, 167.000], ["M9", 171.500, 171.000], ["M9", 171.500, 175.000], ["M9", 171.500, 179.000], ["M9", 171.500, 183.000], ["M9", 176.500, 167.000], ["M9", 176.500, 171.000], ["M9", 176.500, 175.000], ["M9", 176.500, 179.000], ["M9", 176.500, 183.000], ["M9", 181.500, 167.000], ["M9", 181.500, 171.000], ["M9", 181.500, 175.000], ["M9", 181.500, 179.000], ["M9", 181.500, 183.000], ["M9", 221.500, 17.000], ["M9", 221.500, 21.000], ["M9", 221.500, 25.000], ["M9", 221.500, 29.000], ["M9", 221.500, 33.000], ["M9", 226.500, 17.000], ["M9", 226.500, 21.000], ["M9", 226.500, 25.000], ["M9", 226.500, 29.000], ["M9", 226.500, 33.000], ["M9", 231.500, 17.000], ["M9", 231.500, 21.000], ["M9", 231.500, 25.000], ["M9", 231.500, 29.000], ["M9", 231.500, 33.000], ["M9", 221.500, 117.000], ["M9", 221.500, 121.000], ["M9", 221.500, 125.000], ["M9", 221.500, 129.000], ["M9", 221.500, 133.000], ["M9", 226.500, 117.000], ["M9", 226.500, 121.000], ["M9", 226.500, 125.000], ["M9", 226.500, 129.000], ["M9", 226.500, 133.000], ["M9", 231.500, 117.000], ["M9", 231.500, 121.000], ["M9", 231.500, 125.000], ["M9", 231.500, 129.000], ["M9", 231.500, 133.000], ["M9", 221.500, 217.000], ["M9", 221.500, 221.000], ["M9", 221.500, 225.000], ["M9", 221.500, 229.000], ["M9", 221.500, 233.000], ["M9", 226.500, 217.000], ["M9", 226.500, 221.000], ["M9", 226.500, 225.000], ["M9", 226.500, 229.000], ["M9", 226.500, 233.000], ["M9", 231.500, 217.000], ["M9", 231.500, 221.000], ["M9", 231.500, 225.000], ["M9", 231.500, 229.000], ["M9", 231.500, 233.000], ["M9", 271.500, 67.000], ["M9", 271.500, 71.000], ["M9", 271.500, 75.000], ["M9", 271.500, 79.000], ["M9", 271.500, 83.000], ["M9", 276.500, 67.000], ["M9", 276.500, 71.000], ["M9", 276.500, 75.000], ["M9", 276.500, 79.000], ["M9", 276.500, 83.000], ["M9", 281.500, 67.000], ["M9", 281.500, 71.000], ["M9", 281.500, 75.000], ["M9", 281.500, 79.000], ["M9", 281.500, 83.000], ["M9", 271.500, 167.000], ["M9", 271.500, 171.000], ["M9", 271.500, 175.000], ["M9", 271.500, 179.000], ["M9", 271.500, 183.000], ["M9", 276.500, 167.000], ["M9", 276.500, 171.000], ["M9", 276.500, 175.000], ["M9", 276.500, 179.000], ["M9", 276.500, 183.000], ["M9", 281.500, 167.000], ["M9", 281.500, 171.000], ["M9", 281.500, 175.000], ["M9", 281.500, 179.000], ["M9", 281.500, 183.000]]
+sources.VSS = [["M9", 19.000, 67.000], ["M9", 19.000, 71.000], ["M9", 19.000, 75.000], ["M9", 19.000, 79.000], ["M9", 19.000, 83.000], ["M9", 24.000, 67.000], ["M9", 24.000, 71.000], ["M9", 24.000, 75.000], ["M9", 24.000, 79.000], ["M9", 24.000, 83.000], ["M9", 29.000, 67.000], ["M9", 29.000, 71.000], ["M9", 29.000, 75.000], ["M9", 29.000, 79.000], ["M9", 29.000, 83.000], ["M9", 19.000, 167.000], ["M9", 19.000, 171.000], ["M9", 19.000, 175.000], ["M9", 19.000, 179.000], ["M9", 19.000, 183.000], ["M9", 24.000, 167.000], ["M9", 24.000, 171.000], ["M9", 24.000, 175.000], ["M9", 24.000, 179.000], ["M9", 24.000, 183.000], ["M9", 29.000, 167.000], ["M9", 29.000, 171.000], ["M9", 29.000, 175.000], ["M9", 29.000, 179.000], ["M9", 29.000, 183.000], ["M9", 69.000, 17.000], ["M9", 69.000, 21.000], ["M9", 69.000, 25.000], ["M9", 69.000, 29.000], ["M9", 69.000, 33.000], ["M9", 74.000, 17.000], ["M9", 74.000, 21.000], ["M9", 74.000, 25.000], ["M9", 74.000, 29.000], ["M9", 74.000, 33.000], ["M9", 79.000, 17.000], ["M9", 79.000, 21.000], ["M9", 79.000, 25.000], ["M9", 79.000, 29.000], ["M9", 79.000, 33.000], ["M9", 69.000, 117.000], ["M9", 69.000, 121.000], ["M9", 69.000, 125.000], ["M9", 69.000, 129.000], ["M9", 69.000, 133.000], ["M9", 74.000, 117.000], ["M9", 74.000, 121.000], ["M9", 74.000, 125.000], ["M9", 74.000, 129.000], ["M9", 74.000, 133.000], ["M9", 79.000, 117.000], ["M9", 79.000, 121.000], ["M9", 79.000, 125.000], ["M9", 79.000, 129.000], ["M9", 79.000, 133.000], ["M9", 69.000, 217.000], ["M9", 69.000, 221.000], ["M9", 69.000, 225.000], ["M9", 69.000, 229.000], ["M9", 69.000, 233.000], ["M9", 74.000, 217.000], ["M9", 74.000, 221.000], ["M9", 74.000, 225.000], ["M9", 74.000, 229.000], ["M9", 74.000, 233.000], ["M9", 79.000, 217.000], ["M9", 79.000, 221.000], ["M9", 79.000, 225.000], ["M9", 79.000, 229.000], ["M9", 79.000, 233.000], ["M9", 119.000, 67.000], ["M9", 119.000, 71.000], ["M9", 119.000, 75.000], ["M9", 119.000, 79.000], ["M9", 119.000, 83.000], ["M9", 124.000, 67.000], ["M9", 124.000, 71.000], ["M9", 124.000, 75.000], ["M9", 124.000, 79.000], ["M9", 124.000, 83.000], ["M9", 129.000, 67.000], ["M9", 129.000, 71.000], ["M9", 129.000, 75.000], ["M9", 129.000, 79.000], ["M9", 129.000, 83.000], ["M9", 119.000, 167.000], ["M9", 119.000, 171.000], ["M9", 119.000, 175.000], ["M9", 119.000, 179.000], ["M9", 119.000, 183.000], ["M9", 124.000, 167.000], ["M9", 124.000, 171.000], ["M9", 124.000, 175.000], ["M9", 124.000, 179.000], ["M9", 124.000, 183.000], ["M9", 129.000, 167.000], ["M9", 129.000, 171.000], ["M9", 129.000, 175.000], ["M9", 129.000, 179.000], ["M9", 129.000, 183.000], ["M9", 169.000, 17.000], ["M9", 169.000, 21.000], ["M9", 169.000, 25.000], ["M9", 169.000, 29.000], ["M9", 169.000, 33.000], ["M9", 174.000, 17.000], ["M9", 174.000, 21.000], ["M9", 174.000, 25.000], ["M9", 174.000, 29.000], ["M9", 174.000, 33.000], ["M9", 179.000, 17.000], ["M9", 179.000, 21.000], ["M9", 179.000, 25.000], ["M9", 179.000, 29.000], ["M9", 179.000, 33.000], ["M9", 169.000, 117.000], ["M9", 169.000, 121.000], ["M9", 169.000, 125.000], ["M9", 169.000, 129.000], ["M9", 169.000, 133.000], ["M9", 174.000, 117.000], ["M9", 174.000, 121.000], ["M9", 174.000, 125.000], ["M9", 174.000, 129.000], ["M9", 174.000, 133.000], ["M9", 179.000, 117.000], ["M9", 179.000, 121.000], ["M9", 179.000, 125.000], ["M9", 179.000, 129.000], ["M9", 179.000, 133.000], ["M9", 169.000, 217.000], ["M9", 169.000, 221.000], ["M9", 169.000, 225.000], ["M9", 169.000, 229.000], ["M9", 169.000, 233.000], ["M9", 174.000, 217.000], ["M9", 174.000, 221.000], ["M9", 174.000, 225.000], ["M9", 174.000, 229.000], ["M9", 174.000, 233.000], ["M9", 179.000, 217.000], ["M9", 179.000, 221.000], ["M9", 179.000, 225.000], ["M9", 179.000, 229.000], ["M9", 179.000, 233.000], ["M9", 219.000, 67.000], ["M9", 219.000, 71.000], ["M9", 219.000, 75.000], ["M9", 219.000, 79.000], ["M9", 219.000, 83.000], ["M9", 224.000, 67.000], ["M9", 224.000, 71.000], ["M9", 224.000, 75.000], ["M9", 224.000, 79.000], ["M9", 224.000, 83.000], ["M9", 229.000, 67.000], ["M9", 229.000, 71.000], ["M9", 229.000, 75.000], ["M9", 229.000, 79.000], ["M9", 229.000, 83.000], ["M9", 219.000, 167.000], ["M9", 219.000, 171.000], ["M9", 219.000, 175.000], ["M9", 219.000, 179.000], ["M9", 219.000, 183.000], ["M9", 224.000, 167.000], ["M9", 224.000, 171.000], ["M9", 224.000, 175.000], ["M9", 224.000, 179.000], ["M9", 224.000, 183.000], ["M9", 229.000, 167.000], ["M9", 229.000, 171.000], ["M9", 229.000, 175.000], ["M9", 229.000, 179.000], ["M9", 229.000, 183.000], ["M9", 269.000, 17.000], ["M9", 269.000, 21.000], ["M9", 269.000, 25.000], ["M9", 269.000, 29.000], ["M9", 269.000, 33.000], ["M9", 274.000, 17.000], ["M9", 274.000, 21.000], ["M9", 274.000, 25.000], ["M9", 274.000, 29.000], ["M9", 274.000, 33.000], ["M9", 279.000, 17.000], ["M9", 279.000, 21.000], ["M9", 279.000, 25.000], ["M9", 279.000, 29.000], ["M9", 279.000, 33.000], ["M9", 269.000, 117.000], ["M9", 269.000, 121.000], ["M9", 269.000, 125.000], ["M9", 269.000, 129.000], ["M9", 269.000, 133.000], ["M9", 274.000, 117.000], ["M9", 274.000, 121.000], ["M9", 274.000, 125.000], ["M9", 274.000, 129.000], ["M9", 274.000, 133.000], ["M9", 279.000, 117.000], ["M9", 279.000, 121.000], ["M9", 279.000, 125.000], ["M9", 279.000, 129.000], ["M9", 279.000, 133.000], ["M9", 269.000, 217.000], ["M9", 269.000, 221.000], ["M9", 269.000, 225.000], ["M9", 269.000, 229.000], ["M9", 269.000, 233.000], ["M9", 274.000, 217.000], ["M9", 274.000, 221.000], ["M9", 274.000, 225.000], ["M9", 274.000, 229.000], ["M9", 274.000, 233.000], ["M9", 279.000, 217.000], ["M9", 279.000, 221.000], ["M9", 279.000, 225.000], ["M9", 279.000, 229.000], ["M9", 279.000, 233.000]]
 
 # rst_n is sampled by two flip-flops in functional mode; test_mode bypasses them
 [[crossing]]

@@ -1,0 +1,89 @@
+signoff-1: whole sign-off runs of both levels
+=============================================
+
+The sign-off command was run whole on each level, the tile first, with
+``--record``:
+
+::
+
+    taskset -c 7-14 signoff run signoff/fec_tile.toml -j 8 --record
+    taskset -c 4-14 signoff run signoff/fec_array.toml -j 8 --record
+
+Tile
+----
+
+The first run was on the tile of ``route-1`` (core of 2778 sites). It
+passed 25 checks and failed three:
+
+::
+
+    FAIL  structure    fail unread_input: 27 unread inputs not listed under [[allow]]
+    FAIL  mutants      fail all: 76.667 % (at least 85), 23 of 30 caught
+    ERROR record       runs/signoff.csv has no row for fec_tile
+
+The unread inputs are the low four bits of every symbol byte, which the
+tile's quantizer drops at ``PM_W`` = 10, and bit 0 of three offsets that
+address a bank word of two trellis steps. They are now listed under
+``[[allow]]`` with these reasons. The record is written by ``--record``.
+
+The second run was on the tile of ``route-2``, the frozen outline. It passed
+26 checks and failed only the mutants check, with the same seven survivors
+of the first draw (control draw 19 of 20):
+
+======== ======================================================= ==============================
+Survivor Mutant                                                  Why the bench misses it
+======== ======================================================= ==============================
+0        bank 2's chip enable stuck on while another bank reads  an extra read; open
+13       the turbo engines' clock-gate enable stuck at 1         clock power only
+15       ``ext_final[i-1]`` stuck at 1 in the sequencer           open
+16, 20   a constant bit inverted in the sequencer's busy term    open
+19       ``a_force`` of element 0 stuck at 0                     open
+28       a bit of the border store's quarter compare stuck at 1  open
+======== ======================================================= ==============================
+
+Tests for these are the next work, so ``fec_tile:mutants`` stands in
+``signoff/pending``.
+
+============================== ==================
+Figure (tile, second run)      Value
+============================== ==================
+Setup slack, func SS           +20.6 ps
+Hold slack, func FF            +2.1 ps
+Clock latency, skew at SS      255 ps, 42 ps
+Port register skew             19.5 ps
+Power (workload, TT)           33.1 mW, of it 18.0 mW SRAMs
+Static IR drop                 0.21%
+DRC, LVS, routing              no marker, clean, no violation
+Lines, branches covered        100%, 100%
+============================== ==================
+
+Top
+---
+
+The first run of the top stopped in the netlist reader, because the
+H-tree's nets had the names of their buffers (``htree_center``). The nets are
+now named ``*_clk``. The next run failed electrical: 29 ``scan_en`` pins over
+the 320 ps slew limit and ``m_axis_tready`` without a port buffer, because
+setup repair had taken out buffers that it saw as idle. Placement now keeps
+the port buffers and the ``scan_en`` tree (run ``route-2``).
+
+The third run passed 26 checks and failed three:
+
+::
+
+    ERROR ir     error drop/VDD: power.sources: ['M9', 24.8, 17.0] lies on no wire of VDD
+    FAIL  drc    fail rule/M6.W.2: 400 of 'Max. vertical width of M6 : 640nm' at (152.20, 4.00) ...
+    FAIL  levels fail fec_tile: build/signoff/fec_tile/report.json says FAIL
+
+The feed points missed the straps because ``scripts/bump_sources.py`` took
+the strap offset for the strap's edge, while the grid centres the ground
+strap on it. A run of ``--only power,ir`` with the points on the straps then
+gave 3.0% of drop on VDD and 3.7% on VSS against the top's 2%. The M8 and M9
+straps are now 2 um wide (the layers' maximum) and each net repeats every
+5 um, and the drop fell to 0.68% on VDD and 0.63% on VSS (run of
+``--only power,ir`` on that grid, 139.5 mW). The M6.W.2 markers lie on the
+via stacks from the top's M5 straps to M8, whose M6 pads took the full
+height of the 1.6 um M8 strap. The stacks now keep to four rows of cuts.
+The levels check fails while the tile's own run fails its mutants.
+
+Not run: the second bump alignment (first bump at (0, 0) um) for IR drop.
