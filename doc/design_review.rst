@@ -75,14 +75,17 @@ First review
      - Idle request and reset capture registers on the ungated tap clock.
        The reset, stretched by eight cycles, forces every gate on.
      - Testbench runs ``reset`` and ``modes``; the four-state reset
-       check, not run yet.
+       check (run ``reset-x-1``), in which every clock-gate enable of the
+       tiles is known from cycle 7 and every gate is open through the
+       stretch.
    * - DR-7
      - Registered AXI outputs against 600 ps of insertion delay: 750 ps of
        arrival against 628 ps required.
      - none
      - Rejected. The port budgets count from the mean clock arrival at the
        registers, so insertion delay cancels.
-     - Sign-off timing and clocks checks at the top; flat timing.
+     - Sign-off timing and clocks checks at the top; flat timing (run
+       ``route-1``: every port path met at SS and FF).
    * - DR-8
      - At P = 13 two alpha vectors and the gamma inputs of two sub-blocks
        take 268 bits against a 256-bit word.
@@ -99,8 +102,9 @@ First review
      - South survivor columns, north symbol and configuration buses and scan
        run on M6 and M7 over the tiles. The spine keeps M3 and M5 for the
        diagonal links.
-     - Top global route with no overflow, not run yet; the floorplan check
-       holds the layer settings.
+     - The top's routes (run ``route-1``): the global route stays within
+       every gcell edge's tracks and detailed routing ends with no
+       violation; the floorplan check holds the layer settings.
    * - DR-10
      - The link paths leave 28 ps for skew between tiles before OCV on the
        branches and tap spread.
@@ -109,8 +113,11 @@ First review
        tile holds its path-metric and stage-A registers within 20 ps of its
        mean latency; hold buffers go after the fan-out in the receiving
        tile.
-     - Placed timing of the tile with its port budgets; flat timing of all
-       link paths, not run yet.
+     - The tile's timing with its port budgets (run ``clock-2``), the
+       latency window of the link registers (``make check-targets``,
+       -10.3 to +8.5 ps) and flat timing of all twelve links (run
+       ``route-1``: at least 171.8 ps of setup at SS and 78.1 ps of hold at
+       FF).
    * - DR-11
      - A column read is lost when the run enable falls in the next cycle,
        which corrupts up to 64 decoded bits.

@@ -632,6 +632,14 @@ registers that capture ``ctl_idle`` and ``rst_n`` sit on the ungated clock.
 While the tile's reset is asserted, and for eight cycles after, every gate is
 on. In ``test_mode`` every gate is on.
 
+At the top, one gate (``u_units_gate``) stops the clock of the Viterbi
+scheduler, the traceback and the turbo controller, 2,730 registers, while
+``ctl_idle`` is high and no work is pending. These units act only on
+commands, and the gate opens in the cycle that work appears, so no command
+reaches a unit whose clock is stopped. ``ctl_idle`` is low in reset, so the
+gate is open then. The parser, the output formatter, and the reset and idle
+control stay on the free clock.
+
 The top's reset control samples ``rst_n`` in a two-flop synchronizer whose
 output gates ``s_axis_tready`` and ``m_axis_tvalid``, so the ports close on
 the second edge that sees ``rst_n`` low. The internal reset is one register
@@ -705,8 +713,9 @@ Floorplan
 ---------
 
 The tile is drawn as the SE copy ``u_tile1`` in R0, with the spine on its
-west edge and the vertical neighbour on its north edge. Its core is 2778
-sites by 418 rows (150.012 um by 112.86 um), inside a margin of 0.54 um.
+west edge and the vertical neighbour on its north edge. Its core is 2738
+sites by 418 rows (147.852 um by 112.86 um), inside a margin of 0.54 um, so
+the tile is 148.932 um by 113.94 um.
 
 The core size was set from the first synthesis of the full RTL at
 ``PM_W`` = 10 (run ``counts-1``), which gave 5590 um2 of standard cells. Scan
@@ -715,7 +724,10 @@ repair and hold cells are expected to add 12% up to routing (6780 um2). At
 54% that needs 12550 um2 beside the 4365 um2 of the five SRAMs, so 16920 um2
 of core. The RTL of run ``tile-3`` gives 5515 um2 of standard cells with
 7136 flops, which leads to 6036 um2 with scan, 6760 um2 at routing and
-16884 um2 of core, so the core still fits within 0.3%.
+16884 um2 of core, so the core still fits within 0.3%. The first routed
+tile (run ``route-1``, 2778 sites) filled 53.0% of its free core, so the
+core lost 40 sites of width, and the routed tile of run ``route-2`` fills
+54.5% of it (6721 um2 of cells over 12322 um2).
 
 ================== ======== ======== ==============================================
 SRAM               Place    Turned   Pins face
@@ -743,18 +755,20 @@ sequencing, symbol, configuration, survivor read, reset, index and scan pins
 follow on the west edge in groups below the links.
 
 The top places the tiles as two mirrored pairs: ``u_tile0`` MY (SW),
-``u_tile1`` R0 (SE), ``u_tile2`` R180 (NW) and ``u_tile3`` MX (NE). The spine
-is 222 sites (11.988 um) and the channel between north and south tiles is 44
-rows (11.88 um), both under 12 um. A south band of 10.8 um holds the input,
-parser, turbo control and reset, and a north band of 8.1 um holds traceback
-and output. The die is then 314.172 um by 258.66 um, 1.21 times as wide as
-high. ``clk``, ``rst_n``, ``s_axis``, ``test_mode``, ``scan_en`` and
+``u_tile1`` R0 (SE), ``u_tile2`` R180 (NW) and ``u_tile3`` MX (NE). The
+spine is 11.97 um and the channel between north and south tiles is
+11.856 um, both under 12 um. The west tiles stand 0.018 um in from the die
+edge and the channel is a quarter track short of 44 rows, so that the pins
+of every mirrored copy fall on the top's M3 and M4 tracks. A south band of
+10.8 um holds the input, parser, turbo control and reset, and a north band
+of 8.1 um holds traceback and output. The die is then 309.87 um by
+258.636 um, 1.198 times as wide as high. ``clk``, ``rst_n``, ``s_axis``, ``test_mode``, ``scan_en`` and
 ``scan_in`` leave the south edge at the spine with ``clk`` in the middle,
 and ``m_axis`` and ``scan_out`` leave the north edge at the spine, on M5.
 The tiles route M1 to M5. The top routes M2 to M7, keeps M6 and M7 for the
-H-tree and the buses over the tiles, and puts its grid on M8 and M9. Until
-the tile is routed, the top uses the abstract and timing view written from
-the placed tile, so its figures are estimates.
+H-tree and the buses over the tiles, and puts its grid on M8 and M9. The
+top uses the abstract and the timing views written from the routed tile,
+one session a corner, from constraints that name no driving cell.
 
 Scan
 ~~~~
@@ -779,11 +793,44 @@ trunk runs up the spine from the south edge. The clock gates of the RTL
 stay in place through synthesis and placement, so the placed timing already
 sees them.
 
-The tile's own tree is built from the tap with LVT buffers (BUFx4, BUFx8 and
-BUFx12f) on M5 wire values. Its first build (run ``clock-1``) has 333
-buffers and a mean latency of 307 ps at the registers, and holds the
-path-metric and stage-A registers within 7 ps of that mean, inside the 20 ps
-that the link budget allows.
+The tile's own tree is built from the tap with SLVT buffers (BUFx4, BUFx8 and
+BUFx12f) on M5 wire values, in sink clusters of up to 30 registers and
+40 um. It has twelve levels, most of them behind the chain of clock gates,
+and gives about 290 ps of latency at SS. The tree's OCV against the mean
+arrival is what moved the link budgets (run ``clock-2``). The path-metric and
+stage-A registers must stay within 20 ps of the tile's mean latency, and
+``make check-targets`` measures this on the routed tile.
+
+The top's H-tree is laid by ``flow/fec_array/htree.tcl`` from the tiles'
+clock pins, so it follows the floorplan and rebuilds itself on any run:
+
+================== ===================================== =================================================
+Buffer             Place                                 Drives
+================== ===================================== =================================================
+``htree_trunk``    spine, 2 um above the south edge      the trunk up the spine (M7)
+``htree_center``   spine, middle of the channel          the bar along the channel (M6)
+``htree_tap_west`` channel, between the west tiles' pins ``u_tile0`` and ``u_tile2`` (M7 legs)
+``htree_tap_east`` channel, between the east tiles' pins ``u_tile1`` and ``u_tile3`` (M7 legs)
+``htree_own``      spine, below the centre               the tree of the top's registers on the free clock
+``htree_gates``    spine, above the centre               the top's clock gate and the tree behind it
+================== ===================================== =================================================
+
+Every buffer of the H-tree is a BUFx12f (SLVT), the two taps mirror each
+other within one site, and the nets of the trunk, bar and taps are routed on
+M6 and M7 with the two tap nets held to equal length. The script checks that
+the tiles' clock pins are mirrored about the die's middle and stops if not.
+The top's own registers hang from two branches of the trunk, ``htree_own``
+for those on the free clock and ``htree_gates`` for the clock gate and the
+registers behind it, since the tree builder does not balance a gated branch
+against a free one. After their trees are built, BUFx4 delay buffers go in
+ahead of each branch buffer one at a time until the mean latency of that
+branch's registers matches the arrival at a tile's pin plus the tile's own
+mean register latency (written by the tile's final stage), to within half a
+buffer's delay.
+
+The targets are a tap spread of 15 ps, 100 ps of skew between any two flops
+of the flat design, and 600 ps of insertion delay, all at SS.
+``make flat-timing`` measures them on the routed design.
 
 Power grid
 ----------
@@ -792,9 +839,13 @@ The tile's grid has cell rails on M1 and M2 and straps on M5, 0.12 um wide,
 with VDD and VSS 0.192 um apart every 5.4 um. The M5 straps run over the
 SRAMs, join their M4 supply pins, and reach the die edge, where they are the
 tile's supply pins. The top has rails in its own rows, M5 straps in the spine,
-the channel and the bands, and a mesh of 1.6 um straps every 20 um on M8 and
-M9, joined to the tiles' M5 straps by via stacks. M6 and M7 carry no straps.
-The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
+the channel and the bands, and a mesh of 2 um straps on M8 and M9, each net
+every 5 um, so that every bump pad lies over straps of its own net. Via
+stacks of at most four rows join the mesh to the tiles' M5 straps, since
+their M6 pads may be at most 0.64 um high. M6 and M7 carry no straps. The
+first mesh (1.6 um straps, each net every 20 um on M8 and 10 um on M9) let
+the top drop 3.0% on VDD and 3.7% on VSS at the bumps; this one drops 0.68%
+(run ``signoff-1``). The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
 top.
 
 The top is fed only at the chip's supply bumps, never at every strap. Until
@@ -807,3 +858,21 @@ for both placements: bump centres at (25 + 50 i, 25 + 50 j) um and at
 at the worse of the two. The SRAMs alone draw 4 x 2.5 + 3 mW a tile, 52 mW in all, or 83 mA at 0.63 V, so the 12.6 mV of
 the top's share leaves at most 0.15 ohm of effective grid resistance before
 any logic current is counted.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e365ee4``, with the outline below. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and the change's commit names it.
+
+============================== ==============================================
+Item                           Frozen value
+============================== ==============================================
+Tile (``fec_tile``)            148.932 um x 113.94 um, core 147.852 um x 112.86 um
+Partition utilization          54.5% of the core less the SRAMs (run ``route-2``)
+Die (``fec_array``)            309.87 um x 258.636 um, 1.198 wide over high
+Die area                       80,143 um2 (0.0801 mm2)
+Spine and channel              11.97 um and 11.856 um
+Path-metric width              ``PM_W`` = 10
+============================== ==============================================
