@@ -240,7 +240,7 @@ signoff:
 	$(MAKE) tile-gds tile-views array-gds
 	@status=0; \
 	for config in signoff/fec_tile.toml signoff/fec_array.toml; do \
-	  signoff run $$config -j $(THREADS) || status=1; \
+	  $(PIN) signoff run $$config -j $(THREADS) || status=1; \
 	done; \
 	for check in scan-shift reset-xcheck flat-timing check-targets idle-power; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \

@@ -36,4 +36,5 @@ Record                  Run
 ``route-2.rst``         The frozen outline, link copies and the top's clock gate
 ``power-2.rst``         Idle power with the top's clock gate
 ``signoff-1.rst``       Whole sign-off runs of both levels
+``mutants-2.rst``       Survivors of the tile's mutant draw
 ======================= ================================================================

@@ -55,20 +55,21 @@ Partition utilization                 53.0%        54.5%
 Outline (um)                          314.19 x     309.87 x
                                       258.636      258.636
 Tile setup, hold at sign-off (ps)     +3.2, +8.6   +20.6, +2.1
-Flat setup, func SS (ps)              +13.2        +28.9
+Flat setup, func SS (ps)              +13.2        +24.3
 Flat hold, func FF / shift FF (ps)    +8.8 / +7.9  +7.9 / +7.9
-Worst link setup SS / hold FF (ps)    +171.8 /     +227.0 /
+Worst link setup SS / hold FF (ps)    +171.8 /     +230.9 /
                                       +78.1        +65.2
 Tap spread (ps)                       1.0          0.6
-Flop skew (ps)                        88.5         43.6
-Insertion delay (ps)                  433.7        421.0
+Flop skew (ps)                        88.5         47.5
+Insertion delay (ps)                  433.7        425.7
 SLVT, whole design                    11.4%        13.7%
-Hold cells, whole design              1.82%        2.44%
+Hold cells, whole design              1.82%        2.52%
 ===================================== ============ ============
 
-The shift-mode hold repair put 2,960 hold cells into the top (8.4% of its
-own cell area, 2.4% of the whole design's), most of them on paths that only
-needed the 20 ps margin. Router checks ended with no violation at both
+The shift-mode hold repair leaves 3,300 hold cells in the top (9.01% of its
+own cell area, 2.52% of the whole design's), most of them on paths that only
+needed the 20 ps margin. The figures are those of the final top, with the
+wider M8 and M9 mesh of run ``signoff-1``. Router checks ended with no violation at both
 levels, and the top's global route stays inside every gcell edge's tracks.
 
 Not checked in this run: the second bump alignment of the grid.

@@ -12,4 +12,4 @@ clock-2,2026-12-21,fec_tile,clock tree,-7.4,-0.07,5.1,,,,
 route-1,2026-12-21,fec_tile,final,3.2,0,8.6,,0,11026,46844
 route-1,2026-12-21,fec_array,final,13.2,0,8.8,,0,71564,17676
 route-2,2026-12-21,fec_tile,final,20.6,0,2.1,,0,11086,46885
-route-2,2026-12-21,fec_array,final,28.9,0,7.9,,0,70761,20503
+route-2,2026-12-21,fec_array,final,24.3,0,7.9,,0,70841,21216

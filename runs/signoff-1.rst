@@ -86,4 +86,35 @@ via stacks from the top's M5 straps to M8, whose M6 pads took the full
 height of the 1.6 um M8 strap. The stacks now keep to four rows of cuts.
 The levels check fails while the tile's own run fails its mutants.
 
-Not run: the second bump alignment (first bump at (0, 0) um) for IR drop.
+The fourth run, on the top of ``route-2`` with the wider mesh and the short
+via stacks, passed 28 checks, and its only failure is the levels check,
+which stands in ``signoff/pending``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2388 s
+    PASS  ir           2 of 2 items passed, 952 s
+    SIGNOFF OPEN fec_array (not signed off): 28 passed; open: levels
+
+The shorter stacks raised the drop to 1.04%. The second bump placement,
+with the first bump at (0, 0) um, was judged in a copy of the configuration
+with its feed points (``scripts/bump_sources.py --bump-offset 0``, run with
+``--only power,ir``) and gave 1.05%.
+
+============================== ==================
+Figure (top, fourth run)       Value
+============================== ==================
+Setup slack, func SS           +89.0 ps
+Hold slack, func and shift FF  +22.1 ps
+Clock latency, skew at SS      385 ps, 31 ps
+Port register skew             16.8 ps
+Power (workload, TT)           139.3 mW, the four tiles included
+Static IR drop                 1.04% (first bump at (25, 25) um), 1.05% (at (0, 0) um)
+DRC, LVS, routing              no marker, clean, no violation
+Lines, branches covered        99.91%, 99.89%
+Mutants                        26 of 30, 18 of 20 in control logic
+Cells                          15,230 own, 179,834 with the four tiles
+============================== ==================
+
+The top's slack here is its own, with the tiles as their Liberty views.
+Flat timing of both levels (run ``route-2``) is the test across them.
