@@ -41,11 +41,18 @@ Survivor Mutant                                                  Why the bench m
 28       a bit of the border store's quarter compare stuck at 1  open
 ======== ======================================================= ==============================
 
-Tests for these are the next work, so ``fec_tile:mutants`` stands in
-``signoff/pending``.
+A new test in the ``reset`` run catches survivor 15, and the other six
+change no port of the array under traffic that the top can send (run
+``mutants-2``). The third run, with that bench and the pending list, passed
+26 checks, with the mutants check open at 24 of 30:
+
+::
+
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    SIGNOFF OPEN fec_tile (not signed off): 26 passed; open: mutants
 
 ============================== ==================
-Figure (tile, second run)      Value
+Figure (tile, third run)       Value
 ============================== ==================
 Setup slack, func SS           +20.6 ps
 Hold slack, func FF            +2.1 ps
@@ -117,4 +124,10 @@ Cells                          15,230 own, 179,834 with the four tiles
 ============================== ==================
 
 The top's slack here is its own, with the tiles as their Liberty views.
-Flat timing of both levels (run ``route-2``) is the test across them.
+Flat timing of both levels (run ``route-2``) is the test across them. After
+the tile's third run, ``--only levels`` reads the tile's report as OPEN, so
+the top stays open on that check alone.
+
+CI on a clean clone of commit ``fb9ee7d``, with ``../shared`` beside it and
+an empty ``HOME``, gave ``12 passed, 0 failed`` in 22 min 51 s while other
+runs shared the machine.
