@@ -55,7 +55,7 @@ ARRAY_SDC := constraints/fec_array.func.sdc constraints/fec_array.shift.sdc cons
 SCAN_SCRIPT := flow/scan.tcl
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-final tile-gds tile-views tile-check tile-equivalence tile-image tile-counts
-.PHONY: array array-synth array-floorplan array-place array-clock array-route array-final array-gds array-check array-image array-counts
+.PHONY: array array-synth array-floorplan array-place array-clock array-route array-final array-gds array-views array-check array-image array-counts
 .PHONY: clean-tile clean-array
 
 tile: tile-place tile-check
@@ -79,6 +79,7 @@ array-clock: $(ARRAY)/4_clock.odb
 array-route: $(ARRAY)/5_route.odb
 array-final: $(ARRAY)/6_final.odb
 array-gds: $(ARRAY)/6_final.gds
+array-views: $(ARRAY)/views/fec_array.lef $(ARRAY)/views/fec_array_ss.lib $(ARRAY)/views/fec_array_tt.lib $(ARRAY)/views/fec_array_ff.lib
 array-check: $(ARRAY)/reports/check_floorplan.rpt
 array-image: doc/images/fec_array_routed.png
 
@@ -223,6 +224,17 @@ $(ARRAY)/6_final.gds: $(ARRAY)/6_final.def $(TILE)/6_final.gds $(call sources,ar
 	  --lef $(TECH_LEF) $(SC_LEF) $(TILE)/views/fec_tile.lef --gds $(CELL_GDS) $(TILE)/6_final.gds \
 	  --out $@ > $(ARRAY)/logs/6_gds.log 2>&1 || (tail -n 5 $(ARRAY)/logs/6_gds.log; exit 1)
 
+# Abstract and timing views of the routed top for the device, one session a
+# corner, each with the tile's view of that corner
+$(ARRAY)/views/fec_array.lef $(ARRAY)/views/fec_array_ss.lib &: $(ARRAY)/6_final.odb $(call sources,array_views,flow/fec_array/views.tcl)
+	mkdir -p $(ARRAY)/views
+	VIEW_CORNER=ss $(call layout,flow/fec_array/views.tcl,$(ARRAY)/logs/views_ss.log)
+
+$(ARRAY)/views/fec_array_%.lib: $(ARRAY)/6_final.odb $(TILE)/views/fec_tile_%.lib $(call sources,array_views,flow/fec_array/views.tcl)
+	mkdir -p $(ARRAY)/views
+	VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" ADDITIONAL_LIBS=$(TILE)/views/fec_tile_$*.lib \
+	$(call layout,flow/fec_array/views.tcl,$(ARRAY)/logs/views_$*.log)
+
 $(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb $(call sources,array_check_floorplan,scripts/check_floorplan.tcl)
 	LEVEL=fec_array DATABASE=$(ARRAY)/3_place.odb $(call layout,scripts/check_floorplan.tcl,$(ARRAY)/logs/check_floorplan.log) \
 	  || (grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log; exit 1)
@@ -237,7 +249,7 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 # project's own checks. Each check runs even when one before it fails.
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views array-gds
+	$(MAKE) tile-gds tile-views array-gds array-views
 	@status=0; \
 	for config in signoff/fec_tile.toml signoff/fec_array.toml; do \
 	  $(PIN) signoff run $$config -j $(THREADS) || status=1; \

@@ -25,6 +25,10 @@ if {[llength $sram_cells]} {
     set_timing_derate -late 1.10 -cell_check $sram_cells
 }
 
-# Drivers and loads of the surroundings
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads of the surroundings. The array's timing views are
+# written without the driver, since a view would count the clock port's
+# driver into every arc.
+if {![info exists views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
