@@ -12,15 +12,15 @@ Hand-off views
 The array is handed over as a hardened block with its GDS, LEF, Liberty view
 for each corner (SS, TT and FF), netlist, SPEF and SDC, and the partition
 ``fec_tile`` is handed over the same way with its port budgets. The H-tree is
-a script of the top level, so it is rebuilt with the block. Until the first
-routed run, the views that exist are those of the placed design, and their
-timing is an estimate.
+a script of the top level, so it is rebuilt with the block. Each Liberty
+view is written from the routed layout in a session of its own corner, from
+constraints that name no driving cell. ``make tile-gds tile-views array-gds
+array-views`` builds them all under ``build/``.
 
 Placement and outline
 ---------------------
 
-The outline of the trial floorplan is 314.2 um by 258.7 um. It is frozen at
-RTL freeze and may still grow or shrink with the routed utilization. Inputs
+The outline is 309.87 um by 258.636 um (80,143 um2), frozen at RTL freeze. Inputs
 (``clk``, ``rst_n``, ``s_axis``, ``test_mode``, ``scan_en`` and
 ``scan_in``) enter on the south edge at the middle, and outputs
 (``m_axis``, ``scan_out``) leave on the north edge at the middle, on M5. The
@@ -52,8 +52,10 @@ corner. Its grid is designed to be fed at flip-chip bumps on a 50 um grid,
 VDD and VSS alternating, in either of the two alignments given in the
 specification's Power grid section. Tell the block owner if the bump map of
 either array placement differs, because the static drop limit of 2% at the
-top level rests on it. The SRAM power in the drop budget is an estimate of
-2.5 mW per ``fakeram_256x64`` and 3 mW per ``fakeram7_64x256``.
+top level rests on it. With the testbench's workload (139.3 mW at the typical
+corner) the top level drops 1.04% and 1.05% in the two alignments (run
+``signoff-1``). The SRAM power in the drop budget is an estimate of 2.5 mW
+per ``fakeram_256x64`` and 3 mW per ``fakeram7_64x256``.
 
 Test
 ----

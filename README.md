@@ -101,7 +101,7 @@ and takes about an hour and a half. Single steps:
 | `scripts/run_model_check.sh` | Runs the reference model's self-check |
 | `scripts/run_bench_pmw.sh` | Runs the model and RTL at PM_W 10 and 13 |
 | `make tile-gds tile-views` | Takes the tile to GDS and writes its abstract and Liberty views |
-| `make array-gds` | Takes the top to GDS, with its H-tree |
+| `make array-gds array-views` | Takes the top to GDS, with its H-tree, and writes its abstract and Liberty views |
 | `make tile-check tile-equivalence` | Checks the placed tile's floorplan and scan, and proves it equal to its RTL |
 | `make flat-timing` | Times the whole design flat in both modes at SS and FF, with the clock targets |
 | `make check-targets` | Holds both levels to the layout targets that sign-off does not measure |
