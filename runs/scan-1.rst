@@ -76,11 +76,22 @@ the top's chain 32 low:
 
 All three runs ended with exit code 1.
 
+Final netlists
+--------------
+
+``make scan-shift`` now takes the final netlists by default, with the clock
+trees, the hold cells, the link register copies and the top's clock gate.
+On the routed layout of run ``route-2`` it passed at both levels:
+
+::
+
+    SCAN SHIFT PASS: fec_tile, 8 chains, lengths 4 x 920, 4 x 921
+    SCAN SHIFT PASS: fec_array, 36 chains, lengths 4 x 832, 16 x 920, 16 x 921
+
 Not checked
 -----------
 
-The final netlists, with the clock tree and hold buffers, do not exist yet.
-Run ``make scan-shift SCAN_STAGE=6_final`` once they do. The shift runs
+The shift runs
 without delays, so it shows the connections and the clock gates' test
 bypass but not hold on the scan path, which the sign-off timing of the
 shift mode covers. Capture with ``scan_en`` low is not simulated.
