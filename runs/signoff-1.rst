@@ -131,3 +131,25 @@ the top stays open on that check alone.
 CI on a clean clone of commit ``fb9ee7d``, with ``../shared`` beside it and
 an empty ``HOME``, gave ``12 passed, 0 failed`` in 22 min 51 s while other
 runs shared the machine.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff CORES=0-6 THREADS=7`` ran on a clean clone of commit
+``173afc5`` (the documents and ``runs/signoff.csv`` of ``abbec81`` were pulled
+into it while the tile's run was going). It rebuilt both levels from the
+sources to GDS, ran the sign-off of the tile and of the top, and then the
+scan shift, the reset check, flat timing, the layout targets and idle
+power, in 105 min 55 s:
+
+::
+
+    SIGNOFF OPEN fec_tile (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN fec_array (not signed off): 29 passed; open: levels
+    SCAN SHIFT PASS: fec_array, 36 chains, lengths 4 x 832, 16 x 920, 16 x 921
+    PASS  idle standard-cell power is 10.84% of full load, limit 15.0%
+
+Its figures equal those above, and the record checks of both levels passed
+against ``runs/signoff.csv``. That clone's Makefile did not yet write the
+top's own views (``array-views``).
+

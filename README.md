@@ -93,7 +93,8 @@ checks of both levels. It ends with a line `N passed, N failed`.
 
 rebuilds both levels from the sources to GDS, runs the sign-off of the tile
 and then of the top, and then the project's own checks. It runs outside CI
-and takes about an hour and a half. Single steps:
+and took 106 minutes on seven cores from a clean checkout
+([signoff-1](runs/signoff-1.rst)). Single steps:
 
 | Command | What it does |
 |---|---|
