@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 13,000 cells of the top's own logic
+# Twice the estimate of 13,000 cells for the top's own logic
 cells = 26000
 
 # One clock, 900 MHz in func mode and 100 MHz in shift mode
@@ -55,3 +55,8 @@ min = 1.9
 [[goal]]
 figure = "bench_turbo_app_per_cycle"
 min = 7.5
+
+# Outline frozen at RTL freeze: 309.87 x 258.636 um, four tiles at 54% utilization with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 80144

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 27,000 cells of one partition
+# Twice the estimate of 27,000 cells for one partition
 cells = 54000
 
 # One clock, 900 MHz in func mode and 100 MHz in shift mode
@@ -30,3 +30,8 @@ top_supply_layer = "M5"
 # SRAM power estimates of the specification
 [power]
 macro_mw = { fakeram_256x64 = 2.5, fakeram7_64x256 = 3.0 }
+
+# Outline frozen at RTL freeze: 148.932 x 113.94 um for 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16970
