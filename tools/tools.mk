@@ -19,11 +19,21 @@ reference = $(PIN) gatesyn ref --top $(1) -o $(2) --findings $(2).found \
 # Layout: $(call layout,SCRIPT,LOG)
 layout = $(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
+# Equivalence job of a level: $(call equivalence_job,TOP,FOLDER,SYNTH_STAGES,JOB)
+EQUIVALENCE_JOB_SCRIPT := tools/eqcheck_job.sh
+equivalence_job = sh $(EQUIVALENCE_JOB_SCRIPT) $(1) $(2) $(3) > $(4)
+
 # Equivalence: $(call equivalence,JOB,LOG)
 equivalence = log=$$(readlink -f $(2)) && cd "$$(readlink -f $(dir $(1)))" && $(PIN) eqcheck --config $(notdir $(1)) > $$log 2>&1
 
 # Simulation: $(call simulate,FILELIST,TOP,LOG)
 simulate = $(PIN) poppy sim -f $(1) --top $(2) > $(3) 2>&1
+
+# Commands of the four flow tools, for the checks that look for them
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+.PHONY: tool-commands
+tool-commands:
+	@echo $(TOOL_COMMANDS)
 
 # Versions for the record
 tool-versions:
