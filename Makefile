@@ -177,13 +177,13 @@ $(TILE)/reports/check_placed.rpt: $(TILE)/3_place.odb $(call sources,tile_check_
 	grep -E "^(PASS|FAIL|check_placed)" $(TILE)/logs/check_placed.log | tee $@
 
 # Equivalence of the placed netlist with the RTL, scan held off
-$(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v $(call sources,tile_equivalence,flow/equivalence_netlist.tcl tools/eqcheck_job.sh)
+$(TILE)/equivalence/passed: $(TILE)/3_place.odb $(TILE)/1_synth.v $(call sources,tile_equivalence,flow/equivalence_netlist.tcl $(EQUIVALENCE_JOB_SCRIPT))
 	rm -rf $(TILE)/equivalence && mkdir -p $(TILE)/equivalence/inputs
 	$(call layout,flow/equivalence_netlist.tcl,$(TILE)/logs/equivalence_netlist.log)
 	SYNTH_BLACKBOXES= $(call reference,fec_tile,$(TILE)/equivalence/inputs/reference.v,$(TILE)/logs/reference.log,-G PM_W=$(PM_W) $(TILE_RTL),scan_out)
-	sh tools/eqcheck_job.sh fec_tile $(TILE)/equivalence $(TILE)/synth_stages > $(TILE)/equivalence/job.yaml
-	$(call equivalence,$(TILE)/equivalence/job.yaml,$(TILE)/logs/eqcheck.log) \
-	  || (tail -n 5 $(TILE)/logs/eqcheck.log; exit 1)
+	$(call equivalence_job,fec_tile,$(TILE)/equivalence,$(TILE)/synth_stages,$(TILE)/equivalence/job.yaml)
+	$(call equivalence,$(TILE)/equivalence/job.yaml,$(TILE)/logs/equivalence.log) \
+	  || (tail -n 5 $(TILE)/logs/equivalence.log; exit 1)
 	touch $@
 
 doc/images/fec_tile_routed.png: $(TILE)/6_final.def scripts/layout_image.tcl

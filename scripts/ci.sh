@@ -29,7 +29,7 @@ check() {
 # Find every tool that the checks call
 tools_present() {
   local missing=0
-  for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator make python3; do
+  for tool in make signoff openroad verilator python3 $(make -s tool-commands); do
     if command -v "$tool" > /dev/null; then
       echo "$tool: $(command -v "$tool")"
     else
