@@ -204,7 +204,7 @@ $(ARRAY)/1_synth.v: $(call sources,array_synth,$(ARRAY_RTL) $(ARRAY_DESIGN) $(AR
 $(ARRAY)/2_floorplan.odb: $(ARRAY)/1_synth.v $(TILE)/views/fec_tile.lef $(call sources,array_floorplan,flow/fec_array/setup.tcl flow/fec_array/floorplan.tcl flow/fec_array/power_grid.tcl $(SCAN_SCRIPT) $(ARRAY_SDC))
 	$(call layout,flow/fec_array/floorplan.tcl,$(ARRAY)/logs/2_floorplan.log)
 
-$(ARRAY)/3_place.odb: $(ARRAY)/2_floorplan.odb $(call sources,array_place,flow/fec_array/setup.tcl flow/fec_array/place.tcl $(SCAN_SCRIPT))
+$(ARRAY)/3_place.odb: $(ARRAY)/2_floorplan.odb $(call sources,array_place,flow/fec_array/setup.tcl flow/fec_array/place.tcl flow/fec_array/scan_order.tcl $(SCAN_SCRIPT))
 	$(call layout,flow/fec_array/place.tcl,$(ARRAY)/logs/3_place.log)
 
 $(ARRAY)/4_clock.odb: $(ARRAY)/3_place.odb $(call sources,array_clock,flow/fec_array/setup.tcl flow/fec_array/clock.tcl flow/fec_array/htree.tcl tools/hooks/htree_routing.tcl) $(TILE)/views/fec_tile_ff.lib $(TILE)/6_final_latency.txt

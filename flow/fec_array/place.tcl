@@ -3,13 +3,32 @@
 set stage_input $::env(RESULTS_DIR)/2_floorplan.odb
 source flow/fec_array/setup.tcl
 source flow/scan.tcl
+source flow/fec_array/scan_order.tcl
 
 # Place once for the scan order
 set placement_density 0.5
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 
-# Stitch the top's four chains by place, then place again with timing
-scan_stitch {32 33 34 35}
+# Stitch the top's four chains by place, one clock branch after the other.
+# The free registers and those behind the top's clock gate hang from two
+# branches of the trunk that are matched at SS only, so a chain that went
+# back and forth between them needed about three hold buffers at every
+# crossing (run hold-1). Each chain now crosses at most once.
+set branches [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+}
+set total [llength [concat {*}[dict values $branches]]]
+set order {}
+foreach net [lsort [dict keys $branches]] {
+    set flops [dict get $branches $net]
+    set bands [expr {max(1, round(4.0 * [llength $flops] / $total))}]
+    puts "scan: [llength $flops] flops on clock net $net in $bands bands"
+    lappend order {*}[scan_order $flops $bands]
+}
+scan_stitch_order {32 33 34 35} $order
 global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
 
 # Put a buffer on every port, also on the inputs that buffer_ports passes over

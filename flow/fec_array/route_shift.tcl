@@ -9,10 +9,14 @@ set ::env(SDC_FILE) constraints/fec_array.shift.sdc
 source flow/fec_array/setup.tcl
 set ::routing_top_layer M7
 
-# Keep 20 ps of hold in hand, since flat timing counts the port budgets
-# from the mean over every flop, which lies up to 15 ps from the mean over
-# the top's own registers
-set ::repair_hold_margin 20
+# Time the inputs from the mean arrival over every register of the array,
+# as flat timing does, and not over the top's own registers alone. At FF
+# that mean lies 13.0 ps earlier (run hold-1), so every input path reads
+# 13.0 ps less hold here than flat. Register paths read the same in both.
+source /opt/signoff/sdc.tcl
+set flat_mean_offset 13.0
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$flat_mean_offset}] [all_inputs -no_clocks]
+set ::repair_hold_margin 5
 source tools/hooks/routed_repair.tcl
 
 # Fill the rows and join the fillers to the supplies
