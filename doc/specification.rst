@@ -529,19 +529,20 @@ so after a stall the next read can return one cycle later.
 Tile interface
 --------------
 
-Every tile input except the link inputs is registered inside the tile, and
-every tile output comes from a register, except the link outputs, which come
-from the path-metric registers through the mode multiplexer. All commands
-below act only in cycles in which the tile's registered ``ctl_run`` is high.
+This section gives the protocol at the ports of ``fec_tile`` alone, so that
+you can drive and check one tile without the top level. Every input except
+the link inputs is registered inside the tile, and every output comes from a
+register, except the link outputs, which come from the path-metric registers
+through the mode multiplexer. The widths below use P = 10.
 
 ============== ====== ======= ================================================
 Port           Width  Dir     Function
 ============== ====== ======= ================================================
 clk            1      in      Tile clock from the H-tree tap
-rst_n          1      in      Tile reset from the reset pipeline, active low
+rst_n          1      in      Tile reset, active low
 tile_index     2      in      {north, east}, tied at the top
-scan_en        1      in      Scan shift enable
-test_mode      1      in      Test mode
+scan_en        1      in      Scan shift enable, 0 in functional use
+test_mode      1      in      Test mode, 0 in functional use
 scan_in        8      in      Scan chain inputs
 scan_out       8      out     Scan chain outputs
 link_h_in      4P     in      From the tile across the spine
@@ -550,35 +551,38 @@ link_d_in      4P     in      From the diagonal neighbour
 link_h_out     4P     out     To the tile across the spine
 link_v_out     4P     out     To the vertical neighbour
 link_d_out     4P     out     To the diagonal neighbour
-cfg_mode       2      in      0 idle, 1 Viterbi, 2 turbo
-cfg_logmap     1      in      Log-MAP correction on
+cfg_mode       2      in      0 idle, 1 Viterbi, 2 turbo, 3 idle
+cfg_logmap     1      in      Log-MAP correction on (turbo)
 cfg_poly       21     in      Polynomials 2, 1, 0 from bit 20 down
-cfg_label      1      in      Forced-label test mode
-ctl_run        1      in      Array runs this cycle
-ctl_idle       1      in      Tile may stop its clock
+cfg_label      1      in      Forced label (Viterbi)
+ctl_run        1      in      Commands of this cycle are taken and the
+                              pipelines advance
+ctl_idle       1      in      Tile may stop its clock when it has no work
 vit_valid      1      in      A Viterbi update
 vit_stream     1      in      Stream of the update
 vit_kind       2      in      0 radix-4, 1 first radix-4 from state 0,
                               2 initialization step of an odd codeword
 vit_last       1      in      Last update of the codeword
-vit_col        9      in      Column of this update's pair
+vit_col        9      in      Column of the update's pair
 sym_data       48     in      Symbols: step a in bytes 0 to 2, step b in
                               bytes 3 to 5 (Viterbi); sys, p1, p2 in
-                              bytes 0 to 2 (turbo load)
+                              bytes 0 to 2 (turbo position); the symbol
+                              in byte 0 (turbo tail)
 ld_valid       1      in      Turbo load of one position or tail symbol
 ld_tile        2      in      Tile addressed
 ld_slot        1      in      Slot of the position
 ld_blk         1      in      Resident block
-ld_tail        1      in      Tail symbol; ld_off is its index 0 to 11
-ld_off         8      in      Offset j of the position
+ld_tail        1      in      Tail symbol
+ld_off         8      in      Offset j of the position, or the tail index
+                              in bits 3:0
 ta_valid       1      in      Forward command for one trellis step
 ta_odd         1      in      Cycle B of the radix-4 step
 ta_first       1      in      First radix-4 step of the sub-block
 ta_blk         1      in      Resident block
 ta_half        1      in      Constituent: 0 natural, 1 interleaved
 ta_apriori     1      in      La is read (0: La taken as zero)
-ta_nat         8      in      Natural offset of the step
-ta_own         8      in      Own-order offset of the step
+ta_nat         8      in      Natural offset of the step (bits 7:1 used)
+ta_own         8      in      Own-order offset of the step (bits 7:1 used)
 ta_perm        24     in      Natural sub-block of interleaved sub-block
                               s in bits 3s+2 to 3s
 ta_addr        6      in      Alpha SRAM word of the radix-4 step
@@ -587,44 +591,406 @@ tx_odd         1      in      Cycle B of the radix-4 step
 tx_blk         1      in      Resident block
 tx_half        1      in      Constituent
 tx_nat         8      in      Natural offset for the step's extrinsic value
+                              (bits 7:1 used)
 tx_perm        24     in      As ta_perm, for this step
 tx_addr        6      in      Alpha SRAM word to read
 tx_start       1      in      First backward step of a window
 tx_init        2      in      Start value: 0 stored border, 1 zero,
-                              2 tail or edge, 3 zero without storing
+                              2 tail or edge, 3 zero (as 1)
 tx_border      5      in      Border entry to load at the start
 tx_save        1      in      Last backward step of a window: store
 tx_save_idx    5      in      Border entry to store
 tx_tail        1      in      Tail step (tile 3, slot 1)
 tx_final       1      in      Last half-iteration: write decisions
-tb_rd_en       1      in      Read for the top
-tb_rd_kind     1      in      0 survivor word, 1 turbo decisions
-tb_rd_addr     10     in      Bank and address (survivor), or block and
-                              offset pair (decisions)
-tb_data        64     out     Survivor word, or four decisions in bits 3:0
-tile_busy      1      out     Turbo or Viterbi pipeline not empty
+tb_rd_en       1      in      Read of a bank word or of turbo decisions
+tb_rd_kind     1      in      0 bank word, 1 turbo decisions
+tb_rd_addr     10     in      Bank and address (kind 0), or block and
+                              offset pair in bits 7:0 (kind 1)
+tb_data        64     out     Bank word, or four decisions in bits 3:0
+tile_busy      1      out     A command is in flight
 ============== ====== ======= ================================================
 
-A forward or backward command of a radix-4 step is given in two cycles, the
-even trellis step in cycle A and the odd one in cycle B. The fields that
-belong to the whole radix-4 step (``ta_first``, ``ta_addr``, ``tx_addr``,
-``tx_start``, ``tx_init``, ``tx_border``, ``tx_save``, ``tx_save_idx``) are
-taken in cycle A. The backward command stream lags the forward one by one
-window slot plus 8 cycles, so that the alpha word of a step is written
-before it is read.
+Cycles and commands
+~~~~~~~~~~~~~~~~~~~
 
-Latencies are counted in run cycles from the cycle in which the top drives a
-command. The top drives Viterbi updates of stream 0 in even run cycles and of
-stream 1 in odd ones. A read that the top drives on ``tb_rd_en`` in cycle t
-is on ``tb_data`` in cycle t + 5, and ``tb_data`` holds it until the next
-read returns. The tile writes the survivor word of a pair at most 8 cycles
-after the command of its second update, or of the last update. It writes the
-alpha word of a radix-4 step at most 7 cycles after the step's cycle-B
-forward command, and a step's extrinsic value at most 12 cycles after its
-backward command. It reads La and the symbols of a step in the cycle after
-the forward command. A read
-of turbo decisions at offset pair j (even) of block b returns
-d(slot 0, j), d(slot 1, j), d(slot 0, j + 1), d(slot 1, j + 1) in bits 0 to 3.
+A command is a cycle in which you assert ``vit_valid``, ``ld_valid``,
+``ta_valid``, ``tx_valid`` or ``tb_rd_en``, with its fields in the same
+cycle. The tile takes the command only if ``ctl_run`` is high in that cycle.
+A command driven while ``ctl_run`` is low is dropped, although it still
+raises ``tile_busy`` for one cycle. You may drive several commands of
+different kinds in one cycle, within the rules below.
+
+A run cycle is a cycle in which ``ctl_run`` is high. The tile registers
+``ctl_run`` and moves every pipeline one stage at the end of each cycle
+that follows a run cycle, so a low cycle of ``ctl_run`` stalls the whole
+tile one cycle later, SRAMs included, and nothing is lost. In this section
+an event "n cycles after a command in cycle c" takes place in cycle c + n
+when ``ctl_run`` stays high. With stalls, it takes place in the first cycle
+X such that ``ctl_run`` is high in n of the cycles c to X - 1. Note that
+``tile_busy`` is registered on every cycle and is not stalled.
+
+The tile has no cycle counter. Parity is defined by the commands: choose
+one parity of run cycles as even. Every cycle-A forward or backward command
+falls in an even run cycle and its cycle-B partner in the next run cycle,
+and the Viterbi updates of stream r fall in run cycles of parity r.
+
+Reset
+~~~~~
+
+The tile samples ``rst_n`` on the free clock and is in reset in every cycle
+that follows a cycle with ``rst_n`` low. Commands driven in the first cycle
+with ``rst_n`` high are dropped. The first command may be driven in the
+second cycle with ``rst_n`` high. Hold the configuration from the first
+cycle with ``rst_n`` high, or change it later under the rule below.
+``tile_busy`` is low from the second cycle in reset on.
+
+Reset clears the pipelines and every command in flight, the survivor pair
+tracking of both streams, the valid bits of the alpha edges, beta edges and
+edge latch, and the record of the last half-iteration since a load. The mode
+register returns to idle. Reset keeps the contents of the five SRAMs, the
+border entries, the values of the edge entries, the tail symbols and the
+path metrics. A border entry read with ``tx_init`` 0 after a reset therefore
+returns the value stored before it. ``tb_data`` and the link outputs are not
+defined by reset. ``tb_data`` holds its value until the first read after
+reset returns.
+
+Configuration, idle and test ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cfg_`` ports are registered in every cycle. A value present in cycle
+c applies to commands driven from cycle c + 1 on. You may change the
+configuration only in a cycle c in which ``tile_busy`` is low, and with no
+command in cycles c - 1 and c. This avoids losing a turbo command, because
+the turbo engines get their clock only while the registered mode is turbo.
+Commands of one mode are driven only in that mode. The link outputs follow the new mode from cycle
+c + 2. In idle mode (``cfg_mode`` 0 or 3) the tile takes no command except
+reads.
+
+The tile stops its clock while it has registered ``ctl_idle`` high and has
+no work, and every output then holds. A command is taken only if
+``ctl_idle`` is low in the cycle before it. Raise ``ctl_idle`` only in a
+cycle in which ``tile_busy`` is low. The last cycle of an alpha edge
+transfer can follow the fall of ``tile_busy`` by one cycle, and this rule
+covers it.
+
+``tile_index`` is registered and must be constant from before the end of
+reset. ``scan_en`` and ``test_mode`` are held at 0 in functional use, and
+``scan_in`` is then ignored. In the RTL ``scan_out`` is zero, because the
+chains are stitched after placement.
+
+Viterbi updates
+~~~~~~~~~~~~~~~
+
+In Viterbi mode every processing element performs one radix-4 update in
+every run cycle, for the stream of that cycle's parity. The commands select
+the symbols, the start of a codeword and the survivor writes. The updates
+of one codeword of stream r are driven in consecutive run cycles of parity
+r, with no gap, from its first update (kind 1, or kind 2 for an odd
+codeword) to its update with ``vit_last``. A gap inside a codeword is
+forbidden, because the metrics of that parity advance in every run cycle
+with whatever symbols are present. Between codewords, and in the other
+parity, any gap is allowed. An odd codeword is a kind 2 update followed by
+kind 0 updates. An even codeword is a kind 1 update followed by kind 0
+updates. Value 3 of ``vit_kind`` is never driven.
+
+The tile reads ``sym_data`` in the cycle of the command. Bytes 0 to 2 hold
+the symbols of polynomials 0 to 2 of the first step (step a) and bytes 3 to
+5 those of the second step (step b), quantized as in Symbol quantization.
+A polynomial of value 0 gives symbol 0. A kind 2 update reads bytes 0 to 2
+alone, as step 0.
+
+For an update in cycle c, the tile loads the start metrics into its own
+states in cycle c + 2 (kinds 1 and 2), samples the link inputs in cycle
+c + 3, and has the new metrics of the stream in its path-metric registers
+in cycle c + 5. Candidate x of state s = T + 4u + 16k comes from the tile
+itself when x = T, and otherwise from link x ^ T, bits uP + P - 1 to uP.
+The tile drives PE(T ^ l, k) on bits kP + P - 1 to kP of link l in every
+cycle, so its link outputs carry the metrics of an update in cycle c + 5.
+In cycle c + 3 of a kind 1 or kind 2 update they carry the start metrics,
+0 for state 0 and -F for every other state. In a testbench, drive the link
+inputs of cycle c + 3 with the metrics that the three other tiles hold for
+the stream at that cycle (their start metrics for kinds 1 and 2).
+
+A kind 1 update starts the tile's own 16 states from the start metrics and
+then performs a normal radix-4 update, with the link inputs of cycle c + 3
+as the other predecessors. A kind 2 update is the initialization step of
+an odd codeword. In tile 0, state 0 takes candidate 0 with the branch
+metric bm(step 0, 0 to 0), and state 32 takes candidate 0 with
+bm(step 0, 0 to 32), both from the start metric 0 of state 0. Every other
+state s of every tile takes candidate 1 with a branch metric of 0, so it
+becomes the metric of predecessor 4s mod 64 + 1, a state of tile 1, as it
+arrives in cycle c + 3. In tiles 0, 2 and 3 this is a link input value,
+which is -F in the array. A kind 2 update writes no survivor word.
+
+Any value on the Viterbi link inputs is legal. The tile compares in modulo
+2^P arithmetic with the tree of Radix-4 update, and takes the higher index
+of a pair when (lower - higher) mod 2^P, read as a signed P-bit number, is
+negative. This agrees with the comparison defined in the Introduction
+except when two compared candidates differ by exactly 2^(P-1) modulo 2^P,
+where the tile takes the higher index. The model agrees with the tile as
+long as all 64 metrics of the stream lie within a spread of
+2^(P-1) - 1 - 12 (2^(Q-1) - 1), which is 427 at P = 10. Metrics that the
+tiles compute from a legal start stay within the normalization bound.
+
+The survivor word of an update is formed in cycle c + 5. The first update
+of a pair is held, and the second update of the pair, or a lone last
+update, writes the word in cycle c + 5 to bank 2 ``vit_stream`` +
+``vit_col`` bit 0, at address ``vit_col`` bits 8:1, taken from that
+update. The word has the layout of Survivor words and columns, with the
+second half zero for a lone last update. Pairing restarts at every kind 1
+and kind 2 update and after ``vit_last``.
+
+Turbo loads
+~~~~~~~~~~~
+
+A load command writes one position of sub-blocks 2 ``ld_tile`` and
+2 ``ld_tile`` + 1, or one tail symbol, into the tile whose ``tile_index``
+equals ``ld_tile``. Other tiles ignore it, except that every load command
+of block b, whatever tile it addresses, clears the edge valid bits of both
+constituents of b and the record of the last half-iteration.
+
+A position of slot 0 is written whole in cycle c + 1 to bank ``ld_off``
+bit 0 at address 128 ``ld_blk`` + ``ld_off`` / 2, with the three symbols
+of ``sym_data`` bytes 0 to 2 quantized to Q bits and slot 1's fields zero.
+A position of slot 1 reads the word in cycle c + 1 and writes it back in
+cycle c + 2 with its own fields added. Load slot 0 of an offset before slot
+1, and drive no load command addressed to the same tile in the run cycle
+after a slot-1 load. A tail symbol is quantized from byte 0 and kept in
+registers under ``ld_blk`` and index ``ld_off`` bits 3:0, which is
+6c + 2i + f for constituent c, tail step K + i and f = 0 for the systematic
+and 1 for the parity symbol. Indices 12 to 15 are never driven.
+
+Loads use banks 0 and 1 alone, so they may overlap reads of banks 2 and 3,
+such as the decision readout of the previous pair.
+
+Turbo commands
+~~~~~~~~~~~~~~
+
+Forward and backward commands come in pairs: cycle A (``ta_odd`` or
+``tx_odd`` low) in an even run cycle and cycle B in the next run cycle.
+A cycle-A or cycle-B command without its partner is never driven. The
+fields that belong to the whole radix-4 step (``ta_first``, ``ta_addr``,
+``tx_addr``, ``tx_start``, ``tx_init``, ``tx_border``, ``tx_save``,
+``tx_save_idx``) are taken from cycle A. The fields of one trellis step
+(``ta_nat``, ``ta_own``, ``tx_nat``, ``ta_perm``, ``tx_perm``,
+``ta_apriori``, ``tx_final``) are taken from each cycle. Offsets use bits
+7:1, and cycle A addresses the even offsets. Fields of cycles without a
+command are ignored, with one exception: ``ta_blk`` and ``ta_half`` must
+keep the values of a half-iteration from its first forward command in
+cycle c through cycle c + 5, whatever is driven between.
+
+Forward and backward streams may run at the same time and at any distance,
+within the hazard rules below. Gaps between pairs are allowed. The alpha
+engine holds its metrics while no forward command arrives, and the beta
+engine continues from its last values unless a step has ``tx_start``.
+
+Forward command in cycle c (cycle A) and c + 1 (cycle B):
+
+================ ======================================================
+Cycle            Action
+================ ======================================================
+c + 1            Read banks 0 and 1, and bank 2 (A) or 3 (B) if
+                 ``ta_apriori``
+c + 3            Drive Ls of both slots on the links and sample the Ls
+                 of the own sub-blocks from the links
+c + 6, c + 7     Slot 0, then slot 1, enter the alpha engine, from the
+                 alpha edge of the half-iteration if ``ta_first``
+c + 8            Write the alpha word at ``ta_addr``
+c + 6 to c + 10  Alpha edge of the previous half-iteration kept and sent
+                 (``ta_first`` only), as in Edge values
+================ ======================================================
+
+Backward command in cycle c (cycle A) and c + 1 (cycle B):
+
+================ ======================================================
+Cycle            Action
+================ ======================================================
+c + 1            Read the alpha word at ``tx_addr``
+c + 3            Copy the beta edge entry into the edge latch (``tx_save``
+                 to entry 28 to 31)
+c + 4, c + 5     Slot 0, then slot 1, enter the beta engine, from the
+                 start value of ``tx_init`` if ``tx_start``
+c + 6, c + 7     Store slot 0, then slot 1 (``tx_save``), or send slot 0
+                 in cycles c + 7 to c + 9 at an edge entry
+c + 10, c + 11   Drive Le and decisions of steps 2j and 2j + 1, and sample
+                 those of the own natural sub-blocks
+c + 12, c + 13   Write bank 2, then bank 3, at 128 ``tx_blk`` + ``tx_nat`` / 2
+================ ======================================================
+
+The start value of a backward window is chosen in cycle A of its
+``tx_start`` step, for each slot:
+
+============ ===================================================================
+``tx_init``  Start value
+============ ===================================================================
+0            Border entry ``tx_border`` (0 to 31), restored, even at an edge entry
+1 or 3       0 for all states
+2, tail      beta(K + 3), 0 for state 0 and -F elsewhere (every tile and slot)
+2            The edge latch of the slot if its valid bit is set, else 0 for all
+             states. Tile 3 slot 1 continues from its beta engine instead.
+============ ===================================================================
+
+A save (``tx_save``) in cycle A of a step stores the beta value that the
+step produces, beta(2j) of both slots, in the stored form of Sub-blocks and
+windows. An entry below 28 stores both slots. An entry 28 + 2b + c stores
+slot 1's value as slot 0's end value, sends slot 0's value to tile t - 1,
+and sets the valid bits, and every such save first copies the entry into
+the edge latch in cycle c + 3.
+
+Tail commands (``tx_tail``) take their symbols from the tail registers of
+``tx_blk`` and ``tx_half``. The pair with ``tx_start`` is the radix-2 step
+K + 2 and every later tail pair is the radix-4 step over K + 1 and K. A
+tail command writes no extrinsic value and drives no Le traffic. Tail pairs
+may be driven without any window command, and then change only the beta
+engine. ``tx_save`` is low in tail commands.
+
+Unusual field values are legal and act as follows. A forward route with
+``ta_half`` high takes Ls of own sub-block s from natural sub-block
+``ta_perm`` entry s, whatever the entries are. A backward route with
+``tx_half`` high takes the Le of own natural sub-block n from the lowest
+sub-block s whose ``tx_perm`` entry equals n, and from n itself if there is
+none. ``ta_apriori`` high reads banks 2 and 3 as they are, and loads do not
+clear them. ``tx_save`` may be set on any step. Every ``ta_first`` starts a
+half-iteration of ``ta_blk`` and ``ta_half``.
+
+The tile handles its own collisions only through the following rules, which
+you must keep:
+
+- A forward command at c' reads the Le written by backward commands at
+  c' - 12 or earlier.
+- A backward command at c' reads the alpha word of a forward pair with
+  cycle A at c' - 8 or earlier.
+- A ``tx_start`` at c' reads a border entry saved at c' - 6 or earlier, and
+  an edge latch copy at c' takes a beta edge saved at c' - 8 or earlier.
+- A ``ta_first`` at c' starts from alpha edges kept or received for a
+  ``ta_first`` at c' - 6 or earlier.
+- Two consecutive half-iterations (by ``ta_first``) differ in block or
+  constituent.
+- No load command is driven while forward or backward commands are in
+  flight.
+
+Link traffic at the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In turbo mode each link output carries the fields of Link traffic in turbo
+mode, the same word on all three links. The table gives the cycles in which
+a field has a meaning, relative to the command in cycle c (cycle A for
+backward commands and edges). In other cycles the Ls, Le and decision
+fields carry no meaning, and the edge bits are zero.
+
+======================== ======================== ==========================
+Field                    Driven                   Sampled from the inputs
+======================== ======================== ==========================
+Ls, forward command c    c + 3                    c + 3
+Le and decision, step 2j c + 10                   c + 10, route of cycle A
+Le and decision, 2j + 1  c + 11                   c + 11, route of cycle B
+Alpha edge, ``ta_first`` c + 8 to c + 10          c + 8 to c + 10 (not tile 0)
+Beta edge, save c        c + 7 to c + 9           c + 7 to c + 9 (not tile 3)
+======================== ======================== ==========================
+
+A receiving tile takes the timing and the entry of a transfer from its own
+copy of the commands, and samples an edge only in the cycles in which it
+sends one itself. For alpha edges this requires that a half-iteration has
+run since the last load. Any value of a link field is legal. An edge field
+is a 6-bit stored value and restores to -128 to 124, which keeps the
+compares exact. A stored value saturates at plus or minus 31 once
+d(s) >>> 2 leaves that range, as ``border_pack`` does in the model, so
+expect saturated border and edge values when a window ends with a large
+spread of beta (a short window that starts from restored values of large
+spread, or a large P).
+
+Reads and banks
+~~~~~~~~~~~~~~~
+
+A read driven in cycle t accesses the banks in cycle t + 2 and is on
+``tb_data`` from cycle t + 5, which holds it until the next read returns.
+One read can be driven every cycle. Kind 0 returns the word of bank
+``tb_rd_addr`` bits 9:8 at address bits 7:0, in any mode. A survivor word
+of column c of stream r is at {r, c bit 0, c bits 8:1}. In turbo mode kind
+0 returns bank 0 and 1 words (the three symbols of slot e at bits
+3eQ + 3Q - 1 to 3eQ) or bank 2 and 3 words ({decision 1, decision 0, Le 1,
+Le 0}, higher bits zero). Kind 1 reads banks 2 and 3 at bits 7:0 of
+``tb_rd_addr`` and returns d(slot 0, j), d(slot 1, j), d(slot 0, j + 1) and
+d(slot 1, j + 1) in bits 0 to 3, other bits zero.
+
+Every bank write before the last half-iteration (``tx_final`` low) carries
+zero decision bits, and the bits above 2E + 1 of banks 2 and 3 are always
+zero. A kind 1 read of an offset pair that was last written before the
+last half-iteration therefore returns zero.
+
+The banks give every other access priority over a read, so a read whose
+access cycle meets another access of the same bank returns undefined data.
+The tile's own accesses are:
+
+============================ ==================== ==========================
+Command in cycle c           Cycle                Banks
+============================ ==================== ==========================
+Viterbi update that writes   c + 5                2 ``vit_stream`` + column
+                                                  bit 0
+Load of slot 0               c + 1                ``ld_off`` bit 0
+Load of slot 1               c + 1 and c + 2      ``ld_off`` bit 0
+Forward, cycle A             c + 1                0, 1, and 2 if La is read
+Forward, cycle B             c + 1                0, 1, and 3 if La is read
+Backward window command, A   c + 12               2
+Backward window command, B   c + 12               3
+============================ ==================== ==========================
+
+A read sees a write made in an earlier cycle. With the parity rules a read
+of stream r's banks driven in a run cycle of parity r never meets a
+survivor write, and it returns a word written by an update in cycle t - 4
+or earlier. A kind 1 read in cycle t returns decisions written by backward
+commands in cycle t - 11 or earlier.
+
+Busy
+~~~~
+
+``tile_busy`` is the registered OR of the valid bits of every pipeline
+stage in flight: the registered command valids, the Viterbi stages up to
+the survivor write, the read stages up to ``tb_data``, the load write, the
+forward stages up to the alpha write, the backward engine stages, the
+extrinsic stages up to the bank write, and the extrinsic unit. It rises in
+cycle c + 2 after a command in cycle c and stays high through the cycle in
+the table, counted with stalls as above. Overlapping commands give the
+union. A command dropped by a low ``ctl_run`` raises it in cycle c + 2
+alone.
+
+================================================ ===================
+Command in cycle c                               Last cycle high
+================================================ ===================
+Viterbi update                                   c + 6
+Read                                             c + 5
+Load of slot 0 or a tail symbol, or another tile c + 2
+Load of slot 1 for this tile                     c + 3
+Forward command (A or B)                         c + 9
+Backward window command (A or B)                 c + 13
+Backward tail command (A or B)                   c + 8
+================================================ ===================
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The functions of the reference model give a tile's values as follows.
+Tile T holds Viterbi states s with s mod 4 = T, and turbo sub-blocks 2T
+(slot 0) and 2T + 1 (slot 1).
+
+========================= ===================================================
+Tile quantity             Model
+========================= ===================================================
+Symbol and branch metric  ``quantize``, ``branch_metric``, ``step_code``
+Viterbi start             ``vit_start`` for the own states, kind 1 or 2
+Viterbi update            ``vit_update`` restricted to the own states, with
+                          the link inputs as the other predecessors
+Survivor word             bits 64T + 63 to 64T of ``vit_columns``
+Ls                        ``saturate`` (E bits) of ``quantize`` plus La
+Alpha and beta            ``trb_forward4``, ``trb_backward4``, and
+                          ``trb_forward2``, ``trb_backward2`` for the odd
+                          step inside a radix-4 step
+Tail value                ``trb_tail_beta`` (tile 3 slot 1)
+APP, Le and decision      ``trb_app``, ``trb_extrinsic``, decision APP < 0
+Stored value              ``border_pack`` and ``border_restore``
+Half-iteration            ``turbo_half`` restricted to sub-blocks 2T and
+                          2T + 1, with start values from the tile's store
+========================= ===================================================
 
 Clocking and reset
 ------------------
@@ -788,6 +1154,13 @@ ends at the spine edge. A tile has eight chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, and the top four more on ``scan_in[35:32]`` and
 ``scan_out[35:32]``. Placement repair builds the buffer tree of
 ``scan_en``.
+
+The top orders its flops by clock branch first. The 2,730 flops behind the
+top's clock gate come first in three bands, then the 598 free-running
+flops in one, and the order is cut into four chains of 832 flops. The two
+branches are matched at SS but part by up to 30 ps at FF, so a hop between
+them needs hold buffers. Only chain 35 crosses, once, from the gated
+branch to the free one.
 
 Clock tree
 ----------
