@@ -281,3 +281,4 @@ FORCE:
 include scripts/verification.mk
 include scripts/targets.mk
 include scripts/power.mk
+include scripts/handoff.mk

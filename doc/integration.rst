@@ -1,67 +1,280 @@
 Integration notes
 =================
 
-This note is for you if you place ``fec_array`` in the device. The device
-carries two arrays, so everything below holds for each copy. The ports and
-their behaviour are given in :doc:`interface`, and the timing budgets and
-floorplan in :doc:`specification`.
+``fec_array`` is a hardened block of 309.87 um by 258.636 um with one clock,
+one supply pair and its own clock tree. The device carries two of them, and
+everything below holds for each copy. You place the array from its abstract,
+time it from its Liberty views and merge its GDS into the device. The ports
+and packets are described in the interface document, and the floorplan,
+clocking and budgets in the specification.
 
 Hand-off views
 --------------
 
-The array is handed over as a hardened block with its GDS, LEF, Liberty view
-for each corner (SS, TT and FF), netlist, SPEF and SDC, and the partition
-``fec_tile`` is handed over the same way with its port budgets. The H-tree is
-a script of the top level, so it is rebuilt with the block. Each Liberty
-view is written from the routed layout in a session of its own corner, from
-constraints that name no driving cell. ``make tile-gds tile-views array-gds
-array-views`` builds them all under ``build/``.
+You build every view with ``make handoff``. The target depends on the
+stages of both levels, so on a clean checkout it first runs synthesis,
+layout, the GDS merge and the views of the tile and then of the top. It
+then copies the views into ``build/handoff/`` and writes
+``build/handoff/MANIFEST.txt``. ``HANDOFF=DIR`` puts the folder elsewhere,
+``TILE`` and ``ARRAY`` name other build folders of the two levels, and
+``SIGNOFF_DIR`` names the folder of the sign-off reports.
 
-Placement and outline
----------------------
+========================================================= =====================================================
+File under ``build/handoff/``                             Contents
+========================================================= =====================================================
+``fec_array/fec_array.gds``                               Layout of the array, the four tiles included
+``fec_array/fec_array.lef``                               Abstract with outline, pins and obstructions
+``fec_array/fec_array_ss.lib``, ``_tt.lib``, ``_ff.lib``  Timing view of each corner
+``fec_array/fec_array.v``                                 Final netlist, the tiles as instances of ``fec_tile``
+``fec_array/fec_array.spef``                              Extracted parasitics of the top, for every corner
+``fec_array/fec_array_func.sdc``, ``_shift.sdc``          Constraints of each mode
+``fec_tile/``                                             The same views of the partition ``fec_tile``
+``fec_tile/fec_tile.budget.sdc``                          Port budgets of the partition in both modes
+``htree/htree.tcl``, ``htree/htree_routing.tcl``          The H-tree script and its wire rules
+``MANIFEST.txt``                                          Every file with its size, SHA-256 and source
+========================================================= =====================================================
 
-The outline is 309.87 um by 258.636 um (80,143 um2), frozen at RTL freeze. Inputs
-(``clk``, ``rst_n``, ``s_axis``, ``test_mode``, ``scan_en`` and
-``scan_in``) enter on the south edge at the middle, and outputs
-(``m_axis``, ``scan_out``) leave on the north edge at the middle, on M5. The
-demapper should sit south of the array and the consumer of decoded bits
+The manifest names the commit that the views come from, marked dirty when
+the working tree differs from it, and the date of the make run and of each
+source file. For each level that has a sign-off report, it gives the
+verdict and says whether the report's inputs (GDS, DEF, netlist, views,
+constraints and RTL) are the files of this build. A verdict whose inputs
+differ belongs to an earlier layout and does not cover these views.
+
+Note the following about the views:
+
+- The kit has one extraction rule file, so each level is extracted once,
+  and its one SPEF serves SS, TT and FF. No corner has parasitics of its
+  own.
+- Each Liberty view is written from the routed level in a session that
+  loads only its corner, from constraints without driving cells.
+- Each mode's SDC is the mode's constraints read on the routed level and
+  written back, with the reference register of the mean clock arrival
+  resolved. It includes the BUFx4 drivers and 5 fF loads.
+- The top's netlist and SPEF stop at the tiles. Read the tile's netlist and
+  SPEF for each of ``u_tile0`` to ``u_tile3`` to time the array flat.
+- The kit's SRAMs (``fakeram_256x64``, ``fakeram7_64x256``) have no layout,
+  so both GDS files hold them as empty cells. Their models are typical only,
+  and every figure that rests on them is an estimate.
+
+Outline and pins
+----------------
+
+The outline is frozen at 309.87 um by 258.636 um (80,143 um2). Every signal
+pin is on M5. ``clk``, ``rst_n``, ``s_axis_*``, ``test_mode``, ``scan_en``
+and ``scan_in`` sit on the south edge at the spine, with ``clk`` in the
+middle. ``m_axis_*`` and ``scan_out`` sit on the north edge at the spine.
+Place the demapper south of each array and the consumer of decoded bits
 north of it.
 
-The array routes signals on M2 to M7 and keeps M8 and M9 for its power grid.
-Keep chip-level routing off M1 to M9 over the array.
+The array routes signals on M2 to M7 and carries its supply mesh on M8 and
+M9. The abstract obstructs M1 to M9 over the whole outline, so route the
+device's wires around the array. Place both arrays unrotated (R0). The
+supply analysis below covers only that orientation.
 
-Clock and reset
----------------
+Clock and H-tree
+----------------
 
-``clk`` is the only clock, 1.111 ns in functional mode and 10 ns in scan
-shift. It enters at the south end of the spine, and the array's own H-tree
-takes it to the four tiles. Port timing counts from the mean clock arrival
-at the array's registers, so you can time the ports against an ideal clock
-at the pin: inputs must arrive within 400 ps and outputs are valid after
-661 ps (1.111 ns less 450 ps), with BUFx4 drivers and 5 fF loads assumed.
+``clk`` is the only clock, with a period of 1111 ps in functional mode
+(``func``) and 10 ns in scan shift (``shift``). It enters at the south end
+of the spine. A trunk on M7 runs up the spine to the channel between the
+tiles, a bar on M6 runs along the channel, and a tap buffer at each end of
+the bar feeds the clock pins of the two tiles above and below it on M7.
+Every buffer of the H-tree is a BUFx12f (SLVT), and the two taps mirror each
+other. The top's own registers hang from two further branches of the trunk,
+delayed until their mean latency matches that of the tiles' registers.
 
-``rst_n`` is synchronized inside the array and may be driven asynchronously.
-It must stay low for at least four clock cycles. In test mode the
-synchronizer is bypassed, so drive ``rst_n`` from the tester then.
+=========================================== ========== =========== ==========
+Clock figure at SS                          Target     Measured    Run
+=========================================== ========== =========== ==========
+Tap spread                                  15 ps      0.6 ps      route-2
+Skew between any two flops, flat            100 ps     47.5 ps     route-2
+Insertion delay to the latest flop, flat    600 ps     425.7 ps    route-2
+Clock latency of the top, sign-off                     385 ps      signoff-1
+=========================================== ========== =========== ==========
 
-Power
+The H-tree is a script that lays the tree out from the tiles' clock pins, so
+it follows the floorplan. The top's clock stage (``make array-clock``)
+sources ``htree.tcl`` and then ``htree_routing.tcl``, which keeps the
+tree's nets on M6 and M7 and the two tap nets at equal length. The script
+stops if the tiles' clock pins are not mirrored about the die's middle.
+
+Port timing
+-----------
+
+Every port budget counts from the clock edge as the array's registers see
+it on average (the mean clock arrival), so the array's insertion delay
+cancels. The Liberty views carry the array's clock path from ``clk`` to its
+registers (``min_clock_tree_path`` and ``max_clock_tree_path``). Balance the
+device tree so that the array's registers and the registers of the demapper
+and the consumer see the same edge, and the budgets below then hold at the
+pins.
+
+================================================= ===== ============================== ==============================
+Ports                                             Dir   ``func`` (1111 ps)             ``shift`` (10 ns)
+================================================= ===== ============================== ==============================
+``s_axis_tdata``, ``s_axis_tvalid``,              in    arrive by 400 ps,              arrive by 4000 ps,
+``s_axis_tlast``, ``m_axis_tready``,                    change from 0 ps               change from 0 ps
+``test_mode``, ``scan_en``, ``scan_in``
+``rst_n``                                         in    asynchronous, see Reset        arrive by 4000 ps,
+                                                                                       change from 0 ps
+``s_axis_tready``, ``m_axis_tdata``,              out   valid by 661 ps,               valid by 6000 ps,
+``m_axis_tvalid``, ``m_axis_tlast``,                    change from 0 ps               change from 0 ps
+``m_axis_tuser``, ``scan_out``
+================================================= ===== ============================== ==============================
+
+For an input, "arrive by" is the latest arrival after the clock edge that
+the array accepts, and "change from" is the earliest time after the edge at
+which the input may change without breaking hold. For an output, "valid by"
+is the latest time after the edge at which the output is stable, and
+"change from" is the earliest time after the edge at which it can change.
+The constraints give these as an input delay of 400 ps and an output delay
+of 450 ps in ``func`` mode (1111 - 450 = 661 ps), 4000 ps both ways in
+``shift`` mode, and minimum delays of 0. The array's own timing charges
+33 ps of setup uncertainty and 8 ps of hold uncertainty against them, with a
+BUFx4 (``BUFx4_ASAP7_75t_R``) driving each input and 5 fF on each output.
+
+``test_mode`` and ``scan_en`` select the mode, so hold them static in each
+mode. In the top's last whole sign-off (run ``signoff-1``) setup met with
++89.0 ps at SS and hold with +22.1 ps at FF in both modes, and the registers
+on port paths lay within 16.8 ps of the mean arrival.
+
+Reset
 -----
 
-The array has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. Its grid is designed to be fed at flip-chip bumps on a 50 um grid,
-VDD and VSS alternating, in either of the two alignments given in the
-specification's Power grid section. Tell the block owner if the bump map of
-either array placement differs, because the static drop limit of 2% at the
-top level rests on it. With the testbench's workload (139.3 mW at the typical
-corner) the top level drops 1.04% and 1.05% in the two alignments (run
-``signoff-1``). The SRAM power in the drop budget is an estimate of 2.5 mW
-per ``fakeram_256x64`` and 3 mW per ``fakeram7_64x256``.
+``rst_n`` is active low and may be driven asynchronously, because a
+two-flop synchronizer samples it in ``func`` mode. Its path to the
+synchronizer is bounded to one period in place of a budget, and no hold is
+checked on it. Keep it low for at least four clock cycles. The ports close
+on the second rising edge that sees ``rst_n`` low, and ``s_axis_tready``
+rises after the 16th rising edge that sees it high again (interface
+document, section Reset). In ``test_mode`` the synchronizer is bypassed and
+``rst_n`` acts directly, so drive it from the tester then, with the
+``shift`` budgets above.
 
-Test
+Scan
 ----
 
-The array has 36 scan chains. Chains 0 to 31 run through the tiles (eight
-per tile) and chains 32 to 35 through the top's own registers; each chain's
-input and output share the index of ``scan_in`` and ``scan_out``. Hold
-``test_mode`` high for scan, and ``scan_en`` high while shifting at up to
-100 MHz. The two flops of the reset synchronizer are not on a chain.
+The array has 36 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and the lengths below are those of run ``signoff-1``.
+
+============ ================== ====================================
+Chains       Registers of       Length
+============ ================== ====================================
+0 to 7       ``u_tile0``        four chains of 920, four of 921 flops
+8 to 15      ``u_tile1``        four chains of 920, four of 921 flops
+16 to 23     ``u_tile2``        four chains of 920, four of 921 flops
+24 to 31     ``u_tile3``        four chains of 920, four of 921 flops
+32 to 35     the top            832 flops each
+============ ================== ====================================
+
+Every stage of a chain inverts, since the scan flops have only QN, so a
+chain of odd length returns its data inverted. ``make scan-shift`` prints the length and
+polarity of every chain. Hold ``test_mode`` high for the whole test, which
+turns every clock gate on and bypasses the reset synchronizer, and hold
+``scan_en`` high while you shift at up to 100 MHz. The two flops of the
+reset synchronizer are on no chain. The shift was simulated through every
+chain of the final netlists (run ``scan-1``). Capture with ``scan_en`` low
+was not simulated.
+
+Power and bumps
+---------------
+
+The array has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. Its supply pins are the straps of the M8 and M9 mesh, 2 um wide,
+with each net every 5 um. The array is fed only at the device's bumps, never
+at every strap.
+
+Until you confirm the bump map, the mesh assumes flip-chip bumps on a 50 um
+square grid, ``VDD`` and ``VSS`` alternating in a checkerboard, each bump
+over a 16 um square of M9. The two arrays of the device fall at different
+points of that grid, so the mesh is sized for two alignments, with bump
+centres at (25 + 50 i, 25 + 50 j) um or at (50 i, 50 j) um from the
+array's lower-left corner. Place each array so that its corner falls on one
+of these two alignments, and tell the block owner if the bump map differs,
+because the static drop below rests on it.
+
+The static IR drop of 3% per rail is shared between the levels, 1% inside a
+tile and 2% at the top, because the drops of the two levels add. Added
+together, the tile and the top drop at most 1.26%.
+
+========================================= ========== ========== ============
+Static IR drop                            Share      Measured   Run
+========================================= ========== ========== ============
+Tile                                      1%         0.21%      signoff-1
+Top, first bump at (25, 25) um            2%         1.04%      signoff-1
+Top, first bump at (0, 0) um              2%         1.05%      signoff-1
+========================================= ========== ========== ============
+
+The drops were computed with the testbench's workload, 139.3 mW for each
+array at the typical corner (run ``signoff-1``). The SRAM power in them is
+an estimate of 2.5 mW for each ``fakeram_256x64`` and 3 mW for each
+``fakeram7_64x256``. At idle the standard cells draw 10.84% of their full
+load (run ``signoff-1``).
+
+Partition fec_tile
+------------------
+
+The partition ``fec_tile`` is hardened once and placed four times. You can
+reuse it from its own views in ``build/handoff/fec_tile/``: GDS, abstract,
+Liberty at SS, TT and FF, final netlist, SPEF, the constraints of each mode
+and the budget SDC. It is 148.932 um by 113.94 um and is drawn as the SE
+copy (R0), with the spine on its west edge and its vertical neighbour on its
+north edge. Its pins are on M4 along the west edge and on M3 along the north
+edge, with ``clk`` in the middle of the north edge, where an H-tree tap
+lands. It routes M1 to M5, and its supply pins are its M5 straps. The array
+places it as ``u_tile0`` MY, ``u_tile1`` R0, ``u_tile2`` R180 and
+``u_tile3`` MX.
+
+======================= ================================================ ==== ========================== ==========================
+Port group              Ports                                            Dir  ``func`` (1111 ps)         ``shift`` (10 ns)
+======================= ================================================ ==== ========================== ==========================
+Link inputs             ``link_h_in``, ``link_v_in``, ``link_d_in``      in   arrive by 388, from 0 ps   arrive by 4000, from 0 ps
+Command inputs          ``cfg_*``, ``ctl_*``, ``vit_*``, ``sym_data``,   in   arrive by 828, from 0 ps   arrive by 4000, from 0 ps
+                        ``ld_*``, ``ta_*``, ``tx_*``, ``tb_rd_*``
+Control inputs          ``rst_n``, ``tile_index``, ``test_mode``,        in   arrive by 828, from 0 ps   arrive by 4000, from 0 ps
+                        ``scan_en``, ``scan_in``
+Link outputs            ``link_h_out``, ``link_v_out``, ``link_d_out``   out  valid by 213, from 0 ps    valid by 6000, from 0 ps
+Registered outputs      ``tb_data``, ``tile_busy``, ``scan_out``         out  valid by 283, from 0 ps    valid by 6000, from 0 ps
+======================= ================================================ ==== ========================== ==========================
+
+The budgets are derived in the specification, section Partition port
+budgets, and the budget SDC states them as input and output delays (388,
+828, 898 and 828 ps in ``func`` mode, 4000 ps in ``shift`` mode, minimum 0).
+Set ``budget_mode`` to ``func`` or ``shift`` before you read it. The
+budgets assume:
+
+- every figure counts from the mean clock arrival at the tile's registers,
+  with 255 ps of clock latency at SS (run ``signoff-1``), and the tile keeps
+  its link registers within 20 ps of that mean
+- a BUFx4 (``BUFx4_ASAP7_75t_R``) drives every input and 5 fF loads every
+  output
+- every tile's ``clk`` pin sees its H-tree tap within the tap spread of
+  15 ps of the others, and the parent clocks its own registers at the tap
+  latency plus the tile's mean latency (the tap latency on extracted wires
+  is the figure from run signoff-2)
+- the parent's spine wire takes at most 100 ps of a link path and the
+  H-tree's branches at most 50 ps of clock allowance, as the specification
+  shares the period out
+
+A parent that breaks one of these must time the links flat, as ``make
+flat-timing`` does for this array.
+
+Open items
+----------
+
+- Neither level is signed off. The last whole runs were SIGNOFF OPEN, the
+  tile on its mutants check (24 of 30 caught against 85%) and the top on its
+  levels check, which waits for the tile (run ``signoff-1``). The verdict on
+  the views handed over is (figure from run signoff-2). The manifest shows
+  whether each level's sign-off report covers the files of the build.
+- The bump map of both array placements is an assumption until chip
+  integration confirms it.
+- The SRAMs have no layout and typical-only models, and their power is an
+  estimate.
+- One extraction serves every corner, so the SPEF carries no corner
+  variation of the wires.
+- Orientations other than R0 and bump alignments other than the two above
+  were not analysed.
+- Setup and hold are signed off at SS and FF. The TT corner serves the
+  power and drop figures.

@@ -1067,18 +1067,38 @@ The tile's constraints turn the shares into port delays. An output delay of
 input delay of 1111 - 33 - 690 = 388 ps leaves the receiving tile 690 ps from
 its pin. Every other tile port is registered inside the tile, which keeps
 250 ps between the pin and the register, so those ports get
-1111 - 33 - 250 = 828 ps. Every minimum delay is 0. In shift mode every port
-gets 4000 ps, as at the top.
+1111 - 33 - 250 = 828 ps. Every minimum delay is 0, so an input may change
+at the clock edge and an output must not change before it. The 8 ps of hold
+uncertainty is charged inside the tile.
 
-============================================================ =========== ============
-Tile ports (func mode)                                       Input delay Output delay
-============================================================ =========== ============
-``link_h_in``, ``link_v_in``, ``link_d_in``                  388 ps
-``link_h_out``, ``link_v_out``, ``link_d_out``                           898 ps
-Every other port                                             828 ps      828 ps
-============================================================ =========== ============
+In shift mode the clock period is 10 ns, and every port gets 4000 ps on each
+side, as at the top. The tile's scan inputs come straight from the array's
+``scan_in`` pins, so the tester's 4000 ps reach the tile's pins with only the
+top's port buffer and wire added, and the tile keeps 10000 - 33 - 4000 =
+5967 ps for these and its first flop. ``test_mode`` and ``scan_en`` are held
+by case analysis in both modes, so their budgets time nothing.
 
-The tile's sign-off configuration states the same budgets.
+=================== ================================================ ==== ============== ==============
+Port group          Ports                                            Dir  func, max/min  shift, max/min
+=================== ================================================ ==== ============== ==============
+Link inputs         ``link_h_in``, ``link_v_in``, ``link_d_in``      in   388 / 0 ps     4000 / 0 ps
+Command inputs      ``cfg_*``, ``ctl_*``, ``vit_*``, ``sym_data``,   in   828 / 0 ps     4000 / 0 ps
+                    ``ld_*``, ``ta_*``, ``tx_*``, ``tb_rd_*``
+Control inputs      ``rst_n``, ``tile_index``, ``test_mode``,        in   828 / 0 ps     4000 / 0 ps
+                    ``scan_en``, ``scan_in``
+Link outputs        ``link_h_out``, ``link_v_out``, ``link_d_out``   out  898 / 0 ps     4000 / 0 ps
+Registered outputs  ``tb_data``, ``tile_busy``, ``scan_out``         out  828 / 0 ps     4000 / 0 ps
+=================== ================================================ ==== ============== ==============
+
+Seen from the array, a tile input must arrive no later than its input delay
+after the clock edge, and a tile output is valid no later than the period
+less its output delay: 213 ps after the edge for the link outputs and 283 ps
+for the registered outputs in func mode, and 6000 ps in shift mode. The edge
+is the mean clock arrival at the tile's registers. The budgets assume a
+BUFx4 driver (``BUFx4_ASAP7_75t_R``) on every input and 5 fF on every
+output. ``constraints/fec_tile.budget.sdc`` states the same budgets port
+group by port group for a parent that reuses the tile, and the tile's
+sign-off configuration states them too.
 
 Floorplan
 ---------
