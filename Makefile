@@ -240,6 +240,17 @@ $(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb $(call sources,array_
 	  || (grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(ARRAY)/logs/check_floorplan.log | tee $@
 
+# H-tree alone, rebuilt on a placed database, routed and measured. It runs
+# on every call, since HTREE_DATABASE can name any copy of the top.
+HTREE_DATABASE ?= $(ARRAY)/3_place.odb
+.PHONY: array-htree
+.PRECIOUS: $(ARRAY)/reports/htree.rpt
+array-htree: $(ARRAY)/reports/htree.rpt
+$(ARRAY)/reports/htree.rpt: $(HTREE_DATABASE) $(TILE)/views/fec_tile_ff.lib $(TILE)/views/fec_tile.lef FORCE
+	HTREE_DATABASE=$(HTREE_DATABASE) $(call layout,flow/fec_array/htree_rebuild.tcl,$(ARRAY)/logs/htree.log) \
+	  || { grep -E "^(PASS|FAIL|htree|Error)" $(ARRAY)/logs/htree.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $@
+
 doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 	LEVEL=fec_array DEF_FILE=$(ARRAY)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" \
 	openroad -no_splash -exit scripts/layout_image.tcl > $(ARRAY)/logs/image.log 2>&1

@@ -1213,18 +1213,67 @@ Buffer             Place                                 Drives
 ``htree_gates``    spine, above the centre               the top's clock gate and the tree behind it
 ================== ===================================== =================================================
 
-Every buffer of the H-tree is a BUFx12f (SLVT), the two taps mirror each
-other within one site, and the nets of the trunk, bar and taps are routed on
-M6 and M7 with the two tap nets held to equal length. The script checks that
-the tiles' clock pins are mirrored about the die's middle and stops if not.
+The script needs the following from the floorplan:
+
+- the four tiles, placed, all of one master, and each in R0, MY, MX or
+  R180, the mirror of its neighbour across the spine and across the channel
+  (``u_tile1`` is ``u_tile0`` flipped about the spine, ``u_tile2`` is
+  ``u_tile0`` flipped about the channel)
+- the tiles' ``clk`` pins at mirrored places, so that the west and east
+  pins share their x and the south and north pins their y, with the middle
+  between them within one site of the die's middle
+- a free row at every buffer's place, with no tile, other macro, fixed or
+  firm cell or hard blockage there
+
+Each buffer is centred on its point and snapped down to a site in the row
+that holds the point. The taps therefore mirror each other within two sites
+(0.072 um on this floorplan), and the buffers on the spine sit within one
+site of its middle. Every buffer of the H-tree is a BUFx12f (SLVT), the same
+cell as the root of the top's own tree. The nets of the trunk, the bar and
+the taps are routed on M6 and M7, above the tiles' own layers, with the two
+tap nets held to equal length. ``htree_own`` and ``htree_gates`` stand
+2.16 um (eight rows) below and above the centre buffer.
+
 The top's own registers hang from two branches of the trunk, ``htree_own``
 for those on the free clock and ``htree_gates`` for the clock gate and the
 registers behind it, since the tree builder does not balance a gated branch
-against a free one. After their trees are built, BUFx4 delay buffers go in
-ahead of each branch buffer one at a time until the mean latency of that
-branch's registers matches the arrival at a tile's pin plus the tile's own
-mean register latency (written by the tile's final stage), to within half a
-buffer's delay.
+against a free one. After their trees are built, the clock stage puts BUFx4
+delay buffers in ahead of each branch buffer, one at a time and each 1.08 um
+further from the spine in the branch buffer's row, until the mean latency of
+that branch's registers matches the arrival at ``u_tile0``'s pin plus the
+tile's own mean register latency (written by the tile's final stage). A
+buffer that overshoots by more than half its delay is taken out again, and
+no branch gets more than 24.
+
+The script refuses a floorplan that it cannot make symmetric. It stops with
+an error that names the cause: a missing or unplaced tile, tiles of
+different masters, a tile turned by a quarter or not the mirror of its
+neighbour, a clock pin away from the mirror of the others, pins whose middle
+is off the die's middle, and a buffer place without a row or with a cell,
+macro or blockage in it.
+
+You can rebuild the tree alone with ``make array-htree``. It takes the
+placed top, or the database that ``HTREE_DATABASE`` names, and first takes
+out any tree that is there, delay buffers included. It then lays the tree
+with ``htree.tcl`` and its wire rules, legalizes the cells under the new
+buffers, routes the five nets from the ``clk`` port to the tiles' pins
+globally and in detail while every other net stays unrouted, and extracts
+them. The own branches get no tree and no delay buffers. The level's
+``reports/htree.rpt`` lists the tap arrivals at SS and FF, the spread and
+the insertion delay to the taps, and PASS or FAIL lines for the tap spread
+at SS, the router's violations on the tree's nets, the extracted wires of
+each net, the buffers and the wires. Buffers pass at the mirror limits
+above and with one master. Wires pass when the two tap nets, the two halves
+of the bar and the two legs of each tap differ by at most 1 um. The report
+also names ``reports/htree_tree.txt``, which lists the buffers and the
+nets' pins as laid. The target exits with an error when any line fails or
+the floorplan is refused.
+
+On this floorplan the rebuilt tree reaches the taps at 105.6 ps with a
+spread of 0.3 ps at SS (run ``htree-1``). Note that these figures lack the
+coupling to the signal wires beside the trunk and the bar, which the full
+route adds. Measured the same way in that run, the routed top gives
+115.7 ps and 0.6 ps before run ``hold-1`` and 118.9 ps and 1.9 ps after it.
 
 The targets are a tap spread of 15 ps, 100 ps of skew between any two flops
 of the flat design, and 600 ps of insertion delay, all at SS.

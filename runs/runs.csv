@@ -14,3 +14,4 @@ route-1,2026-12-21,fec_array,final,13.2,0,8.8,,0,71564,17676
 route-2,2026-12-21,fec_tile,final,20.6,0,2.1,,0,11086,46885
 route-2,2026-12-21,fec_array,final,24.3,0,7.9,,0,70841,21216
 hold-1,2026-12-21,fec_array,final,28.5,0,7.9,,,70651,18947
+htree-1,2026-12-21,fec_array,clock tree,,,,,,,

@@ -10,28 +10,71 @@ set db [ord::get_db]
 set buffer_master [$db findMaster $htree_buffer]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
+# Find the tiles, placed and of one master
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set tile_insts {}
+foreach name $tiles {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "htree: no tile $name in the floorplan"
+    }
+    if {![$inst isPlaced]} {
+        error "htree: tile $name is not placed"
+    }
+    dict set tile_insts $name $inst
+}
+set tile_master [[dict get $tile_insts u_tile0] getMaster]
+foreach name $tiles {
+    set master [[dict get $tile_insts $name] getMaster]
+    if {$master ne $tile_master} {
+        error "htree: $name is a [$master getName] and u_tile0 a [$tile_master getName], so the tiles cannot mirror each other"
+    }
+}
+
+# Check that the orientations mirror each other in pairs: u_tile1 is
+# u_tile0 flipped about the spine, and the north tiles are the south ones
+# flipped about the channel. Tiles turned by a quarter are refused.
+set flip_about_spine {R0 MY MY R0 MX R180 R180 MX}
+set flip_about_channel {R0 MX MX R0 MY R180 R180 MY}
+set orients {}
+foreach name $tiles {
+    set orient [[dict get $tile_insts $name] getOrient]
+    if {![dict exists $flip_about_spine $orient]} {
+        error "htree: $name stands in $orient, and only R0, MY, MX and R180 can mirror"
+    }
+    dict set orients $name $orient
+}
+foreach {name partner flips axis} {
+    u_tile1 u_tile0 flip_about_spine spine
+    u_tile3 u_tile2 flip_about_spine spine
+    u_tile2 u_tile0 flip_about_channel channel
+    u_tile3 u_tile1 flip_about_channel channel
+} {
+    set expected [dict get [set $flips] [dict get $orients $partner]]
+    if {[dict get $orients $name] ne $expected} {
+        error "htree: $name stands in [dict get $orients $name], not in $expected, the mirror of $partner ([dict get $orients $partner]) about the $axis"
+    }
+}
+
 # Find the tiles' clock pins
 proc clock_pin_center {inst} {
     set box [[$inst findITerm clk] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set taps {}
-foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "htree: no tile $name"
-    }
-    dict set taps $name [clock_pin_center $inst]
+foreach name $tiles {
+    dict set taps $name [clock_pin_center [dict get $tile_insts $name]]
 }
 
 # The floorplan must be symmetric: west and east pins share their x, south
 # and north pins their y, and the pairs lie within a site of the die's middle.
-# The taps' buffers then mirror each other to within a site.
+# The taps' buffers then mirror each other to within two sites.
 lassign [dict get $taps u_tile0] west_x south_y
 lassign [dict get $taps u_tile3] east_x north_y
 foreach {name x y} [list u_tile1 $east_x $south_y u_tile2 $west_x $north_y] {
     if {[dict get $taps $name] ne [list $x $y]} {
-        error "htree: $name clock pin at [dict get $taps $name], not at $x $y"
+        lassign [dict get $taps $name] pin_x pin_y
+        error "htree: $name clock pin at [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] um, not at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um, the mirror of the other tiles' pins about the spine and the channel"
     }
 }
 set die [$block getDieArea]
@@ -60,15 +103,38 @@ proc place_centred {inst x y} {
     error "htree: no row for [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
-# Make a buffer of the tree and its output net, named after it with _clk
+# Collect what a buffer of the tree may not overlap: the tiles and other
+# macros, cells that placement may not move, and hard blockages
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED LOCKED FIRM COVER}} {
+        lappend fixed_boxes [list [$inst getName] [$inst getBBox]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend fixed_boxes [list "a placement blockage" [$blockage getBBox]]
+    }
+}
+
+# Make a buffer of the tree and its output net, named after it with _clk,
+# and stop if its place is taken
 proc tree_buffer {name input x y} {
-    global block buffer_master
+    global block buffer_master fixed_boxes
     set inst [odb::dbInst_create $block $buffer_master $name]
     [$inst findITerm A] connect $input
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     place_centred $inst $x $y
+    set box [$inst getBBox]
+    foreach taken $fixed_boxes {
+        lassign $taken owner other
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            error "htree: no free row for $name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um, $owner is there"
+        }
+    }
+    lappend fixed_boxes [list $name $box]
     return $net
 }
 
