@@ -11,6 +11,9 @@ PIN := taskset -c $(CORES)
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = $(PIN) gatesyn $(SYNTH_SCRIPT) > $(1) 2>&1
 
+# Cell count that synthesis logs: $(call synth_cell_count,LOG)
+synth_cell_count = grep -o 'FLOW-040\] [0-9]* cells' $(1)
+
 # Reference netlist for equivalence: $(call reference,TOP,OUT,LOG,FILES,REMOVED_PORTS)
 reference = $(PIN) gatesyn ref --top $(1) -o $(2) --findings $(2).found \
 	$(foreach port,$(5),--remove-port $(port)) $(foreach lib,$(LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
