@@ -117,7 +117,7 @@ tile-counts:
 	  SYNTH_REPORTS=$(TILE)/counts/pm_w_$$width SYNTH_THREADS=$(THREADS) SYNTH_RESET=rst_n \
 	  SYNTH_PARAMETERS="PM_W=$$width" \
 	  $(call synthesize,$(TILE)/counts/pm_w_$$width/synth.log) || exit 1; \
-	  echo "PM_W $$width: $$(grep -o 'FLOW-040\] [0-9]* cells' $(TILE)/counts/pm_w_$$width/synth.log)"; \
+	  echo "PM_W $$width: $$($(call synth_cell_count,$(TILE)/counts/pm_w_$$width/synth.log))"; \
 	done
 
 # Cell counts of the top's own logic, the tiles left as boxes
@@ -129,8 +129,56 @@ array-counts:
 	  SYNTH_REPORTS=$(ARRAY)/counts/pm_w_$$width SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES=fec_tile \
 	  SYNTH_PARAMETERS="PM_W=$$width" \
 	  $(call synthesize,$(ARRAY)/counts/pm_w_$$width/synth.log) || exit 1; \
-	  echo "PM_W $$width: $$(grep -o 'FLOW-040\] [0-9]* cells' $(ARRAY)/counts/pm_w_$$width/synth.log)"; \
+	  echo "PM_W $$width: $$($(call synth_cell_count,$(ARRAY)/counts/pm_w_$$width/synth.log))"; \
 	done
+
+# Units of each level as MODULE:PARAMETERS:INSTANCES, with the SRAM wrappers
+# and clock gates inside the units that hold them
+TILE_UNITS := fec_pe:PM_W=$(PM_W),LINK_COPY=0:4 fec_pe:PM_W=$(PM_W),LINK_COPY=1:12 \
+	fec_shuffle:PM_W=$(PM_W):1 fec_bmu:PM_W=$(PM_W):1 fec_decision::1 \
+	fec_tile_banks:PM_W=$(PM_W):1 fec_tile_alpha:PM_W=$(PM_W):1 fec_border_store:PM_W=$(PM_W):1 \
+	fec_extrinsic:PM_W=$(PM_W):1 fec_tile_ctrl:PM_W=$(PM_W):1 fec_tile_turbo_seq::1
+ARRAY_UNITS := fec_reset_ctrl::1 fec_parser::1 fec_clock_gate::1 fec_viterbi_sched::1 \
+	fec_traceback::1 fec_output::1 fec_turbo_ctrl:PM_W=$(PM_W):1 fec_idle_ctrl::1
+UNIT_COUNTS ?= build/unit_counts
+
+# Cell counts of every unit synthesized alone, beside both levels synthesized
+# flat with the same script, the top with its tiles as boxes
+.PHONY: unit-counts
+unit-counts:
+	@mkdir -p $(UNIT_COUNTS)/fec_tile/flat $(UNIT_COUNTS)/fec_array/flat
+
+	@echo "unit-counts: fec_tile flat"
+	@SYNTH_TOP=fec_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/fec_tile.func.sdc \
+	SYNTH_LIBS="$(LIB_FILES) $(SRAM_LIBS)" SYNTH_NETLIST=$(UNIT_COUNTS)/fec_tile/flat/fec_tile.v \
+	SYNTH_REPORTS=$(UNIT_COUNTS)/fec_tile/flat SYNTH_THREADS=$(THREADS) SYNTH_RESET=rst_n \
+	SYNTH_PARAMETERS="PM_W=$(PM_W)" \
+	$(call synthesize,$(UNIT_COUNTS)/fec_tile/flat/synth.log) \
+	  || { tail -n 5 $(UNIT_COUNTS)/fec_tile/flat/synth.log; exit 1; }
+
+	@echo "unit-counts: fec_array flat"
+	@SYNTH_TOP=fec_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_SDC=constraints/fec_array.func.sdc \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_NETLIST=$(UNIT_COUNTS)/fec_array/flat/fec_array.v \
+	SYNTH_REPORTS=$(UNIT_COUNTS)/fec_array/flat SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES=fec_tile \
+	SYNTH_PARAMETERS="PM_W=$(PM_W)" \
+	$(call synthesize,$(UNIT_COUNTS)/fec_array/flat/synth.log) \
+	  || { tail -n 5 $(UNIT_COUNTS)/fec_array/flat/synth.log; exit 1; }
+
+	@for entry in $(addprefix fec_tile:,$(TILE_UNITS)) $(addprefix fec_array:,$(ARRAY_UNITS)); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; module=$${rest%%:*}; rest=$${rest#*:}; parameters=$${rest%:*}; \
+	  unit=$$module$$(echo "$$parameters" | tr , '\n' | grep -v -e '^PM_W=' -e '^$$' | tr 'A-Z=' 'a-z_' | sed 's/^/_/' | tr -d '\n'); \
+	  folder=$(UNIT_COUNTS)/$$level/$$unit; \
+	  echo "unit-counts: $$level $$unit"; \
+	  mkdir -p $$folder; \
+	  SYNTH_TOP=$$module SYNTH_FILES="$(ARRAY_RTL)" SYNTH_SDC=constraints/fec_unit.sdc \
+	  SYNTH_LIBS="$(LIB_FILES) $(SRAM_LIBS)" SYNTH_NETLIST=$$folder/$$module.v \
+	  SYNTH_REPORTS=$$folder SYNTH_THREADS=$(THREADS) \
+	  SYNTH_PARAMETERS="$$(echo $$parameters | tr , ' ')" \
+	  $(call synthesize,$$folder/synth.log) || { tail -n 5 $$folder/synth.log; exit 1; }; \
+	done
+
+	@$(PYTHON) scripts/unit_counts.py --folder $(UNIT_COUNTS) --boxes fakeram_256x64 fakeram7_64x256 fec_tile \
+	  --report $(UNIT_COUNTS)/units.rpt $(addprefix fec_tile:,$(TILE_UNITS)) $(addprefix fec_array:,$(ARRAY_UNITS))
 
 # Tile layout stages
 $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(call sources,tile_floorplan,flow/fec_tile/setup.tcl flow/fec_tile/floorplan.tcl flow/fec_tile/power_grid.tcl $(SCAN_SCRIPT) $(TILE_SDC))

@@ -1100,6 +1100,54 @@ output. ``constraints/fec_tile.budget.sdc`` states the same budgets port
 group by port group for a parent that reuses the tile, and the tile's
 sign-off configuration states them too.
 
+Size
+----
+
+The planned size is the size measured at synthesis with P = 10 (run
+``counts-2``). A tile has 41,209 cells and five SRAMs, with 7,364
+registers. The top's own logic has 15,236 cells and 3,330 registers, with
+the tiles read as their timing views. The whole array is then 180,072 cells
+and 20 SRAMs. The requirements gave about 27,000 cells a tile, 13,000 at
+the top and 121,000 in all, but these were estimates. At the narrowest
+accepted width the array is 1.5 times the estimate, the tile 1.53 times and
+the top's own logic 1.17 times.
+
+The table shows where the cells go. Each unit was synthesized alone with its
+submodules, SRAM wrappers and clock gates, at the level's clock and with the
+whole cycle on every port.
+
+============================ ========= ========= ==========
+Unit                         Instances Cells     Registers
+============================ ========= ========= ==========
+Border and edge store        1         12,744    3,304
+Processing elements          16        7,492     728
+APP and extrinsic values     1         7,388     835
+Branch metrics               1         5,250     448
+Banks and read port          1         2,839     651
+Forward-metric store         1         1,922     511
+Shuffle-exchange network     1         1,611     120
+Turbo sequencer              1         1,431     471
+Tile control                 1         904       254
+Survivor words               1         357       64
+Tile, units added up                   41,938    7,386
+Tile, flat                             41,209    7,364
+Traceback                    1         5,802     1,331
+Turbo controller             1         3,801     890
+Viterbi scheduler            1         2,490     509
+Parser                       1         1,998     362
+Output                       1         803       213
+Reset, idle control, gate    1 each    83        22
+Top, units added up                    14,977    3,327
+Top, flat                              15,236    3,330
+============================ ========= ========= ==========
+
+The flat tile is 1.7% smaller than its units added up, because constants and
+bits that no unit reads are removed across the unit edges. The flat top is
+1.7% larger, because ``fec_array`` has glue logic and registers of its own
+and its buses drive four tiles. You can repeat the table with ``make
+unit-counts``, which writes it to ``units.rpt`` in the folder named by
+``UNIT_COUNTS``.
+
 Floorplan
 ---------
 
