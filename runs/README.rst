@@ -37,4 +37,7 @@ Record                  Run
 ``power-2.rst``         Idle power with the top's clock gate
 ``signoff-1.rst``       Whole sign-off runs of both levels
 ``mutants-2.rst``       Survivors of the tile's mutant draw
+``hold-1.rst``          The top's hold cells by cause, the shift repair's margin and the chain order
+``htree-1.rst``         The H-tree rebuilt alone, and refused on broken floorplans
+``counts-2.rst``        Cells of each unit synthesized alone, against both flat levels
 ======================= ================================================================
