@@ -625,9 +625,14 @@ A run cycle is a cycle in which ``ctl_run`` is high. The tile registers
 that follows a run cycle, so a low cycle of ``ctl_run`` stalls the whole
 tile one cycle later, SRAMs included, and nothing is lost. In this section
 an event "n cycles after a command in cycle c" takes place in cycle c + n
-when ``ctl_run`` stays high. With stalls, it takes place in the first cycle
-X such that ``ctl_run`` is high in n of the cycles c to X - 1. Note that
-``tile_busy`` is registered on every cycle and is not stalled.
+when ``ctl_run`` stays high. With stalls, a sample or SRAM access takes
+place in the first cycle X such that ``ctl_run`` is high in n of the
+cycles c to X - 1. An output changes in the cycle after the register behind
+it is written, so an output due in cycle c + n without stalls changes in
+cycle X + 1, with X found as above for n - 1. ``tile_busy`` passes through
+one more register, which is not stalled, so a fall due in cycle c + n comes
+in cycle X + 2, with X found for n - 2. A stall in the cycle just before an
+output change therefore does not delay it.
 
 The tile has no cycle counter. Parity is defined by the commands: choose
 one parity of run cycles as even. Every cycle-A forward or backward command
@@ -638,10 +643,14 @@ Reset
 ~~~~~
 
 The tile samples ``rst_n`` on the free clock and is in reset in every cycle
-that follows a cycle with ``rst_n`` low. Commands driven in the first cycle
-with ``rst_n`` high are dropped. The first command may be driven in the
-second cycle with ``rst_n`` high. Hold the configuration from the first
-cycle with ``rst_n`` high, or change it later under the rule below.
+that follows a cycle with ``rst_n`` low. The first cycle in reset still
+does the work of a run cycle if ``ctl_run`` is high in the cycle before it.
+A command driven in the first cycle with ``rst_n`` low is then taken, and
+every SRAM access due in the next cycle takes place, while later accesses
+are dropped. Commands driven in the first cycle with ``rst_n`` high are
+dropped. The first command may be driven in the second cycle with ``rst_n``
+high. Hold the configuration from the first cycle with ``rst_n`` high, or
+change it later under the rule below.
 ``tile_busy`` is low from the second cycle in reset on.
 
 Reset clears the pipelines and every command in flight, the survivor pair
@@ -668,8 +677,14 @@ reads.
 
 The tile stops its clock while it has registered ``ctl_idle`` high and has
 no work, and every output then holds. A command is taken only if
-``ctl_idle`` is low in the cycle before it. Raise ``ctl_idle`` only in a
-cycle in which ``tile_busy`` is low. The last cycle of an alpha edge
+``ctl_idle`` is low in the cycle before it. A turbo command after a change
+of ``cfg_mode`` made while the clock was stopped needs ``ctl_idle`` low in
+the two cycles before it, because the tile registers the new mode in the
+first cycle after it wakes. Raise ``ctl_idle`` only in a cycle in which
+``tile_busy`` is low and no command is driven in that cycle or the one
+before. If it rises with a command in flight, the clock stops once the
+pipelines have drained and ``tile_busy`` stays high until ``ctl_idle``
+falls. The last cycle of an alpha edge
 transfer can follow the fall of ``tile_busy`` by one cycle, and this rule
 covers it.
 
@@ -706,7 +721,9 @@ in cycle c + 5. Candidate x of state s = T + 4u + 16k comes from the tile
 itself when x = T, and otherwise from link x ^ T, bits uP + P - 1 to uP.
 The tile drives PE(T ^ l, k) on bits kP + P - 1 to kP of link l in every
 cycle, so its link outputs carry the metrics of an update in cycle c + 5.
-In cycle c + 3 of a kind 1 or kind 2 update they carry the start metrics,
+If a kind 1 or kind 2 update of the same parity follows in cycle c + 2,
+its start metrics take their place in cycle c + 5. In cycle c + 3 of a
+kind 1 or kind 2 update they carry the start metrics,
 0 for state 0 and -F for every other state. In a testbench, drive the link
 inputs of cycle c + 3 with the metrics that the three other tiles hold for
 the stream at that cycle (their start metrics for kinds 1 and 2).
@@ -768,21 +785,34 @@ Turbo commands
 
 Forward and backward commands come in pairs: cycle A (``ta_odd`` or
 ``tx_odd`` low) in an even run cycle and cycle B in the next run cycle.
-A cycle-A or cycle-B command without its partner is never driven. The
-fields that belong to the whole radix-4 step (``ta_first``, ``ta_addr``,
-``tx_addr``, ``tx_start``, ``tx_init``, ``tx_border``, ``tx_save``,
-``tx_save_idx``) are taken from cycle A. The fields of one trellis step
+A forward command without its partner is never driven. A backward command
+without its partner (cycle A in an even run cycle, or cycle B in an odd
+one) is legal outside a window, with ``tx_start`` and ``tx_save`` low in
+its own run cycle and in the one before. It writes its word of bank 2 or 3
+in cycle c + 12 from the Le and decision fields that its source link
+carries in cycle c + 10, which are not defined when the source is the tile
+itself, and no later window sees it. A tail command may also come alone,
+and then changes nothing but ``tile_busy``.
+
+The fields that belong to the whole radix-4 step (``ta_first``,
+``ta_addr``, ``tx_addr``, ``tx_start``, ``tx_init``, ``tx_border``,
+``tx_save``, ``tx_save_idx``) are taken from cycle A. The fields of one trellis step
 (``ta_nat``, ``ta_own``, ``tx_nat``, ``ta_perm``, ``tx_perm``,
 ``ta_apriori``, ``tx_final``) are taken from each cycle. Offsets use bits
 7:1, and cycle A addresses the even offsets. Fields of cycles without a
-command are ignored, with one exception: ``ta_blk`` and ``ta_half`` must
-keep the values of a half-iteration from its first forward command in
-cycle c through cycle c + 5, whatever is driven between.
+command are ignored, except ``tx_start`` and ``tx_save`` before a lone
+cycle B, as above, and ``ta_blk`` and ``ta_half``, which must keep the
+values of a half-iteration from its first forward command in cycle c
+through cycle c + 5, whatever is driven between.
 
 Forward and backward streams may run at the same time and at any distance,
-within the hazard rules below. Gaps between pairs are allowed. The alpha
-engine holds its metrics while no forward command arrives, and the beta
-engine continues from its last values unless a step has ``tx_start``.
+within the hazard rules below. Gaps between forward pairs are allowed,
+because the alpha engine holds its metrics while no forward command
+arrives. The beta engine steps in every run cycle, so the pairs of a
+backward window follow each other without a gap from its ``tx_start`` step
+to its last step, and in tile 3 a window with ``tx_init`` 2 that continues
+slot 1 from beta(K) follows the last tail command directly. Gaps between
+windows are allowed.
 
 Forward command in cycle c (cycle A) and c + 1 (cycle B):
 
