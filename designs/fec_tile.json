@@ -30,39 +30,25 @@
     "sync": true
   },
   "bench": {
-    "top": "fec_array_tb",
+    "top": "fec_tile_tb",
     "files": [
-      "rtl/fec_top_pkg.sv",
-      "rtl/fec_reset_sync.sv",
-      "rtl/fec_reset_ctrl.sv",
-      "rtl/fec_parser.sv",
-      "rtl/fec_viterbi_sched.sv",
-      "rtl/fec_traceback.sv",
-      "rtl/fec_output.sv",
-      "rtl/fec_qpp.sv",
-      "rtl/fec_turbo_load.sv",
-      "rtl/fec_turbo_seq.sv",
-      "rtl/fec_turbo_read.sv",
-      "rtl/fec_turbo_ctrl.sv",
-      "rtl/fec_idle_ctrl.sv",
-      "rtl/fec_array.sv",
       "tb/fec_model_pkg.sv",
-      "tb/fec_array_tb.sv"
+      "tb/fec_tile_model_pkg.sv",
+      "tb/fec_tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_tile1",
     "plusargs": [
-      "+test=workload",
-      "+test=zero_db",
-      "+test=metric_wires",
-      "+test=viterbi",
-      "+test=turbo",
-      "+test=reset",
-      "+test=stalls",
-      "+test=packets",
-      "+test=modes",
-      "+test=codes",
-      "+test=readback"
+      "+test=workload +tile=1",
+      "+test=viterbi +tile=0",
+      "+test=links +tile=2",
+      "+test=label +tile=3",
+      "+test=stalls +tile=1",
+      "+test=turbo +tile=2",
+      "+test=logmap +tile=3",
+      "+test=fields +tile=0",
+      "+test=reset +tile=3",
+      "+test=idle +tile=0",
+      "+test=borders +tile=2"
     ]
   },
   "spec": "doc/specification.rst",
