@@ -164,7 +164,7 @@ value and sat_E limits to plus and minus (2^(E-1) - 1). The branch metric is
 gamma(u, p) = (u == 0 ? Ls : 0) + (p == 0 ? Lp : 0), where Lp is the parity
 symbol. Metrics are maximized.
 
-max*(a, b) = max(a, b) + f(|a - b|). In log-MAP mode f is 3 at 0, 2 from 1
+max*(a, b) = max(a, b) + f(abs(a - b)). In log-MAP mode f is 3 at 0, 2 from 1
 to 3, 1 from 4 to 8 and 0 from 9 up; in max-log-MAP mode f is 0. Over more
 than two values max* is a tree: pairs (0, 1), (2, 3) and so on, then their
 results, in index order.
@@ -178,7 +178,7 @@ large or too small; max-log-MAP does not depend on the scale.
 Normalization bound in turbo mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The branch metrics of one step span at most |Ls| + |Lp|, which is below
+The branch metrics of one step span at most abs(Ls) + abs(Lp), which is below
 2^(E-1) + 2^(Q-1) = 1.5 x 2^(P-6). Three steps join every state of the
 8-state trellis to every other, so the spread of alpha or beta is at most
 three spans plus the corrections, 3 x 3 = 9. A start value spreads by at
@@ -430,11 +430,11 @@ input is throttled to one slot-1 position every two cycles. A pair of blocks
 of K bits therefore loads in about 3K cycles. Tail symbols go to tile 3,
 which holds sub-block 7, and are kept in registers.
 
-A load command carries one position (``ld_data`` bits 7:0 systematic, 15:8
-parity 1, 23:16 parity 2) or one tail symbol (in bits 7:0, with ``ld_tail``
-high, ``ld_tile`` 3, ``ld_slot`` 1 and ``ld_off`` its index 0 to 11). At most
-one load command is driven a cycle, and none in the run cycle after a slot-1
-position. At the full input rate a block therefore takes 12 W + 12 cycles,
+A load command carries one position (``sym_data`` byte 0 systematic, byte 1
+parity 1, byte 2 parity 2) or one tail symbol (in byte 0, with ``ld_tail``
+high, ``ld_tile`` 3, ``ld_slot`` 1 and ``ld_off`` its index 0 to 11). The top
+drives at most one load command a cycle, and none in the run cycle after a
+slot-1 position, which is stricter than the tile's own rule in Turbo loads. At the full input rate a block therefore takes 12 W + 12 cycles,
 and a pair 3 K + 24.
 
 Turbo sequencing
@@ -648,7 +648,8 @@ does the work of a run cycle if ``ctl_run`` is high in the cycle before it.
 A command driven in the first cycle with ``rst_n`` low is then taken, and
 every SRAM access due in the next cycle takes place, while later accesses
 are dropped. Commands driven in the first cycle with ``rst_n`` high are
-dropped. The first command may be driven in the second cycle with ``rst_n``
+dropped, and whether such a command raises ``tile_busy`` is not specified.
+The first command may be driven in the second cycle with ``rst_n``
 high. Hold the configuration from the first cycle with ``rst_n`` high, or
 change it later under the rule below.
 ``tile_busy`` is low from the second cycle in reset on.
@@ -903,20 +904,24 @@ Link traffic at the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In turbo mode each link output carries the fields of Link traffic in turbo
-mode, the same word on all three links. The table gives the cycles in which
-a field has a meaning, relative to the command in cycle c (cycle A for
-backward commands and edges). In other cycles the Ls, Le and decision
-fields carry no meaning, and the edge bits are zero.
+mode. The Ls, Le and decision fields are the same on all three links, and
+the edge bits follow Edge values, one link for each direction and none on
+``link_v``. The table gives the cycles in which a field has a meaning,
+relative to the command in cycle c (cycle A for backward commands and
+edges). In other cycles the Ls, Le and decision fields carry no meaning,
+and the edge bits are zero. The decision bits of a backward command with
+``tx_final`` low are not specified on the links, although the banks store
+them as zero.
 
-======================== ======================== ==========================
-Field                    Driven                   Sampled from the inputs
-======================== ======================== ==========================
-Ls, forward command c    c + 3                    c + 3
-Le and decision, step 2j c + 10                   c + 10, route of cycle A
-Le and decision, 2j + 1  c + 11                   c + 11, route of cycle B
-Alpha edge, ``ta_first`` c + 8 to c + 10          c + 8 to c + 10 (not tile 0)
-Beta edge, save c        c + 7 to c + 9           c + 7 to c + 9 (not tile 3)
-======================== ======================== ==========================
+======================== ============================== ============================
+Field                    Driven                         Sampled from the inputs
+======================== ============================== ============================
+Ls, forward command c    c + 3                          c + 3
+Le and decision, step 2j c + 10                         c + 10, route of cycle A
+Le and decision, 2j + 1  c + 11                         c + 11, route of cycle B
+Alpha edge, ``ta_first`` c + 8 to c + 10 (not tile 3)   c + 8 to c + 10 (not tile 0)
+Beta edge, save c        c + 7 to c + 9 (not tile 0)    c + 7 to c + 9 (not tile 3)
+======================== ============================== ============================
 
 A receiving tile takes the timing and the entry of a transfer from its own
 copy of the commands, and samples an edge only in the cycles in which it
@@ -938,7 +943,7 @@ One read can be driven every cycle. Kind 0 returns the word of bank
 ``tb_rd_addr`` bits 9:8 at address bits 7:0, in any mode. A survivor word
 of column c of stream r is at {r, c bit 0, c bits 8:1}. In turbo mode kind
 0 returns bank 0 and 1 words (the three symbols of slot e at bits
-3eQ + 3Q - 1 to 3eQ) or bank 2 and 3 words ({decision 1, decision 0, Le 1,
+3eQ + 3Q - 1 to 3eQ, the bits above 6Q not specified) or bank 2 and 3 words ({decision 1, decision 0, Le 1,
 Le 0}, higher bits zero). Kind 1 reads banks 2 and 3 at bits 7:0 of
 ``tb_rd_addr`` and returns d(slot 0, j), d(slot 1, j), d(slot 0, j + 1) and
 d(slot 1, j + 1) in bits 0 to 3, other bits zero.
