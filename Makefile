@@ -55,7 +55,7 @@ ARRAY_SDC := constraints/fec_array.func.sdc constraints/fec_array.shift.sdc cons
 SCAN_SCRIPT := flow/scan.tcl
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-final tile-gds tile-views tile-check tile-equivalence tile-image tile-counts
-.PHONY: array array-synth array-floorplan array-place array-clock array-route array-final array-gds array-views array-check array-image array-counts
+.PHONY: array array-synth array-synth-early array-floorplan array-place array-clock array-route array-final array-gds array-views array-check array-image array-counts
 .PHONY: clean-tile clean-array
 
 tile: tile-place tile-check
@@ -73,6 +73,7 @@ tile-image: doc/images/fec_tile_routed.png
 
 array: array-place array-check
 array-synth: $(ARRAY)/1_synth.v tile-views
+array-synth-early: $(ARRAY)/early/1_synth.v
 array-floorplan: $(ARRAY)/2_floorplan.odb
 array-place: $(ARRAY)/3_place.odb
 array-clock: $(ARRAY)/4_clock.odb
@@ -247,6 +248,15 @@ $(ARRAY)/1_synth.v: $(call sources,array_synth,$(ARRAY_RTL) $(ARRAY_DESIGN) $(AR
 	SYNTH_STAGES=$(ARRAY)/synth_stages SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES=fec_tile \
 	SYNTH_PARAMETERS="PM_W=$(PM_W)" \
 	$(call synthesize,$(ARRAY)/logs/1_synth.log)
+
+# Array synthesis with the tile as a black box, for the early sign-off of
+# the top's constraints before the tile is routed
+$(ARRAY)/early/1_synth.v: $(call sources,array_synth_early,$(ARRAY_RTL) $(ARRAY_DESIGN) $(ARRAY_SDC) $(SYNTH_SCRIPT))
+	mkdir -p $(ARRAY)/early/logs
+	SYNTH_TOP=fec_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_SDC=constraints/fec_array.func.sdc \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ARRAY)/early/reports \
+	SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES=fec_tile SYNTH_PARAMETERS="PM_W=$(PM_W)" \
+	$(call synthesize,$(ARRAY)/early/logs/1_synth.log)
 
 # Array layout stages
 $(ARRAY)/2_floorplan.odb: $(ARRAY)/1_synth.v $(TILE)/views/fec_tile.lef $(call sources,array_floorplan,flow/fec_array/setup.tcl flow/fec_array/floorplan.tcl flow/fec_array/power_grid.tcl $(SCAN_SCRIPT) $(ARRAY_SDC))

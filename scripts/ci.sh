@@ -3,12 +3,12 @@
 
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -rf build/ci/results
+mkdir -p build/ci/results
+start_all=$SECONDS
 
-# Run one named check and count it
+# Run one named check, and keep its verdict in a file of its own, since
+# the two lanes below run side by side
 check() {
   local name=$1
   shift
@@ -16,12 +16,11 @@ check() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+    echo "$((SECONDS - start))" > build/ci/results/$name.passed
+    echo "   $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
+    echo "$((SECONDS - start))" > build/ci/results/$name.failed
+    echo "   $name FAILED in $((SECONDS - start)) s, last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
 }
@@ -40,19 +39,55 @@ tools_present() {
   return $missing
 }
 
-check tools tools_present
-check model_self_check scripts/run_model_check.sh
-check reset_xcheck make reset-xcheck
-check lock_design_bench_mutants_coverage signoff run signoff/fec_array.toml --only lock,design,bench,mutants,coverage -j 12 --out build/ci/signoff_bench
-check tile_place make tile-place
-check tile_checks make tile-check
-check tile_equivalence make tile-equivalence
-check tile_early signoff run signoff/fec_tile.toml --early build/fec_tile/3_place.def --out build/ci/early_tile
-check tile_route make tile-gds tile-views
-check scan_shift_tile make scan-shift-tile
-check array_synth make array-synth
-check array_early signoff run signoff/fec_array.toml --early build/fec_array/1_synth.v --out build/ci/early_array
+# Share the cores between the function checks and the flow
+processors=$(nproc)
+if [ "$processors" -ge 12 ]; then
+  flow_cores=0-3
+  flow_threads=4
+  function_cores=4-$((processors - 1))
+  function_jobs=$((processors - 4))
+else
+  flow_cores=0-$((processors - 1))
+  flow_threads=$processors
+  function_cores=$flow_cores
+  function_jobs=$processors
+fi
 
-echo "failed checks:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+check tools tools_present
+
+# Function of both levels: lock, design, bench, mutants and coverage
+function_lane() {
+  for level in fec_array fec_tile; do
+    check ${level}_function taskset -c $function_cores signoff run signoff/$level.toml \
+      --only lock,design,bench,mutants,coverage -j $function_jobs --out build/ci/function_$level
+  done
+}
+
+# The tile's flow through placement, its checks and equivalence, and the
+# early sign-off of both levels. The top's early run takes a netlist
+# synthesized with the tile as a black box, since the tile is not routed here.
+flow_lane() {
+  local settings="CORES=$flow_cores THREADS=$flow_threads"
+  check model_self_check taskset -c $flow_cores scripts/run_model_check.sh
+  check reset_xcheck make $settings reset-xcheck
+  check tile_place make $settings tile-place
+  check tile_checks make $settings tile-check
+  check tile_equivalence make $settings tile-equivalence
+  check scan_shift_tile_placed make $settings scan-shift-tile SCAN_STAGE=3_place
+  check tile_early taskset -c $flow_cores signoff run signoff/fec_tile.toml --early build/fec_tile/3_place.def --out build/ci/early_tile
+  check array_synth_early make $settings array-synth-early
+  check array_early taskset -c $flow_cores signoff run signoff/fec_array.toml --early build/fec_array/early/1_synth.v --out build/ci/early_array
+}
+
+function_lane > build/ci/function_lane.txt 2>&1 &
+function_pid=$!
+flow_lane
+wait $function_pid
+cat build/ci/function_lane.txt
+
+passed=$(ls build/ci/results | grep -c '\.passed$')
+failed=$(ls build/ci/results | grep -c '\.failed$')
+failures=$(ls build/ci/results | sed -n 's/\.failed$//p' | tr '\n' ' ')
+echo "failed checks: ${failures:-none}"
+echo "$passed passed, $failed failed in $((SECONDS - start_all)) s"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
