@@ -48,7 +48,8 @@
       "+test=fields +tile=0",
       "+test=reset +tile=3",
       "+test=idle +tile=0",
-      "+test=borders +tile=2"
+      "+test=borders +tile=2",
+      "+test=lone +tile=1"
     ]
   },
   "spec": "doc/specification.rst",

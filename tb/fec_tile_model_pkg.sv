@@ -291,6 +291,15 @@ package fec_tile_model_pkg;
     endfunction
   endclass
 
+  // Sub-block whose Le a backward route takes for own natural sub-block n
+  function automatic int le_source(bit half, bit [23:0] perm, int n);
+    if (half)
+      for (int s = 0; s < 8; s++)
+        if (int'(perm[3 * s +: 3]) == n)
+          return s;
+    return n;
+  endfunction
+
   // Encoded block with symbols of a given amplitude and noise
   function automatic void turbo_symbols(turbo_image img, bit data[], real amplitude, real sigma,
                                         inout bit [63:0] state);

@@ -257,6 +257,7 @@ module fec_tile_tb;
   bit rst_before = 1'b0;
   int released = 0;
   bit garbage = 1'b0;
+  bit quiet_steps = 1'b0;
   bit drop_in_stalls = 1'b0;
   bit doomed_command = 1'b0;
   int busy_skip = 0;
@@ -343,6 +344,12 @@ module fec_tile_tb;
       c.tx_save_idx = r.tx_save_idx;
       c.tx_tail = r.tx_tail;
       c.tx_final = r.tx_final;
+
+      // Keep tx_start and tx_save low around lone backward commands
+      if (quiet_steps) begin
+        c.tx_start = 1'b0;
+        c.tx_save = 1'b0;
+      end
     end
     if (!c.tb_rd_en) begin
       c.tb_rd_kind = r.tb_rd_kind;
@@ -1516,6 +1523,212 @@ module fec_tile_tb;
     drain();
   endtask
 
+  // Banks 2 and 3 as the backward commands of the lone test leave them
+  bit [63:0] ext_image[2][256];
+  bit [63:0] ext_known[2][256];
+  int ext_addrs[$];
+  bit ext_listed[256];
+  int lone_pairs = 6;
+
+  function automatic bit [23:0] random_perm();
+    int order[8];
+    int j;
+    int swap;
+    bit [23:0] word;
+    for (int s = 0; s < 8; s++)
+      order[s] = s;
+    for (int s = 7; s > 0; s--) begin
+      j = random_below(data_state, s + 1);
+      swap = order[s];
+      order[s] = order[j];
+      order[j] = swap;
+    end
+    for (int s = 0; s < 8; s++)
+      word[3 * s +: 3] = 3'(order[s]);
+    return word;
+  endfunction
+
+  // One backward command at plan index x. A window command writes bank 2 + odd
+  // at 128 blk + pair from the Le and decisions that the other tiles send.
+  function automatic void plan_backward(int x, bit odd, bit tail, bit start, int blk, bit half, int pair);
+    int choice;
+    int source;
+    int addr;
+    bit final_step;
+    bit [23:0] perm;
+    bit [LINK_W-1:0] sent[4];
+    bit [63:0] value;
+    bit [63:0] known;
+
+    // Route: mostly a permutation, sometimes raw entries
+    choice = random_below(data_state, 4);
+    perm = (choice == 0) ? 24'(random_next(data_state)) : random_perm();
+    final_step = random_below(data_state, 2);
+    plan_to(x + 1);
+    plan[x].tx_valid = 1'b1;
+    plan[x].tx_odd = odd;
+    plan[x].tx_blk = 1'(blk);
+    plan[x].tx_half = half;
+    plan[x].tx_nat = 8'(2 * pair + odd);
+    plan[x].tx_perm = perm;
+    plan[x].tx_addr = 6'(random_below(data_state, 64));
+    plan[x].tx_start = start;
+    plan[x].tx_init = tail ? 2'd2 : 2'(random_below(data_state, 4));
+    plan[x].tx_border = 5'(random_below(data_state, 28));
+    plan[x].tx_save = 1'b0;
+    plan[x].tx_save_idx = 5'(random_below(data_state, 32));
+    plan[x].tx_tail = tail;
+    plan[x].tx_final = final_step;
+    if (tail)
+      return;
+
+    // Le and decisions of the other tiles, ten cycles on
+    for (int y = 0; y < 4; y++) begin
+      sent[y] = LINK_W'({random_next(data_state), random_next(data_state)});
+      if (y != tile)
+        drive_link(tile ^ y, x + 9, sent[y], field_mask(2 * E, 2 * E + 2));
+    end
+
+    // Expected word, leaving out the slots that the tile routes from itself
+    value = '0;
+    known = ~((64'(1) << (2 * E)) - 1);
+    if (final_step)
+      known[2 * E +: 2] = 2'b00;
+    for (int e = 0; e < 2; e++) begin
+      source = le_source(half, perm, 2 * tile + e);
+      if (source / 2 != tile) begin
+        value[E * e +: E] = sent[source / 2][2 * E + E * (source % 2) +: E];
+        known[E * e +: E] = '1;
+        if (final_step) begin
+          value[2 * E + e] = sent[source / 2][4 * E + source % 2];
+          known[2 * E + e] = 1'b1;
+        end
+      end
+    end
+    addr = 128 * blk + pair;
+    ext_image[odd][addr] = value;
+    ext_known[odd][addr] = known;
+    if (!ext_listed[addr])
+      ext_addrs.push_back(addr);
+    ext_listed[addr] = 1'b1;
+  endfunction
+
+  // Read back every word that the lone test wrote, by kind 0 and kind 1
+  function automatic int plan_extrinsic_reads(int n0, string what);
+    int n;
+    bit [63:0] word;
+    bit [63:0] mask;
+    n = n0;
+    foreach (ext_addrs[i]) begin
+      for (int b = 0; b < 2; b++)
+        if (ext_known[b][ext_addrs[i]] != '0) begin
+          plan_read(n, 1'b0, 256 * (2 + b) + ext_addrs[i], ext_image[b][ext_addrs[i]], ext_known[b][ext_addrs[i]],
+                    $sformatf("%s, bank %0d address %0d", what, 2 + b, ext_addrs[i]));
+          n++;
+        end
+      word = '0;
+      mask = ~64'(4'hf);
+      for (int b = 0; b < 2; b++)
+        for (int e = 0; e < 2; e++) begin
+          word[2 * b + e] = ext_image[b][ext_addrs[i]][2 * E + e];
+          mask[2 * b + e] = ext_known[b][ext_addrs[i]][2 * E + e];
+        end
+      plan_read(n, 1'b1, ext_addrs[i], word, mask, $sformatf("%s, decisions at address %0d", what, ext_addrs[i]));
+      n++;
+    end
+    return n;
+  endfunction
+
+  // Backward commands alone or in short windows, each busy window apart from
+  // the next, then a readback. Returns the plan index after the reads.
+  function automatic int plan_lone(int x0, int count, string what);
+    int x;
+    int kind;
+    int steps;
+    int last;
+    int blk;
+    int pair;
+    bit odd;
+    bit half;
+    int tally[5];
+    x = x0;
+    tally = '{default: 0};
+    for (int i = 0; i < count; i++) begin
+      kind = random_below(data_state, 5);
+      tally[kind]++;
+      blk = random_below(data_state, 2);
+      pair = random_below(data_state, lone_pairs);
+      half = random_below(data_state, 8) > 0;
+      case (kind)
+        // Lone window command, cycle A in an even or cycle B in an odd run cycle
+        0, 1: begin
+          odd = (kind == 1);
+          x += (x % 2 != int'(odd)) ? 1 : 0;
+          plan_backward(x, odd, 1'b0, 1'b0, blk, half, pair);
+          last = x + 13;
+        end
+
+        // Lone tail command
+        2: begin
+          odd = random_below(data_state, 2);
+          x += (x % 2 != int'(odd)) ? 1 : 0;
+          plan_backward(x, odd, 1'b1, 1'b0, blk, half, pair);
+          last = x + 8;
+        end
+
+        // Tail pair with no window
+        3: begin
+          x += x % 2;
+          plan_backward(x, 1'b0, 1'b1, 1'b1, blk, half, pair);
+          plan_backward(x + 1, 1'b1, 1'b1, 1'b0, blk, half, pair);
+          last = x + 9;
+        end
+
+        // Window of one to three pairs
+        default: begin
+          x += x % 2;
+          steps = 1 + random_below(data_state, 3);
+          for (int k = 0; k < steps; k++) begin
+            plan_backward(x + 2 * k, 1'b0, 1'b0, k == 0, blk, half, (pair + k) % lone_pairs);
+            plan_backward(x + 2 * k + 1, 1'b1, 1'b0, 1'b0, blk, half, (pair + k) % lone_pairs);
+          end
+          last = x + 2 * steps - 1 + 13;
+        end
+      endcase
+
+      // Leave tile_busy low for at least one cycle before the next command rises
+      x = last + random_below(data_state, 4);
+    end
+    note($sformatf("%s: %0d lone A, %0d lone B, %0d lone tail, %0d tail pairs and %0d windows from run cycle %0d",
+                   what, tally[0], tally[1], tally[2], tally[3], tally[4], x0));
+
+    // Edge bits stay zero without saves or forward commands
+    plan_to(x + 24);
+    for (int t = x0; t < x + 24; t++)
+      for (int link = 1; link <= 3; link++)
+        expect_link(link, t, '0, EDGE_BITS);
+    return plan_extrinsic_reads(x + 2, what);
+  endfunction
+
+  task automatic test_lone();
+    int x;
+    garbage = 1'b1;
+    quiet_steps = 1'b1;
+    turbo_mode(1'b0);
+
+    // Isolated commands at full rate
+    x = plan.size() + 4;
+    void'(plan_lone(x + x % 2, 40, "lone commands"));
+    drain();
+
+    // The same with stalls, some of which drive a dropped command
+    stall_permille = 150;
+    stall_longest = 3;
+    drop_in_stalls = 1'b1;
+    x = plan.size() + 4;
+    void'(plan_lone(x + x % 2, 40, "lone commands with stalls"));
+  endtask
+
   // Stop the clock for a while; every output must hold
   task automatic idle_for(int cycles, string what);
     bit [LINK_W-1:0] links[3];
@@ -1549,6 +1762,7 @@ module fec_tile_tb;
       "reset": test_reset();
       "idle": test_idle();
       "borders": test_borders();
+      "lone": test_lone();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     drain();
