@@ -316,14 +316,17 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 
 # Every level from its sources to GDS, the sign-off of each, then the
 # project's own checks. Each check runs even when one before it fails.
-# SIGNOFF_FLAGS=--record renews the figures that the sign-off compares with
+# SIGNOFF_FLAGS=--record renews the figures that the sign-off compares with.
+# SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads,
+# which stay fixed so that the layout repeats exactly.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-gds tile-views array-gds array-views
 	@status=0; \
 	for config in signoff/fec_tile.toml signoff/fec_array.toml; do \
-	  $(PIN) signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in scan-shift reset-xcheck flat-timing check-targets idle-power array-htree; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
