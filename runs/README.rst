@@ -40,4 +40,6 @@ Record                  Run
 ``hold-1.rst``          The top's hold cells by cause, the shift repair's margin and the chain order
 ``htree-1.rst``         The H-tree rebuilt alone, and refused on broken floorplans
 ``counts-2.rst``        Cells of each unit synthesized alone, against both flat levels
+``mutants-3.rst``      The tile's own testbench, its mutants and coverage
+``signoff-2.rst``      make signoff from a clean checkout: SIGNOFF PASS at both levels
 ======================= ================================================================
