@@ -111,5 +111,29 @@ a copy of the top's configuration with its feed points
 (``scripts/bump_sources.py --die 309.87 258.636 --bump-offset 0``) and
 ``--only power,ir``. It dropped 1.02% on VDD and 1.00% on VSS.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit ``6a39d6b`` (this record's
+documents added to ``ab1145c``), with the project's folder beside it and an
+empty home folder:
+
+::
+
+    fec_array_function passed in 511 s
+    fec_tile_function passed in 233 s
+    tile_early passed in 271 s
+    array_early passed in 82 s
+    12 passed, 0 failed in 745 s
+
+The flow lane (model check, reset check, the tile's placement, checks,
+equivalence and placed scan shift, both early runs) took 9 minutes on four
+cores beside the function lane on eleven.
+
+The router's own check lists 222 spacing markers between the VDD and VSS
+straps on M8 and M9 of the top, in every routing run since ``route-2``,
+while the sign-off's DRC deck passes the same GDS. They were not analysed
+further, and the DRC column of ``runs.csv`` counts the signal routes alone.
+
 Not checked in this run: the sign-off command's release bars, which cannot
 be applied in a recording run.
