@@ -1374,9 +1374,9 @@ every 5 um, so that every bump pad lies over straps of its own net. Via
 stacks of at most four rows join the mesh to the tiles' M5 straps, since
 their M6 pads may be at most 0.64 um high. M6 and M7 carry no straps. The
 first mesh (1.6 um straps, each net every 20 um on M8 and 10 um on M9) let
-the top drop 3.0% on VDD and 3.7% on VSS at the bumps; this one drops 1.04%
-with the first bump at (25, 25) um and 1.05% with it at (0, 0) um (run
-``signoff-1``). The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
+the top drop 3.0% on VDD and 3.7% on VSS at the bumps; this one drops 1.01%
+with the first bump at (25, 25) um and 1.02% with it at (0, 0) um (run
+``signoff-2``). The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
 top.
 
 The top is fed only at the chip's supply bumps, never at every strap. Until
