@@ -128,7 +128,7 @@ Flat timing of both levels (run ``route-2``) is the test across them. After
 the tile's third run, ``--only levels`` reads the tile's report as OPEN, so
 the top stays open on that check alone.
 
-CI on a clean clone of commit ``fb9ee7d``, with ``../shared`` beside it and
+CI on a clean clone of commit ``fb9ee7d``, with the project's folder beside it and
 an empty ``HOME``, gave ``12 passed, 0 failed`` in 22 min 51 s while other
 runs shared the machine.
 
