@@ -264,8 +264,9 @@ flat-timing`` does for this array.
 Open items
 ----------
 
-- Both levels are signed off (SIGNOFF PASS in run ``signoff-2``), but the
-  sign-off command's release bars have not been applied yet. The manifest
+- Both levels are signed off (SIGNOFF PASS in run ``signoff-2``), and pass
+  the sign-off command's release bars on the same build, but no release has
+  been made yet. The manifest
   shows whether each level's sign-off report covers the files of the
   build.
 - The bump map of both array placements is an assumption until chip

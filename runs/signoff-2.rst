@@ -135,5 +135,22 @@ straps on M8 and M9 of the top, in every routing run since ``route-2``,
 while the sign-off's DRC deck passes the same GDS. They were not analysed
 further, and the DRC column of ``runs.csv`` counts the signal routes alone.
 
-Not checked in this run: the sign-off command's release bars, which cannot
-be applied in a recording run.
+Release bars
+------------
+
+The release bars cannot be applied in a recording run, so both levels were
+then signed off again with ``--release`` on the same checkout and build,
+against the figures just recorded:
+
+::
+
+    taskset -c 0-14 signoff run signoff/fec_tile.toml --release -j 14 --out build/release_tile
+    taskset -c 0-14 signoff run signoff/fec_array.toml --release -j 14 --out build/release_array
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS fec_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fec_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not checked in this run: a release of its own, which needs a clean checkout
+of the release commit.

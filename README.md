@@ -24,8 +24,9 @@ goals. `make signoff` from a clean checkout of commit `ab1145c` rebuilt both
 levels to GDS and gave SIGNOFF PASS for `fec_tile` and SIGNOFF PASS for
 `fec_array`, and every one of the project's own checks passed (run
 [signoff-2](runs/signoff-2.rst)). Both levels are signed
-off. The sign-off command's release bars (`--release`) have not been
-applied yet.
+off. Signed off again with `--release` on the same build, both levels passed
+the release bars as well (tile 29 checks, top 30). The release itself, from
+a clean checkout of its own commit, has not been made yet.
 
 ## Targets and results
 
