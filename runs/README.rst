@@ -40,6 +40,8 @@ Record                  Run
 ``hold-1.rst``          The top's hold cells by cause, the shift repair's margin and the chain order
 ``htree-1.rst``         The H-tree rebuilt alone, and refused on broken floorplans
 ``counts-2.rst``        Cells of each unit synthesized alone, against both flat levels
-``mutants-3.rst``      The tile's own testbench, its mutants and coverage
-``signoff-2.rst``      make signoff from a clean checkout: SIGNOFF PASS at both levels
+``mutants-3.rst``       The tile's own testbench, its mutants and coverage
+``signoff-2.rst``       make signoff from a clean checkout: SIGNOFF PASS at both levels
+``mutants-4.rst``       Survivors of the top's mutant draw, and the wake-up latency check
+``mutants-5.rst``       The tile's three surviving mutants, and the saturation edge of a saved beta
 ======================= ================================================================

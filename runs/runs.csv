@@ -19,3 +19,5 @@ counts-2,2026-12-21,fec_tile,synthesis,-58.2,-4.76,,,,9879.6,41214
 counts-2,2026-12-21,fec_array,synthesis,-160.0,-19.18,,,,45815.9,15240
 signoff-2,2026-12-22,fec_tile,final,20.6,0,2.1,,0,11086,46885
 signoff-2,2026-12-22,fec_array,final,28.5,0,7.9,,0,70651,18947
+mutants-4,2026-12-22,fec_array,rtl,,,,,,,
+mutants-5,2026-12-22,fec_tile,rtl,,,,,,,

@@ -2150,6 +2150,26 @@ module fec_array_tb;
     if (late_latency > base_latency + 32)
       mismatch($sformatf("wake-up from idle adds %0d cycles of latency", late_latency - base_latency));
 
+    // Compare a readback after a short pause with one after 100 quiet cycles, by which the array has
+    // raised ctl_idle. The four wake-up cycles outlast the parser's own steps ahead of the first read,
+    // and the stream's parity moves that read by at most one cycle, so expect two cycles more.
+    note("readback latency after a short pause and after an idle stretch");
+    wait_cycles(4);
+    send_readback("readback of two columns after a short pause", 0, last_start[0], 2);
+    base = last_id;
+    wait_drained("readback after a short pause");
+    wait_cycles(100);
+    send_readback("readback of two columns after 100 idle cycles", 0, last_start[0], 2);
+    late = last_id;
+    wait_drained("readback after the idle stretch");
+    base_latency = output_first[base] - accept_first[base];
+    late_latency = output_first[late] - accept_first[late];
+    note($sformatf("first readback beat %0d cycles after the header, %0d after an idle stretch", base_latency,
+                   late_latency));
+    if (late_latency < base_latency + 2)
+      mismatch($sformatf("readback after an idle stretch took %0d cycles, at least %0d expected after the wake-up",
+                         late_latency, base_latency + 2));
+
     note("idle mode and turbo after an idle stretch");
     send_config("configuration idle", idle_cfg());
     send_rejected("codeword pair in idle mode", pair_header(4'd5, 4'd6, 50, 50), 13, 1);

@@ -1394,6 +1394,7 @@ module fec_tile_tb;
   // Edge entry 28 of the tile as the model keeps it, in the stored form
   int entry[2][8];
   int saturated = 0;
+  int boundary = 0;
 
   function automatic void step_beta(turbo_image img, int r, int start[2][8], output int beta[2][8]);
     int from[8];
@@ -1468,6 +1469,32 @@ module fec_tile_tb;
     end
     pack_vector(beta[1], entry[0]);
     entry[1] = received;
+    for (int s = 1; s < 8; s++)
+      if (signed_of(beta[1][s] - beta[1][0], P) >>> 2 == -32)
+        boundary++;
+  endfunction
+
+  // Pick a step and edge values from the next tile that make slot 1 save a quarter
+  // of exactly -32, the first value that the store must saturate. Only edge values
+  // received from a link reach it.
+  function automatic bit boundary_edge(output int r, output int received[8]);
+    int start[2][8];
+    int beta[2][8];
+    int value[8];
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      r = random_below(data_state, 8);
+      received[0] = 0;
+      for (int s = 1; s < 8; s++)
+        received[s] = (s % 2 == 1) ? random_below(data_state, 8) - 32 : random_below(data_state, 64) - 32;
+      border_restore(P, received, value);
+      start[0] = value;
+      start[1] = value;
+      step_beta(blocks[0], r, start, beta);
+      for (int s = 1; s < 8; s++)
+        if (signed_of(beta[1][s] - beta[1][0], P) >>> 2 == -32)
+          return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Edge values of any spread from the next tile restart slot 1 through entry 28,
@@ -1519,7 +1546,17 @@ module fec_tile_tb;
       plan_edge_step(x + 20, r3, 1'b1, 0, third);
       x += 30;
     end
+
+    // Save slot 1 at the saturation boundary, then restore it into slot 0 and send
+    if (!boundary_edge(r2, first))
+      mismatch("borders: no edge values found that reach a quarter of -32");
+    r3 = random_below(data_state, 8);
+    plan_edge_step(x, 7, 1'b1, 1, first);
+    plan_edge_step(x + 10, r2, 1'b1, 0, first);
+    plan_edge_step(x + 20, r3, 1'b1, 0, second);
+    x += 30;
     note($sformatf("%0d stored values sent at the saturation limit", saturated));
+    note($sformatf("%0d slot 1 values saved from a quarter of exactly -32", boundary));
     drain();
   endtask
 
