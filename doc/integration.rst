@@ -181,8 +181,8 @@ Power and bumps
 ---------------
 
 The array has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. Its supply pins are the straps of the M8 and M9 mesh, 2 um wide,
-with each net every 5 um. The array is fed only at the device's bumps, never
+corner. Its supply pins are the straps of the M8 and M9 mesh, 1.5 um wide
+and 1 um apart, with each net every 5 um. The array is fed only at the device's bumps, never
 at every strap.
 
 Until you confirm the bump map, the mesh assumes flip-chip bumps on a 50 um

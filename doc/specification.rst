@@ -1369,15 +1369,21 @@ The tile's grid has cell rails on M1 and M2 and straps on M5, 0.12 um wide,
 with VDD and VSS 0.192 um apart every 5.4 um. The M5 straps run over the
 SRAMs, join their M4 supply pins, and reach the die edge, where they are the
 tile's supply pins. The top has rails in its own rows, M5 straps in the spine,
-the channel and the bands, and a mesh of 2 um straps on M8 and M9, each net
-every 5 um, so that every bump pad lies over straps of its own net. Via
+the channel and the bands, and a mesh of 1.5 um straps on M8 and M9, 1 um
+apart, each net every 5 um, so that every bump pad lies over straps of its
+own net. The technology LEF asks 1 um of spacing beside a wire on M8 or M9
+that is 1 um wide or more, along a parallel run, so 1.5 um is the widest
+strap that the 5 um pitch allows. Via
 stacks of at most four rows join the mesh to the tiles' M5 straps, since
 their M6 pads may be at most 0.64 um high. M6 and M7 carry no straps. The
 first mesh (1.6 um straps, each net every 20 um on M8 and 10 um on M9) let
-the top drop 3.0% on VDD and 3.7% on VSS at the bumps; this one drops 1.01%
-with the first bump at (25, 25) um and 1.02% with it at (0, 0) um (run
-``signoff-2``). The static IR drop of 3% per rail is shared as 1% in the tile and 2% at the
-top.
+the top drop 3.0% on VDD and 3.7% on VSS at the bumps. A mesh of 2 um straps
+0.5 um apart dropped 1.01% and 1.02% for the two bump placements below (run
+``signoff-2``), but the router flagged all 222 of its gaps for spacing,
+although the sign-off's DRC deck passed them.
+The present mesh drops 1.18% with the first bump at (25, 25) um and 1.16%
+with it at (0, 0) um (run ``grid-1``). The static IR drop of 3% per rail is
+shared as 1% in the tile and 2% at the top.
 
 The top is fed only at the chip's supply bumps, never at every strap. Until
 chip integration confirms them, the grid is designed for flip-chip bumps on a

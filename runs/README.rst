@@ -44,4 +44,5 @@ Record                  Run
 ``signoff-2.rst``       make signoff from a clean checkout: SIGNOFF PASS at both levels
 ``mutants-4.rst``       Survivors of the top's mutant draw, and the wake-up latency check
 ``mutants-5.rst``       The tile's three surviving mutants, and the saturation edge of a saved beta
+``grid-1.rst``          The top's M8 and M9 straps within the spacing rule, and the top rebuilt
 ======================= ================================================================

@@ -4,19 +4,19 @@ fec_array,bench_idle_end_ns,37344.6
 fec_array,bench_idle_start_ns,36900.2
 fec_array,bench_turbo_app_per_cycle,7.68
 fec_array,bench_viterbi_bits_per_cycle,1.93
-fec_array,cell_area_um2,2697.52
+fec_array,cell_area_um2,2710.38
 fec_array,core_area_um2,80062.7
 fec_array,die_area_um2,80143.5
 fec_array,excepted_endpoints,14
 fec_array,exceptions,4
-fec_array,hold_slack_ns,0.013116
+fec_array,hold_slack_ns,0.013894
 fec_array,max_delays_ns,1.111
 fec_array,period_ns,1.111
-fec_array,power_mw,135.279
-fec_array,setup_slack_ns,0.034484
+fec_array,power_mw,135.381
+fec_array,setup_slack_ns,0.024385
 fec_array,synth_cells,15236
 fec_array,timed_endpoints,16096
-fec_array,wire_length_um,258669
+fec_array,wire_length_um,255169
 fec_tile,bench_cycles,9063
 fec_tile,cell_area_um2,6656.75
 fec_tile,core_area_um2,16686.6

@@ -23,8 +23,8 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
-# The partition, hardened once and placed four times. Its views come from the
-# placed tile for now, so the top's figures on them are estimates.
+# The partition, hardened once and placed four times, with views of the
+# routed tile written one corner a session
 [[macro]]
 name = "fec_tile"
 lef = "build/fec_tile/views/fec_tile.lef"
