@@ -25,25 +25,30 @@ levels to GDS and gave SIGNOFF PASS for `fec_tile` and SIGNOFF PASS for
 `fec_array`, and every one of the project's own checks passed (run
 [signoff-2](runs/signoff-2.rst)). Both levels are signed
 off. Signed off again with `--release` on the same build, both levels passed
-the release bars as well (tile 29 checks, top 30). The release itself, from
-a clean checkout of its own commit, has not been made yet.
+the release bars as well (tile 29 checks, top 30). The top's supply straps
+on M8 and M9 were then narrowed to the technology LEF's spacing, which
+rebuilt the top from its floorplan; its sign-off checks and every own check
+passed again on that layout (run [grid-1](runs/grid-1.rst)). Release 1.0 is
+made from this commit with `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout ([doc/release-1.0.rst](doc/release-1.0.rst)).
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup
-uncertainty, hold also at FF, on the extracted parasitics of the layout of
-run [signoff-2](runs/signoff-2.rst). Tap spread, hold buffers and idle
-power are measured on that layout, idle power with the testbench's
-workload run (its Viterbi and turbo windows for full load, its idle window
-for idle).
+uncertainty, hold also at FF, on the extracted parasitics of the layout.
+The tile's figures come from run [signoff-2](runs/signoff-2.rst), and the
+top's and the flat figures from run [grid-1](runs/grid-1.rst), whose top
+was rebuilt on the same tile. Tap spread, hold buffers and idle power are
+measured on that layout, idle power with the testbench's workload run (its
+Viterbi and turbo windows for full load, its idle window for idle).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | [signoff-2](runs/signoff-2.rst) |
-| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +20.6 ps, hold +2.1 ps; top setup +34.5 ps, hold +13.1 ps | [signoff-2](runs/signoff-2.rst) |
-| Flat timing, func | clean at SS and FF | setup +28.5 ps (SS), hold +7.9 ps (FF), TNS 0 | [signoff-2](runs/signoff-2.rst) |
-| Flat timing, shift | clean at SS and FF | setup +1262.8 ps (SS), hold +7.9 ps (FF), TNS 0 | [signoff-2](runs/signoff-2.rst) |
-| Links between tiles | met flat | worst setup +227.9 ps (SS), hold +65.3 ps (FF) | [signoff-2](runs/signoff-2.rst) |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); top rebuilt: every check passed | [signoff-2](runs/signoff-2.rst), [grid-1](runs/grid-1.rst) |
+| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +20.6 ps, hold +2.1 ps; top setup +24.4 ps, hold +13.9 ps | [signoff-2](runs/signoff-2.rst), [grid-1](runs/grid-1.rst) |
+| Flat timing, func | clean at SS and FF | setup +28.9 ps (SS), hold +7.9 ps (FF), TNS 0 | [grid-1](runs/grid-1.rst) |
+| Flat timing, shift | clean at SS and FF | setup +1416.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [grid-1](runs/grid-1.rst) |
+| Links between tiles | met flat | worst setup +227.7 ps (SS), hold +65.0 ps (FF) | [grid-1](runs/grid-1.rst) |
 | Viterbi throughput | at least 1.9 bits a cycle | 1.93 | testbench `workload` |
 | Turbo throughput | at least 7.5 APP values a cycle | 7.68 | testbench `workload` |
 | Path-metric width | 10 to 13, nearest the planned size | 10 | [counts-1](runs/counts-1.rst) |
@@ -53,35 +58,38 @@ for idle).
 | Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [signoff-2](runs/signoff-2.rst) |
 | Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [signoff-2](runs/signoff-2.rst) |
 | SLVT share | at most 28% of cells | 13.8% of the whole design (tile 14.9%, top 2.7%) | [signoff-2](runs/signoff-2.rst) |
-| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.9 ps, 44.9 ps, 425.0 ps (flat); H-tree rebuilt alone 0.3 ps | [signoff-2](runs/signoff-2.rst), [htree-1](runs/htree-1.rst) |
-| Hold buffers | under 10% of cell area | 1.82% of the whole design, tile alone 1.81%, top alone 1.96% | [signoff-2](runs/signoff-2.rst), [hold-1](runs/hold-1.rst) |
-| Idle standard-cell power | at most 15% of full load | 10.76% (tiles 9.31%, top 20.79%) | [signoff-2](runs/signoff-2.rst) |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19% (VDD), 0.21% (VSS); top 1.00% (VDD), 1.01% (VSS), and 1.02%, 1.00% for the second bump placement | [signoff-2](runs/signoff-2.rst) |
+| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.3 ps (flat); H-tree rebuilt alone 0.4 ps | [grid-1](runs/grid-1.rst) |
+| Hold buffers | under 10% of cell area | 1.78% of the whole design, tile alone 1.81%, top alone 1.49% | [grid-1](runs/grid-1.rst), [hold-1](runs/hold-1.rst) |
+| Idle standard-cell power | at most 15% of full load | 10.68% (tiles 9.31%, top 20.08%) | [grid-1](runs/grid-1.rst) |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19% (VDD), 0.21% (VSS); top 1.14% (VDD), 1.18% (VSS), and 1.16%, 1.13% for the second bump placement | [signoff-2](runs/signoff-2.rst), [grid-1](runs/grid-1.rst) |
 | Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [signoff-2](runs/signoff-2.rst) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 26 of 30, 18 of 20 | [mutants-3](runs/mutants-3.rst), [signoff-2](runs/signoff-2.rst) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [mutants-5](runs/mutants-5.rst), [mutants-4](runs/mutants-4.rst) |
 | Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top | [signoff-2](runs/signoff-2.rst) |
 | No control output unknown after reset | four-state simulation | no unknown control output | [signoff-2](runs/signoff-2.rst) |
 
 ## Closure record
 
-These path classes limit the margins of run [signoff-2](runs/signoff-2.rst),
-with what would be tried next if a later change moved them.
+These path classes limit the margins of runs [signoff-2](runs/signoff-2.rst)
+(tile) and [grid-1](runs/grid-1.rst) (top and flat), with what would be
+tried next if a later change moved them.
 
 | Margin | Limiting path class | Next step if it moves |
 |---|---|---|
 | Tile setup, +20.6 ps | A registered command input (``tb_rd_en`` to the banks' read enable): the 250 ps that the port budget leaves inside the tile, spent on the port buffer and the wire from the west edge to the register | Place the input registers of the command ports by the pins, then move part of the held-back share of the budget to the tile |
 | Tile hold, +2.1 ps at FF | A command input into its first register (``ta_first``), with a minimum input delay of 0 against the mean clock arrival | Raise the tile's hold repair margin on input ports only, as the top's shift repair does |
-| Top setup, +34.5 ps | The traceback's start-state compare (``tag_pipe`` to ``sa_cand``), register to register in the top | Size its cells or swap their threshold by slack, as an ECO on the routed top |
-| Flat setup, +28.5 ps | The same traceback path, and the tiles' log-MAP correction in the extrinsic unit (``alpha1_q`` to ``level1_corr_q``) 0.4 ps behind it | As above for the traceback, and a setup margin in the tile's repair on extracted wires |
+| Top setup, +24.4 ps | A stream input into the parser's holding register (``s_axis_tdata[36]`` to ``u_parser.hold_q``), in what the 400 ps input budget leaves | Size the input's buffer or move the register towards the pin, as an ECO on the routed top |
+| Flat setup, +28.9 ps | The tiles' log-MAP correction in the extrinsic unit (``alpha1_q`` to ``level1_corr_q``), alike in all four tiles | A setup margin in the tile's repair on extracted wires |
 | Flat hold, +7.9 ps | A scan hop inside the tiles (``link_turbo`` to a PE's metric register), set by the tile's own repair | Raise the tile's hold repair margin of 5 ps on scan hops |
 
 ## Open items
 
 - Three of the tile's mutants survive its own bench: two change only power
-  (an extra read of an idle bank, the turbo clock gate held open) and one
-  needs a spread of beta that legal inputs do not reach
-  ([mutants-3](runs/mutants-3.rst)). The top's four survivors were not
-  analysed, since both bars are met.
+  (an extra read of an idle bank, the turbo clock gate held open), and one
+  changes a stored beta value that never reaches a port
+  ([mutants-5](runs/mutants-5.rst)). Four of the top's survive: one is
+  equivalent, one changes a tail vector that no tile uses, one needs a stall
+  that the top never makes in turbo mode, and one changes only clock power
+  ([mutants-4](runs/mutants-4.rst)).
 - The bump grid that the top's power grid is designed for is an assumption
   until chip integration confirms it. Both placements that the
   specification names were judged for IR drop.
@@ -89,9 +97,6 @@ with what would be tried next if a later change moved them.
   power, and the drop that rests on them, are estimates.
 - The kit has one extraction rule file, so one SPEF of each level serves
   every corner.
-- The router's own check reports 222 spacing markers between the VDD and
-  VSS straps on M8 and M9 of the top, which the sign-off's DRC deck does not
-  flag. They were not analysed further.
 
 ## Building and testing
 
