@@ -87,10 +87,10 @@ delayed until their mean latency matches that of the tiles' registers.
 =========================================== ========== =========== ==========
 Clock figure at SS                          Target     Measured    Run
 =========================================== ========== =========== ==========
-Tap spread                                  15 ps      1.9 ps      signoff-2
-Skew between any two flops, flat            100 ps     44.9 ps     signoff-2
-Insertion delay to the latest flop, flat    600 ps     425.0 ps    signoff-2
-Clock latency of the top, sign-off                     371 ps      signoff-2
+Tap spread                                  15 ps      1.0 ps      release-1
+Skew between any two flops, flat            100 ps     44.0 ps     release-1
+Insertion delay to the latest flop, flat    600 ps     421.3 ps    release-1
+Clock latency of the top, sign-off                     386 ps      release-1
 =========================================== ========== =========== ==========
 
 The H-tree is a script that lays the tree out from the tiles' clock pins, so
@@ -135,9 +135,9 @@ of 450 ps in ``func`` mode (1111 - 450 = 661 ps), 4000 ps both ways in
 BUFx4 (``BUFx4_ASAP7_75t_R``) driving each input and 5 fF on each output.
 
 ``test_mode`` and ``scan_en`` select the mode, so hold them static in each
-mode. In the top's last whole sign-off (run ``signoff-2``) setup met with
-+34.5 ps at SS and hold with +13.1 ps at FF in both modes, and the registers
-on port paths lay within 19.9 ps of the mean arrival.
+mode. In the release's sign-off of the top (run ``release-1``) setup met
+with +24.4 ps at SS and hold with +13.9 ps at FF in both modes, and the
+registers on port paths lay within 9.4 ps of the mean arrival.
 
 Reset
 -----
@@ -156,7 +156,7 @@ Scan
 ----
 
 The array has 36 scan chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the lengths below are those of run ``signoff-2``.
+``scan_out[i]``, and the lengths below are those of run ``release-1``.
 
 ============ ================== ====================================
 Chains       Registers of       Length
@@ -174,7 +174,7 @@ polarity of every chain. Hold ``test_mode`` high for the whole test, which
 turns every clock gate on and bypasses the reset synchronizer, and hold
 ``scan_en`` high while you shift at up to 100 MHz. The two flops of the
 reset synchronizer are on no chain. The shift was simulated through every
-chain of the final netlists (run ``signoff-2``). Capture with ``scan_en`` low
+chain of the final netlists (run ``release-1``). Capture with ``scan_en`` low
 was not simulated.
 
 Power and bumps
@@ -196,22 +196,23 @@ because the static drop below rests on it.
 
 The static IR drop of 3% per rail is shared between the levels, 1% inside a
 tile and 2% at the top, because the drops of the two levels add. Added
-together, the tile and the top drop at most 1.23%.
+together, the tile and the top drop at most 1.39%.
 
 ========================================= ========== ========== ============
 Static IR drop                            Share      Measured   Run
 ========================================= ========== ========== ============
-Tile                                      1%         0.21%      signoff-2
-Top, first bump at (25, 25) um            2%         1.01%      signoff-2
-Top, first bump at (0, 0) um              2%         1.02%      signoff-2
+Tile                                      1%         0.21%      release-1
+Top, first bump at (25, 25) um            2%         1.18%      release-1
+Top, first bump at (0, 0) um              2%         1.16%      grid-1
 ========================================= ========== ========== ============
 
-The drops were computed with the testbenches' workloads, 135.28 mW for each
+The drops were computed with the testbenches' workloads, 135.38 mW for each
 array at the typical corner, of which each tile counts 32.15 mW from its own
-testbench (run ``signoff-2``). The SRAM power in them is
+testbench (run ``release-1``). The second alignment was judged on the same
+layout in run ``grid-1``. The SRAM power in them is
 an estimate of 2.5 mW for each ``fakeram_256x64`` and 3 mW for each
-``fakeram7_64x256``. At idle the standard cells draw 10.76% of their full
-load (run ``signoff-2``).
+``fakeram7_64x256``. At idle the standard cells draw 10.68% of their full
+load (run ``release-1``).
 
 Partition fec_tile
 ------------------
@@ -246,14 +247,14 @@ Set ``budget_mode`` to ``func`` or ``shift`` before you read it. The
 budgets assume:
 
 - every figure counts from the mean clock arrival at the tile's registers,
-  with 255 ps of clock latency at SS (run ``signoff-2``), and the tile keeps
+  with 255 ps of clock latency at SS (run ``release-1``), and the tile keeps
   its link registers within 20 ps of that mean
 - a BUFx4 (``BUFx4_ASAP7_75t_R``) drives every input and 5 fF loads every
   output
 - every tile's ``clk`` pin sees its H-tree tap within the tap spread of
   15 ps of the others, and the parent clocks its own registers at the tap
-  latency plus the tile's mean latency (the taps are reached 117.2 to
-  119.1 ps after ``clk`` at SS on extracted wires, run ``signoff-2``)
+  latency plus the tile's mean latency (the taps are reached 114.5 to
+  115.5 ps after ``clk`` at SS on extracted wires, run ``release-1``)
 - the parent's spine wire takes at most 100 ps of a link path and the
   H-tree's branches at most 50 ps of clock allowance, as the specification
   shares the period out
@@ -264,11 +265,9 @@ flat-timing`` does for this array.
 Open items
 ----------
 
-- Both levels are signed off (SIGNOFF PASS in run ``signoff-2``), and pass
-  the sign-off command's release bars on the same build, but no release has
-  been made yet. The manifest
-  shows whether each level's sign-off report covers the files of the
-  build.
+- Both levels of release 1.0 are signed off with the release bars (SIGNOFF
+  PASS in run ``release-1``). The manifest of ``make handoff`` shows
+  whether each level's sign-off report covers the files of your build.
 - The bump map of both array placements is an assumption until chip
   integration confirms it.
 - The SRAMs have no layout and typical-only models, and their power is an

@@ -4,7 +4,7 @@ Release 1.0
 Missinaibi-FEC 1.0 is the first release of the trellis-decoder array
 ``fec_array``: four copies of the hardened partition ``fec_tile`` around the
 spine, with the top's own logic and its clock H-tree, in ASAP7 at 900 MHz.
-The release is the commit that carries this note, tagged ``v1.0``.
+Release 1.0 is commit ``51c49ac``, tagged ``v1.0``.
 
 Contents
 --------
@@ -40,23 +40,39 @@ Changes since the signed-off build of run signoff-2
 
 The RTL and the tile's layout did not change.
 
-How it is checked
------------------
+How it was checked
+------------------
 
-The release is checked from a clean checkout of this commit, with the
+The release was checked from a clean checkout of ``51c49ac``, with the
 project's locked limits beside it, by
 
 ::
 
     make signoff CORES=0-14 THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release
 
-which builds both levels from the sources to GDS and views, signs off the
-tile and then the top with the release bars (the figures must lie within 2%
-of ``runs/signoff.csv``, and nothing may be open), and then runs the
-project's own checks: scan shift through every chain, the four-state reset
-check, flat timing in both modes at SS and FF, the layout targets, idle
-power and the H-tree rebuilt alone. The run is recorded as ``release-1`` in
-``runs/``.
+which built both levels from the sources to GDS and views, signed off the
+tile and then the top with the release bars (the figures within 2% of
+``runs/signoff.csv``, and nothing open), and then ran the project's own
+checks: scan shift through every chain, the four-state reset check, flat
+timing in both modes at SS and FF, the layout targets, idle power and the
+H-tree rebuilt alone. It took 48 minutes on 15 cores (run ``release-1``).
+
+The run record, this note's results and the README's figures were added
+after ``51c49ac``, in commits that change no file the build reads.
+
+=============================== ===============================================
+Check                           Result
+=============================== ===============================================
+Sign-off of ``fec_tile``        SIGNOFF PASS, 29 checks, record 15 of 15
+Sign-off of ``fec_array``       SIGNOFF PASS, 30 checks, record 20 of 20
+Setup, func SS                  tile +20.6 ps, top +24.4 ps, flat +28.9 ps
+Hold, FF                        tile +2.1 ps, top +13.9 ps, flat +7.9 ps
+Static IR drop, worst rail      tile 0.21%, top 1.18% (1.16% for the second
+                                bump placement, run ``grid-1``)
+Tap spread, skew, insertion     1.0 ps, 44.0 ps, 421.3 ps
+Idle power, hold cells, SLVT    10.68% of full load, 1.78% of cell area, 13.8%
+Scan shift, reset check         36 chains shifted, no unknown control output
+=============================== ===============================================
 
 Open items
 ----------
@@ -68,4 +84,6 @@ Open items
 - One extraction serves every corner.
 - Three of the tile's mutants and four of the top's survive their benches,
   each analysed as unobservable at the ports or power-only (runs
-  ``mutants-4`` and ``mutants-5``).
+  ``mutants-4`` and ``mutants-5``). The tile's control survivor 108 was not
+  analysed.
+- Scan capture was not simulated, and no test patterns were generated.

@@ -45,4 +45,5 @@ Record                  Run
 ``mutants-4.rst``       Survivors of the top's mutant draw, and the wake-up latency check
 ``mutants-5.rst``       The tile's three surviving mutants, and the saturation edge of a saved beta
 ``grid-1.rst``          The top's M8 and M9 straps within the spacing rule, and the top rebuilt
+``release-1.rst``       Release 1.0: make signoff with the release bars from a clean checkout
 ======================= ================================================================

@@ -138,7 +138,9 @@ tile's.
 Not checked
 -----------
 
-The gate-level runs (``--only gatesim``) were not run for this change. The
+The gate-level runs (``--only gatesim``) were not run for this change on
+its own; the release run ``release-1`` later ran them with this testbench,
+22 of 22 passing on both netlists. The
 margin of two cycles in the new check rests on the latencies measured above,
 because the specification does not give the parser's own latency. The
 tile's own draw and testbench were not considered.

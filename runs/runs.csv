@@ -22,3 +22,5 @@ signoff-2,2026-12-22,fec_array,final,28.5,0,7.9,,0,70651,18947
 mutants-4,2026-12-22,fec_array,rtl,,,,,,,
 mutants-5,2026-12-22,fec_tile,rtl,,,,,,,
 grid-1,2026-12-22,fec_array,final,28.9,0,7.9,,0,70664,18820
+release-1,2026-12-22,fec_tile,final,20.6,0,2.1,,0,11086,46885
+release-1,2026-12-22,fec_array,final,28.9,0,7.9,,0,70664,18820

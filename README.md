@@ -20,58 +20,55 @@ listed in [tools/README.rst](tools/README.rst).
 The RTL is frozen at commit `e365ee4` with the outline of the
 specification's section RTL freeze: tiles of 148.932 x 113.94 um and a die
 of 309.87 x 258.636 um (80,143 um2), which the locked limits now hold as
-goals. `make signoff` from a clean checkout of commit `ab1145c` rebuilt both
-levels to GDS and gave SIGNOFF PASS for `fec_tile` and SIGNOFF PASS for
-`fec_array`, and every one of the project's own checks passed (run
-[signoff-2](runs/signoff-2.rst)). Both levels are signed
-off. Signed off again with `--release` on the same build, both levels passed
-the release bars as well (tile 29 checks, top 30). The top's supply straps
-on M8 and M9 were then narrowed to the technology LEF's spacing, which
-rebuilt the top from its floorplan; its sign-off checks and every own check
-passed again on that layout (run [grid-1](runs/grid-1.rst)). Release 1.0 is
-made from this commit with `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout ([doc/release-1.0.rst](doc/release-1.0.rst)).
+goals.
+
+Release 1.0 is commit `51c49ac`, tagged `v1.0`
+([doc/release-1.0.rst](doc/release-1.0.rst)). `make signoff` with the
+release bars, from a clean checkout of that commit, rebuilt both levels to
+GDS and gave SIGNOFF PASS for `fec_tile` (29 checks) and SIGNOFF PASS for
+`fec_array` (30 checks), each with its figures within 2% of the record, and
+every one of the project's own checks passed (run
+[release-1](runs/release-1.rst), 48 minutes on 15 cores). Both levels are
+signed off. What is not signed off is listed under Open items below.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup
-uncertainty, hold also at FF, on the extracted parasitics of the layout.
-The tile's figures come from run [signoff-2](runs/signoff-2.rst), and the
-top's and the flat figures from run [grid-1](runs/grid-1.rst), whose top
-was rebuilt on the same tile. Tap spread, hold buffers and idle power are
+The results below come from run [release-1](runs/release-1.rst) on commit
+`51c49ac` unless another run is named. Timing is at SS (0.63 V, 100 C) with
+5% OCV and 33 ps of setup uncertainty, hold also at FF, on the extracted
+parasitics of the layout. Tap spread, hold buffers and idle power are
 measured on that layout, idle power with the testbench's workload run (its
 Viterbi and turbo windows for full load, its idle window for idle).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); top rebuilt: every check passed | [signoff-2](runs/signoff-2.rst), [grid-1](runs/grid-1.rst) |
-| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +20.6 ps, hold +2.1 ps; top setup +24.4 ps, hold +13.9 ps | [signoff-2](runs/signoff-2.rst), [grid-1](runs/grid-1.rst) |
-| Flat timing, func | clean at SS and FF | setup +28.9 ps (SS), hold +7.9 ps (FF), TNS 0 | [grid-1](runs/grid-1.rst) |
-| Flat timing, shift | clean at SS and FF | setup +1416.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [grid-1](runs/grid-1.rst) |
-| Links between tiles | met flat | worst setup +227.7 ps (SS), hold +65.0 ps (FF) | [grid-1](runs/grid-1.rst) |
+| Sign-off | SIGNOFF PASS at both levels | with the release bars: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | [release-1](runs/release-1.rst) |
+| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +20.6 ps, hold +2.1 ps; top setup +24.4 ps, hold +13.9 ps | [release-1](runs/release-1.rst) |
+| Flat timing, func | clean at SS and FF | setup +28.9 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-1](runs/release-1.rst) |
+| Flat timing, shift | clean at SS and FF | setup +1416.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-1](runs/release-1.rst) |
+| Links between tiles | met flat | worst setup +227.7 ps (SS), hold +65.0 ps (FF) | [release-1](runs/release-1.rst) |
 | Viterbi throughput | at least 1.9 bits a cycle | 1.93 | testbench `workload` |
 | Turbo throughput | at least 7.5 APP values a cycle | 7.68 | testbench `workload` |
 | Path-metric width | 10 to 13, nearest the planned size | 10 | [counts-1](runs/counts-1.rst) |
 | Cells of a tile | planned as measured, 41,209 at PM_W 10 (first estimate about 27,000, limit 54,000) | 41,209 at synthesis (border and edge store 12,744, 16 PEs 7,492, extrinsic 7,388, branch metrics 5,250 as units alone), 46,885 placed | [counts-2](runs/counts-2.rst) |
 | Cells of the top's own logic | planned as measured, 15,236 (first estimate about 13,000, limit 26,000) | 15,236 at synthesis (traceback 5,802, turbo controller 3,801, Viterbi scheduler 2,490, parser 1,998 as units alone); 180,072 with the four tiles | [counts-2](runs/counts-2.rst) |
-| Partition utilization | 54% | 54.5% of the core less the SRAMs | [signoff-2](runs/signoff-2.rst) |
-| Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [signoff-2](runs/signoff-2.rst) |
-| Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [signoff-2](runs/signoff-2.rst) |
-| SLVT share | at most 28% of cells | 13.8% of the whole design (tile 14.9%, top 2.7%) | [signoff-2](runs/signoff-2.rst) |
-| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.3 ps (flat); H-tree rebuilt alone 0.4 ps | [grid-1](runs/grid-1.rst) |
-| Hold buffers | under 10% of cell area | 1.78% of the whole design, tile alone 1.81%, top alone 1.49% | [grid-1](runs/grid-1.rst), [hold-1](runs/hold-1.rst) |
-| Idle standard-cell power | at most 15% of full load | 10.68% (tiles 9.31%, top 20.08%) | [grid-1](runs/grid-1.rst) |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19% (VDD), 0.21% (VSS); top 1.14% (VDD), 1.18% (VSS), and 1.16%, 1.13% for the second bump placement | [signoff-2](runs/signoff-2.rst), [grid-1](runs/grid-1.rst) |
-| Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [signoff-2](runs/signoff-2.rst) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [mutants-5](runs/mutants-5.rst), [mutants-4](runs/mutants-4.rst) |
-| Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top | [signoff-2](runs/signoff-2.rst) |
-| No control output unknown after reset | four-state simulation | no unknown control output | [signoff-2](runs/signoff-2.rst) |
+| Partition utilization | 54% | 54.5% of the core less the SRAMs | [release-1](runs/release-1.rst) |
+| Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [release-1](runs/release-1.rst) |
+| Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [release-1](runs/release-1.rst) |
+| SLVT share | at most 28% of cells | 13.8% of the whole design (tile 14.9%, top 2.3%) | [release-1](runs/release-1.rst) |
+| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.3 ps (flat); H-tree rebuilt alone 0.4 ps | [release-1](runs/release-1.rst) |
+| Hold buffers | under 10% of cell area | 1.78% of the whole design, tile alone 1.81%, top alone 1.49% | [release-1](runs/release-1.rst), [hold-1](runs/hold-1.rst) |
+| Idle standard-cell power | at most 15% of full load | 10.68% (tiles 9.31%, top 20.08%) | [release-1](runs/release-1.rst) |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19% (VDD), 0.21% (VSS); top 1.14% (VDD), 1.18% (VSS), and 1.16%, 1.13% for the second bump placement | [release-1](runs/release-1.rst), [grid-1](runs/grid-1.rst) |
+| Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [release-1](runs/release-1.rst) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [release-1](runs/release-1.rst), [mutants-4](runs/mutants-4.rst), [mutants-5](runs/mutants-5.rst) |
+| Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top | [release-1](runs/release-1.rst) |
+| No control output unknown after reset | four-state simulation | no unknown control output | [release-1](runs/release-1.rst) |
 
 ## Closure record
 
-These path classes limit the margins of runs [signoff-2](runs/signoff-2.rst)
-(tile) and [grid-1](runs/grid-1.rst) (top and flat), with what would be
-tried next if a later change moved them.
+These path classes limit the margins of run [release-1](runs/release-1.rst),
+with what would be tried next if a later change moved them.
 
 | Margin | Limiting path class | Next step if it moves |
 |---|---|---|
@@ -89,7 +86,10 @@ tried next if a later change moved them.
   ([mutants-5](runs/mutants-5.rst)). Four of the top's survive: one is
   equivalent, one changes a tail vector that no tile uses, one needs a stall
   that the top never makes in turbo mode, and one changes only clock power
-  ([mutants-4](runs/mutants-4.rst)).
+  ([mutants-4](runs/mutants-4.rst)). The tile's control survivor 108 was
+  not analysed.
+- Scan capture with `scan_en` low was not simulated, and no test patterns
+  were generated.
 - The bump grid that the top's power grid is designed for is an assumption
   until chip integration confirms it. Both placements that the
   specification names were judged for IR drop.
@@ -123,9 +123,10 @@ rebuilds both levels from the sources to GDS, runs the sign-off of the tile
 and then of the top, and then the project's own checks: the scan shift
 through every chain of the final netlists, the four-state reset check, flat
 timing, the layout targets, idle power and the H-tree rebuilt alone. It runs
-outside CI. From a clean checkout it took 64 minutes on 15 cores
-([signoff-2](runs/signoff-2.rst)). `make signoff SIGNOFF_FLAGS=--record`
-also renews the figures in `runs/signoff.csv`, and `make handoff` collects
+outside CI. From a clean checkout, with `SIGNOFF_FLAGS=--release` for the
+release bars, it took 48 minutes on 15 cores
+([release-1](runs/release-1.rst)). `make signoff SIGNOFF_FLAGS=--record`
+renews the figures in `runs/signoff.csv` instead, and `make handoff` collects
 every view that chip integration receives (see
 [doc/integration.rst](doc/integration.rst)). Single steps:
 
