@@ -101,5 +101,19 @@ Not run here
 
 The second bump placement, with the first bump at (0, 0) um, is not part of
 ``make signoff``. It was judged on the same layout in run ``grid-1`` (1.16%
-on VDD and 1.13% on VSS). The CI command ran on the commit that adds this
-record, not on ``51c49ac``. Capture with ``scan_en`` low was not simulated.
+on VDD and 1.13% on VSS). Capture with ``scan_en`` low was not simulated.
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of ``1c6f15d``, the commit that adds this
+record to ``51c49ac`` (documents only), with the project's folder beside it
+and an empty home folder:
+
+::
+
+    fec_array_function passed in 410 s
+    fec_tile_function passed in 238 s
+    tile_early passed in 242 s
+    array_early passed in 94 s
+    12 passed, 0 failed in 649 s

@@ -113,9 +113,9 @@ four-state reset check, the tile's flow through placement with its
 floorplan and scan check, the equivalence check of the placed tile against
 the RTL, the scan shift through the placed tile's chains, and the early
 sign-off checks of both levels, the top's on a netlist synthesized with the
-tile as a black box. It ends with a line `N passed, N failed`. From a clean checkout of commit
-`6a39d6b` it passed all 12 checks in 745 s on 15 cores (run
-[signoff-2](runs/signoff-2.rst)).
+tile as a black box. It ends with a line `N passed, N failed`. From a
+clean checkout of commit `1c6f15d`, with an empty home folder, it passed all
+12 checks in 649 s on 15 cores (run [release-1](runs/release-1.rst)).
 
     make signoff
 
