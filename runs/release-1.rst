@@ -96,6 +96,19 @@ unit (``alpha1_q`` to ``level1_corr_q``), alike in all four tiles, and the
 flat hold at FF by a scan hop inside a tile (``link_turbo`` to a PE's metric
 register).
 
+Hand-off
+--------
+
+``make handoff`` then ran on the same build (16 s) and gathered the 21 views
+of both levels into ``build/handoff/`` with their manifest. The checkout was
+clean but for the layout picture, redrawn there for the README:
+
+::
+
+    handoff: 21 files, commit 51c49ac4440b-dirty, manifest build/handoff/MANIFEST.txt
+    handoff: sign-off fec_tile   PASS, released (build/signoff/fec_tile/report.json, 2026-12-22 03:40 UTC), all 25 inputs equal to this tree and build
+    handoff: sign-off fec_array  PASS, released (build/signoff/fec_array/report.json, 2026-12-22 04:01 UTC), all 43 inputs equal to this tree and build
+
 Not run here
 ------------
 
