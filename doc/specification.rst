@@ -182,18 +182,27 @@ The branch metrics of one step span at most abs(Ls) + abs(Lp), which is below
 2^(E-1) + 2^(Q-1) = 1.5 x 2^(P-6). Three steps join every state of the
 8-state trellis to every other, so the spread of alpha or beta is at most
 three spans plus the corrections, 3 x 3 = 9. A start value spreads by at
-most 2 x 124 = 248 (a restored border or edge value) or F (state 0 of
-sub-block 0). A radix-4 step adds two spans and two corrections to the
-values it compares. The largest difference is therefore
-max(248, F, 3 x span + 9) + 2 x span + 6, which stays below 2^(P-1) at every
+most 124 + 128 = 252 (a restored border or edge value, from -128 to 124) or
+F (state 0 of sub-block 0). A radix-4 step adds two spans and two
+corrections to the values it compares. The largest difference is therefore
+max(252, F, 3 x span + 9) + 2 x span + 6, which stays below 2^(P-1) at every
 width, so modulo compares, APP differences and the seven alpha differences
 of the alpha word are exact in P bits.
+
+The candidates of the APP trees add an alpha and a beta, and at the tile's
+own ports both can have their full spread in one step (a one-pair window at
+the start of a sub-block, started from restored values). Such a compare can
+then span more than 2^(P-1). The RTL and the model both compare modulo 2^P,
+so they agree bit for bit, but the compare may not pick the larger
+candidate. The APP itself, a difference of the two tree results, is at
+most the smaller of the two spreads plus one branch metric, so it stays
+within the bound above and never wraps.
 
 ====== ====== ================== ==========
 P      span   largest difference 2^(P-1)
 ====== ====== ================== ==========
-10     24     302                512
-11     48     350                1024
+10     24     306                512
+11     48     354                1024
 12     96     495                2048
 13     192    975                4096
 ====== ====== ================== ==========
@@ -255,9 +264,16 @@ max* over branches with u = 1 of the same, over the eight branches of each
 kind in order of their starting state. In a radix-4 step alpha(k + 1) and
 beta(k + 1) come from one radix-2 step of each recursion. The difference of
 the two max* values is read as a signed P-bit number. The extrinsic
-value is Le = APP - Ls, multiplied by 3/4 (as (3 Le) >>> 2) in max-log-MAP
-mode, then limited with sat_E. Le is formed at full width, so only sat_E
-limits it.
+value is Le = APP - Ls, multiplied by 11/16 (as (11 Le) >>> 4, which rounds
+toward minus infinity) in max-log-MAP mode, then limited with sat_E. Le is
+formed at full width, so only sat_E limits it. An APP that wraps in P bits
+gives the limit of the sign opposite to its own, although no legal input
+reaches such an APP (see Normalization bound in turbo mode). Release 1.0
+scaled by 3/4, as (3 Le) >>> 2. At P = 10, where sat_E limits to plus and
+minus 15, the two rules give different results for 26 values of Le from -20
+to 21 (Le = 4 gives 2 in 1.1 and 3 in 1.0, Le = -7 gives -5 and -6, and
+Le = 20 gives 13 against 15), and the same for every value outside -20 to
+21, where both reach the limit.
 
 Half-iterations
 ~~~~~~~~~~~~~~~
