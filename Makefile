@@ -300,13 +300,20 @@ $(ARRAY)/reports/check_floorplan.rpt: $(ARRAY)/3_place.odb $(call sources,array_
 
 # H-tree alone, rebuilt on a placed database, routed and measured. It runs
 # on every call, since HTREE_DATABASE can name any copy of the top.
+# HTREE_TILE names the tile whose views are read, HTREE_REPORTS the folder
+# of the report and log.
 HTREE_DATABASE ?= $(ARRAY)/3_place.odb
+HTREE_TILE ?= $(TILE)
+HTREE_REPORTS ?= $(ARRAY)/reports
 .PHONY: array-htree
-.PRECIOUS: $(ARRAY)/reports/htree.rpt
-array-htree: $(ARRAY)/reports/htree.rpt
-$(ARRAY)/reports/htree.rpt: $(HTREE_DATABASE) $(TILE)/views/fec_tile_ff.lib $(TILE)/views/fec_tile.lef FORCE
-	HTREE_DATABASE=$(HTREE_DATABASE) $(call layout,flow/fec_array/htree_rebuild.tcl,$(ARRAY)/logs/htree.log) \
-	  || { grep -E "^(PASS|FAIL|htree|Error)" $(ARRAY)/logs/htree.log; exit 1; }
+.PRECIOUS: $(HTREE_REPORTS)/htree.rpt
+array-htree: $(HTREE_REPORTS)/htree.rpt
+$(HTREE_REPORTS)/htree.rpt: $(HTREE_DATABASE) $(HTREE_TILE)/views/fec_tile_ff.lib $(HTREE_TILE)/views/fec_tile.lef FORCE
+	mkdir -p $(HTREE_REPORTS)
+	HTREE_DATABASE=$(HTREE_DATABASE) REPORTS_DIR=$(HTREE_REPORTS) ADDITIONAL_LEFS=$(HTREE_TILE)/views/fec_tile.lef \
+	  ADDITIONAL_LIBS=$(HTREE_TILE)/views/fec_tile_ss.lib ADDITIONAL_FAST_LIBS=$(HTREE_TILE)/views/fec_tile_ff.lib \
+	  $(call layout,flow/fec_array/htree_rebuild.tcl,$(HTREE_REPORTS)/htree.log) \
+	  || { grep -E "^(PASS|FAIL|htree|Error)" $(HTREE_REPORTS)/htree.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $@
 
 doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
@@ -314,23 +321,27 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 	openroad -no_splash -exit scripts/layout_image.tcl > $(ARRAY)/logs/image.log 2>&1
 	convert $@ -colors 32 $@
 
-# Every level from its sources to GDS, the sign-off of each, then the
-# project's own checks. Each check runs even when one before it fails.
+# Both levels of 1.0 from their sources to GDS, the ECO of 1.1 on them, the
+# sign-off of each level of both releases, then the project's own checks on
+# the 1.1 layout. Each check runs even when one before it fails.
 # SIGNOFF_FLAGS=--record renews the figures that the sign-off compares with.
 # SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads,
 # which stay fixed so that the layout repeats exactly.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CONFIGS ?= signoff/fec_tile.toml signoff/fec_array.toml signoff/fec_tile-eco1.toml signoff/fec_array-eco1.toml
+OWN_CHECKS ?= scan-shift reset-xcheck flat-timing check-targets idle-power array-htree array-eco-unchanged extrinsic-unit
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views array-gds array-views
-	@status=0; \
-	for config in signoff/fec_tile.toml signoff/fec_array.toml; do \
+	$(MAKE) tile-gds tile-views array-gds array-views eco
+	@start=$$(date +%s); status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  $(PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in scan-shift reset-xcheck flat-timing check-targets idle-power array-htree; do \
-	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check $(ECO_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
 	done; \
+	echo "sign-off and own checks took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # Each stage writes its DEF beside the database
@@ -356,3 +367,4 @@ include scripts/verification.mk
 include scripts/targets.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/eco.mk
