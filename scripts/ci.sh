@@ -54,12 +54,15 @@ else
 fi
 
 check tools tools_present
+check eco_sources make eco-sources
 
-# Function of both levels: lock, design, bench, mutants and coverage
+# Function of both levels of 1.1, the patched copy of the 1.0 sources:
+# lock, design, bench, mutants and coverage. The 1.0 sources are locked, so
+# their function checks run in make signoff alone.
 function_lane() {
   for level in fec_array fec_tile; do
-    check ${level}_function taskset -c $function_cores signoff run signoff/$level.toml \
-      --only lock,design,bench,mutants,coverage -j $function_jobs --out build/ci/function_$level
+    check ${level}_eco1_function taskset -c $function_cores signoff run signoff/$level-eco1.toml \
+      --only lock,design,bench,mutants,coverage -j $function_jobs --out build/ci/function_${level}_eco1
   done
 }
 
@@ -68,7 +71,8 @@ function_lane() {
 # synthesized with the tile as a black box, since the tile is not routed here.
 flow_lane() {
   local settings="CORES=$flow_cores THREADS=$flow_threads"
-  check model_self_check taskset -c $flow_cores scripts/run_model_check.sh
+  check model_self_check env BENCH_DIR=build/eco1/tb taskset -c $flow_cores scripts/run_model_check.sh
+  check extrinsic_unit make $settings eco-check CHECK=extrinsic-unit
   check reset_xcheck make $settings reset-xcheck
   check tile_place make $settings tile-place
   check tile_checks make $settings tile-check
@@ -90,4 +94,4 @@ failed=$(ls build/ci/results | grep -c '\.failed$')
 failures=$(ls build/ci/results | sed -n 's/\.failed$//p' | tr '\n' ' ')
 echo "failed checks: ${failures:-none}"
 echo "$passed passed, $failed failed in $((SECONDS - start_all)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]

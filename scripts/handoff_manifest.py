@@ -106,6 +106,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff-dir", required=True)
     parser.add_argument("--level", action="append", default=[], help="NAME=BUILD_DIR")
+    parser.add_argument("--report", action="append", default=[], help="NAME=REPORT, in place of SIGNOFF_DIR/NAME/report.json")
+    parser.add_argument("--release", default="1.0")
+    parser.add_argument("--runs", default="", help="run records of the release")
     parser.add_argument("--missing", action="append", default=[])
     parser.add_argument("--note", action="append", default=[])
     parser.add_argument("files", nargs="+", help="DEST=SOURCE")
@@ -143,14 +146,17 @@ def main():
     # Sign-off of each level
     print("handoff: comparing the sign-off reports")
     levels = sorted({row[3] for row in rows}, reverse=True)
-    signoff = [signoff_line(level, os.path.join(options.signoff_dir, level, "report.json"), level_dirs)
+    reports = dict(entry.split("=", 1) for entry in options.report)
+    signoff = [signoff_line(level, reports.get(level, os.path.join(options.signoff_dir, level, "report.json")), level_dirs)
                for level in levels]
 
     made = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
         "Missinaibi-FEC hand-off",
         "",
+        f"Release   {options.release}",
         f"Commit    {describe} ({head}), tree {state}",
+        *([f"Runs      {options.runs}"] if options.runs else []),
         f"Made      {made} by make handoff",
         "Stages    " + ", ".join(f"{name} from {directory}" for name, directory in level_dirs.items()),
         "",

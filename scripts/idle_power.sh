@@ -15,6 +15,7 @@ prepare() {
   local array_netlist=$3
   shift 3
   local models=$PLATFORM_DIR/verilog/stdcell
+  local bench=${BENCH_DIR:-tb}
   local missing=0
 
   # Check the later steps' inputs too, before the simulation spends its minutes
@@ -53,7 +54,7 @@ prepare() {
 
   # List the sources in the order the simulator needs
   printf '%s\n' "$dir/cells.v" models/fakeram_256x64.v models/fakeram7_64x256.v \
-    "$tile_netlist" "$array_netlist" tb/fec_model_pkg.sv tb/fec_array_tb.sv tb/fec_idle_power_tb.sv \
+    "$tile_netlist" "$array_netlist" "$bench"/fec_model_pkg.sv "$bench"/fec_array_tb.sv "$bench"/fec_idle_power_tb.sv \
     > "$dir/sources.f"
   echo "simulating $tile_netlist and $array_netlist"
 }

@@ -11,10 +11,12 @@ POWER_ARRAY_SPEF ?= $(ARRAY)/6_final.spef
 POWER_TILE_DATABASE ?= $(TILE)/3_place.odb
 POWER_ARRAY_DATABASE ?= $(ARRAY)/3_place.odb
 POWER_TILE_VIEW ?= $(TILE)/views/fec_tile_ss.lib
+POWER_TILE_LEF ?= $(TILE)/views/fec_tile.lef
+POWER_BENCH ?= tb
 ifeq ($(POWER_PARASITICS),placement)
 POWER_TILE_NETLIST ?= $(TILE)/3_place.v
 POWER_ARRAY_NETLIST ?= $(ARRAY)/3_place.v
-POWER_INPUTS = $(POWER_TILE_DATABASE) $(POWER_ARRAY_DATABASE) $(TILE)/views/fec_tile.lef $(POWER_TILE_VIEW)
+POWER_INPUTS = $(POWER_TILE_DATABASE) $(POWER_ARRAY_DATABASE) $(POWER_TILE_LEF) $(POWER_TILE_VIEW)
 else
 POWER_TILE_NETLIST ?= $(TILE)/6_final.v
 POWER_ARRAY_NETLIST ?= $(ARRAY)/6_final.v
@@ -45,7 +47,7 @@ TILE_SCOPES := $(foreach index,0 1 2 3,fec_idle_power_tb/bench/dut/u_tile$(index
 .PHONY: idle-power
 
 idle-power:
-	scripts/idle_power.sh prepare $(POWER) $(POWER_TILE_NETLIST) $(POWER_ARRAY_NETLIST) $(POWER_INPUTS)
+	BENCH_DIR=$(POWER_BENCH) scripts/idle_power.sh prepare $(POWER) $(POWER_TILE_NETLIST) $(POWER_ARRAY_NETLIST) $(POWER_INPUTS)
 	rm -f $(POWER)/*.saif $(POWER)/*.figures $(POWER)/idle_power.rpt
 	@$(call power_window,viterbi,$(VITERBI_WINDOW),$(LOAD_CYCLES))
 	@$(call power_window,turbo,$(TURBO_WINDOW),$(LOAD_CYCLES))
@@ -61,7 +63,7 @@ idle-power:
 	@LEVEL=fec_array SCOPES=fec_idle_power_tb/bench/dut POWER_DIR=$(POWER) POWER_PARASITICS=$(POWER_PARASITICS) \
 	  NETLIST=$(POWER_ARRAY_NETLIST) SPEF=$(POWER_ARRAY_SPEF) DATABASE=$(POWER_ARRAY_DATABASE) \
 	  SDC_FILE=constraints/fec_array.func.sdc ADDITIONAL_LIBS=$(POWER_TILE_VIEW) \
-	  ADDITIONAL_LEFS=$(TILE)/views/fec_tile.lef \
+	  ADDITIONAL_LEFS=$(POWER_TILE_LEF) \
 	  $(call layout,scripts/idle_power.tcl,$(POWER)/logs/power_fec_array.log); \
 	  status=$$?; grep -E "^(ESTIMATE|FAIL|  |[a-z]+ window)" $(POWER)/logs/power_fec_array.log; exit $$status
 	@scripts/idle_power.sh report $(POWER) $(IDLE_LIMIT) $(POWER_PARASITICS) > $(POWER)/idle_power.rpt; \

@@ -4,13 +4,14 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="${MODEL_BUILD:-$root/build/model/check}"
+bench="$root/${BENCH_DIR:-tb}"
 mkdir -p "$build"
 
 # Build the bench
 echo "building the model self-check in $build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module fec_model_check -Mdir "$build/obj" \
-  "$root/tb/fec_model_pkg.sv" "$root/tb/fec_model_check.sv" >"$build/build.log" 2>&1 || {
+  "$bench/fec_model_pkg.sv" "$bench/fec_model_check.sv" >"$build/build.log" 2>&1 || {
   tail -n 30 "$build/build.log"
   echo "model self-check did not build"
   exit 1

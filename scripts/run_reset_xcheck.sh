@@ -20,6 +20,7 @@ fail() {
 [ $# -eq 0 ] || { echo "$usage"; fail "unexpected argument $1"; }
 [ -n "${SIMULATOR:-}" ] || fail "no simulator command in SIMULATOR (run it through make reset-xcheck)"
 
+design=${DESIGN_FILE:-designs/fec_array.json}
 build=${RESET_BUILD:-$root/build/scan_sim}/reset_$reset_cycles
 rm -rf "$build"
 mkdir -p "$build"
@@ -28,10 +29,10 @@ echo "reset check of fec_array in $build, rst_n low for $reset_cycles edges"
 # List the RTL in the design's order, with the models of the SRAMs and cells
 if ! python3 -c 'import json, sys
 for name in json.load(open(sys.argv[1]))["files"]:
-    print(sys.argv[2] + "/" + name)' "$root/designs/fec_array.json" "$root" > "$build/rtl.f"; then
-  fail "cannot read the file list of designs/fec_array.json"
+    print(sys.argv[2] + "/" + name)' "$root/$design" "$root" > "$build/rtl.f"; then
+  fail "cannot read the file list of $design"
 fi
-[ -s "$build/rtl.f" ] || fail "no RTL listed in designs/fec_array.json"
+[ -s "$build/rtl.f" ] || fail "no RTL listed in $design"
 while read -r source; do
   [ -f "$source" ] || fail "no source $source"
 done < "$build/rtl.f"

@@ -7,6 +7,8 @@ TILE_SPEF ?= $(TILE)/6_final.spef
 ARRAY_SPEF ?= $(ARRAY)/6_final.spef
 TILE_NETLIST ?= $(TILE)/6_final.v
 ARRAY_NETLIST ?= $(ARRAY)/6_final.v
+TARGETS_TILE_LEF ?= $(TILE)/views/fec_tile.lef
+TARGETS_TILE_VIEW ?= $(TILE)/views/fec_tile_ss.lib
 
 # ESTIMATE names the levels (fec_tile, fec_array, or 1 for both) whose
 # parasitics are estimated from the placed database in place of the
@@ -40,7 +42,7 @@ endif
 ifneq ($(call estimated,fec_array),)
 	@echo "estimating parasitics of $(ARRAY_DATABASE)"
 	@LEVEL=fec_array DATABASE=$(ARRAY_DATABASE) SPEF_FILE=$(FLAT_ARRAY_SPEF) NETLIST_FILE=$(FLAT_ARRAY_NETLIST) \
-	ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" ADDITIONAL_LIBS="$(TILE)/views/fec_tile_ss.lib" \
+	ADDITIONAL_LEFS="$(TARGETS_TILE_LEF)" ADDITIONAL_LIBS="$(TARGETS_TILE_VIEW)" \
 	  $(call layout,scripts/estimate_parasitics.tcl,$(TARGETS_DIR)/logs/estimate_array.log) \
 	  || { grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/estimate_array.log; exit 1; }
 endif
@@ -70,7 +72,7 @@ check-targets:
 	  $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/logs/check_targets_tile.log) || status=1; \
 	grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/check_targets_tile.log; \
 	LEVEL=fec_array DATABASE=$(ARRAY_DATABASE) TILE_FIGURES=$(TARGETS_DIR)/fec_tile.figures ESTIMATE=0 \
-	ADDITIONAL_LEFS="$(TILE)/views/fec_tile.lef" ADDITIONAL_LIBS= \
+	ADDITIONAL_LEFS="$(TARGETS_TILE_LEF)" ADDITIONAL_LIBS= \
 	  $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/logs/check_targets_array.log) || status=1; \
 	grep -E $(TARGET_LINES) $(TARGETS_DIR)/logs/check_targets_array.log; \
 	exit $$status

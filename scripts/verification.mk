@@ -10,7 +10,7 @@ SCAN_ARRAY_NETLIST ?= $(ARRAY)/$(SCAN_STAGE).v
 SCAN_BREAK ?=
 RESET_CYCLES ?= 4
 
-.PHONY: scan-shift scan-shift-tile scan-shift-array reset-xcheck
+.PHONY: scan-shift scan-shift-tile scan-shift-array reset-xcheck extrinsic-unit
 
 scan-shift: scan-shift-tile scan-shift-array
 
@@ -24,3 +24,11 @@ scan-shift-array:
 
 reset-xcheck:
 	SIMULATOR='$(simulate_four_state)' scripts/run_reset_xcheck.sh --reset-cycles $(RESET_CYCLES)
+
+# The extrinsic unit alone against the model, on the patched copy of 1.1 by
+# default. EXTRINSIC_RTL names another RTL folder, such as 1.0's rtl.
+EXTRINSIC_RTL ?= $(ECO_SOURCES)/rtl
+EXTRINSIC_BENCH ?= $(ECO_SOURCES)/tb
+
+extrinsic-unit:
+	SIMULATOR='$(simulate_four_state)' scripts/run_extrinsic_unit.sh --rtl $(EXTRINSIC_RTL) --bench $(EXTRINSIC_BENCH)

@@ -179,4 +179,4 @@ against = "mean"
 [[coverage.exclude]]
 module = "fec_extrinsic"
 text = ["if (app_wide > $signed", "else if (app_wide < -$signed"]
-reason = "Quantized symbols, Ls and La limited to E bits and start values stored in six bits keep every APP within the bound of the specification's section Normalization bound in turbo mode (302 against 512 at P = 10), so the APP never wraps in P bits"
+reason = "Quantized symbols, Ls and La limited to E bits and start values stored in six bits keep every APP within the bound of the specification's section Normalization bound in turbo mode (306 against 512 at P = 10), so the APP never wraps in P bits"
