@@ -262,6 +262,35 @@ budgets assume:
 A parent that breaks one of these must time the links flat, as ``make
 flat-timing`` does for this array.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the extrinsic unit: in max-log-MAP mode the
+extrinsic value is scaled by 11/16 in place of 3/4. Log-MAP mode, the ports,
+the packets and the timing budgets are unchanged. The change was made as an
+ECO on the routed 1.0 tile, which leaves the following for chip
+integration:
+
+- The tile's LEF abstract is that of 1.0 byte for byte: the same outline,
+  pins and obstructions. Its clock tree, registers, SRAMs, taps and every
+  cell outside the extrinsic unit's output logic keep their names and
+  places. 146 cells of that logic were removed and 398 added, and 892 nets
+  were routed again (run ``eco-1``).
+- The top's netlist, placement, routing, SPEF and SDC are those of 1.0 byte
+  for byte, and so is its LEF. Its GDS holds the new tile, and its Liberty
+  views carry the new tile's arcs.
+- Take the tile's new GDS, Liberty views, netlist and SPEF together with
+  the top's new GDS and Liberty views. A 1.0 view of either level does not
+  describe 1.1.
+- The tile's worst setup path is now a sent Le register to a link output
+  (``traffic[17]`` to ``link_h_out[15]``, +15.1 ps at SS against the link
+  output budget), and its power at the workload is 32.19 mW in place of
+  32.15 mW. The port budgets above hold for both releases.
+
+``make handoff-1.1`` builds the 1.1 views into ``build/handoff-1.1/`` with a
+manifest that names the release, its commit and its runs, and ``make
+handoff`` still builds those of 1.0.
+
 Open items
 ----------
 

@@ -915,6 +915,10 @@ you must keep:
   constituent.
 - No load command is driven while forward or backward commands are in
   flight.
+- The first forward command after a load or a change of mode carries
+  ``ta_first``. A forward command without it continues the alpha values
+  that the engine holds, which after Viterbi decoding are path metrics of
+  any spread, so its APP and Le are not defined.
 
 Link traffic at the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~

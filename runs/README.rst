@@ -46,4 +46,6 @@ Record                  Run
 ``mutants-5.rst``       The tile's three surviving mutants, and the saturation edge of a saved beta
 ``grid-1.rst``          The top's M8 and M9 straps within the spacing rule, and the top rebuilt
 ``release-1.rst``       Release 1.0: make signoff with the release bars from a clean checkout
+``le-scale-1.rst``      The 1.1 model and benches, the extrinsic unit bench, and mutant 108
+``eco-1.rst``           The extrinsic scale of 1.1 as an ECO on the routed tile, signed off
 ======================= ================================================================
