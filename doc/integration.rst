@@ -11,12 +11,13 @@ clocking and budgets in the specification.
 Hand-off views
 --------------
 
-You build every view with ``make handoff``. The target depends on the
-stages of both levels, so on a clean checkout it first runs synthesis,
-layout, the GDS merge and the views of the tile and then of the top. It
+You build every view of the current release, 1.1, with ``make handoff``.
+The target depends on the stages of both levels, so on a clean checkout it
+first runs synthesis, layout, the GDS merge and the views of the tile and
+then of the top, and then the ECO of 1.1 (section Release 1.1 below). It
 then copies the views into ``build/handoff/`` and writes
 ``build/handoff/MANIFEST.txt``. ``HANDOFF=DIR`` puts the folder elsewhere,
-``TILE`` and ``ARRAY`` name other build folders of the two levels, and
+``TILE_ECO`` and ``ARRAY_ECO`` name other build folders of the two levels, and
 ``SIGNOFF_DIR`` names the folder of the sign-off reports.
 
 ========================================================= =====================================================
@@ -287,9 +288,9 @@ integration:
   output budget), and its power at the workload is 32.19 mW in place of
   32.15 mW. The port budgets above hold for both releases.
 
-``make handoff-1.1`` builds the 1.1 views into ``build/handoff-1.1/`` with a
+``make handoff`` builds the 1.1 views into ``build/handoff/`` with a
 manifest that names the release, its commit and its runs, and ``make
-handoff`` still builds those of 1.0.
+handoff-1.0`` still builds those of 1.0 into ``build/handoff-1.0/``.
 
 Open items
 ----------

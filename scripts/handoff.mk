@@ -1,6 +1,7 @@
 # Hand-off to chip integration
 
-HANDOFF ?= build/handoff
+HANDOFF_10 ?= build/handoff-1.0
+HANDOFF_10_RUNS ?= release-1 (make signoff of the release commit of 1.0)
 SIGNOFF_DIR ?= build/signoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
@@ -34,13 +35,14 @@ HANDOFF_FILES = \
 	htree/htree.tcl=flow/fec_array/htree.tcl \
 	htree/htree_routing.tcl=tools/hooks/htree_routing.tcl
 
-.PHONY: handoff
+.PHONY: handoff-1.0
 
-# Copy every view into one folder and list them with their checksums
-handoff: $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF)/fec_array $(HANDOFF)/fec_tile $(HANDOFF)/htree $(HANDOFF)/MANIFEST.txt
-	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) \
+# Copy every view of release 1.0 into one folder and list them with their
+# checksums (make handoff builds those of 1.1, in scripts/eco.mk)
+handoff-1.0: $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_10)/fec_array $(HANDOFF_10)/fec_tile $(HANDOFF_10)/htree $(HANDOFF_10)/MANIFEST.txt
+	mkdir -p $(HANDOFF_10)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_10) --release 1.0 --runs "$(HANDOFF_10_RUNS)" --signoff-dir $(SIGNOFF_DIR) \
 	  --level fec_tile=$(TILE) --level fec_array=$(ARRAY) \
 	  --missing "SRAM layouts: the kit's fakeram_256x64 and fakeram7_64x256 have no layout, so both GDS files hold them as empty cells" \
 	  --note "SPEF: each level is extracted once, with the kit's one extraction rule file (rcx_patterns.rules), and that SPEF serves SS, TT and FF" \
