@@ -295,9 +295,12 @@ handoff-1.0`` still builds those of 1.0 into ``build/handoff-1.0/``.
 Open items
 ----------
 
-- Both levels of release 1.0 are signed off with the release bars (SIGNOFF
-  PASS in run ``release-1``). The manifest of ``make handoff`` shows
+- Both levels of release 1.1 are signed off with the release bars (SIGNOFF
+  PASS in run ``release-2``), as are those of release 1.0 (runs
+  ``release-1`` and ``release-2``). The manifest of ``make handoff`` shows
   whether each level's sign-off report covers the files of your build.
+- In 1.1 the router moved 149 wires of the tile aside whose pins did not
+  change; they are in the tile's new GDS and SPEF, which replace 1.0's.
 - The bump map of both array placements is an assumption until chip
   integration confirms it.
 - The SRAMs have no layout and typical-only models, and their power is an

@@ -48,4 +48,5 @@ Record                  Run
 ``release-1.rst``       Release 1.0: make signoff with the release bars from a clean checkout
 ``le-scale-1.rst``      The 1.1 model and benches, the extrinsic unit bench, and mutant 108
 ``eco-1.rst``           The extrinsic scale of 1.1 as an ECO on the routed tile, signed off
+``release-2.rst``       Release 1.1: make signoff of both releases with the release bars from a clean checkout
 ======================= ================================================================

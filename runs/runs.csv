@@ -26,3 +26,7 @@ release-1,2026-12-22,fec_tile,final,20.6,0,2.1,,0,11086,46885
 release-1,2026-12-22,fec_array,final,28.9,0,7.9,,0,70664,18820
 eco-1,2026-12-22,fec_tile,final,15.1,0,1.8,,0,11109,47137
 eco-1,2026-12-22,fec_array,final,28.9,0,7.9,,0,70664,18820
+release-2,2026-12-22,fec_tile,final,20.6,0,2.1,,0,11086,46885
+release-2,2026-12-22,fec_array,final,28.9,0,7.9,,0,70664,18820
+release-2,2026-12-22,fec_tile-eco1,final,15.1,0,1.8,,0,11109,47137
+release-2,2026-12-22,fec_array-eco1,final,28.9,0,7.9,,0,70664,18820
