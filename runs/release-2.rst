@@ -122,4 +122,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``6e178d0``, with an empty home folder,
-passed "14 passed, 0 failed in 652 s" before this run. CI_RELEASE
+passed "14 passed, 0 failed in 652 s" before this run. After it,
+``.ci/run`` on a clean clone of the release commit ``5141ff4``, with an
+empty home folder, passed "14 passed, 0 failed in 644 s"; the commits after
+it change only records and documents.

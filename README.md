@@ -145,8 +145,8 @@ netlist synthesized with the tile as a black box. The function checks of
 1.0, whose RTL and benches are locked, run in `make signoff`. It ends with
 a line `N passed, N failed`. From a clean checkout of commit `6e178d0`,
 with an empty home folder, it passed all 14 checks in 652 s on 15 cores,
-and from one of the release commit `5141ff4` as recorded in run
-[release-2](runs/release-2.rst).
+and from one of the release commit `5141ff4` in 644 s (run
+[release-2](runs/release-2.rst)).
 
     make signoff
 
