@@ -227,9 +227,60 @@ foreach window $windows {
         if {$window eq "idle" && $scope eq [lindex $scopes 0]} {
             report_power -instances [get_cells *] > $out_dir/reports/$level.idle_cells.rpt
         }
+
+        # Write the power of every cell of the first instance in each window
+        if {$scope eq [lindex $scopes 0]} {
+            report_power -instances [get_cells *] -digits 6 > $out_dir/reports/$level.$window.instances.rpt
+        }
     }
 }
 close $figures_file
+
+# Mark the clock pins and the cells that drive clock nets. The walk starts
+# from the nets of the clock pins, because it stops at a register's clock pin.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+}
+set clock_drivers [dict create]
+foreach pin [get_fanin -to [get_nets -of_objects [all_registers -clock_pins]] -flat] {
+    dict set clock_pins [get_full_name $pin] 1
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        dict set clock_drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+puts "clock nets: [dict size $clock_drivers] driving cells, [dict size $registers] registers and macros"
+
+# Write the ports, and every cell with its role, pins and nets
+set table [open $out_dir/reports/$level.cells.txt w]
+foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    puts $table [join [list port [get_full_name $port] [get_property $port direction] \
+        [expr {$net in {"" NULL} ? "-" : [get_full_name $net]}]] \t]
+}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+        set role register
+    } elseif {[dict exists $clock_drivers $name]} {
+        set role clock
+    } else {
+        set role other
+    }
+    puts $table [join [list cell $name [get_property $cell ref_name] $role] \t]
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        puts $table [join [list pin [get_property $pin lib_pin_name] [get_property $pin direction] \
+            [expr {$net in {"" NULL} ? "-" : [get_full_name $net]}] \
+            [expr {[dict exists $clock_pins [get_full_name $pin]] ? "clock" : "data"}]] \t]
+    }
+}
+close $table
+puts "wrote $out_dir/reports/$level.cells.txt"
 
 if {$failures} {
     puts "FAIL  $level: $failures problems"

@@ -44,11 +44,18 @@ power_window = echo "simulating the workload for the $(1) window from cycle $(2)
 
 TILE_SCOPES := $(foreach index,0 1 2 3,fec_idle_power_tb/bench/dut/u_tile$(index))
 
-.PHONY: idle-power
+# Split the leakage of a measurement by threshold voltage, cell class and the
+# tile's units, and leave its exit status in the shell variable split
+POWER_TILE_RTL ?= rtl/fec_tile.sv
+split_leakage = $(PYTHON) scripts/leakage_split.py --power $(POWER) --tile-rtl $(POWER_TILE_RTL) \
+	--out $(POWER)/leakage_split.rpt; split=$$?
+
+.PHONY: idle-power leakage-split
 
 idle-power:
 	BENCH_DIR=$(POWER_BENCH) scripts/idle_power.sh prepare $(POWER) $(POWER_TILE_NETLIST) $(POWER_ARRAY_NETLIST) $(POWER_INPUTS)
-	rm -f $(POWER)/*.saif $(POWER)/*.figures $(POWER)/idle_power.rpt
+	rm -f $(POWER)/*.saif $(POWER)/*.figures $(POWER)/idle_power.rpt $(POWER)/leakage_split.rpt \
+	  $(POWER)/reports/*.instances.rpt $(POWER)/reports/*.cells.txt
 	@$(call power_window,viterbi,$(VITERBI_WINDOW),$(LOAD_CYCLES))
 	@$(call power_window,turbo,$(TURBO_WINDOW),$(LOAD_CYCLES))
 	@$(call power_window,idle,$(IDLE_WINDOW),0)
@@ -67,4 +74,10 @@ idle-power:
 	  $(call layout,scripts/idle_power.tcl,$(POWER)/logs/power_fec_array.log); \
 	  status=$$?; grep -E "^(ESTIMATE|FAIL|  |[a-z]+ window)" $(POWER)/logs/power_fec_array.log; exit $$status
 	@scripts/idle_power.sh report $(POWER) $(IDLE_LIMIT) $(POWER_PARASITICS) > $(POWER)/idle_power.rpt; \
-	  status=$$?; cat $(POWER)/idle_power.rpt; exit $$status
+	  status=$$?; cat $(POWER)/idle_power.rpt; \
+	  echo "splitting the leakage"; $(split_leakage); \
+	  [ $$status -eq 0 ] && [ $$split -eq 0 ]
+
+# Split the leakage of a finished measurement again: make leakage-split POWER=DIR
+leakage-split:
+	@$(split_leakage); exit $$split
