@@ -321,25 +321,31 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 	openroad -no_splash -exit scripts/layout_image.tcl > $(ARRAY)/logs/image.log 2>&1
 	convert $@ -colors 32 $@
 
-# Both levels of 1.0 from their sources to GDS, the ECO of 1.1 on them, the
-# sign-off of each level of both releases, then the project's own checks on
-# the 1.1 layout. Each check runs even when one before it fails.
+# Both levels of 1.0 from their sources to GDS, the ECO of 1.1 and the swap
+# of 1.2 on them, the sign-off of each level of all three releases, then the
+# project's own checks on the 1.2 layout and those of the releases before it.
+# Each check runs even when one before it fails.
 # SIGNOFF_FLAGS=--record renews the figures that the sign-off compares with.
 # SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads,
 # which stay fixed so that the layout repeats exactly.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIGS ?= signoff/fec_tile.toml signoff/fec_array.toml signoff/fec_tile-eco1.toml signoff/fec_array-eco1.toml
-OWN_CHECKS ?= scan-shift reset-xcheck flat-timing check-targets idle-power array-htree array-eco-unchanged extrinsic-unit
+SIGNOFF_CONFIGS ?= signoff/fec_tile.toml signoff/fec_array.toml signoff/fec_tile-eco1.toml signoff/fec_array-eco1.toml \
+	signoff/fec_tile-eco2.toml signoff/fec_array-eco2.toml
+OWN_CHECKS ?= scan-shift reset-xcheck flat-timing check-targets idle-power array-htree extrinsic-unit
+RELEASE_CHECKS ?= array-eco-unchanged tile-eco2-abstract vt-variants leakage-target
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views array-gds array-views eco
+	$(MAKE) tile-gds tile-views array-gds array-views eco eco2
 	@start=$$(date +%s); status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check $(ECO_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
+	  $(MAKE) $$check $(ECO2_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	for check in $(RELEASE_CHECKS); do \
+	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	echo "sign-off and own checks took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -368,3 +374,4 @@ include scripts/targets.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/eco2.mk

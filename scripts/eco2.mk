@@ -1,0 +1,193 @@
+# Release 1.2: threshold-voltage swaps on the routed 1.1 layout
+
+ECO2_NAME := eco2
+TILE_ECO2 ?= build/fec_tile-$(ECO2_NAME)
+ARRAY_ECO2 ?= build/fec_array-$(ECO2_NAME)
+
+# A cell is swapped only if every path through it keeps this much setup
+# slack at SS in both modes, and this much hold slack at FF, or loses none
+SETUP_GUARD ?= 30
+HOLD_GUARD ?= 15
+
+.PHONY: tile-eco2 tile-eco2-gds tile-eco2-views array-eco2 array-eco2-views eco2 vt-variants tile-eco2-abstract
+
+tile-eco2: $(TILE_ECO2)/6_final.odb
+tile-eco2-gds: $(TILE_ECO2)/6_final.gds
+tile-eco2-views: $(TILE_ECO2)/views/fec_tile.lef $(TILE_ECO2)/views/fec_tile_ss.lib $(TILE_ECO2)/views/fec_tile_tt.lib $(TILE_ECO2)/views/fec_tile_ff.lib
+array-eco2: $(ARRAY_ECO2)/6_final.gds
+array-eco2-views: $(ARRAY_ECO2)/views/fec_array.lef $(ARRAY_ECO2)/views/fec_array_ss.lib $(ARRAY_ECO2)/views/fec_array_tt.lib $(ARRAY_ECO2)/views/fec_array_ff.lib
+eco2: tile-eco2-gds tile-eco2-views array-eco2 array-eco2-views
+
+# Settings of the tile's swap, as for the tile
+$(TILE_ECO2)/%: export DESIGN_NAME := fec_tile
+$(TILE_ECO2)/%: export RESULTS_DIR := $(TILE_ECO2)
+$(TILE_ECO2)/%: export REPORTS_DIR := $(TILE_ECO2)/reports
+$(TILE_ECO2)/%: export SDC_FILE := constraints/fec_tile.func.sdc
+$(TILE_ECO2)/%: export ADDITIONAL_LEFS := $(SRAM_LEFS)
+$(TILE_ECO2)/%: export ADDITIONAL_LIBS := $(SRAM_LIBS)
+
+# Settings of the top's swap, on the swapped tile's views
+$(ARRAY_ECO2)/%: export DESIGN_NAME := fec_array
+$(ARRAY_ECO2)/%: export RESULTS_DIR := $(ARRAY_ECO2)
+$(ARRAY_ECO2)/%: export REPORTS_DIR := $(ARRAY_ECO2)/reports
+$(ARRAY_ECO2)/%: export SDC_FILE := constraints/fec_array.func.sdc
+$(ARRAY_ECO2)/%: export ADDITIONAL_LEFS := $(TILE_ECO2)/views/fec_tile.lef
+$(ARRAY_ECO2)/%: export ADDITIONAL_LIBS := $(TILE_ECO2)/views/fec_tile_ss.lib
+$(ARRAY_ECO2)/%: export ADDITIONAL_FAST_LIBS := $(TILE_ECO2)/views/fec_tile_ff.lib
+
+# One step of the swap on a level: $(call swap_step,LEVEL,FOLDER,START,STEP,MODE)
+swap_step = mkdir -p $(2)/logs $(2)/reports && \
+	SWAP_STEP=$(4) SWAP_MODE=$(5) SDC_FILE=constraints/$(1).$(5).sdc SWAP_START=$(3)/6_final.odb \
+	SWAP_SPEF=$(3)/6_final.spef SWAP_START_SUM=eco/$(1)-1.1.sum SETUP_GUARD=$(SETUP_GUARD) HOLD_GUARD=$(HOLD_GUARD) \
+	$(call layout,flow/vt_swap.tcl,$(2)/logs/swap_$(4).log) \
+	|| { grep -E "^(FAIL|Error)" $(2)/logs/swap_$(4).log; exit 1; }; \
+	grep -E "^(swap:|FAIL)" $(2)/logs/swap_$(4).log
+
+SWAP_SOURCES := flow/vt_swap.tcl scripts/eco2.mk
+
+# Flat check of a level's list on the 1.1 top and a given tile:
+# $(call flat_check,LEVEL,FOLDER,TILE_FOLDER,LIST,MODE,OUT)
+flat_check = DESIGN_NAME=$(1) SWAP_MODE=$(5) SWAP_LIST=$(4) SWAP_OUT=$(6) SETUP_GUARD=$(SETUP_GUARD) HOLD_GUARD=$(HOLD_GUARD) \
+	ADDITIONAL_LIBS="$(SRAM_LIBS)" TILE_NETLIST=$(3)/6_final.v TILE_SPEF=$(3)/6_final.spef \
+	ARRAY_NETLIST=$(ARRAY_ECO)/6_final.v ARRAY_SPEF=$(ARRAY_ECO)/6_final.spef \
+	$(call layout,flow/vt_swap_flat.tcl,$(2)/logs/swap_flat_$(5).log) \
+	|| { grep -E "^(FAIL|Error)" $(2)/logs/swap_flat_$(5).log; exit 1; }; \
+	grep -E "^(swap:|FAIL)" $(2)/logs/swap_flat_$(5).log
+
+# Decide the tile's swaps in functional mode, check them in shift mode,
+# then apply them to the routed 1.1 tile
+$(TILE_ECO2)/swaps_func.txt: $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(call sources,tile_swap_decide,$(SWAP_SOURCES) flow/fec_tile/setup.tcl $(TILE_SDC) eco/fec_tile-1.1.sum)
+	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),decide,func)
+
+$(TILE_ECO2)/swaps_alone.txt: $(TILE_ECO2)/swaps_func.txt
+	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),check,shift)
+
+# Check the tile's swaps flat in the 1.1 top, in both modes
+$(TILE_ECO2)/swaps.txt: $(TILE_ECO2)/swaps_alone.txt $(call sources,tile_swap_flat,flow/vt_swap_flat.tcl $(ARRAY_SDC))
+	$(call flat_check,fec_tile,$(TILE_ECO2),$(TILE_ECO),$(TILE_ECO2)/swaps_alone.txt,func,$(TILE_ECO2)/swaps_flat_func.txt)
+	$(call flat_check,fec_tile,$(TILE_ECO2),$(TILE_ECO),$(TILE_ECO2)/swaps_flat_func.txt,shift,$@)
+
+$(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.def $(TILE_ECO2)/6_final.v $(TILE_ECO2)/6_final.spef $(TILE_ECO2)/6_final.sdc $(TILE_ECO2)/6_final_latency.txt &: $(TILE_ECO2)/swaps.txt
+	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),write,func)
+	$(call same_wires,$(TILE_ECO)/6_final.spef,$(TILE_ECO2)/6_final.spef)
+
+# Every net of the new extraction must keep the total capacitance that 1.1
+# gave it. The networks themselves differ only in the order of a few nodes
+# and in the sixth digit, and the cells' names in them carry the new flavour.
+same_wires = grep '^\*D_NET' $(1) > $(2).start && grep '^\*D_NET' $(2) > $(2).end && \
+	if [ -s $(2).start ] && cmp -s $(2).start $(2).end; then \
+	echo "PASS  $$(wc -l < $(2).end) nets of $(2) keep the capacitance of $(1)"; rm -f $(2).start $(2).end; \
+	else echo "FAIL  the nets of $(2) differ from those of $(1)"; exit 1; fi
+
+$(TILE_ECO2)/6_final.gds: $(TILE_ECO2)/6_final.def $(call sources,tile_eco2_gds,scripts/gds_merge.py)
+	$(PYTHON) scripts/gds_merge.py --def $< --top fec_tile --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
+	  --out $@ > $(TILE_ECO2)/logs/6_gds.log 2>&1 || (tail -n 5 $(TILE_ECO2)/logs/6_gds.log; exit 1)
+
+# Views of the swapped tile, one session a corner
+$(TILE_ECO2)/views/fec_tile.lef $(TILE_ECO2)/views/fec_tile_ss.lib &: $(TILE_ECO2)/6_final.odb $(call sources,tile_eco2_views,flow/fec_tile/views.tcl)
+	mkdir -p $(TILE_ECO2)/views
+	VIEW_CORNER=ss $(call layout,flow/fec_tile/views.tcl,$(TILE_ECO2)/logs/views_ss.log)
+
+$(TILE_ECO2)/views/fec_tile_%.lib: $(TILE_ECO2)/6_final.odb $(call sources,tile_eco2_views,flow/fec_tile/views.tcl)
+	mkdir -p $(TILE_ECO2)/views
+	VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	$(call layout,flow/fec_tile/views.tcl,$(TILE_ECO2)/logs/views_$*.log)
+
+# The tile's abstract must be that of 1.1
+tile-eco2-abstract: $(TILE_ECO2)/views/fec_tile.lef
+	@if cmp -s $(TILE_ECO)/views/fec_tile.lef $<; then echo "PASS  $< equals $(TILE_ECO)/views/fec_tile.lef"; \
+	else echo "FAIL  $< differs from $(TILE_ECO)/views/fec_tile.lef"; exit 1; fi
+
+# The same steps on the top, whose 1.1 layout is that of 1.0
+$(ARRAY_ECO2)/swaps_func.txt: $(ARRAY_ECO)/6_final.odb $(ARRAY_ECO)/6_final.spef $(TILE_ECO2)/views/fec_tile_ss.lib $(TILE_ECO2)/views/fec_tile_ff.lib $(call sources,array_swap_decide,$(SWAP_SOURCES) flow/fec_array/setup.tcl $(ARRAY_SDC) eco/fec_array-1.1.sum)
+	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),decide,func)
+
+$(ARRAY_ECO2)/swaps_alone.txt: $(ARRAY_ECO2)/swaps_func.txt
+	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),check,shift)
+
+# Check the top's swaps flat with the swapped tile, in both modes
+$(ARRAY_ECO2)/swaps.txt: $(ARRAY_ECO2)/swaps_alone.txt $(TILE_ECO2)/6_final.v $(call sources,array_swap_flat,flow/vt_swap_flat.tcl $(ARRAY_SDC))
+	$(call flat_check,fec_array,$(ARRAY_ECO2),$(TILE_ECO2),$(ARRAY_ECO2)/swaps_alone.txt,func,$(ARRAY_ECO2)/swaps_flat_func.txt)
+	$(call flat_check,fec_array,$(ARRAY_ECO2),$(TILE_ECO2),$(ARRAY_ECO2)/swaps_flat_func.txt,shift,$@)
+
+$(ARRAY_ECO2)/6_final.odb $(ARRAY_ECO2)/6_final.def $(ARRAY_ECO2)/6_final.v $(ARRAY_ECO2)/6_final.spef $(ARRAY_ECO2)/6_final.sdc &: $(ARRAY_ECO2)/swaps.txt
+	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),write,func)
+	$(call same_wires,$(ARRAY_ECO)/6_final.spef,$(ARRAY_ECO2)/6_final.spef)
+
+$(ARRAY_ECO2)/6_final.gds: $(ARRAY_ECO2)/6_final.def $(TILE_ECO2)/6_final.gds $(TILE_ECO2)/views/fec_tile.lef $(call sources,array_eco2_gds,scripts/gds_merge.py)
+	$(PYTHON) scripts/gds_merge.py --def $< --top fec_array --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(TILE_ECO2)/views/fec_tile.lef --gds $(CELL_GDS) $(TILE_ECO2)/6_final.gds \
+	  --out $@ > $(ARRAY_ECO2)/logs/6_gds.log 2>&1 || (tail -n 5 $(ARRAY_ECO2)/logs/6_gds.log; exit 1)
+
+$(ARRAY_ECO2)/views/fec_array.lef $(ARRAY_ECO2)/views/fec_array_ss.lib &: $(ARRAY_ECO2)/6_final.odb $(TILE_ECO2)/views/fec_tile_ss.lib $(call sources,array_eco2_views,flow/fec_array/views.tcl)
+	mkdir -p $(ARRAY_ECO2)/views
+	VIEW_CORNER=ss $(call layout,flow/fec_array/views.tcl,$(ARRAY_ECO2)/logs/views_ss.log)
+
+$(ARRAY_ECO2)/views/fec_array_%.lib: $(ARRAY_ECO2)/6_final.odb $(TILE_ECO2)/views/fec_tile_%.lib $(call sources,array_eco2_views,flow/fec_array/views.tcl)
+	mkdir -p $(ARRAY_ECO2)/views
+	VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" ADDITIONAL_LIBS=$(TILE_ECO2)/views/fec_tile_$*.lib \
+	$(call layout,flow/fec_array/views.tcl,$(ARRAY_ECO2)/logs/views_$*.log)
+
+# The kit's variants of every master that the swap used must share size,
+# site, pins and obstructions
+vt-variants: $(TILE_ECO2)/swaps.txt $(ARRAY_ECO2)/swaps.txt scripts/vt_variants.py
+	awk '{ print $$(NF - 1); print $$NF }' $(TILE_ECO2)/swaps.txt $(ARRAY_ECO2)/swaps.txt | sort -u > $(ARRAY_ECO2)/swapped_masters.txt
+	$(PYTHON) scripts/vt_variants.py $(SC_LEF) --cells $(ARRAY_ECO2)/swapped_masters.txt
+
+# Pictures of the tile coloured by threshold voltage, before and after
+VT_IMAGE_LEFS = $(SC_LEF) $(SRAM_LEFS)
+doc/images/fec_tile_vt_1.1.png: $(TILE_ECO)/6_final.def scripts/vt_image.py
+	$(PYTHON) scripts/vt_image.py --def $< --lef $(VT_IMAGE_LEFS) --out $@ --title "fec_tile 1.1 by threshold voltage"
+
+doc/images/fec_tile_vt_1.2.png: $(TILE_ECO2)/6_final.def scripts/vt_image.py
+	$(PYTHON) scripts/vt_image.py --def $< --lef $(VT_IMAGE_LEFS) --out $@ --title "fec_tile 1.2 by threshold voltage"
+
+.PHONY: vt-images
+vt-images: doc/images/fec_tile_vt_1.1.png doc/images/fec_tile_vt_1.2.png
+
+# The project's own checks on the 1.2 layout: the swapped netlists,
+# parasitics and views, and the benches of 1.1
+ECO2_CHECK_SETTINGS = \
+	SCAN_TILE_NETLIST=$(TILE_ECO2)/6_final.v SCAN_ARRAY_NETLIST=$(ARRAY_ECO2)/6_final.v \
+	SCAN_BUILD=$(abspath $(ARRAY_ECO2))/scan_sim RESET_BUILD=$(abspath $(ARRAY_ECO2))/scan_sim \
+	DESIGN_FILE=designs/fec_array-eco1.json \
+	TARGETS_DIR=$(ARRAY_ECO2)/targets TARGETS_TILE_LEF=$(TILE_ECO2)/views/fec_tile.lef \
+	TARGETS_TILE_VIEW=$(TILE_ECO2)/views/fec_tile_ss.lib \
+	TILE_DATABASE=$(TILE_ECO2)/6_final.odb TILE_SPEF=$(TILE_ECO2)/6_final.spef TILE_NETLIST=$(TILE_ECO2)/6_final.v \
+	ARRAY_DATABASE=$(ARRAY_ECO2)/6_final.odb ARRAY_SPEF=$(ARRAY_ECO2)/6_final.spef ARRAY_NETLIST=$(ARRAY_ECO2)/6_final.v \
+	POWER=$(ARRAY_ECO2)/idle_power POWER_BENCH=$(ECO_SOURCES)/tb \
+	POWER_TILE_NETLIST=$(TILE_ECO2)/6_final.v POWER_ARRAY_NETLIST=$(ARRAY_ECO2)/6_final.v \
+	POWER_TILE_SPEF=$(TILE_ECO2)/6_final.spef POWER_ARRAY_SPEF=$(ARRAY_ECO2)/6_final.spef \
+	POWER_TILE_VIEW=$(TILE_ECO2)/views/fec_tile_ss.lib POWER_TILE_LEF=$(TILE_ECO2)/views/fec_tile.lef \
+	HTREE_DATABASE=$(ARRAY_ECO)/3_place.odb HTREE_TILE=$(TILE_ECO2) HTREE_REPORTS=$(ARRAY_ECO2)/reports \
+	EXTRINSIC_RTL=$(ECO_SOURCES)/rtl EXTRINSIC_BENCH=$(ECO_SOURCES)/tb EXTRINSIC_BUILD=$(abspath $(ARRAY_ECO2))/unit_sim
+
+# Run one own check on the 1.2 layout: make eco2-check CHECK=flat-timing
+.PHONY: eco2-check
+eco2-check:
+	$(MAKE) $(CHECK) $(ECO2_CHECK_SETTINGS)
+
+# The whole design's idle standard-cell leakage at SS must fall to 60% of
+# that of 1.1, with the same workload. 1.1 is measured again first.
+LEAKAGE_LIMIT ?= 0.60
+.PHONY: leakage-target leakage-compare
+leakage-target:
+	$(MAKE) eco-check CHECK=idle-power > $(ARRAY_ECO2)/logs/idle_power_1.1.log 2>&1 \
+	  || { tail -n 5 $(ARRAY_ECO2)/logs/idle_power_1.1.log; echo "FAIL  no idle power of 1.1"; exit 1; }
+	$(MAKE) leakage-compare
+
+leakage-compare:
+	@awk -v limit=$(LEAKAGE_LIMIT) ' \
+	  FNR == 1 { release = (FILENAME ~ /$(ECO2_NAME)/) ? "1.2" : "1.1" } \
+	  $$2 == "idle" && ($$1 == "tiles" || $$1 == "top" || $$1 == "whole") { leakage[release, $$1] = $$5; seen[release]++ } \
+	  END { \
+	    if (seen["1.1"] != 3 || seen["1.2"] != 3) { print "FAIL  no idle leakage of both releases"; exit 1 } \
+	    split("tiles top whole", levels, " "); \
+	    for (i = 1; i <= 3; i++) \
+	      printf "idle leakage at SS, %-5s 1.1 %.3f mW, 1.2 %.3f mW, %.1f%%\n", levels[i], \
+	        leakage["1.1", levels[i]], leakage["1.2", levels[i]], 100 * leakage["1.2", levels[i]] / leakage["1.1", levels[i]]; \
+	    ratio = leakage["1.2", "whole"] / leakage["1.1", "whole"]; \
+	    verdict = (ratio <= limit) ? "PASS" : "FAIL"; \
+	    printf "%s  the whole design leaks %.1f%% of 1.1 while idle, limit %.0f%%\n", verdict, 100 * ratio, 100 * limit; \
+	    exit verdict != "PASS" }' $(ARRAY_ECO)/idle_power/idle_power.rpt $(ARRAY_ECO2)/idle_power/idle_power.rpt
