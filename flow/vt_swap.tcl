@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set level $::env(DESIGN_NAME)
 set step $::env(SWAP_STEP)
 set stage_input $::env(SWAP_START)
+set single_corner 1
 source flow/$level/setup.tcl
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -11,13 +12,14 @@ set reports $::env(REPORTS_DIR)
 set setup_guard $::env(SETUP_GUARD)
 set hold_guard $::env(HOLD_GUARD)
 file mkdir $reports
-puts "swap: $step of $level in mode $::env(SWAP_MODE), setup guard $setup_guard ps, hold guard $hold_guard ps"
+puts "swap: $step of $level in mode $::env(SWAP_MODE) at $::env(SWAP_CORNER), setup guard $setup_guard ps, hold guard $hold_guard ps"
 
 # Refuse a start that is not the routed 1.1 layout. The DEF written from
 # the database, without its comment lines, must match the release's sum.
-write_def $results/swap_start_$step.def
-set start_sum [lindex [exec sh -c "grep -v '^#' $results/swap_start_$step.def | md5sum"] 0]
-file delete $results/swap_start_$step.def
+set start_def $results/swap_start_$step.$::env(SWAP_MODE).$::env(SWAP_CORNER).def
+write_def $start_def
+set start_sum [lindex [exec sh -c "grep -v '^#' $start_def | md5sum"] 0]
+file delete $start_def
 set expected_sum [lindex [read [open $::env(SWAP_START_SUM)]] 0]
 if {$start_sum ne $expected_sum} {
     puts "FAIL  swap: $stage_input is not the routed 1.1 $level: its DEF sums to $start_sum, the release's to $expected_sum"
@@ -25,9 +27,10 @@ if {$start_sum ne $expected_sum} {
 }
 puts "swap: $stage_input is the routed 1.1 $level ($start_sum)"
 
-# Read the extracted wires into both corners
-read_spef -corner ss $::env(SWAP_SPEF)
-read_spef -corner ff $::env(SWAP_SPEF)
+# Read the extracted wires. Each session loads one corner, as sign-off
+# does, since the port budgets' reference pin is chosen over the corners
+# that a session holds.
+read_spef $::env(SWAP_SPEF)
 
 # Find the clock network: every cell between the clock port and the
 # registers' and macros' clock pins, clock gates and the H-tree included
@@ -310,7 +313,8 @@ proc undo_swaps {swaps} {
 }
 
 set start_figures [near_endpoints "start"]
-set figures_file [open $reports/swap_$step.figures w]
+set session $step.$::env(SWAP_MODE).$::env(SWAP_CORNER)
+set figures_file [open $reports/swap_$session.figures w]
 puts $figures_file [list start {*}$start_figures]
 
 if {$step eq "decide"} {
@@ -318,8 +322,8 @@ if {$step eq "decide"} {
 
     # Move SLVT cells to LVT first, which saves most leakage for the least
     # delay, then LVT cells to RVT, each pass from the most slack down. Each
-    # swap keeps 1 ps above the guards, since the clock pins' new loads and
-    # a full update move slacks by a fraction of that.
+    # swap keeps 1 ps above the guards, since later swaps and a full update
+    # move slacks by a fraction of that.
     set start_slacks [dict create]
     foreach name $candidates {
         dict set start_slacks $name [pin_slacks [checked_pins [dict get $sta_cells $name]]]
@@ -375,12 +379,12 @@ if {$step eq "decide"} {
         undo_swaps $failing
         set swaps [lmap swap $swaps {expr {$swap in $failing ? [continue] : $swap}}]
     }
-    write_swaps $results/swaps_func.txt $swaps
+    write_swaps $::env(SWAP_OUT) $swaps
     slack_table "after the swap"
 } elseif {$step eq "check"} {
 
-    # Time the list of the functional mode in this mode, and drop what fails here
-    set swaps [read_swaps $results/swaps_func.txt]
+    # Time the list in this mode and corner, and drop what fails here
+    set swaps [read_swaps $::env(SWAP_IN)]
     set start_slacks [slacks_of $swaps]
     apply_swaps $swaps
     set failing [failing_swaps $swaps $start_slacks]
@@ -390,9 +394,9 @@ if {$step eq "decide"} {
     }
     undo_swaps $failing
     set swaps [lmap swap $swaps {expr {$swap in $failing ? [continue] : $swap}}]
-    write_swaps $results/swaps_alone.txt $swaps
+    write_swaps $::env(SWAP_OUT) $swaps
 } elseif {$step eq "write"} {
-    set swaps [read_swaps $results/swaps.txt]
+    set swaps [read_swaps $::env(SWAP_IN)]
     apply_swaps $swaps
 } else {
     puts "FAIL  swap: unknown step $step"
@@ -410,8 +414,8 @@ dict for {move count} $moves {
 set end_figures [near_endpoints "after [llength $swaps] swaps"]
 puts $figures_file [list swapped [llength $swaps] {*}$end_figures]
 close $figures_file
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/swap_${step}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/swap_${step}_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/swap_${session}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/swap_${session}_hold.rpt
 
 # Write the swapped layout, and extract it again to show that no wire changed
 if {$step eq "write"} {
@@ -421,7 +425,7 @@ if {$step eq "write"} {
     write_sdc $results/6_final.sdc
     if {$level eq "fec_tile"} {
         set latency_file [open $results/6_final_latency.txt w]
-        puts $latency_file [format %.1f [mean_clock_arrival clk ss]]
+        puts $latency_file [format %.1f [mean_clock_arrival clk]]
         close $latency_file
     }
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

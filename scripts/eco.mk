@@ -155,7 +155,7 @@ $(ARRAY_ECO)/views/fec_array_%.sdc: $(ARRAY_ECO)/6_final.odb $(ARRAY_ECO)/6_fina
 	SDC_FILE=constraints/fec_array.$*.sdc MODE_SDC=$@ \
 	$(call layout,scripts/write_mode_sdc.tcl,$(ARRAY_ECO)/logs/mode_sdc_$*.log)
 
-HANDOFF ?= build/handoff
+HANDOFF_11 ?= build/handoff-1.1
 HANDOFF_ECO_RUNS ?= eco-1 (the ECO and its sign-off), release-2 (make signoff of the release commit)
 HANDOFF_ECO_FILES = \
 	$(call level_views,fec_array,$(ARRAY_ECO)) \
@@ -164,12 +164,12 @@ HANDOFF_ECO_FILES = \
 	htree/htree.tcl=flow/fec_array/htree.tcl \
 	htree/htree_routing.tcl=tools/hooks/htree_routing.tcl
 
-.PHONY: handoff
+.PHONY: handoff-1.1
 # Copy every view of release 1.1 into one folder and list them with their checksums
-handoff: $(foreach pair,$(HANDOFF_ECO_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF)/fec_array $(HANDOFF)/fec_tile $(HANDOFF)/htree $(HANDOFF)/MANIFEST.txt
-	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --release 1.1 --runs "$(HANDOFF_ECO_RUNS)" \
+handoff-1.1: $(foreach pair,$(HANDOFF_ECO_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_11)/fec_array $(HANDOFF_11)/fec_tile $(HANDOFF_11)/htree $(HANDOFF_11)/MANIFEST.txt
+	mkdir -p $(HANDOFF_11)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_11) --release 1.1 --runs "$(HANDOFF_ECO_RUNS)" \
 	  --signoff-dir $(SIGNOFF_DIR) \
 	  --report fec_tile=$(SIGNOFF_DIR)/fec_tile-$(ECO_NAME)/report.json --report fec_array=$(SIGNOFF_DIR)/fec_array-$(ECO_NAME)/report.json \
 	  --level fec_tile-$(ECO_NAME)=$(TILE_ECO) --level fec_array-$(ECO_NAME)=$(ARRAY_ECO) \

@@ -35,40 +35,49 @@ $(ARRAY_ECO2)/%: export ADDITIONAL_LEFS := $(TILE_ECO2)/views/fec_tile.lef
 $(ARRAY_ECO2)/%: export ADDITIONAL_LIBS := $(TILE_ECO2)/views/fec_tile_ss.lib
 $(ARRAY_ECO2)/%: export ADDITIONAL_FAST_LIBS := $(TILE_ECO2)/views/fec_tile_ff.lib
 
-# One step of the swap on a level: $(call swap_step,LEVEL,FOLDER,START,STEP,MODE)
+# One session of the swap on a level, in one mode and corner:
+# $(call swap_step,LEVEL,FOLDER,START,STEP,MODE,CORNER,IN,OUT,CORNER_MACRO_LIBS)
 swap_step = mkdir -p $(2)/logs $(2)/reports && \
-	SWAP_STEP=$(4) SWAP_MODE=$(5) SDC_FILE=constraints/$(1).$(5).sdc SWAP_START=$(3)/6_final.odb \
+	SWAP_STEP=$(4) SWAP_MODE=$(5) SWAP_CORNER=$(6) SWAP_IN=$(7) SWAP_OUT=$(8) \
+	SDC_FILE=constraints/$(1).$(5).sdc SWAP_START=$(3)/6_final.odb \
 	SWAP_SPEF=$(3)/6_final.spef SWAP_START_SUM=eco/$(1)-1.1.sum SETUP_GUARD=$(SETUP_GUARD) HOLD_GUARD=$(HOLD_GUARD) \
-	$(call layout,flow/vt_swap.tcl,$(2)/logs/swap_$(4).log) \
-	|| { grep -E "^(FAIL|Error)" $(2)/logs/swap_$(4).log; exit 1; }; \
-	grep -E "^(swap:|FAIL)" $(2)/logs/swap_$(4).log
+	LIB_FILES="$(call corner_libs,$(shell echo $(6) | tr a-z A-Z))" ADDITIONAL_LIBS="$(9)" \
+	$(call layout,flow/vt_swap.tcl,$(2)/logs/swap_$(4)_$(5)_$(6).log) \
+	|| { grep -E "^(FAIL|Error)" $(2)/logs/swap_$(4)_$(5)_$(6).log; exit 1; }; \
+	grep -E "^(swap:|FAIL)" $(2)/logs/swap_$(4)_$(5)_$(6).log
 
-SWAP_SOURCES := flow/vt_swap.tcl scripts/eco2.mk
+SWAP_SOURCES := flow/vt_swap.tcl flow/vt_swap_flat.tcl
 
-# Flat check of a level's list on the 1.1 top and a given tile:
-# $(call flat_check,LEVEL,FOLDER,TILE_FOLDER,LIST,MODE,OUT)
-flat_check = DESIGN_NAME=$(1) SWAP_MODE=$(5) SWAP_LIST=$(4) SWAP_OUT=$(6) SETUP_GUARD=$(SETUP_GUARD) HOLD_GUARD=$(HOLD_GUARD) \
-	ADDITIONAL_LIBS="$(SRAM_LIBS)" TILE_NETLIST=$(3)/6_final.v TILE_SPEF=$(3)/6_final.spef \
+# Flat check of a level's list on the 1.1 top and a given tile, in one mode
+# and corner: $(call flat_check,LEVEL,FOLDER,TILE_FOLDER,MODE,CORNER,IN,OUT)
+flat_check = DESIGN_NAME=$(1) SWAP_MODE=$(4) SWAP_CORNER=$(5) SWAP_LIST=$(6) SWAP_OUT=$(7) \
+	SETUP_GUARD=$(SETUP_GUARD) HOLD_GUARD=$(HOLD_GUARD) \
+	LIB_FILES="$(call corner_libs,$(shell echo $(5) | tr a-z A-Z))" ADDITIONAL_LIBS="$(SRAM_LIBS)" \
+	TILE_NETLIST=$(3)/6_final.v TILE_SPEF=$(3)/6_final.spef \
 	ARRAY_NETLIST=$(ARRAY_ECO)/6_final.v ARRAY_SPEF=$(ARRAY_ECO)/6_final.spef \
-	$(call layout,flow/vt_swap_flat.tcl,$(2)/logs/swap_flat_$(5).log) \
-	|| { grep -E "^(FAIL|Error)" $(2)/logs/swap_flat_$(5).log; exit 1; }; \
-	grep -E "^(swap:|FAIL)" $(2)/logs/swap_flat_$(5).log
+	$(call layout,flow/vt_swap_flat.tcl,$(2)/logs/swap_flat_$(4)_$(5).log) \
+	|| { grep -E "^(FAIL|Error)" $(2)/logs/swap_flat_$(4)_$(5).log; exit 1; }; \
+	grep -E "^(swap:|FAIL)" $(2)/logs/swap_flat_$(4)_$(5).log
 
-# Decide the tile's swaps in functional mode, check them in shift mode,
-# then apply them to the routed 1.1 tile
-$(TILE_ECO2)/swaps_func.txt: $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(call sources,tile_swap_decide,$(SWAP_SOURCES) flow/fec_tile/setup.tcl $(TILE_SDC) eco/fec_tile-1.1.sum)
-	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),decide,func)
+# Decide the swaps in functional mode at SS, time them alone in the other
+# modes and corners, then flat with the other level in all four, and drop
+# at each step what fails there: $(call swap_list,LEVEL,FOLDER,START,TILE_FOLDER,SS_MACRO_LIBS,FF_MACRO_LIBS)
+swap_list = \
+	$(call swap_step,$(1),$(2),$(3),decide,func,ss,,$(2)/swaps_decided.txt,$(5)) && \
+	$(call swap_step,$(1),$(2),$(3),check,func,ff,$(2)/swaps_decided.txt,$(2)/swaps_func_ff.txt,$(6)) && \
+	$(call swap_step,$(1),$(2),$(3),check,shift,ss,$(2)/swaps_func_ff.txt,$(2)/swaps_shift_ss.txt,$(5)) && \
+	$(call swap_step,$(1),$(2),$(3),check,shift,ff,$(2)/swaps_shift_ss.txt,$(2)/swaps_alone.txt,$(6)) && \
+	$(call flat_check,$(1),$(2),$(4),func,ss,$(2)/swaps_alone.txt,$(2)/swaps_flat_func_ss.txt) && \
+	$(call flat_check,$(1),$(2),$(4),func,ff,$(2)/swaps_flat_func_ss.txt,$(2)/swaps_flat_func_ff.txt) && \
+	$(call flat_check,$(1),$(2),$(4),shift,ss,$(2)/swaps_flat_func_ff.txt,$(2)/swaps_flat_shift_ss.txt) && \
+	$(call flat_check,$(1),$(2),$(4),shift,ff,$(2)/swaps_flat_shift_ss.txt,$(2)/swaps.txt)
 
-$(TILE_ECO2)/swaps_alone.txt: $(TILE_ECO2)/swaps_func.txt
-	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),check,shift)
-
-# Check the tile's swaps flat in the 1.1 top, in both modes
-$(TILE_ECO2)/swaps.txt: $(TILE_ECO2)/swaps_alone.txt $(call sources,tile_swap_flat,flow/vt_swap_flat.tcl $(ARRAY_SDC))
-	$(call flat_check,fec_tile,$(TILE_ECO2),$(TILE_ECO),$(TILE_ECO2)/swaps_alone.txt,func,$(TILE_ECO2)/swaps_flat_func.txt)
-	$(call flat_check,fec_tile,$(TILE_ECO2),$(TILE_ECO),$(TILE_ECO2)/swaps_flat_func.txt,shift,$@)
+# The tile's list, checked flat in the 1.1 top
+$(TILE_ECO2)/swaps.txt: $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(call sources,tile_swap,$(SWAP_SOURCES) flow/fec_tile/setup.tcl $(TILE_SDC) $(ARRAY_SDC) eco/fec_tile-1.1.sum)
+	$(call swap_list,fec_tile,$(TILE_ECO2),$(TILE_ECO),$(TILE_ECO),$(SRAM_LIBS),$(SRAM_LIBS))
 
 $(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.def $(TILE_ECO2)/6_final.v $(TILE_ECO2)/6_final.spef $(TILE_ECO2)/6_final.sdc $(TILE_ECO2)/6_final_latency.txt &: $(TILE_ECO2)/swaps.txt
-	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),write,func)
+	$(call swap_step,fec_tile,$(TILE_ECO2),$(TILE_ECO),write,func,ss,$(TILE_ECO2)/swaps.txt,,$(SRAM_LIBS))
 	$(call same_wires,$(TILE_ECO)/6_final.spef,$(TILE_ECO2)/6_final.spef)
 
 # Every net of the new extraction must keep the total capacitance that 1.1
@@ -99,20 +108,13 @@ tile-eco2-abstract: $(TILE_ECO2)/views/fec_tile.lef
 	@if cmp -s $(TILE_ECO)/views/fec_tile.lef $<; then echo "PASS  $< equals $(TILE_ECO)/views/fec_tile.lef"; \
 	else echo "FAIL  $< differs from $(TILE_ECO)/views/fec_tile.lef"; exit 1; fi
 
-# The same steps on the top, whose 1.1 layout is that of 1.0
-$(ARRAY_ECO2)/swaps_func.txt: $(ARRAY_ECO)/6_final.odb $(ARRAY_ECO)/6_final.spef $(TILE_ECO2)/views/fec_tile_ss.lib $(TILE_ECO2)/views/fec_tile_ff.lib $(call sources,array_swap_decide,$(SWAP_SOURCES) flow/fec_array/setup.tcl $(ARRAY_SDC) eco/fec_array-1.1.sum)
-	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),decide,func)
-
-$(ARRAY_ECO2)/swaps_alone.txt: $(ARRAY_ECO2)/swaps_func.txt
-	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),check,shift)
-
-# Check the top's swaps flat with the swapped tile, in both modes
-$(ARRAY_ECO2)/swaps.txt: $(ARRAY_ECO2)/swaps_alone.txt $(TILE_ECO2)/6_final.v $(call sources,array_swap_flat,flow/vt_swap_flat.tcl $(ARRAY_SDC))
-	$(call flat_check,fec_array,$(ARRAY_ECO2),$(TILE_ECO2),$(ARRAY_ECO2)/swaps_alone.txt,func,$(ARRAY_ECO2)/swaps_flat_func.txt)
-	$(call flat_check,fec_array,$(ARRAY_ECO2),$(TILE_ECO2),$(ARRAY_ECO2)/swaps_flat_func.txt,shift,$@)
+# The same steps on the top, whose 1.1 layout is that of 1.0, with the
+# swapped tile
+$(ARRAY_ECO2)/swaps.txt: $(ARRAY_ECO)/6_final.odb $(ARRAY_ECO)/6_final.spef $(TILE_ECO2)/6_final.v $(TILE_ECO2)/views/fec_tile_ss.lib $(TILE_ECO2)/views/fec_tile_ff.lib $(call sources,array_swap,$(SWAP_SOURCES) flow/fec_array/setup.tcl $(ARRAY_SDC) eco/fec_array-1.1.sum)
+	$(call swap_list,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),$(TILE_ECO2),$(TILE_ECO2)/views/fec_tile_ss.lib,$(TILE_ECO2)/views/fec_tile_ff.lib)
 
 $(ARRAY_ECO2)/6_final.odb $(ARRAY_ECO2)/6_final.def $(ARRAY_ECO2)/6_final.v $(ARRAY_ECO2)/6_final.spef $(ARRAY_ECO2)/6_final.sdc &: $(ARRAY_ECO2)/swaps.txt
-	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),write,func)
+	$(call swap_step,fec_array,$(ARRAY_ECO2),$(ARRAY_ECO),write,func,ss,$(ARRAY_ECO2)/swaps.txt,,$(TILE_ECO2)/views/fec_tile_ss.lib)
 	$(call same_wires,$(ARRAY_ECO)/6_final.spef,$(ARRAY_ECO2)/6_final.spef)
 
 $(ARRAY_ECO2)/6_final.gds: $(ARRAY_ECO2)/6_final.def $(TILE_ECO2)/6_final.gds $(TILE_ECO2)/views/fec_tile.lef $(call sources,array_eco2_gds,scripts/gds_merge.py)
@@ -156,7 +158,7 @@ ECO2_CHECK_SETTINGS = \
 	TARGETS_TILE_VIEW=$(TILE_ECO2)/views/fec_tile_ss.lib \
 	TILE_DATABASE=$(TILE_ECO2)/6_final.odb TILE_SPEF=$(TILE_ECO2)/6_final.spef TILE_NETLIST=$(TILE_ECO2)/6_final.v \
 	ARRAY_DATABASE=$(ARRAY_ECO2)/6_final.odb ARRAY_SPEF=$(ARRAY_ECO2)/6_final.spef ARRAY_NETLIST=$(ARRAY_ECO2)/6_final.v \
-	POWER=$(ARRAY_ECO2)/idle_power POWER_BENCH=$(ECO_SOURCES)/tb \
+	POWER=$(ARRAY_ECO2)/idle_power POWER_BENCH=$(ECO_SOURCES)/tb POWER_SWAPS=$(TILE_ECO2)/swaps.txt \
 	POWER_TILE_NETLIST=$(TILE_ECO2)/6_final.v POWER_ARRAY_NETLIST=$(ARRAY_ECO2)/6_final.v \
 	POWER_TILE_SPEF=$(TILE_ECO2)/6_final.spef POWER_ARRAY_SPEF=$(ARRAY_ECO2)/6_final.spef \
 	POWER_TILE_VIEW=$(TILE_ECO2)/views/fec_tile_ss.lib POWER_TILE_LEF=$(TILE_ECO2)/views/fec_tile.lef \
@@ -185,9 +187,50 @@ leakage-compare:
 	    if (seen["1.1"] != 3 || seen["1.2"] != 3) { print "FAIL  no idle leakage of both releases"; exit 1 } \
 	    split("tiles top whole", levels, " "); \
 	    for (i = 1; i <= 3; i++) \
-	      printf "idle leakage at SS, %-5s 1.1 %.3f mW, 1.2 %.3f mW, %.1f%%\n", levels[i], \
+	      printf "idle leakage at SS, %-5s 1.1 %.3f mW, 1.2 %.3f mW, %.2f%%\n", levels[i], \
 	        leakage["1.1", levels[i]], leakage["1.2", levels[i]], 100 * leakage["1.2", levels[i]] / leakage["1.1", levels[i]]; \
 	    ratio = leakage["1.2", "whole"] / leakage["1.1", "whole"]; \
 	    verdict = (ratio <= limit) ? "PASS" : "FAIL"; \
-	    printf "%s  the whole design leaks %.1f%% of 1.1 while idle, limit %.0f%%\n", verdict, 100 * ratio, 100 * limit; \
+	    printf "%s  the whole design leaks %.2f%% of 1.1 while idle, limit %.0f%%\n", verdict, 100 * ratio, 100 * limit; \
 	    exit verdict != "PASS" }' $(ARRAY_ECO)/idle_power/idle_power.rpt $(ARRAY_ECO2)/idle_power/idle_power.rpt
+
+# Hand-off of 1.2: the swapped tile's views, and the top's with it
+$(TILE_ECO2)/views/fec_tile_%.sdc: $(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.spef \
+	  $(call sources,tile_eco2_mode_sdc,scripts/write_mode_sdc.tcl $(TILE_SDC))
+	mkdir -p $(TILE_ECO2)/views
+	SDC_FILE=constraints/fec_tile.$*.sdc MODE_SDC=$@ \
+	$(call layout,scripts/write_mode_sdc.tcl,$(TILE_ECO2)/logs/mode_sdc_$*.log)
+
+$(ARRAY_ECO2)/views/fec_array_%.sdc: $(ARRAY_ECO2)/6_final.odb $(ARRAY_ECO2)/6_final.spef $(TILE_ECO2)/views/fec_tile.lef \
+	  $(TILE_ECO2)/views/fec_tile_ss.lib $(call sources,array_eco2_mode_sdc,scripts/write_mode_sdc.tcl $(ARRAY_SDC))
+	mkdir -p $(ARRAY_ECO2)/views
+	SDC_FILE=constraints/fec_array.$*.sdc MODE_SDC=$@ \
+	$(call layout,scripts/write_mode_sdc.tcl,$(ARRAY_ECO2)/logs/mode_sdc_$*.log)
+
+HANDOFF ?= build/handoff
+HANDOFF_ECO2_RUNS ?= eco-2 (the swap and its sign-off), release-3 (make signoff of the release commit)
+HANDOFF_ECO2_FILES = \
+	$(call level_views,fec_array,$(ARRAY_ECO2)) \
+	$(call level_views,fec_tile,$(TILE_ECO2)) \
+	fec_tile/fec_tile.budget.sdc=constraints/fec_tile.budget.sdc \
+	htree/htree.tcl=flow/fec_array/htree.tcl \
+	htree/htree_routing.tcl=tools/hooks/htree_routing.tcl
+
+.PHONY: handoff
+# Copy every view of release 1.2 into one folder and list them with their checksums
+handoff: $(foreach pair,$(HANDOFF_ECO2_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)/fec_array $(HANDOFF)/fec_tile $(HANDOFF)/htree $(HANDOFF)/MANIFEST.txt
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --release 1.2 --runs "$(HANDOFF_ECO2_RUNS)" \
+	  --signoff-dir $(SIGNOFF_DIR) \
+	  --report fec_tile=$(SIGNOFF_DIR)/fec_tile-$(ECO2_NAME)/report.json --report fec_array=$(SIGNOFF_DIR)/fec_array-$(ECO2_NAME)/report.json \
+	  --level fec_tile-$(ECO2_NAME)=$(TILE_ECO2) --level fec_array-$(ECO2_NAME)=$(ARRAY_ECO2) \
+	  --missing "SRAM layouts: the kit's fakeram_256x64 and fakeram7_64x256 have no layout, so both GDS files hold them as empty cells" \
+	  --note "1.2: cells of both levels were swapped to variants of higher threshold voltage with the same footprint and pins; no cell moved, no wire changed, and the tile's LEF and pins are those of 1.1" \
+	  --note "SPEF: each level is extracted once, with the kit's one extraction rule file (rcx_patterns.rules), and that SPEF serves SS, TT and FF" \
+	  --note "Liberty: each corner is written from the routed level in a session of that corner alone, from constraints without driving cells" \
+	  --note "SDC: each mode's constraints are read on the routed level and written back with the reference pin of the mean clock arrival resolved" \
+	  --note "fec_array: the GDS contains the tile's, and the netlist and SPEF hold the four tiles as instances of fec_tile, which the tile's own netlist and SPEF complete" \
+	  --note "fec_tile: the budget SDC states the budgets of each port group in both modes (set budget_mode to func or shift before reading it)" \
+	  --note "htree: the top's clock stage sources htree.tcl and then htree_routing.tcl on the placed top" \
+	  $(HANDOFF_ECO2_FILES)

@@ -214,6 +214,7 @@ def parse_arguments():
     parser.add_argument("--power", required=True, help="folder of the idle power check")
     parser.add_argument("--tile-rtl", required=True, help="RTL of the tile, for its unit names")
     parser.add_argument("--out", required=True, help="report to write")
+    parser.add_argument("--swaps", help="list of the tile's threshold-voltage swaps, to count by unit")
     parser.add_argument("--macros", nargs="+", default=["fakeram*", "fec_tile"],
                         help="masters of macros, left out of every figure")
     return parser.parse_args()
@@ -433,9 +434,36 @@ def split(arguments, out):
             check_sum(level, "unit", sums, {name for name in logic if name in data["unit"]})
             if counts["unreached"]:
                 print(f"Note: {counts['unreached']} cells reach neither a register nor an output port", file=out)
+            if arguments.swaps:
+                swapped_by_unit(arguments.swaps, data, rows_order, out)
 
     print("", file=out)
     return failures
+
+
+def swapped_by_unit(path, data, rows_order, out):
+    unit_of = {name.replace("\\", ""): unit for name, unit in data["unit"].items()}
+    moves = collections.defaultdict(collections.Counter)
+    for number, line in enumerate(read_lines(path), 1):
+        match = re.match(r"^(?:\{(.+)\}|(\S+))\s+(\S+_ASAP7_75t_(?:R|L|SL))\s+(\S+_ASAP7_75t_(?:R|L|SL))\s*$", line)
+        if not match:
+            fail(f"unparsed line {path}:{number}: {line}")
+        name = (match.group(1) or match.group(2)).replace("\\", "")
+        if name not in unit_of:
+            fail(f"{path}:{number}: {name} is no cell of the tile's units")
+        move = f"{match.group(3).rsplit('_', 1)[1]} to {match.group(4).rsplit('_', 1)[1]}"
+        moves[unit_of[name]][move] += 1
+    kinds = ["SL to L", "SL to R", "L to R"]
+    print("", file=out)
+    print(f"Swapped cells by unit, from {path}", file=out)
+    print(f"{'':16}" + "".join(f"{kind:>10}" for kind in kinds) + f"{'all':>10}", file=out)
+    totals = collections.Counter()
+    for unit in rows_order:
+        if moves[unit]:
+            print(f"{unit:16}" + "".join(f"{moves[unit][kind]:>10}" for kind in kinds)
+                  + f"{sum(moves[unit].values()):>10}", file=out)
+            totals.update(moves[unit])
+    print(f"{'all':16}" + "".join(f"{totals[kind]:>10}" for kind in kinds) + f"{sum(totals.values()):>10}", file=out)
 
 
 def main():

@@ -47,8 +47,9 @@ TILE_SCOPES := $(foreach index,0 1 2 3,fec_idle_power_tb/bench/dut/u_tile$(index
 # Split the leakage of a measurement by threshold voltage, cell class and the
 # tile's units, and leave its exit status in the shell variable split
 POWER_TILE_RTL ?= rtl/fec_tile.sv
+POWER_SWAPS ?=
 split_leakage = $(PYTHON) scripts/leakage_split.py --power $(POWER) --tile-rtl $(POWER_TILE_RTL) \
-	--out $(POWER)/leakage_split.rpt; split=$$?
+	$(if $(POWER_SWAPS),--swaps $(POWER_SWAPS)) --out $(POWER)/leakage_split.rpt; split=$$?
 
 .PHONY: idle-power leakage-split
 
