@@ -11,14 +11,17 @@ clocking and budgets in the specification.
 Hand-off views
 --------------
 
-You build every view of the current release, 1.1, with ``make handoff``.
+You build every view of the current release, 1.2, with ``make handoff``.
 The target depends on the stages of both levels, so on a clean checkout it
 first runs synthesis, layout, the GDS merge and the views of the tile and
-then of the top, and then the ECO of 1.1 (section Release 1.1 below). It
-then copies the views into ``build/handoff/`` and writes
-``build/handoff/MANIFEST.txt``. ``HANDOFF=DIR`` puts the folder elsewhere,
-``TILE_ECO`` and ``ARRAY_ECO`` name other build folders of the two levels, and
-``SIGNOFF_DIR`` names the folder of the sign-off reports.
+then of the top, then the ECO of 1.1 and the threshold-voltage swap of 1.2
+(sections Release 1.1 and Release 1.2 below). It then copies the views into
+``build/handoff/`` and writes ``build/handoff/MANIFEST.txt``.
+``HANDOFF=DIR`` puts the folder elsewhere, ``TILE_ECO2`` and ``ARRAY_ECO2``
+name other build folders of the two levels, and ``SIGNOFF_DIR`` names the
+folder of the sign-off reports. ``make handoff-1.1`` and ``make
+handoff-1.0`` build the views of the earlier releases into
+``build/handoff-1.1/`` and ``build/handoff-1.0/``.
 
 ========================================================= =====================================================
 File under ``build/handoff/``                             Contents
@@ -288,17 +291,46 @@ integration:
   output budget), and its power at the workload is 32.19 mW in place of
   32.15 mW. The port budgets above hold for both releases.
 
-``make handoff`` builds the 1.1 views into ``build/handoff/`` with a
-manifest that names the release, its commit and its runs, and ``make
-handoff-1.0`` still builds those of 1.0 into ``build/handoff-1.0/``.
+``make handoff-1.1`` builds the 1.1 views into ``build/handoff-1.1/``.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, packets and timing budgets of 1.1. It
+cuts leakage by giving cells of both levels a variant of higher threshold
+voltage (SLVT to LVT or RVT, LVT to RVT) with the same footprint and pins,
+on the routed 1.1 layout (run ``eco-2``). For chip integration:
+
+- No cell moved and no wire changed. The tile's LEF abstract is that of 1.1
+  (and 1.0) byte for byte, and so are its pins and outline. The top's LEF,
+  ports and pins are unchanged.
+- The clock trees, the H-tree, the registers, the SRAMs, taps and ties keep
+  their masters, so clock arrivals and the tile's clock latency are those of
+  1.1.
+- The GDS, netlists, SPEF and Liberty views of both levels are new: 8,671
+  cells of each tile and 932 of the top changed their master. The new SPEF
+  gives every net the capacitance of 1.1. Take all of them together, since
+  a 1.1 view does not describe 1.2.
+- The whole design's standard-cell leakage at SS while idle falls from
+  3.857 mW to 2.315 mW (60.02% of 1.1), and the tiles' from 3.716 mW to
+  2.212 mW. Dynamic power is nearly unchanged.
+- The worst slacks of both levels, of the flat design and of the links
+  between tiles are those of 1.1 or better, and the port budgets above hold
+  for all three releases.
+
+``make handoff`` builds the 1.2 views into ``build/handoff/`` with a
+manifest that names the release, its commit and its runs.
 
 Open items
 ----------
 
-- Both levels of release 1.1 are signed off with the release bars (SIGNOFF
-  PASS in run ``release-2``), as are those of release 1.0 (runs
-  ``release-1`` and ``release-2``). The manifest of ``make handoff`` shows
-  whether each level's sign-off report covers the files of your build.
+- Both levels of release 1.2 are signed off with the release bars (SIGNOFF
+  PASS in run ``release-3``), as are those of releases 1.0 and 1.1 (runs
+  ``release-1``, ``release-2`` and ``release-3``). The manifest of ``make
+  handoff`` shows whether each level's sign-off report covers the files of
+  your build.
+- The leakage of 1.2 is 60.02% of 1.1's while idle, just above the target
+  of 60% (run ``release-3``).
 - In 1.1 the router moved 149 wires of the tile aside whose pins did not
   change; they are in the tile's new GDS and SPEF, which replace 1.0's.
 - The bump map of both array placements is an assumption until chip

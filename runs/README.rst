@@ -49,4 +49,6 @@ Record                  Run
 ``le-scale-1.rst``      The 1.1 model and benches, the extrinsic unit bench, and mutant 108
 ``eco-1.rst``           The extrinsic scale of 1.1 as an ECO on the routed tile, signed off
 ``release-2.rst``       Release 1.1: make signoff of both releases with the release bars from a clean checkout
+``eco-2.rst``           Leakage of 1.1 by part, and the threshold-voltage swaps of 1.2 on the routed layout
+``release-3.rst``       Release 1.2: make signoff of all three releases with the release bars from a clean checkout
 ======================= ================================================================

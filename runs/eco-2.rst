@@ -159,8 +159,8 @@ top's:
 ``make vt-variants`` compared the kit's LEFs: all 212 cell families have
 R, L and SL variants of the same size, site, symmetry, origin, pins, pin
 shapes and metal obstructions, and differ only in their names and in the
-implant layer of their own flavour. The swaps use 230 masters of 79
-families. The tile's new abstract equals 1.1's byte for byte (``make
+implant layer of their own flavour. The final swaps use 228 masters of 78
+families (run ``release-3``). The tile's new abstract equals 1.1's byte for byte (``make
 tile-eco2-abstract``).
 
 By unit of the tile, the swaps fall as follows (``leakage_split.rpt`` of
@@ -197,6 +197,27 @@ Links, setup SS / hold FF (ps)              +226.8 / +64.6         +227.0 / +64.
 Tile endpoints within 25 / 50 ps, SS        100 / 303              99 / 1,416
 Top endpoints within 25 / 50 ps, SS         2 / 6                  2 / 153
 =========================================== ====================== ======================
+
+The split of the idle leakage after the swap, beside that of 1.1 (mW):
+
+================================= ================= =================
+Idle leakage by part              Tile, 1.1 / 1.2   Top, 1.1 / 1.2
+================================= ================= =================
+SLVT cells                        0.765 / 0.387     0.090 / 0.059
+LVT cells                         0.097 / 0.088     0.014 / 0.005
+RVT cells                         0.067 / 0.077     0.038 / 0.040
+Registers                         0.090 / 0.090     0.013 / 0.013
+Clock tree                        0.112 / 0.112     0.056 / 0.056
+Hold cells                        0.004 / 0.004     0.001 / 0.001
+Other logic                       0.724 / 0.346     0.071 / 0.034
+All                               0.929 / 0.551     0.141 / 0.104
+================================= ================= =================
+
+By unit, the tile's processing elements fall from 0.434 to 0.214 mW, the
+extrinsic unit from 0.108 to 0.055 mW, the BMU from 0.060 to 0.024 mW, the
+border store from 0.058 to 0.037 mW and the banks from 0.052 to 0.024 mW.
+The cell counts of each flavour after the swap are 2,840 SLVT, 5,930 LVT
+and 38,367 RVT in the tile, and 164, 261 and 18,395 in the top.
 
 Sign-off's own figures of both releases (slack, power at TT, IR drop) are
 in run ``release-3``.

@@ -22,6 +22,20 @@ specification's section RTL freeze: tiles of 148.932 x 113.94 um and a die
 of 309.87 x 258.636 um (80,143 um2), which the locked limits now hold as
 goals.
 
+Release 1.2 is commit `3aae4af`, tagged `v1.2`
+([doc/release-1.2.rst](doc/release-1.2.rst)). It has the function of 1.1
+and cuts leakage: cells of both levels were given a variant of higher
+threshold voltage with the same footprint and pins on the routed 1.1
+layout, wherever every path through them keeps 30 ps of setup slack at SS
+and 15 ps of hold at FF, as a scripted stage that moves no cell and changes
+no wire ([eco-2](runs/eco-2.rst)). `make signoff` with the release bars,
+from a clean checkout of that commit, rebuilt 1.0 and 1.1 byte for byte,
+made the swap, and gave SIGNOFF PASS for both levels of all three
+releases, each with its figures within 2% of the record (run
+[release-3](runs/release-3.rst), 79 minutes on 15 cores). Every own check
+passed on the 1.2 layout but one: the whole design's idle leakage is
+60.02% of 1.1's, just above the target of 60%, so that target is open.
+
 Release 1.1 is commit `5141ff4`, tagged `v1.1`
 ([doc/release-1.1.rst](doc/release-1.1.rst)). It scales the extrinsic
 value of max-log-MAP mode by 11/16 in place of 3/4, as a patch
@@ -43,58 +57,77 @@ exactly, and `make handoff-1.0` its views.
 
 ## Targets and results
 
-The results below are those of release 1.1 and come from run
-[release-2](runs/release-2.rst) on commit `5141ff4` unless another run is
-named; 1.0's figures are in [release-1](runs/release-1.rst) and beside 1.1's
-in [eco-1](runs/eco-1.rst). Timing is at SS (0.63 V, 100 C) with 5% OCV and
-33 ps of setup uncertainty, hold also at FF, on the extracted parasitics of
-the layout. Tap spread, hold buffers and idle power are measured on the 1.1
-layout, idle power with the patched testbench's workload run (its Viterbi
-and turbo windows for full load, its idle window for idle).
+The results below are those of release 1.2 and come from run
+[release-3](runs/release-3.rst) on commit `3aae4af` unless another run is
+named; 1.1's figures are in [release-2](runs/release-2.rst) and beside
+1.2's in [eco-2](runs/eco-2.rst), 1.0's in [release-1](runs/release-1.rst).
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup
+uncertainty, hold also at FF, on the extracted parasitics of the layout.
+Tap spread, hold buffers and idle power are measured on the 1.2 layout,
+idle power with the patched testbench's workload run (its Viterbi and turbo
+windows for full load, its idle window for idle).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | with the release bars: 1.1 tile SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); 1.0 tile (29) and top (30) SIGNOFF PASS in the same run | [release-2](runs/release-2.rst) |
-| ECO of 1.1 | only the extrinsic cone changes; bound from the cone's 302 cells | 398 cells added (bound 453), 146 removed (302), 0 moved, 0 resized; 892 nets rerouted (1,510), of which 149 moved aside by the router; top's files unchanged | [release-2](runs/release-2.rst), [eco-1](runs/eco-1.rst) |
-| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +15.1 ps, hold +1.8 ps; top setup +24.4 ps, hold +13.9 ps | [release-2](runs/release-2.rst) |
-| Flat timing, func | clean at SS and FF | setup +28.9 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-2](runs/release-2.rst) |
-| Flat timing, shift | clean at SS and FF | setup +1419.5 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-2](runs/release-2.rst) |
-| Links between tiles | met flat | worst setup +226.8 ps (SS), hold +64.6 ps (FF) | [release-2](runs/release-2.rst) |
+| Sign-off | SIGNOFF PASS at both levels | with the release bars: 1.2 tile SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); 1.0 and 1.1 at both levels SIGNOFF PASS in the same run | [release-3](runs/release-3.rst) |
+| Leakage of 1.2 | whole design's standard-cell leakage at SS while idle at most 60% of 1.1's | 60.02% (2.315 of 3.857 mW; tiles 59.53%, top 73.76%): missed | [release-3](runs/release-3.rst), [eco-2](runs/eco-2.rst) |
+| Swap of 1.2 | only masters of another threshold voltage, no cell moved and no wire changed | tile 8,671 cells resized (bound 13,421), top 932 (1,128); 0 added, removed, moved, 0 nets rerouted, 0 changes on every layer | [release-3](runs/release-3.rst) |
+| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +15.1 ps, hold +1.8 ps; top setup +24.4 ps, hold +13.9 ps | [release-3](runs/release-3.rst) |
+| Flat timing, func | clean at SS and FF | setup +29.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-3](runs/release-3.rst) |
+| Flat timing, shift | clean at SS and FF | setup +1368.1 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-3](runs/release-3.rst) |
+| Links between tiles | met flat | worst setup +227.0 ps (SS), hold +64.6 ps (FF) | [release-3](runs/release-3.rst) |
 | Viterbi throughput | at least 1.9 bits a cycle | 1.93, with the patched bench | testbench `workload`, [le-scale-1](runs/le-scale-1.rst) |
 | Turbo throughput | at least 7.5 APP values a cycle | 7.68, with the patched bench | testbench `workload`, [le-scale-1](runs/le-scale-1.rst) |
-| Max-log-MAP extrinsic scale | 11/16 in 1.1 (3/4 in 1.0) | Le checked bit for bit at both levels' ports and in the unit bench, on odd and negative products and both edges of sat_E; the patched benches fail on the 1.0 RTL | [le-scale-1](runs/le-scale-1.rst) |
+| Max-log-MAP extrinsic scale | 11/16 since 1.1 (3/4 in 1.0) | Le checked bit for bit at both levels' ports and in the unit bench, on odd and negative products and both edges of sat_E; the patched benches fail on the 1.0 RTL | [le-scale-1](runs/le-scale-1.rst) |
 | Path-metric width | 10 to 13, nearest the planned size | 10 | [counts-1](runs/counts-1.rst) |
 | Cells of a tile | planned as measured, 41,209 at PM_W 10 in 1.0 (first estimate about 27,000, limit 54,000) | 41,258 at synthesis of the patched copy, 47,137 placed | [release-2](runs/release-2.rst), [counts-2](runs/counts-2.rst) |
-| Cells of the top's own logic | planned as measured, 15,236 (first estimate about 13,000, limit 26,000) | 15,236 at synthesis, unchanged in 1.1 | [counts-2](runs/counts-2.rst) |
-| Partition utilization | 54% | 54.7% of the core less the SRAMs | [release-2](runs/release-2.rst) |
-| Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [release-2](runs/release-2.rst) |
-| Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [release-2](runs/release-2.rst) |
-| 14.0% of the whole design (tile 15.2%, top 2.3%) share | at most 28% of cells | 14.0% of the whole design (tile 15.2%, top 2.3%) | [release-2](runs/release-2.rst) |
-| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.5 ps (flat); H-tree rebuilt alone 0.4 ps | [release-2](runs/release-2.rst) |
-| Hold buffers | under 10% of cell area | 1.77% of the whole design, tile alone 1.80%, top alone 1.49% | [release-2](runs/release-2.rst), [hold-1](runs/hold-1.rst) |
-| Idle standard-cell power | at most 15% of full load | 10.78% (tiles 9.43%, top 20.08%) | [release-2](runs/release-2.rst) |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.21% (worst rail); top 1.18% (worst rail), and 1.16%, 1.13% for the second bump placement in 1.0 | [release-2](runs/release-2.rst), [grid-1](runs/grid-1.rst) |
-| Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [release-2](runs/release-2.rst) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [release-2](runs/release-2.rst), [le-scale-1](runs/le-scale-1.rst), [mutants-4](runs/mutants-4.rst), [mutants-5](runs/mutants-5.rst) |
-| Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top, in the 1.1 netlists | [release-2](runs/release-2.rst) |
-| No control output unknown after reset | four-state simulation | no unknown control output | [release-2](runs/release-2.rst) |
+| Cells of the top's own logic | planned as measured, 15,236 (first estimate about 13,000, limit 26,000) | 15,236 at synthesis, unchanged since 1.0 | [counts-2](runs/counts-2.rst) |
+| Partition utilization | 54% | 54.7% of the core less the SRAMs | [release-3](runs/release-3.rst) |
+| Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [release-3](runs/release-3.rst) |
+| Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [release-3](runs/release-3.rst) |
+| SLVT share | at most 28% of cells | 5.6% of the whole design (tile 6.0%, top 0.9%) | [release-3](runs/release-3.rst) |
+| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.5 ps (flat); H-tree rebuilt alone 0.4 ps | [release-3](runs/release-3.rst) |
+| Hold buffers | under 10% of cell area | 1.77% of the whole design, tile alone 1.80%, top alone 1.49% | [release-3](runs/release-3.rst), [hold-1](runs/hold-1.rst) |
+| Idle standard-cell power | at most 15% of full load | 8.08% (tiles 6.31%, top 19.53%) | [release-3](runs/release-3.rst) |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.21% (worst rail); top 1.17% (worst rail), and 1.16%, 1.13% for the second bump placement in 1.0 | [release-3](runs/release-3.rst), [grid-1](runs/grid-1.rst) |
+| Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [release-3](runs/release-3.rst) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [release-3](runs/release-3.rst), [le-scale-1](runs/le-scale-1.rst), [mutants-4](runs/mutants-4.rst), [mutants-5](runs/mutants-5.rst) |
+| Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top, in the 1.2 netlists | [release-3](runs/release-3.rst) |
+| No control output unknown after reset | four-state simulation | no unknown control output | [release-3](runs/release-3.rst) |
 
 ## Closure record
 
-These path classes limit the margins of release 1.1 in run
-[release-2](runs/release-2.rst), with what would be tried next if a later
-change moved them.
+These path classes limit the margins of release 1.2 in run
+[release-3](runs/release-3.rst), as they did in 1.1, since the swap of 1.2
+changed no cell on them, with what would be tried next if a later change
+moved them.
 
 | Margin | Limiting path class | Next step if it moves |
 |---|---|---|
 | Tile setup, +15.1 ps | A sent Le register to a link output (``traffic[17]`` to ``link_h_out[15]``), in what the link output budget leaves; the ECO's cone now also loads the register's output, about 5 ps of its clock to output (1.0: ``tb_rd_en`` into the banks, +20.6 ps) | Buffer the register's output to the pin apart from the cone's load, as a second ECO round on the routed tile |
 | Tile hold, +1.8 ps at FF | A command input into its first register (``ta_first``), with a minimum input delay of 0 against the mean clock arrival | Raise the tile's hold repair margin on input ports only, as the top's shift repair does |
 | Top setup, +24.4 ps | A stream input into the parser's holding register (``s_axis_tdata[36]`` to ``u_parser.hold_q``), in what the 400 ps input budget leaves | Size the input's buffer or move the register towards the pin, as an ECO on the routed top |
-| Flat setup, +28.9 ps | The tiles' log-MAP correction in the extrinsic unit (``alpha1_q`` to ``level1_corr_q``), alike in all four tiles | A setup margin in the tile's repair on extracted wires |
+| Flat setup, +29.0 ps | The tiles' log-MAP correction in the extrinsic unit (``alpha1_q`` to ``level1_corr_q``), alike in all four tiles | A setup margin in the tile's repair on extracted wires |
 | Flat hold, +7.9 ps | A scan hop inside the tiles (``link_turbo`` to a PE's metric register), set by the tile's own repair | Raise the tile's hold repair margin of 5 ps on scan hops |
 
 ## Open items
 
+- The whole design's standard-cell leakage at SS while idle is 60.02% of
+  1.1's (2.315 against 3.857 mW), above the target of at most 60%
+  (2.314 mW), so `make leakage-target` fails and `make signoff` ends with
+  exit 2. The clock trees (20% of a tile's idle leakage after the swap, 54%
+  of the top's) and the registers keep their masters by rule, the links
+  between tiles keep their 1.1 slack, and the processing elements'
+  add-compare-select loops have no 30 ps to give ([eco-2](runs/eco-2.rst)).
+- The swap left a wall of near-critical paths: 1,416 of the tile's
+  endpoints lie within 50 ps of failing at SS in the stage's own timing,
+  against 303 in 1.1, all of them above the 30 ps guard.
+- The 1.2 rows of `runs/signoff.csv` come from record runs on earlier lists
+  of the same stage (8,743 and 932 swaps); the release run compared the
+  final layouts with them within 2%.
+- The stage decides on its own timing of the project's constraints, which
+  reads the tile's link outputs 16 ps worse than sign-off does; paths under
+  the guards may only keep their slack, so this costs swaps but no margin.
 - The ECO of 1.1 rerouted 149 nets whose pins did not change: the detailed
   router moved them aside to reach the new pins, so the rule that only
   nets with changed pins are rerouted is not met for them
@@ -145,22 +178,27 @@ netlist synthesized with the tile as a black box. The function checks of
 1.0, whose RTL and benches are locked, run in `make signoff`. It ends with
 a line `N passed, N failed`. From a clean checkout of commit `6e178d0`,
 with an empty home folder, it passed all 14 checks in 652 s on 15 cores,
-and from one of the release commit `5141ff4` in 644 s (run
-[release-2](runs/release-2.rst)).
+from one of the release commit `5141ff4` in 644 s (run
+[release-2](runs/release-2.rst)), and from one of `3aae4af` in 845 s,
+beside a sign-off run (run [release-3](runs/release-3.rst)).
 
     make signoff
 
 rebuilds 1.0 at both levels from the sources to GDS, applies the patch and
-the ECO of 1.1, runs the sign-off of 1.0 and of 1.1 at both levels, and
-then the project's own checks on the 1.1 layout: the scan shift through
-every chain of the final netlists, the four-state reset check, flat timing,
-the layout targets, idle power, the H-tree rebuilt alone, the byte
-comparison of the top's files with 1.0's and the extrinsic unit bench. It
-runs outside CI. From a clean checkout, with `SIGNOFF_FLAGS=--release` for
-the release bars, it took 110 minutes on 15 cores
-([release-2](runs/release-2.rst)). `make signoff SIGNOFF_FLAGS=--record`
-renews the figures in `runs/signoff.csv` instead, and `make handoff`
-collects every view of 1.1 that chip integration receives (see
+the ECO of 1.1 and the threshold-voltage swap of 1.2, runs the sign-off of
+all three releases at both levels, and then the project's own checks on
+the 1.2 layout: the scan shift through every chain of the final netlists,
+the four-state reset check, flat timing, the layout targets, idle power
+with its leakage split, the H-tree rebuilt alone and the extrinsic unit
+bench. It ends with the release checks: the byte comparison of the top's
+1.1 files with 1.0's, the tile's 1.2 abstract against 1.1's, the kit's
+threshold-voltage variants of every swapped master, and the leakage target
+of 1.2 against a new measurement of 1.1. It runs outside CI. From a clean
+checkout, with `SIGNOFF_FLAGS=--release` for the release bars, it took
+79 minutes on 15 cores ([release-3](runs/release-3.rst)).
+`make signoff SIGNOFF_FLAGS=--record` renews the figures in
+`runs/signoff.csv` instead, and `make handoff` collects every view of 1.2
+that chip integration receives (see
 [doc/integration.rst](doc/integration.rst)). Single steps:
 
 | Command | What it does |
@@ -180,11 +218,17 @@ collects every view of 1.1 that chip integration receives (see
 | `signoff run signoff/fec_tile-eco1.toml --only design,bench` | Runs the tile's patched testbench |
 | `make array-htree` | Rebuilds the H-tree alone on the placed top and measures it |
 | `make unit-counts` | Synthesizes every unit alone and tabulates where the cells go |
-| `make handoff` | Builds every hand-off view of 1.1 into `build/handoff/` with a manifest |
+| `make eco2` | Builds both levels of 1.2: the swap of the tile, then of the top, with their views and GDS |
+| `make eco2-check CHECK=NAME` | Runs one of the own checks below on the 1.2 layout |
+| `make vt-variants tile-eco2-abstract` | Compares the kit's variants of every swapped master, and the tile's 1.2 abstract with 1.1's |
+| `make leakage-target` | Measures 1.1 again and holds the idle leakage of 1.2 to 60% of it |
+| `make vt-images` | Draws the tile of 1.1 and of 1.2 coloured by threshold voltage |
+| `make handoff` | Builds every hand-off view of 1.2 into `build/handoff/` with a manifest |
+| `make handoff-1.1` | Builds those of 1.1 into `build/handoff-1.1/` |
 | `make handoff-1.0` | Builds those of 1.0 into `build/handoff-1.0/` |
 | `make flat-timing` | Times the whole design flat in both modes at SS and FF, with the clock targets |
 | `make check-targets` | Holds both levels to the layout targets that sign-off does not measure |
-| `make idle-power` | Measures idle against full-load standard-cell power from the testbench's activity |
+| `make idle-power` | Measures idle against full-load standard-cell power from the testbench's activity, and splits the leakage by threshold voltage, cell class and unit |
 | `make scan-shift reset-xcheck` | Shifts every scan chain, and runs the four-state reset check |
 
 Builds go to `build/`, which is not part of the repository. Each stage
