@@ -321,9 +321,10 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 	openroad -no_splash -exit scripts/layout_image.tcl > $(ARRAY)/logs/image.log 2>&1
 	convert $@ -colors 32 $@
 
-# Both levels of 1.0 from their sources to GDS, the ECO of 1.1 and the swap
-# of 1.2 on them, the sign-off of each level of all three releases, then the
-# project's own checks on the 1.2 layout and those of the releases before it.
+# Both levels of 1.0 from their sources to GDS, the ECO of 1.1, the swap of
+# 1.2 and the spares of 1.3 on them, the sign-off of each level of all four
+# releases, then the project's own checks on the 1.3 layout and the release
+# checks that compare it with the releases before it.
 # Each check runs even when one before it fails.
 # SIGNOFF_FLAGS=--record renews the figures that the sign-off compares with.
 # SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads,
@@ -331,18 +332,18 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIGS ?= signoff/fec_tile.toml signoff/fec_array.toml signoff/fec_tile-eco1.toml signoff/fec_array-eco1.toml \
-	signoff/fec_tile-eco2.toml signoff/fec_array-eco2.toml
+	signoff/fec_tile-eco2.toml signoff/fec_array-eco2.toml signoff/fec_tile-eco3.toml signoff/fec_array-eco3.toml
 OWN_CHECKS ?= scan-shift reset-xcheck flat-timing check-targets idle-power array-htree extrinsic-unit
-RELEASE_CHECKS ?= array-eco-unchanged tile-eco2-abstract vt-variants leakage-target
+RELEASE_CHECKS ?= array-eco-unchanged tile-eco2-abstract tile-eco3-abstract vt-variants spare-reach leakage-target
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views array-gds array-views eco eco2
+	$(MAKE) tile-gds tile-views array-gds array-views eco eco2 eco3
 	@start=$$(date +%s); status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check $(ECO2_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
+	  $(MAKE) $$check $(ECO3_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
@@ -375,3 +376,4 @@ include scripts/power.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/eco2.mk
+include scripts/eco3.mk

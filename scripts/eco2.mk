@@ -170,30 +170,6 @@ ECO2_CHECK_SETTINGS = \
 eco2-check:
 	$(MAKE) $(CHECK) $(ECO2_CHECK_SETTINGS)
 
-# The whole design's idle standard-cell leakage at SS must fall to 60% of
-# that of 1.1, with the same workload. 1.1 is measured again first.
-LEAKAGE_LIMIT ?= 0.60
-.PHONY: leakage-target leakage-compare
-leakage-target:
-	$(MAKE) eco-check CHECK=idle-power > $(ARRAY_ECO2)/logs/idle_power_1.1.log 2>&1 \
-	  || { tail -n 5 $(ARRAY_ECO2)/logs/idle_power_1.1.log; echo "FAIL  no idle power of 1.1"; exit 1; }
-	$(MAKE) leakage-compare
-
-leakage-compare:
-	@awk -v limit=$(LEAKAGE_LIMIT) ' \
-	  FNR == 1 { release = (FILENAME ~ /$(ECO2_NAME)/) ? "1.2" : "1.1" } \
-	  $$2 == "idle" && ($$1 == "tiles" || $$1 == "top" || $$1 == "whole") { leakage[release, $$1] = $$5; seen[release]++ } \
-	  END { \
-	    if (seen["1.1"] != 3 || seen["1.2"] != 3) { print "FAIL  no idle leakage of both releases"; exit 1 } \
-	    split("tiles top whole", levels, " "); \
-	    for (i = 1; i <= 3; i++) \
-	      printf "idle leakage at SS, %-5s 1.1 %.3f mW, 1.2 %.3f mW, %.2f%%\n", levels[i], \
-	        leakage["1.1", levels[i]], leakage["1.2", levels[i]], 100 * leakage["1.2", levels[i]] / leakage["1.1", levels[i]]; \
-	    ratio = leakage["1.2", "whole"] / leakage["1.1", "whole"]; \
-	    verdict = (ratio <= limit) ? "PASS" : "FAIL"; \
-	    printf "%s  the whole design leaks %.2f%% of 1.1 while idle, limit %.0f%%\n", verdict, 100 * ratio, 100 * limit; \
-	    exit verdict != "PASS" }' $(ARRAY_ECO)/idle_power/idle_power.rpt $(ARRAY_ECO2)/idle_power/idle_power.rpt
-
 # Hand-off of 1.2: the swapped tile's views, and the top's with it
 $(TILE_ECO2)/views/fec_tile_%.sdc: $(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.spef \
 	  $(call sources,tile_eco2_mode_sdc,scripts/write_mode_sdc.tcl $(TILE_SDC))
@@ -208,6 +184,7 @@ $(ARRAY_ECO2)/views/fec_array_%.sdc: $(ARRAY_ECO2)/6_final.odb $(ARRAY_ECO2)/6_f
 	$(call layout,scripts/write_mode_sdc.tcl,$(ARRAY_ECO2)/logs/mode_sdc_$*.log)
 
 HANDOFF ?= build/handoff
+HANDOFF_12 ?= build/handoff-1.2
 HANDOFF_ECO2_RUNS ?= eco-2 (the swap and its sign-off), release-3 (make signoff of the release commit)
 HANDOFF_ECO2_FILES = \
 	$(call level_views,fec_array,$(ARRAY_ECO2)) \
@@ -216,12 +193,12 @@ HANDOFF_ECO2_FILES = \
 	htree/htree.tcl=flow/fec_array/htree.tcl \
 	htree/htree_routing.tcl=tools/hooks/htree_routing.tcl
 
-.PHONY: handoff
+.PHONY: handoff-1.2
 # Copy every view of release 1.2 into one folder and list them with their checksums
-handoff: $(foreach pair,$(HANDOFF_ECO2_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF)/fec_array $(HANDOFF)/fec_tile $(HANDOFF)/htree $(HANDOFF)/MANIFEST.txt
-	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --release 1.2 --runs "$(HANDOFF_ECO2_RUNS)" \
+handoff-1.2: $(foreach pair,$(HANDOFF_ECO2_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_12)/fec_array $(HANDOFF_12)/fec_tile $(HANDOFF_12)/htree $(HANDOFF_12)/MANIFEST.txt
+	mkdir -p $(HANDOFF_12)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_12) --release 1.2 --runs "$(HANDOFF_ECO2_RUNS)" \
 	  --signoff-dir $(SIGNOFF_DIR) \
 	  --report fec_tile=$(SIGNOFF_DIR)/fec_tile-$(ECO2_NAME)/report.json --report fec_array=$(SIGNOFF_DIR)/fec_array-$(ECO2_NAME)/report.json \
 	  --level fec_tile-$(ECO2_NAME)=$(TILE_ECO2) --level fec_array-$(ECO2_NAME)=$(ARRAY_ECO2) \
