@@ -141,13 +141,23 @@ if {$level eq "fec_tile"} {
     read_sdc constraints/fec_tile.func.sdc
     set_propagated_clock [all_clocks]
 
-    # Clock arrival of every flop but the SRAMs, rising edge, late analysis
+    # Clock arrival of every flop but the SRAMs and the spare flops, whose
+    # clock pins are tied low; rising edge, late analysis
     set latencies {}
     set sinks_per_net {}
+    set spare_flops 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || $arrival > 1e20} {
+        set clocked [expr {[string is double -strict $arrival] && abs($arrival) < 1e20}]
+        if {[string match spare_* [get_full_name $pin]]} {
+            if {$clocked} {
+                give_up "latency: the spare flop pin [get_full_name $pin] has a clock arrival"
+            }
+            incr spare_flops
+            continue
+        }
+        if {!$clocked} {
             give_up "latency: no clock arrival at [get_full_name $pin]"
         }
         dict set latencies [get_full_name [get_cells -of_objects $pin]] $arrival
@@ -162,6 +172,7 @@ if {$level eq "fec_tile"} {
         give_up "latency: no clock tree, clock net $widest_net reaches $widest flops"
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    puts "check_targets: $spare_flops spare flops with their clock pins tied are left out of the latencies"
 
     # Registers on the link paths, found from the link ports
     set senders [get_fanin -to [get_ports {link_h_out* link_v_out* link_d_out*}] -startpoints_only]

@@ -153,17 +153,28 @@ foreach receiver {0 1 2 3} {
 }
 
 # Clock figures of the tree at the slow corner, in the late analysis.
-# A flop is every edge-triggered register but the SRAMs.
+# A flop is every edge-triggered register but the SRAMs and the spare flops,
+# whose clock pins are tied low until a fix takes them into use.
 if {$corner eq "ss" && $mode eq "func"} {
     set flop_arrivals {}
+    set spare_flops 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || $arrival > 1e20} {
+        set clocked [expr {[string is double -strict $arrival] && abs($arrival) < 1e20}]
+        if {[string match *spare_* [get_full_name $pin]]} {
+            if {$clocked} {
+                give_up "clock: the spare flop pin [get_full_name $pin] has a clock arrival"
+            }
+            incr spare_flops
+            continue
+        }
+        if {!$clocked} {
             give_up "clock: no clock arrival at [get_full_name $pin]"
         }
         lappend flop_arrivals $arrival
     }
+    puts "flat_timing: $spare_flops spare flops with their clock pins tied are left out of the clock figures"
     if {[llength $flop_arrivals] == 0} {
         give_up "clock: no flops found"
     }

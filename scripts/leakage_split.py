@@ -17,7 +17,7 @@ INSTANCE_HEADER = (re.compile(r"^\s*Internal\s+Switching\s+Leakage\s+Total$"),
                    re.compile(r"^-+$"))
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLAVOURS = ("R", "L", "SL")
-CLASSES = ("registers", "clock tree", "hold", "tie", "fill, tap, decap", "combinational")
+CLASSES = ("registers", "clock tree", "hold", "tie", "spares", "fill, tap, decap", "combinational")
 RELATIVE_TOLERANCE = 1e-5
 
 
@@ -130,6 +130,8 @@ def cell_class(name, cell):
     master = cell["master"]
     if re.match(r"^(FILLER|TAPCELL|DECAP)", master):
         return "fill, tap, decap"
+    if name.startswith("spare_"):
+        return "spares"
     if cell["role"] == "register":
         return "registers"
     if cell["role"] == "clock" and re.match(r"^(BUF|INV|CKINV|HB|ICG)", master):
@@ -176,6 +178,8 @@ def assign_units(cells, classes, ports, units, own):
                     votes[driver[net]][owner] += 1
         elif kind == "clock tree":
             unit[name] = "clock tree"
+        elif kind == "spares":
+            unit[name] = "spares"
 
     # Take the nearest unit level by level, then the unit with more loads, then the first name
     while votes:
@@ -271,13 +275,14 @@ def split(arguments, out):
             totals[window] = expected
 
         # Check the clock rule against the names of the tree builder and the clock gates
-        tree_named = [name for name, cell in cells.items()
-                      if re.match(r"^(clkbuf_|clkload)", name) or cell["master"].startswith("ICG")]
+        tree_named = [name for name, cell in cells.items() if classes[name] != "spares"
+                      and (re.match(r"^(clkbuf_|clkload)", name) or cell["master"].startswith("ICG"))]
         outside = [name for name in tree_named if classes[name] != "clock tree"]
         if outside:
             failures.append(f"{level}: {len(outside)} clkbuf_*, clkload* or ICG cells are not on clock nets, "
                             f"such as {outside[:3]}")
-        odd_drivers = [name for name, cell in cells.items() if cell["role"] == "clock" and classes[name] != "clock tree"]
+        odd_drivers = [name for name, cell in cells.items()
+                       if cell["role"] == "clock" and classes[name] not in ("clock tree", "spares")]
 
         unit = {}
         if level == "fec_tile":

@@ -64,6 +64,8 @@ trace=(python3 "$root/scripts/scan_chains.py" --top "$top" --lengths "$build/len
 for netlist in "${netlists[@]}"; do
   trace+=(--netlist "$netlist")
 done
+# Spare flops stay off the chains until a fix takes them into use
+trace+=(--allow 'spare_*')
 if [ "$level" = array ]; then
   trace+=(--allow 'u_reset.u_sync[./]*')
 fi

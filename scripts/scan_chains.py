@@ -2,6 +2,7 @@
 # Scan chain tracer for gate-level netlists
 
 import argparse
+import collections
 import fnmatch
 import re
 import sys
@@ -410,17 +411,23 @@ def trace(module, modules, summaries, allowed):
     off = [f.name for f in flops if f.name not in on_chain and f.name not in kept]
     total = len(flops)
     off_count = len(off)
+    kept_count = len(kept)
+    kept_by_pattern = collections.Counter(
+        next(pattern for pattern in allowed if fnmatch.fnmatchcase(name, pattern)) for name in kept)
     for instance in module.instances:
         summary = summaries.get(instance.cell)
         if summary is None:
             continue
         total += summary["flops"]
         off_count += summary["off"]
+        kept_count += summary["kept_count"]
+        kept_by_pattern.update(summary["kept_by_pattern"])
         for inner in summary["chains"]:
             if (instance.name, inner["bit"]) not in used_tile_chains:
                 off_count += inner["length"]
     return {"chains": chains, "flops": total, "off": off_count, "off_names": off,
-            "kept": kept, "nets": nets}
+            "kept": kept, "kept_count": kept_count,
+            "kept_by_pattern": kept_by_pattern, "nets": nets}
 
 
 def break_copy(module, chains, kind, path):
@@ -454,7 +461,7 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a gate-level netlist")
     parser.add_argument("--top", required=True, help="module whose chains are traced")
     parser.add_argument("--netlist", action="append", required=True, help="netlist file, repeated for a hierarchy")
-    parser.add_argument("--allow", action="append", default=[], help="instance pattern allowed off the chains at the top")
+    parser.add_argument("--allow", action="append", default=[], help="instance pattern allowed off the chains, at every level")
     parser.add_argument("--lengths", required=True, help="file written with chain, length and polarity")
     parser.add_argument("--break", dest="break_kind", choices=["swap", "tie"], help="also write a copy with one chain cut")
     parser.add_argument("--broken-copy", help="file for the cut copy")
@@ -476,10 +483,11 @@ def main():
     top = modules[arguments.top]
     below = {i.cell for i in top.instances if i.cell in modules}
     for name in sorted(below):
-        result = trace(modules[name], modules, {}, [])
+        result = trace(modules[name], modules, {}, arguments.allow)
         summaries[name] = result
         count = sum(1 for i in top.instances if i.cell == name)
-        print(f"{name}: {result['flops']} flops, {result['off']} off the chains, {count} instances")
+        print(f"{name}: {result['flops']} flops, {result['off']} off the chains, "
+              f"{result['kept_count']} allowed off, {count} instances")
         for chain in result["chains"]:
             state = chain["fault"] or "complete"
             print(f"  {name} chain {chain['bit']}: {chain['length']} flops, "
@@ -495,8 +503,10 @@ def main():
             faults += 1
         print(f"  chain {chain['bit']}: {chain['length']} flops, "
               f"{'inverting' if chain['parity'] else 'non-inverting'}, {state}", flush=True)
-    print(f"flops: {result['flops']}, on the chains: {result['flops'] - result['off'] - len(result['kept'])}, "
-          f"allowed off: {len(result['kept'])}, off the chains: {result['off']}")
+    print(f"flops: {result['flops']}, on the chains: {result['flops'] - result['off'] - result['kept_count']}, "
+          f"allowed off: {result['kept_count']}, off the chains: {result['off']}")
+    for pattern, count in sorted(result["kept_by_pattern"].items()):
+        print(f"  outside the chains as allowed: {count} flops named {pattern}")
     for name in result["kept"]:
         print(f"  allowed off the chains: {name}")
     for name in result["off_names"][:10]:
@@ -517,7 +527,7 @@ def main():
     if faults or result["off"]:
         print(f"TRACE FAIL: {faults} broken chains, {result['off']} flops off the chains")
         return 1
-    print(f"TRACE PASS: {len(result['chains'])} chains, {result['flops'] - result['off'] - len(result['kept'])} flops")
+    print(f"TRACE PASS: {len(result['chains'])} chains, {result['flops'] - result['off'] - result['kept_count']} flops")
     return 0
 
 
