@@ -51,4 +51,5 @@ Record                  Run
 ``release-2.rst``       Release 1.1: make signoff of both releases with the release bars from a clean checkout
 ``eco-2.rst``           Leakage of 1.1 by part, and the threshold-voltage swaps of 1.2 on the routed layout
 ``release-3.rst``       Release 1.2: make signoff of all three releases with the release bars from a clean checkout
+``leakage-1.rst``       Why the idle window leaks more than full load, and the idle state of a TDD frame
 ======================= ================================================================
