@@ -334,7 +334,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIGS ?= signoff/fec_tile.toml signoff/fec_array.toml signoff/fec_tile-eco1.toml signoff/fec_array-eco1.toml \
 	signoff/fec_tile-eco2.toml signoff/fec_array-eco2.toml signoff/fec_tile-eco3.toml signoff/fec_array-eco3.toml
 OWN_CHECKS ?= scan-shift reset-xcheck flat-timing check-targets idle-power array-htree extrinsic-unit
-RELEASE_CHECKS ?= array-eco-unchanged tile-eco2-abstract tile-eco3-abstract vt-variants spare-reach leakage-target
+RELEASE_CHECKS ?= array-eco-unchanged tile-eco2-abstract tile-eco3-abstract vt-variants slack-compare spare-reach leakage-target
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-gds tile-views array-gds array-views eco eco2 eco3

@@ -18,8 +18,16 @@ ARRAY_SPARE_X := 25.8 77.4 129.0 154.935 180.9 232.5 284.1
 ARRAY_SPARE_Y := 5.4 36.3 93.3 130.668 162.9 219.9 254.586
 
 # Nets within these margins (ps) of the worst setup and hold slack at SS
-# and FF, the clock nets and the nets at the ports are kept clear
+# and FF, the clock nets and the nets at the ports are kept clear on M1 to
+# M5, and the last clock nets of the registers nearest the mean arrival,
+# which the port budgets count from, by far more
 SPARE_SETUP_MARGIN := 10
 SPARE_HOLD_MARGIN := 10
 SPARE_KEEPOUT := 0.3
+SPARE_KEEPOUT_LAYERS := M1 M2 M3 M4 M5
+SPARE_REFERENCE_COUNT := 20
+SPARE_REFERENCE_KEEPOUT := 2.0
+
+# Tie nets stay on M1 and M2, under every clock wire's layers
+SPARE_ROUTE_LAYERS := M1-M2
 

@@ -106,6 +106,40 @@ foreach pattern $::env(SPARE_GUARDED_NETS) {
 }
 puts "spares: nets kept clear: [dict size $guarded] ($guarded_kinds)"
 
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, so a change of hundredths of a picosecond on a clock branch there
+# can move that reference, and every port's slack with it, by picoseconds.
+# Keep the spares far from the last two clock nets of the registers nearest
+# the mean.
+source /opt/signoff/sdc.tcl
+set offsets [dict create]
+dict for {corner pins} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+        dict lappend offsets $pin [expr {abs($time - $mean)}]
+    }
+}
+set ranked [lmap {pin gaps} $offsets {list [tcl::mathfunc::max {*}$gaps] $pin}]
+set reference_nets [dict create]
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(SPARE_REFERENCE_COUNT) - 1}]] {
+    set leaf [get_nets -quiet -of_objects [lindex $entry 1]]
+    if {$leaf eq ""} {
+        continue
+    }
+    dict set reference_nets [[sta::sta_to_db_net $leaf] getName] 1
+    foreach driver [get_pins -quiet -of_objects $leaf -filter "direction == output"] {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            set branch [get_nets -quiet -of_objects $input]
+            if {$branch ne ""} {
+                dict set reference_nets [[sta::sta_to_db_net $branch] getName] 1
+            }
+        }
+    }
+}
+puts [format "spares: %d registers lie within %.3f ps of the mean clock arrival; their %d last clock nets are kept %s um clear" \
+    $::env(SPARE_REFERENCE_COUNT) [lindex [lsort -real -index 0 $ranked] [expr {$::env(SPARE_REFERENCE_COUNT) - 1}] 0] \
+    [dict size $reference_nets] $::env(SPARE_REFERENCE_KEEPOUT)]
+
 # Rows and their occupied spans. Fill counts as free; the keep-out around
 # guarded wires and pins counts as occupied.
 set rows {}
@@ -155,6 +189,16 @@ dict for {name kind} $guarded {
         lassign [lindex $shape end] xlo ylo xhi yhi
         foreach index [rows_spanning [expr {$ylo - $keepout}] [expr {$yhi + $keepout}]] {
             dict lappend occupied $index [list [expr {$xlo - $keepout}] [expr {$xhi + $keepout}]]
+            incr blocked_spans
+        }
+    }
+}
+set reference_keepout [expr {round($::env(SPARE_REFERENCE_KEEPOUT) * $dbu)}]
+dict for {name _} $reference_nets {
+    foreach shape [wire_shapes [$block findNet $name]] {
+        lassign [lindex $shape end] xlo ylo xhi yhi
+        foreach index [rows_spanning [expr {$ylo - $reference_keepout}] [expr {$yhi + $reference_keepout}]] {
+            dict lappend occupied $index [list [expr {$xlo - $reference_keepout}] [expr {$xhi + $reference_keepout}]]
             incr blocked_spans
         }
     }

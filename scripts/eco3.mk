@@ -10,10 +10,11 @@ include flow/spare_settings.mk
 spare_stage = mkdir -p $(2)/logs $(2)/reports && \
 	SPARE_START=$(3)/6_final.odb SPARE_START_SUM=eco/$(1)-1.2.sum SPARE_SPEF=$(3)/6_final.spef \
 	SPARE_SETUP_MARGIN=$(SPARE_SETUP_MARGIN) SPARE_HOLD_MARGIN=$(SPARE_HOLD_MARGIN) \
-	SPARE_KEEPOUT=$(SPARE_KEEPOUT) SPARE_KEEPOUT_LAYERS="M1 M2 M3 M4" SPARE_GUARDED_NETS="" \
+	SPARE_KEEPOUT=$(SPARE_KEEPOUT) SPARE_KEEPOUT_LAYERS="$(SPARE_KEEPOUT_LAYERS)" SPARE_GUARDED_NETS="" \
+	SPARE_REFERENCE_COUNT=$(SPARE_REFERENCE_COUNT) SPARE_REFERENCE_KEEPOUT=$(SPARE_REFERENCE_KEEPOUT) \
 	SPARE_CLEAR_LAYERS="M1 M2 VIA12 VIA23" SPARE_CLEAR_MARGIN=0.1 \
 	SPARE_GRID_X="$(4)" SPARE_GRID_Y="$(5)" SPARE_IN_MACROS=$(6) \
-	SPARE_CLUSTER="$(SPARE_GROUPS)" SPARE_TIE=$(SPARE_TIE) SPARE_FLOPS=$(SPARE_FLOPS) SPARE_ROUTE_LAYERS=M2-M3 \
+	SPARE_CLUSTER="$(SPARE_GROUPS)" SPARE_TIE=$(SPARE_TIE) SPARE_FLOPS=$(SPARE_FLOPS) SPARE_ROUTE_LAYERS=$(SPARE_ROUTE_LAYERS) \
 	$(call layout,flow/spares.tcl,$(2)/logs/5_spares.log) \
 	|| { grep -E "^(FAIL|Error)" $(2)/logs/5_spares.log; exit 1; }; \
 	grep -E "^(spares:|FAIL)" $(2)/logs/5_spares.log
@@ -98,6 +99,15 @@ $(ARRAY_ECO3)/views/fec_array_%.lib: $(ARRAY_ECO3)/6_final.odb $(TILE_ECO3)/view
 	mkdir -p $(ARRAY_ECO3)/views
 	VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" ADDITIONAL_LIBS=$(TILE_ECO3)/views/fec_tile_$*.lib \
 	$(call layout,flow/fec_array/views.tcl,$(ARRAY_ECO3)/logs/views_$*.log)
+
+# Every worst slack of the 1.3 sign-off within 0.1 ps of 1.2's, at both levels
+.PHONY: slack-compare
+slack-compare: scripts/slack_compare.py
+	@status=0; for level in fec_tile fec_array; do \
+	  echo "$$level, sign-off of 1.3 against 1.2"; \
+	  $(PYTHON) scripts/slack_compare.py --before $(SIGNOFF_DIR)/$$level-$(ECO2_NAME)/report.json \
+	    --after $(SIGNOFF_DIR)/$$level-$(ECO3_NAME)/report.json || status=1; \
+	done; exit $$status
 
 # Print the nets whose extracted capacitance the spares changed
 spare-wires: $(TILE_ECO3)/6_final.spef $(ARRAY_ECO3)/6_final.spef

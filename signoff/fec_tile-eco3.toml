@@ -188,8 +188,8 @@ reason = "Quantized symbols, Ls and La limited to E bits and start values stored
 start = "build/fec_tile-eco2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["spare_*"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "Pad", "V0", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "the spare stage adds spare cells and their tie cells in free sites, which the placement and logic items count, and the spare flops and clock gates, whose clock pins are tied low, which the clock tree item counts; it takes out only the fill under them and fills the rest of those sites again, and routes the tie nets on M2 and M3 with every other wire held"
+layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad", "V0", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "the spare stage adds spare cells and their tie cells in free sites, which the placement and logic items count, and the spare flops and clock gates, whose clock pins are tied low, which the clock tree item counts; it takes out only the fill under them and fills the rest of those sites again, and routes the tie nets on M1 and M2 with every other wire held"
 
 # The planned clusters and their ties, as the spare stage counts them
 [[goal]]
