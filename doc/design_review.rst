@@ -239,3 +239,61 @@ finding.
        2^(10 - Q) input steps a log-likelihood unit.
      - Model run ``scripts/run_model_check.sh``; testbench run ``turbo``
        uses full-scale symbols at P = 10.
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for spare cells on the routed 1.2 layout was read against the
+requirements and the sign-off's documented checks before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SP-1
+     - Spare flops added to a routed layout are either unclocked, with the
+       clock pin tied, which the timing checks may report, or new clock
+       sinks, which reroute clock leaf nets and move arrivals while the
+       tile's hold margin is +1.8 ps.
+     - high
+     - Both kinds were built on a scratch tile and passed the sign-off's
+       constrained, clocks and slack checks. The clock sinks changed 78 to
+       83 leaf nets. The tied kind was chosen, since it changes no clock
+       net.
+     - Scratch sign-off runs of both kinds in run ``eco-3``; sign-off of
+       ``fec_tile-eco3`` and ``fec_array-eco3``.
+   * - SP-2
+     - A goal of 0 nets rerouted fails, because the sign-off counts a new
+       net as rerouted (run ``eco-1``: 892 rerouted, 422 of them new).
+     - high
+     - The goal is exactly the new tie nets, 336 in the tile and 150 at the
+       top, and no spare joins a clock net. The stage compares every other
+       1.2 net's wires and vias with its start and refuses any change.
+     - Goals of the 1.3 sign-off; the stage's comparison, seen failing on
+       a planted change in run ``eco-3``.
+   * - SP-3
+     - New tie wires couple to their neighbours, so a bar of no loss at all
+       on the worst slacks fails on 0.01 ps.
+     - medium
+     - Worst slacks within 0.1 ps of 1.2's. Spares keep clear of clock,
+       port and near-critical nets on M1 to M5, tie nets stay on M1 and M2
+       over their own run of cells, and the clock branches of the registers
+       nearest the mean arrival, which set the port budgets' reference, are
+       kept 2 um clear: a 0.02 fF change there once moved every port's
+       slack by 2.7 ps. Every existing net whose extracted capacitance
+       changed is listed with the change.
+     - Flat timing and the sign-off of both levels on 1.3 against 1.2
+       (``make slack-compare``) in run ``eco-3``; ``reports/spef_compare.rpt``
+       of each level.
+   * - SP-4
+     - The leakage check on 1.3 counts the spares too (about 9 uW at 2% of
+       the area), so it prints a figure other than the one listed for 1.2.
+     - low
+     - The README gives both figures against 1.1, and the check prints
+       both.
+     - ``make leakage-target`` in the release run of 1.3.

@@ -1416,6 +1416,80 @@ at the worse of the two. The SRAMs alone draw 4 x 2.5 + 3 mW a tile, 52 mW in al
 the top's share leaves at most 0.15 ohm of effective grid resistance before
 any logic current is counted.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a fix found after
+the base layers are made changes only metal and vias. The spares are RVT
+cells of the kinds that the 1.2 netlists use for control and datapath logic,
+placed in clusters on a regular grid, with every input tied low through a
+tie cell of its group and every output left open. Each cluster holds six
+groups, and each group sits in one run of free sites with its own
+``TIELOx1_ASAP7_75t_R`` in the middle, so that its tie net stays on the
+cells it ties.
+
+===== ========================== =============================================
+Group Cells                      Use in a fix
+===== ========================== =============================================
+1     ``SDFHx1`` (``flop``)      A register; the level's logic uses ``SDFHx1``
+2     ``ICGx1`` (``icg``)        A clock gate
+3     ``XOR2x1``, ``XNOR2x1``    Parity, compare and count logic
+4     ``AOI22x1``, ``OAI22x1``   Muxes and two- to four-input functions
+5     ``NAND2x1``, ``NOR2x1``    Gating and decodes
+6     ``BUFx2``, two ``INVx2``   Buffering, inversion, and an inverter pair as
+                                 a delay or a repeater
+===== ========================== =============================================
+
+A cluster takes 7.02 um of row (1.895 um2), tie cells included. The tile has
+56 clusters on an 8 x 7 grid over its core (18.5 um by 16.1 um), and a
+centre that falls on an SRAM moves just outside the SRAM's nearest edge. The
+top has 25 clusters: seven along each of the south band, the channel and the
+north band, and four more up the spine. That is 106.1 um2, or 1.59% of the
+tile's standard-cell area of 6,679.6 um2, and 47.4 um2, or 1.75% of the top's
+2,710.4 um2. The tile's utilization becomes 55.6%, inside its band of 54 +/- 2
+points. The spares and their ties leak 1.0 uW in a tile and 0.5 uW at the top
+at SS in the idle window, 4.5 uW in all, which is 0.19% of 1.2's 2.315 mW.
+
+The spares keep clear of the 1.2 layout. A cell goes only where no wire or
+via of another net lies on M1 or M2 within 0.1 um, so that the router can
+reach its pins, and no clock net, port net or net within 10 ps of the worst
+setup or hold slack at SS or FF has a wire on M1 to M5 within 0.3 um. The
+tie nets are routed on M1 and M2 only, below every clock wire. The port
+budgets count from the register whose clock arrival lies nearest the mean,
+and in the 1.2 tile the two nearest lie 0.011 ps and 0.019 ps from it, so a
+change of hundredths of a picosecond on their clock branch would move the
+reference, and every port's slack, by 2.7 ps at SS. The spares therefore
+keep 2 um clear of the last two clock nets of the 20 registers nearest the
+mean (run ``eco-3``).
+
+Free runs that meet these rules are scarce, so a cluster's groups spread
+around its centre. A logic cell of the tile has a spare of each kind within
+25 to 47 um, and within 14.4 to 25.2 um for 95% of the cells; at the top the
+figures are 35 to 39 um and 27 to 29 um, since the bands and the channel are
+long and thin (``make spare-reach``). A fix pays for the detour. Two spare
+inverters taken into a net cost 30 ps of setup slack at SS with the load
+1.8 um from them, 64 ps at 15 um and 223 ps at 38 um (run ``spare-use-1``).
+At 1111 ps a period, a path with 230 ps of slack can take a spare of any
+kind, and most fixes find one nearer. A fix on one of the 1,416 tile
+endpoints within 50 ps of failing (run ``eco-2``) must use a spare beside it,
+or resize a cell instead.
+
+Spare flops and clock gates have their clock pins tied low. Joined to the
+nearest clock leaf instead, as clock sinks, they changed 78 to 83 leaf nets
+of the tile, which the router then routed afresh. Both kinds passed the
+sign-off's constrained, clocks and slack checks on a scratch tile (run
+``eco-3``), and the tied kind was chosen because it leaves every clock net
+as it was. A fix that needs a register connects the spare flop's ``CLK`` to
+the nearest leaf of the right clock gate in metal, reroutes that leaf, and
+times the leaf's registers again at both corners. The spare flops lie
+outside the scan chains, and the scan trace reports them as such (56 a tile,
+249 in the array).
+
+Every spare, tie cell and tie net has the prefix ``spare_``: cell
+``spare_<cluster>_<kind>``, tie cell ``spare_<cluster>_tielo<group>`` and tie
+net ``spare_<cluster>_tie<group>``. ``make handoff`` lists them in each
+level's ``spares.txt`` with master, place and tie net.
+
 RTL freeze
 ----------
 
