@@ -11,17 +11,18 @@ clocking and budgets in the specification.
 Hand-off views
 --------------
 
-You build every view of the current release, 1.2, with ``make handoff``.
+You build every view of the current release, 1.3, with ``make handoff``.
 The target depends on the stages of both levels, so on a clean checkout it
 first runs synthesis, layout, the GDS merge and the views of the tile and
-then of the top, then the ECO of 1.1 and the threshold-voltage swap of 1.2
-(sections Release 1.1 and Release 1.2 below). It then copies the views into
-``build/handoff/`` and writes ``build/handoff/MANIFEST.txt``.
-``HANDOFF=DIR`` puts the folder elsewhere, ``TILE_ECO2`` and ``ARRAY_ECO2``
-name other build folders of the two levels, and ``SIGNOFF_DIR`` names the
-folder of the sign-off reports. ``make handoff-1.1`` and ``make
-handoff-1.0`` build the views of the earlier releases into
-``build/handoff-1.1/`` and ``build/handoff-1.0/``.
+then of the top, then the ECO of 1.1, the threshold-voltage swap of 1.2 and
+the spare cells of 1.3 (sections Release 1.1 to Release 1.3 below). It then
+copies the views into ``build/handoff/`` and writes
+``build/handoff/MANIFEST.txt``. ``HANDOFF=DIR`` puts the folder elsewhere,
+``TILE_ECO3`` and ``ARRAY_ECO3`` name other build folders of the two levels,
+and ``SIGNOFF_DIR`` names the folder of the sign-off reports. ``make
+handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` build the views
+of the earlier releases into ``build/handoff-1.2/``, ``build/handoff-1.1/``
+and ``build/handoff-1.0/``.
 
 ========================================================= =====================================================
 File under ``build/handoff/``                             Contents
@@ -33,6 +34,7 @@ File under ``build/handoff/``                             Contents
 ``fec_array/fec_array.spef``                              Extracted parasitics of the top, for every corner
 ``fec_array/fec_array_func.sdc``, ``_shift.sdc``          Constraints of each mode
 ``fec_tile/``                                             The same views of the partition ``fec_tile``
+``fec_array/fec_array.spares.txt``                         Spare and tie cells: instance, master, place, tie net
 ``fec_tile/fec_tile.budget.sdc``                          Port budgets of the partition in both modes
 ``htree/htree.tcl``, ``htree/htree_routing.tcl``          The H-tree script and its wire rules
 ``MANIFEST.txt``                                          Every file with its size, SHA-256 and source
@@ -320,6 +322,43 @@ on the routed 1.1 layout (run ``eco-2``). For chip integration:
 
 ``make handoff`` builds the 1.2 views into ``build/handoff/`` with a
 manifest that names the release, its commit and its runs.
+
+Release 1.3
+-----------
+
+Release 1.3 has the function, ports, packets and timing budgets of 1.2. It
+adds spare cells to the routed 1.2 layouts of both levels, so that a fix
+found after the base layers are made needs new metal and via masks only
+(run ``eco-3``; the plan is in the specification, section Spare cells). For
+chip integration:
+
+- No cell of 1.2 moved and no wire of 1.2 changed. The tile's LEF abstract
+  is that of 1.2 (and 1.0) byte for byte, and so are its pins and outline.
+  The top's LEF, ports, pins and the places of its tiles are unchanged.
+- The clock trees and the H-tree are those of 1.2. The spare flops and
+  clock gates have their clock pins tied low, so they are no clock sinks.
+- The GDS, netlists, SPEF and Liberty views of both levels are new: each
+  tile has 616 spare cells and 336 tie cells, the top 275 and 150. Tie
+  wires on M1 and M2 change the extracted capacitance of 3,104 tile nets
+  and 833 top nets by at most 0.039 fF. Take all views together.
+- Every worst slack of both levels' sign-off equals 1.2's within 0.1 ps, and
+  so do the flat design's and the links'. The spares leak 4.5 uW at SS while
+  idle.
+- Each level's ``spares.txt`` lists every spare and tie cell.
+
+A fix in metal only is made on the routed 1.3 database: pick the spares of
+the kinds the fix needs from ``spares.txt``, nearest the logic it changes,
+disconnect their inputs from their tie net, connect them into the changed
+nets, and route only the changed nets and the tie nets that lost pins with
+every other wire held, as ``flow/spare_use.tcl`` does. Then run the
+sign-off with a ``[frozen]`` table that keeps ``base_layers`` against the
+1.3 layout (``signoff/spare-use.toml.in``), time the changed paths at SS
+and FF, and deliver the new GDS with the metal and via layers that changed.
+Run ``spare-use-1`` shows one such fix and what it costs in slack with
+distance. A fix that needs a register joins a spare flop's clock pin to the
+nearest leaf of the right clock gate, which reroutes that leaf, so its
+registers' hold at FF and the port budgets' reference register must be
+checked again.
 
 Open items
 ----------

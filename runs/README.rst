@@ -52,4 +52,6 @@ Record                  Run
 ``eco-2.rst``           Leakage of 1.1 by part, and the threshold-voltage swaps of 1.2 on the routed layout
 ``release-3.rst``       Release 1.2: make signoff of all three releases with the release bars from a clean checkout
 ``leakage-1.rst``       Why the idle window leaks more than full load, and the idle state of a TDD frame
+``eco-3.rst``           Spare cells of 1.3 in the routed 1.2 layout, the flop choice and the budgets' reference register
+``spare-use-1.rst``     Two spare inverters taken into a net in metal only, judged with the base layers kept
 ======================= ================================================================
