@@ -48,11 +48,29 @@ fec_array-eco2,exceptions,4
 fec_array-eco2,hold_slack_ns,0.013894
 fec_array-eco2,max_delays_ns,1.111
 fec_array-eco2,period_ns,1.111
-fec_array-eco2,power_mw,134.596
+fec_array-eco2,power_mw,134.611
 fec_array-eco2,setup_slack_ns,0.024389
 fec_array-eco2,synth_cells,18820
 fec_array-eco2,timed_endpoints,16096
 fec_array-eco2,wire_length_um,255169
+fec_array-eco3,bench_cycles,33614
+fec_array-eco3,bench_idle_end_ns,37344.6
+fec_array-eco3,bench_idle_start_ns,36900.2
+fec_array-eco3,bench_turbo_app_per_cycle,7.68
+fec_array-eco3,bench_viterbi_bits_per_cycle,1.93
+fec_array-eco3,cell_area_um2,2757.76
+fec_array-eco3,core_area_um2,80062.7
+fec_array-eco3,die_area_um2,80143.5
+fec_array-eco3,excepted_endpoints,14
+fec_array-eco3,exceptions,4
+fec_array-eco3,hold_slack_ns,0.013894
+fec_array-eco3,max_delays_ns,1.111
+fec_array-eco3,period_ns,1.111
+fec_array-eco3,power_mw,134.613
+fec_array-eco3,setup_slack_ns,0.024389
+fec_array-eco3,synth_cells,18820
+fec_array-eco3,timed_endpoints,16096
+fec_array-eco3,wire_length_um,255354
 fec_tile,bench_cycles,9063
 fec_tile,cell_area_um2,6656.75
 fec_tile,core_area_um2,16686.6
@@ -87,8 +105,21 @@ fec_tile-eco2,excepted_endpoints,0
 fec_tile-eco2,exceptions,2
 fec_tile-eco2,hold_slack_ns,0.00182
 fec_tile-eco2,period_ns,1.111
-fec_tile-eco2,power_mw,31.9572
+fec_tile-eco2,power_mw,31.9611
 fec_tile-eco2,setup_slack_ns,0.015141
 fec_tile-eco2,synth_cells,47137
 fec_tile-eco2,timed_endpoints,30816
 fec_tile-eco2,wire_length_um,321785
+fec_tile-eco3,bench_cycles,9063
+fec_tile-eco3,cell_area_um2,6785.72
+fec_tile-eco3,core_area_um2,16686.6
+fec_tile-eco3,die_area_um2,16969.3
+fec_tile-eco3,excepted_endpoints,0
+fec_tile-eco3,exceptions,2
+fec_tile-eco3,hold_slack_ns,0.00182
+fec_tile-eco3,period_ns,1.111
+fec_tile-eco3,power_mw,31.9614
+fec_tile-eco3,setup_slack_ns,0.015141
+fec_tile-eco3,synth_cells,47137
+fec_tile-eco3,timed_endpoints,30816
+fec_tile-eco3,wire_length_um,322186
