@@ -1466,7 +1466,8 @@ Free runs that meet these rules are scarce, so a cluster's groups spread
 around its centre. A logic cell of the tile has a spare of each kind within
 25 to 47 um, and within 14.4 to 25.2 um for 95% of the cells; at the top the
 figures are 35 to 39 um and 27 to 29 um, since the bands and the channel are
-long and thin (``make spare-reach``). A fix pays for the detour. Two spare
+long and thin. A whole cluster lies within 52.5 um of every tile cell
+(36.1 um for 95%) and 42.4 um of every top cell (``make spare-reach``). A fix pays for the detour. Two spare
 inverters taken into a net cost 30 ps of setup slack at SS with the load
 1.8 um from them, 64 ps at 15 um and 223 ps at 38 um (run ``spare-use-1``).
 At 1111 ps a period, a path with 230 ps of slack can take a spare of any

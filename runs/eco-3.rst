@@ -148,7 +148,9 @@ Nets whose capacitance changed
 ``scripts/spef_compare.py`` compares each level's 1.3 SPEF with 1.2's, net
 by net, and lists every start net whose total capacitance changed, with the
 change, in ``build/fec_tile-eco3/reports/spef_compare.rpt`` and
-``build/fec_array-eco3/reports/spef_compare.rpt``:
+``build/fec_array-eco3/reports/spef_compare.rpt``, whose copies are
+``runs/eco-3/fec_tile_capacitance.rpt`` and
+``runs/eco-3/fec_array_capacitance.rpt``:
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +180,23 @@ change, in ``build/fec_tile-eco3/reports/spef_compare.rpt`` and
 The script fails on a new net that the change does not name
 (``FAIL  0 nets gone and 336 new nets outside the change``) and on a file
 without nets.
+
+Reach of the spares
+-------------------
+
+``make spare-reach`` gives, for each unit and each level, the largest and
+the 95th-percentile distance from a logic cell to the nearest spare of each
+kind and to the nearest whole cluster (copies in
+``runs/eco-3/fec_tile_spare_reach.rpt`` and
+``runs/eco-3/fec_array_spare_reach.rpt``)::
+
+    fec_tile   47057 cells  nand 25.0/14.4  inv 29.3/17.4  flop 40.2/23.5  oai 47.1/24.5  cluster 52.5/36.1 um
+    fec_array  18811 cells  nand 35.0/27.0  inv 35.8/27.9  flop 38.6/28.3  aoi 38.1/29.0  cluster 42.4/32.1 um
+
+A unit is the first part of a cell's name, so the synthesized gates and
+repair buffers, whose names have no hierarchy, fall in one row ``(flat)``:
+39,688 of the tile's 47,057 cells. ``doc/images/fec_tile_spares_1.3.png``
+and ``doc/images/fec_array_spares_1.3.png`` show the spares by kind.
 
 Timing and power against 1.2
 ----------------------------
