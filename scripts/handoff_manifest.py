@@ -61,6 +61,8 @@ def classify(dest):
     match = re.fullmatch(r".+_(func|shift)\.sdc", name)
     if match:
         return level, "SDC", match.group(1)
+    if name.endswith(".spares.txt"):
+        return level, "spare cells", "-"
     fail(f"no view known for {dest}")
 
 
