@@ -363,13 +363,15 @@ checked again.
 Open items
 ----------
 
-- Both levels of release 1.2 are signed off with the release bars (SIGNOFF
-  PASS in run ``release-3``), as are those of releases 1.0 and 1.1 (runs
-  ``release-1``, ``release-2`` and ``release-3``). The manifest of ``make
-  handoff`` shows whether each level's sign-off report covers the files of
-  your build.
-- The leakage of 1.2 is 60.02% of 1.1's while idle, just above the target
-  of 60% (run ``release-3``).
+- Both levels of release 1.3 are signed off with the release bars (SIGNOFF
+  PASS in run ``release-4``), as are those of releases 1.0, 1.1 and 1.2
+  (runs ``release-1`` to ``release-4``). The manifest of ``make handoff``
+  shows whether each level's sign-off report covers the files of your
+  build.
+- The leakage of 1.2 is 60.02% of 1.1's while idle, and that of 1.3 with its
+  spares 60.15%, above the target of 60% (run ``release-4``).
+- A spare may lie up to 47 um from the logic a fix changes, which costs up
+  to about 220 ps of setup slack (run ``spare-use-1``).
 - In 1.1 the router moved 149 wires of the tile aside whose pins did not
   change; they are in the tile's new GDS and SPEF, which replace 1.0's.
 - The bump map of both array placements is an assumption until chip

@@ -54,4 +54,5 @@ Record                  Run
 ``leakage-1.rst``       Why the idle window leaks more than full load, and the idle state of a TDD frame
 ``eco-3.rst``           Spare cells of 1.3 in the routed 1.2 layout, the flop choice and the budgets' reference register
 ``spare-use-1.rst``     Two spare inverters taken into a net in metal only, judged with the base layers kept
+``release-4.rst``       Release 1.3: make signoff of all four releases with the release bars from a clean checkout
 ======================= ================================================================

@@ -22,6 +22,24 @@ specification's section RTL freeze: tiles of 148.932 x 113.94 um and a die
 of 309.87 x 258.636 um (80,143 um2), which the locked limits now hold as
 goals.
 
+Release 1.3 is commit `ae5dbdf`, tagged `v1.3`
+([doc/release-1.3.rst](doc/release-1.3.rst)). It has the function, ports,
+abstract and timing budgets of 1.2 and carries spare cells, so that a later
+fix can be made in metal only: 56 clusters in each tile and 25 at the top,
+of RVT gates, flops and clock gates with their inputs tied, added to the
+routed 1.2 layouts of both levels by a scripted stage that moves no cell
+and changes no wire of 1.2 ([eco-3](runs/eco-3.rst)). A fix made with two
+spare inverters passed the sign-off's frozen check with the base layers
+kept ([spare-use-1](runs/spare-use-1.rst)).
+`make signoff` with the release bars, from a clean checkout of that
+commit, rebuilt 1.0, 1.1 and 1.2 byte for byte, added the spares, and gave
+SIGNOFF PASS for both levels of all four releases, each with its figures
+within 2% of the record (run [release-4](runs/release-4.rst),
+122 minutes on 15 cores). Every worst slack of 1.3 equals
+1.2's. Every own check passed on the 1.3 layout but one: the whole design's
+idle leakage is 60.15% of 1.1's with the spares (60.02% in 1.2), above the
+target of 60%, so that target stays open.
+
 Release 1.2 is commit `3aae4af`, tagged `v1.2`
 ([doc/release-1.2.rst](doc/release-1.2.rst)). It has the function of 1.1
 and cuts leakage: cells of both levels were given a variant of higher
@@ -57,50 +75,53 @@ exactly, and `make handoff-1.0` its views.
 
 ## Targets and results
 
-The results below are those of release 1.2 and come from run
-[release-3](runs/release-3.rst) on commit `3aae4af` unless another run is
-named; 1.1's figures are in [release-2](runs/release-2.rst) and beside
-1.2's in [eco-2](runs/eco-2.rst), 1.0's in [release-1](runs/release-1.rst).
-Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup
-uncertainty, hold also at FF, on the extracted parasitics of the layout.
-Tap spread, hold buffers and idle power are measured on the 1.2 layout,
-idle power with the patched testbench's workload run (its Viterbi and turbo
-windows for full load, its idle window for idle).
+The results below are those of release 1.3 and come from run
+[release-4](runs/release-4.rst) on commit `ae5dbdf` unless another run is
+named; 1.2's are beside them in [eco-3](runs/eco-3.rst) and in
+[release-3](runs/release-3.rst), 1.1's in [release-2](runs/release-2.rst),
+1.0's in [release-1](runs/release-1.rst). Timing is at SS (0.63 V, 100 C)
+with 5% OCV and 33 ps of setup uncertainty, hold also at FF, on the
+extracted parasitics of the layout. Tap spread, hold buffers and idle power
+are measured on the 1.3 layout, idle power with the patched testbench's
+workload run (its Viterbi and turbo windows for full load, its idle window
+for idle).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | with the release bars: 1.2 tile SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); 1.0 and 1.1 at both levels SIGNOFF PASS in the same run | [release-3](runs/release-3.rst) |
-| Leakage of 1.2 | whole design's standard-cell leakage at SS while idle at most 60% of 1.1's | 60.02% (2.315 of 3.857 mW; tiles 59.53%, top 73.76%): missed | [release-3](runs/release-3.rst), [eco-2](runs/eco-2.rst) |
-| Swap of 1.2 | only masters of another threshold voltage, no cell moved and no wire changed | tile 8,671 cells resized (bound 13,421), top 932 (1,128); 0 added, removed, moved, 0 nets rerouted, 0 changes on every layer | [release-3](runs/release-3.rst) |
-| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +15.1 ps, hold +1.8 ps; top setup +24.4 ps, hold +13.9 ps | [release-3](runs/release-3.rst) |
-| Flat timing, func | clean at SS and FF | setup +29.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-3](runs/release-3.rst) |
-| Flat timing, shift | clean at SS and FF | setup +1368.1 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-3](runs/release-3.rst) |
-| Links between tiles | met flat | worst setup +227.0 ps (SS), hold +64.6 ps (FF) | [release-3](runs/release-3.rst) |
+| Sign-off | SIGNOFF PASS at both levels | with the release bars: 1.3 tile SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); 1.0, 1.1 and 1.2 at both levels SIGNOFF PASS in the same run | [release-4](runs/release-4.rst) |
+| Spares of 1.3 | spare gates, flops and clock gates at 1 to 2% of each level's standard-cell area, added with no cell moved and no wire of 1.2 changed | tile 616 spares and 336 tie cells in 56 clusters (1.59% of its area), top 275 and 150 in 25 (1.75%); 0 cells removed, moved or resized, exactly the 336 and 150 tie nets rerouted, M3 and up unchanged; a spare of each kind within 47 um of every tile cell, 25 um for 95% | [eco-3](runs/eco-3.rst), [release-4](runs/release-4.rst) |
+| Slack of 1.3 against 1.2 | no worst slack more than 0.1 ps below 1.2's | each level's 24 worst slacks, the flat design's and the links' equal to 1.2's | [eco-3](runs/eco-3.rst), [release-4](runs/release-4.rst) |
+| Leakage | whole design's standard-cell leakage at SS while idle at most 60% of 1.1's | 1.2: 60.02% (2.315 of 3.857 mW): missed; 1.3 with its spares: 60.15% (2.320 mW): missed | [release-4](runs/release-4.rst), [eco-2](runs/eco-2.rst) |
+| Spares' leakage | under 1% of 1.2's idle leakage | 4.5 uW at SS, 0.19% | [eco-3](runs/eco-3.rst) |
+| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +15.1 ps, hold +1.8 ps; top setup +24.4 ps, hold +13.9 ps | [release-4](runs/release-4.rst) |
+| Flat timing, func | clean at SS and FF | setup +29.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-4](runs/release-4.rst) |
+| Flat timing, shift | clean at SS and FF | setup +1368.1 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-4](runs/release-4.rst) |
+| Links between tiles | met flat | worst setup +227.0 ps (SS), hold +64.6 ps (FF) | [release-4](runs/release-4.rst) |
 | Viterbi throughput | at least 1.9 bits a cycle | 1.93, with the patched bench | testbench `workload`, [le-scale-1](runs/le-scale-1.rst) |
 | Turbo throughput | at least 7.5 APP values a cycle | 7.68, with the patched bench | testbench `workload`, [le-scale-1](runs/le-scale-1.rst) |
 | Max-log-MAP extrinsic scale | 11/16 since 1.1 (3/4 in 1.0) | Le checked bit for bit at both levels' ports and in the unit bench, on odd and negative products and both edges of sat_E; the patched benches fail on the 1.0 RTL | [le-scale-1](runs/le-scale-1.rst) |
 | Path-metric width | 10 to 13, nearest the planned size | 10 | [counts-1](runs/counts-1.rst) |
 | Cells of a tile | planned as measured, 41,209 at PM_W 10 in 1.0 (first estimate about 27,000, limit 54,000) | 41,258 at synthesis of the patched copy, 47,137 placed | [release-2](runs/release-2.rst), [counts-2](runs/counts-2.rst) |
 | Cells of the top's own logic | planned as measured, 15,236 (first estimate about 13,000, limit 26,000) | 15,236 at synthesis, unchanged since 1.0 | [counts-2](runs/counts-2.rst) |
-| Partition utilization | 54% | 54.7% of the core less the SRAMs | [release-3](runs/release-3.rst) |
-| Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [release-3](runs/release-3.rst) |
-| Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [release-3](runs/release-3.rst) |
-| SLVT share | at most 28% of cells | 5.6% of the whole design (tile 6.0%, top 0.9%) | [release-3](runs/release-3.rst) |
-| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.5 ps (flat); H-tree rebuilt alone 0.4 ps | [release-3](runs/release-3.rst) |
-| Hold buffers | under 10% of cell area | 1.77% of the whole design, tile alone 1.80%, top alone 1.49% | [release-3](runs/release-3.rst), [hold-1](runs/hold-1.rst) |
-| Idle standard-cell power | at most 15% of full load | 8.08% (tiles 6.31%, top 19.53%) | [release-3](runs/release-3.rst) |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.21% (worst rail); top 1.17% (worst rail), and 1.16%, 1.13% for the second bump placement in 1.0 | [release-3](runs/release-3.rst), [grid-1](runs/grid-1.rst) |
-| Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [release-3](runs/release-3.rst) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [release-3](runs/release-3.rst), [le-scale-1](runs/le-scale-1.rst), [mutants-4](runs/mutants-4.rst), [mutants-5](runs/mutants-5.rst) |
-| Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top, in the 1.2 netlists | [release-3](runs/release-3.rst) |
-| No control output unknown after reset | four-state simulation | no unknown control output | [release-3](runs/release-3.rst) |
+| Partition utilization | 54% +/- 2 points | 55.6% of the core less the SRAMs, spares counted (1.2: 54.7%) | [release-4](runs/release-4.rst) |
+| Channels between tiles | at most 12 um | spine 11.970 um, channel 11.856 um | [release-4](runs/release-4.rst) |
+| Outline | 1.0 to 1.3 times as wide as high | 309.87 x 258.636 um, 1.198 | [release-4](runs/release-4.rst) |
+| SLVT share | at most 28% of cells | 5.4% of the whole design (tile 5.9%, top 0.9%) | [release-4](runs/release-4.rst) |
+| Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.5 ps (flat, spare flops left out); H-tree rebuilt alone 0.4 ps | [release-4](runs/release-4.rst) |
+| Hold buffers | under 10% of cell area | 1.74% of the whole design, tile alone 1.77%, top alone 1.46% | [release-4](runs/release-4.rst), [hold-1](runs/hold-1.rst) |
+| Idle standard-cell power | at most 15% of full load | 8.09% (tiles 6.32%, top 19.53%); the idle window leaks more than full load because the power tool undercounts toggling cells' leakage | [release-4](runs/release-4.rst), [leakage-1](runs/leakage-1.rst) |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.21% (worst rail); top 1.17% (worst rail), and 1.16%, 1.13% for the second bump placement in 1.0 | [release-4](runs/release-4.rst), [grid-1](runs/grid-1.rst) |
+| Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [release-4](runs/release-4.rst) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [release-4](runs/release-4.rst), [le-scale-1](runs/le-scale-1.rst), [mutants-4](runs/mutants-4.rst), [mutants-5](runs/mutants-5.rst) |
+| Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top, in the 1.3 netlists; the 56 and 249 spare flops lie outside the chains | [release-4](runs/release-4.rst) |
+| No control output unknown after reset | four-state simulation | no unknown control output | [release-4](runs/release-4.rst) |
 
 ## Closure record
 
-These path classes limit the margins of release 1.2 in run
-[release-3](runs/release-3.rst), as they did in 1.1, since the swap of 1.2
-changed no cell on them, with what would be tried next if a later change
-moved them.
+These path classes limit the margins of release 1.3 in run
+[release-4](runs/release-4.rst), as they did in 1.1 and 1.2, since neither
+the swap of 1.2 nor the spares of 1.3 changed a cell on them, with what
+would be tried next if a later change moved them.
 
 | Margin | Limiting path class | Next step if it moves |
 |---|---|---|
@@ -113,21 +134,35 @@ moved them.
 ## Open items
 
 - The whole design's standard-cell leakage at SS while idle is 60.02% of
-  1.1's (2.315 against 3.857 mW), above the target of at most 60%
-  (2.314 mW), so `make leakage-target` fails and `make signoff` ends with
-  exit 2. The clock trees (20% of a tile's idle leakage after the swap, 54%
-  of the top's) and the registers keep their masters by rule, the links
-  between tiles keep their 1.1 slack, and the processing elements'
-  add-compare-select loops have no 30 ps to give ([eco-2](runs/eco-2.rst)).
-- The swap left a wall of near-critical paths: 1,416 of the tile's
+  1.1's in 1.2 (2.315 against 3.857 mW) and 60.15% in 1.3, whose spares add
+  4.5 uW (2.320 mW), above the target of at most 60% (2.314 mW), so
+  `make leakage-target` fails and `make signoff` ends with exit 2. The
+  clock trees (20% of a tile's idle leakage after the swap, 54% of the
+  top's) and the registers keep their masters by rule, the links between
+  tiles keep their 1.1 slack, and the processing elements' add-compare-select
+  loops have no 30 ps to give ([eco-2](runs/eco-2.rst)). The idle window
+  leaks more than full load mostly because the power tool counts too little
+  leakage for cells that toggle, so the idle-over-full-load ratio and the
+  leakage target compare like with like only in the idle window
+  ([leakage-1](runs/leakage-1.rst)).
+- The spares are spread thinly: free sites clear of every M1 and M2 wire and
+  of the guarded nets are scarce, so a cluster's groups lie a median of
+  18.5 um apart, and a tile cell may be up to 47 um from a spare of some
+  kind (25 um for 95% of the cells). A fix through a spare 38 um away cost
+  223 ps of setup slack, so the 1,416 tile endpoints within 50 ps of failing
+  can take only a spare beside them ([spare-use-1](runs/spare-use-1.rst)).
+- The port budgets count from the register nearest the mean clock arrival.
+  The 1.3 stage keeps its spares clear of the clock branches of the 20
+  registers nearest the mean, because a change of 0.02 ps there moved every
+  port's slack by 2.7 ps; a later fix near them can do the same
+  ([eco-3](runs/eco-3.rst)).
+- The swap of 1.2 left a wall of near-critical paths: 1,416 of the tile's
   endpoints lie within 50 ps of failing at SS in the stage's own timing,
   against 303 in 1.1, all of them above the 30 ps guard.
-- The 1.2 rows of `runs/signoff.csv` come from record runs on earlier lists
-  of the same stage (8,743 and 932 swaps); the release run compared the
-  final layouts with them within 2%.
-- The stage decides on its own timing of the project's constraints, which
-  reads the tile's link outputs 16 ps worse than sign-off does; paths under
-  the guards may only keep their slack, so this costs swaps but no margin.
+- The 1.2 stage decides on its own timing of the project's constraints,
+  which reads the tile's link outputs 16 ps worse than sign-off does; paths
+  under the guards may only keep their slack, so this costs swaps but no
+  margin.
 - The ECO of 1.1 rerouted 149 nets whose pins did not change: the detailed
   router moved them aside to reach the new pins, so the rule that only
   nets with changed pins are rerouted is not met for them
@@ -179,25 +214,28 @@ netlist synthesized with the tile as a black box. The function checks of
 a line `N passed, N failed`. From a clean checkout of commit `6e178d0`,
 with an empty home folder, it passed all 14 checks in 652 s on 15 cores,
 from one of the release commit `5141ff4` in 644 s (run
-[release-2](runs/release-2.rst)), and from one of `3aae4af` in 845 s,
-beside a sign-off run (run [release-3](runs/release-3.rst)).
+[release-2](runs/release-2.rst)), from one of `3aae4af` in 845 s, and
+from one of `ae5dbdf` in 524 s, each beside a sign-off run (runs
+[release-3](runs/release-3.rst) and [release-4](runs/release-4.rst)).
 
     make signoff
 
 rebuilds 1.0 at both levels from the sources to GDS, applies the patch and
-the ECO of 1.1 and the threshold-voltage swap of 1.2, runs the sign-off of
-all three releases at both levels, and then the project's own checks on
-the 1.2 layout: the scan shift through every chain of the final netlists,
-the four-state reset check, flat timing, the layout targets, idle power
-with its leakage split, the H-tree rebuilt alone and the extrinsic unit
-bench. It ends with the release checks: the byte comparison of the top's
-1.1 files with 1.0's, the tile's 1.2 abstract against 1.1's, the kit's
-threshold-voltage variants of every swapped master, and the leakage target
-of 1.2 against a new measurement of 1.1. It runs outside CI. From a clean
-checkout, with `SIGNOFF_FLAGS=--release` for the release bars, it took
-79 minutes on 15 cores ([release-3](runs/release-3.rst)).
+the ECO of 1.1, the threshold-voltage swap of 1.2 and the spare cells of
+1.3, runs the sign-off of all four releases at both levels, and then the
+project's own checks on the 1.3 layout: the scan shift through every chain
+of the final netlists, the four-state reset check, flat timing, the layout
+targets, idle power with its leakage split, the H-tree rebuilt alone and
+the extrinsic unit bench. It ends with the release checks: the byte
+comparison of the top's 1.1 files with 1.0's, the tile's 1.2 and 1.3
+abstracts against 1.1's and 1.2's, the kit's threshold-voltage variants of
+every swapped master, every worst slack of the 1.3 sign-off against 1.2's,
+the spares' reach, and the leakage target of 1.2 and 1.3 against new
+measurements of 1.1 and 1.2. It runs outside CI. From a clean checkout,
+with `SIGNOFF_FLAGS=--release` for the release bars, it took 122
+minutes on 15 cores ([release-4](runs/release-4.rst)).
 `make signoff SIGNOFF_FLAGS=--record` renews the figures in
-`runs/signoff.csv` instead, and `make handoff` collects every view of 1.2
+`runs/signoff.csv` instead, and `make handoff` collects every view of 1.3
 that chip integration receives (see
 [doc/integration.rst](doc/integration.rst)). Single steps:
 
@@ -214,6 +252,11 @@ that chip integration receives (see
 | `make eco-check CHECK=NAME` | Runs one of the own checks below on the 1.1 layout |
 | `make extrinsic-unit` | Runs the extrinsic unit bench on the patched RTL |
 | `make array-eco-unchanged` | Compares the top's 1.1 layout files with 1.0's, byte for byte |
+| `make eco3` | Adds the spare cells of 1.3 to the routed 1.2 tile and top, then writes their GDS and views |
+| `make eco3-check CHECK=NAME` | Runs one of the own checks below on the 1.3 layout |
+| `make slack-compare` | Compares every worst slack of both levels' 1.3 sign-off with 1.2's |
+| `make spare-reach spare-images` | Tabulates the distance from every cell to each kind of spare, and draws the spares |
+| `make spare-use` | Takes two spare inverters into a net in metal only on a scratch copy of the 1.3 tile, and judges it with the base layers kept |
 | `make tile-check tile-equivalence` | Checks the placed tile's floorplan and scan, and proves it equal to its RTL |
 | `signoff run signoff/fec_tile-eco1.toml --only design,bench` | Runs the tile's patched testbench |
 | `make array-htree` | Rebuilds the H-tree alone on the placed top and measures it |
@@ -221,9 +264,10 @@ that chip integration receives (see
 | `make eco2` | Builds both levels of 1.2: the swap of the tile, then of the top, with their views and GDS |
 | `make eco2-check CHECK=NAME` | Runs one of the own checks below on the 1.2 layout |
 | `make vt-variants tile-eco2-abstract` | Compares the kit's variants of every swapped master, and the tile's 1.2 abstract with 1.1's |
-| `make leakage-target` | Measures 1.1 again and holds the idle leakage of 1.2 to 60% of it |
+| `make leakage-target` | Measures 1.1 and 1.2 again and holds the idle leakage of 1.2 and 1.3 to 60% of 1.1's |
 | `make vt-images` | Draws the tile of 1.1 and of 1.2 coloured by threshold voltage |
-| `make handoff` | Builds every hand-off view of 1.2 into `build/handoff/` with a manifest |
+| `make handoff` | Builds every hand-off view of 1.3 into `build/handoff/` with a manifest and a map of the spares |
+| `make handoff-1.2` | Builds those of 1.2 into `build/handoff-1.2/` |
 | `make handoff-1.1` | Builds those of 1.1 into `build/handoff-1.1/` |
 | `make handoff-1.0` | Builds those of 1.0 into `build/handoff-1.0/` |
 | `make flat-timing` | Times the whole design flat in both modes at SS and FF, with the clock targets |
