@@ -66,7 +66,7 @@ Bits    Field
 57      Turbo algorithm: 1 log-MAP, 0 max-log-MAP
 56:53   Turbo iterations, 1 to 15
 52:46   Viterbi generator polynomial 0 (must not be zero)
-45:39   Generator polynomial 1
+45:39   Generator polynomial 1 (must not be zero from release 1.4)
 38:32   Generator polynomial 2 (zero for rate 1/2 codes)
 31:29   Puncturing period minus one (period P = 1 to 8)
 28:5    Puncturing mask: bit 5 + 8j + p keeps the symbol of polynomial j
@@ -78,7 +78,13 @@ The registers take these values at reset: mode 0, max-log-MAP, one iteration,
 polynomials 0o171, 0o133 and 0, period 1, mask bits of polynomials 0 and 1
 set, forced label off. A configuration with mode 3, zero iterations,
 polynomial 0 equal to zero, or a mask that keeps no symbol in some phase, is
-rejected with error code 2 and leaves the registers unchanged.
+rejected with error code 2 and leaves the registers unchanged. From
+release 1.4 a configuration whose polynomial 1 is zero is rejected in the
+same way, whether polynomial 2 is zero or not, and one with polynomials 0
+and 1 both zero gives a single error beat. Release 1.3 and earlier releases
+accept a zero polynomial 1 without a report and decode with it, although
+with polynomial 2 also zero the code has rate 1 and the decoded bits carry
+no protection.
 
 Viterbi codeword pair (type 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +168,8 @@ Its data holds the error code in bits 31:28 and header bits 63:36 in bits
 Code Cause
 ==== ======================================================================
 1    Unknown packet type; the packet is discarded
-2    Configuration field out of range; the registers are unchanged
+2    Configuration field out of range, including a zero polynomial 1 from
+     release 1.4; the registers are unchanged
 3    Length or turbo header out of range; the packet is discarded
 4    Configuration or readback packet longer than one beat; it is discarded
 ==== ======================================================================

@@ -23,7 +23,12 @@ Symbol quantization
 
 An 8-bit symbol y becomes the Q-bit symbol q = max(y >>> (8 - Q),
 -(2^(Q-1) - 1)), where >>> is an arithmetic shift. Erasures and absent
-polynomials give q = 0.
+polynomials give q = 0. From release 1.4 the array rejects a configuration
+whose polynomial 1 is zero, as it rejects one whose polynomial 0 is zero, so
+polynomial 2 is the only one that can be absent there (see Configuration
+(type 1) in :doc:`interface`). Release 1.3 and earlier releases accept a
+zero polynomial 1. The tile is unchanged in 1.4 and still takes a zero
+polynomial.
 
 Viterbi decoding
 ----------------
@@ -1473,7 +1478,7 @@ inverters taken into a net cost 30 ps of setup slack at SS with the load
 At 1111 ps a period, a path with 230 ps of slack can take a spare of any
 kind, and most fixes find one nearer. A fix on one of the 1,416 tile
 endpoints within 50 ps of failing (run ``eco-2``) must use a spare beside it,
-or resize a cell instead.
+or else it needs new base layers to resize a cell or to place a new one.
 
 Spare flops and clock gates have their clock pins tied low. Joined to the
 nearest clock leaf instead, as clock sinks, they changed 78 to 83 leaf nets
