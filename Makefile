@@ -322,8 +322,8 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 	convert $@ -colors 32 $@
 
 # Both levels of 1.0 from their sources to GDS, the ECO of 1.1, the swap of
-# 1.2 and the spares of 1.3 on them, the sign-off of each level of all four
-# releases, then the project's own checks on the 1.3 layout and the release
+# 1.2, the spares of 1.3 and the fix of 1.4 on them, the sign-off of 1.3 and
+# 1.4, then the project's own checks on the 1.4 layout and the release
 # checks that compare it with the releases before it.
 # Each check runs even when one before it fails.
 # SIGNOFF_FLAGS=--record renews the figures that the sign-off compares with.
@@ -331,19 +331,22 @@ doc/images/fec_array_routed.png: $(ARRAY)/6_final.def scripts/layout_image.tcl
 # which stay fixed so that the layout repeats exactly.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIGS ?= signoff/fec_tile.toml signoff/fec_array.toml signoff/fec_tile-eco1.toml signoff/fec_array-eco1.toml \
-	signoff/fec_tile-eco2.toml signoff/fec_array-eco2.toml signoff/fec_tile-eco3.toml signoff/fec_array-eco3.toml
+
+# The release run signs off 1.3 and 1.4, whose tile is 1.3's, and holds
+# 1.0 to 1.2 by the sums of their layouts; each of those still signs off
+# with its own signoff run
+SIGNOFF_CONFIGS ?= signoff/fec_tile-eco3.toml signoff/fec_array-eco3.toml signoff/fec_array-eco4.toml
 OWN_CHECKS ?= scan-shift reset-xcheck flat-timing check-targets idle-power array-htree extrinsic-unit
-RELEASE_CHECKS ?= array-eco-unchanged tile-eco2-abstract tile-eco3-abstract vt-variants slack-compare spare-reach leakage-target
+RELEASE_CHECKS ?= release-sums tile-eco3-abstract array-eco4-abstract slack-compare flat-compare fix-paths spare-reach leakage-target
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views array-gds array-views eco eco2 eco3
+	$(MAKE) tile-gds tile-views array-gds array-views eco eco2 eco3 eco4
 	@start=$$(date +%s); status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check $(ECO3_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
+	  $(MAKE) $$check $(ECO4_CHECK_SETTINGS) || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
@@ -377,3 +380,4 @@ include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/eco2.mk
 include scripts/eco3.mk
+include scripts/eco4.mk

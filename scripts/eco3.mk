@@ -101,8 +101,8 @@ $(ARRAY_ECO3)/views/fec_array_%.lib: $(ARRAY_ECO3)/6_final.odb $(TILE_ECO3)/view
 	$(call layout,flow/fec_array/views.tcl,$(ARRAY_ECO3)/logs/views_$*.log)
 
 # Every worst slack of the 1.3 sign-off within 0.1 ps of 1.2's, at both levels
-.PHONY: slack-compare
-slack-compare: scripts/slack_compare.py
+.PHONY: slack-compare-1.3
+slack-compare-1.3: scripts/slack_compare.py
 	@status=0; for level in fec_tile fec_array; do \
 	  echo "$$level, sign-off of 1.3 against 1.2"; \
 	  $(PYTHON) scripts/slack_compare.py --before $(SIGNOFF_DIR)/$$level-$(ECO2_NAME)/report.json \
@@ -139,15 +139,15 @@ eco3-check:
 # that of 1.1, with the same workload. 1.1 and 1.2 are measured again first;
 # the measurement of 1.3, which counts its spares, is the own check's.
 LEAKAGE_LIMIT ?= 0.60
-.PHONY: leakage-target leakage-compare
-leakage-target:
+.PHONY: leakage-target-1.3 leakage-compare-1.3
+leakage-target-1.3:
 	$(MAKE) eco-check CHECK=idle-power > $(ARRAY_ECO3)/logs/idle_power_1.1.log 2>&1 \
 	  || { tail -n 5 $(ARRAY_ECO3)/logs/idle_power_1.1.log; echo "FAIL  no idle power of 1.1"; exit 1; }
 	$(MAKE) eco2-check CHECK=idle-power > $(ARRAY_ECO3)/logs/idle_power_1.2.log 2>&1 \
 	  || { tail -n 5 $(ARRAY_ECO3)/logs/idle_power_1.2.log; echo "FAIL  no idle power of 1.2"; exit 1; }
-	$(MAKE) leakage-compare
+	$(MAKE) leakage-compare-1.3
 
-leakage-compare:
+leakage-compare-1.3:
 	@awk -v limit=$(LEAKAGE_LIMIT) ' \
 	  FNR == 1 { release = (FILENAME ~ /$(ECO3_NAME)/) ? "1.3" : (FILENAME ~ /$(ECO2_NAME)/) ? "1.2" : "1.1" } \
 	  $$2 == "idle" && ($$1 == "tiles" || $$1 == "top" || $$1 == "whole") { leakage[release, $$1] = $$5; seen[release]++ } \

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--start", required=True, help="SPEF of the start layout")
     parser.add_argument("--end", required=True, help="SPEF of the changed layout")
     parser.add_argument("--new", default="", help="regular expression of the nets that the change adds")
+    parser.add_argument("--gone", default="", help="regular expression of the nets that the change may leave without wires")
     parser.add_argument("--tolerance", type=float, default=0.0, help="change in the SPEF's units that counts")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -50,7 +51,9 @@ def main():
         return 1
 
     new_pattern = re.compile(args.new) if args.new else None
+    gone_pattern = re.compile(args.gone) if args.gone else None
     gone = sorted(set(start) - set(end))
+    lost = [name for name in gone if not (gone_pattern and gone_pattern.fullmatch(name))]
     added = sorted(set(end) - set(start))
     unexpected = [name for name in added if not (new_pattern and new_pattern.fullmatch(name))]
     changed = []
@@ -68,15 +71,15 @@ def main():
         for name, before, after, delta in changed:
             out.write(f"{name:<48} {before:>10.6f} {after:>10.6f} {delta:>+10.6f}\n")
         for name in gone:
-            out.write(f"gone  {name}\n")
+            out.write(f"gone  {name}{'' if name in lost else '  (allowed)'}\n")
         for name in unexpected:
             out.write(f"unexpected new net  {name}\n")
 
     largest = max((abs(row[3]) for row in changed), default=0.0)
     print(f"spef: {len(start)} start nets, {len(added)} new, {len(gone)} gone, "
           f"{len(changed)} changed in capacitance (largest {largest:.6f}), see {args.out}")
-    if gone or unexpected:
-        print(f"FAIL  {len(gone)} nets gone and {len(unexpected)} new nets outside the change")
+    if lost or unexpected:
+        print(f"FAIL  {len(lost)} nets gone and {len(unexpected)} new nets outside the change")
         return 1
     return 0
 
