@@ -54,16 +54,17 @@ else
 fi
 
 check tools tools_present
-check eco_sources make eco-sources
+check eco_sources make eco-sources eco4-sources
 
-# Function of both levels of 1.1, the patched copy of the 1.0 sources:
-# lock, design, bench, mutants and coverage. The 1.0 sources are locked, so
-# their function checks run in make signoff alone.
+# Function of the newest release, on the patched copies of the 1.0 sources:
+# lock, design, bench, mutants and coverage of the 1.4 top and of the tile,
+# whose RTL is that of 1.1. The 1.0 sources are locked, so their function
+# checks run in a sign-off of 1.0 alone.
 function_lane() {
-  for level in fec_array fec_tile; do
-    check ${level}_eco1_function taskset -c $function_cores signoff run signoff/$level-eco1.toml \
-      --only lock,design,bench,mutants,coverage -j $function_jobs --out build/ci/function_${level}_eco1
-  done
+  check fec_array_eco4_function taskset -c $function_cores signoff run signoff/fec_array-eco4.toml \
+    --only lock,design,bench,mutants,coverage -j $function_jobs --out build/ci/function_fec_array_eco4
+  check fec_tile_eco1_function taskset -c $function_cores signoff run signoff/fec_tile-eco1.toml \
+    --only lock,design,bench,mutants,coverage -j $function_jobs --out build/ci/function_fec_tile_eco1
 }
 
 # The tile's flow through placement, its checks and equivalence, and the
@@ -71,7 +72,7 @@ function_lane() {
 # synthesized with the tile as a black box, since the tile is not routed here.
 flow_lane() {
   local settings="CORES=$flow_cores THREADS=$flow_threads"
-  check model_self_check env BENCH_DIR=build/eco1/tb taskset -c $flow_cores scripts/run_model_check.sh
+  check model_self_check env BENCH_DIR=build/eco4/tb taskset -c $flow_cores scripts/run_model_check.sh
   check extrinsic_unit make $settings eco-check CHECK=extrinsic-unit
   check reset_xcheck make $settings reset-xcheck
   check tile_place make $settings tile-place

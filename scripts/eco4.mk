@@ -192,3 +192,27 @@ leakage-compare:
 	      verdict = (ratio <= limit) ? "PASS" : "FAIL"; failed += verdict != "PASS"; \
 	      printf "%s  %s: the whole design leaks %.2f%% of 1.1 while idle, limit %.0f%%\n", verdict, releases[r], 100 * ratio, 100 * limit }; \
 	    exit failed > 0 }' $(ARRAY_ECO)/idle_power/idle_power.rpt $(ARRAY_ECO3)/idle_power/idle_power.rpt $(ARRAY_ECO4)/idle_power/idle_power.rpt
+
+# The poly1_zero test of the patched bench on the gate-level netlists of
+# 1.3 and 1.4, where it must fail and pass: a copy of the 1.4 sign-off's
+# configuration whose netlists are the release's and whose bench runs that
+# test alone
+POLY1_GATES ?= build/poly1-gates
+.PHONY: poly1-gates
+poly1-gates: $(ECO4_SOURCES)/applied $(ARRAY_ECO3)/6_final.v $(ARRAY_ECO4)/6_final.v
+	@mkdir -p $(POLY1_GATES)
+	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["plusargs"] = ["+test=poly1_zero"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	  designs/fec_array-eco4.json $(POLY1_GATES)/design.json
+	@status=0; for release in 1.3:$(ARRAY_ECO3):FAIL 1.4:$(ARRAY_ECO4):PASS; do \
+	  name=$${release%%:*}; rest=$${release#*:}; folder=$${rest%%:*}; expected=$${rest#*:}; \
+	  sed -e 's|^name = .*|name = "poly1-gates-'$$name'"|' -e 's|^design = .*|design = "$(POLY1_GATES)/design.json"|' \
+	    -e 's|^synth = .*|synth = "'$$folder'/6_final.v"|' -e 's|^def = .*|def = "'$$folder'/6_final.def"|' \
+	    -e 's|^gds = .*|gds = "'$$folder'/6_final.gds"|' signoff/fec_array-eco4.toml > $(POLY1_GATES)/$$name.toml; \
+	  $(PIN) signoff run $(POLY1_GATES)/$$name.toml --only gatesim -j $(SIGNOFF_JOBS) --out $(POLY1_GATES)/$$name \
+	    > $(POLY1_GATES)/$$name.log 2>&1; \
+	  verdict=$$(grep -E "^(PASS|FAIL)  gatesim" $(POLY1_GATES)/$$name.log | cut -c1-4); \
+	  grep -E "^(PASS|FAIL)  gatesim" $(POLY1_GATES)/$$name.log | sed "s/^/$$name: /"; \
+	  if [ "$$verdict" = "$$expected" ]; then echo "PASS  poly1_zero on the $$name netlists: $$verdict as it must"; \
+	  else echo "FAIL  poly1_zero on the $$name netlists: $${verdict:-no verdict}, $$expected expected"; status=1; fi; \
+	done; exit $$status
