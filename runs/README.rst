@@ -5,8 +5,12 @@ Runs
 run that decided something has a record beside it. Times are in ps at the
 slow corner, with 5% OCV and the setup uncertainty, and with ideal clocks
 before the clock tree. Overflow is the global placer's density overflow
-before the router runs. Areas are in um2 and include the SRAMs or tiles;
-cells count every instance but taps. Routed rows (stage final) give the
+before the router runs. Areas are in um2 and include the SRAMs or tiles.
+Cells count every instance of the stage's netlist but taps, fill, SRAMs and
+tiles; a routed row counts the final layout's DEF, so the row of a level
+made by an ECO counts the cells that the ECO added (the 1.3 rows first
+took the count of their start netlist, and were corrected from the
+layouts). Routed rows (stage final) give the
 sign-off's setup and hold slack for the tile and the flat timing's for the
 top (setup at SS, hold at FF), and the router's checker count as DRC.
 

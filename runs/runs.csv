@@ -38,13 +38,13 @@ release-3,2026-12-23,fec_tile-eco1,final,15.1,0,1.8,,0,11109,47137
 release-3,2026-12-23,fec_array-eco1,final,28.9,0,7.9,,0,70664,18820
 release-3,2026-12-23,fec_tile-eco2,final,15.1,0,1.8,,0,11109,47137
 release-3,2026-12-23,fec_array-eco2,final,29.0,0,7.9,,0,70664,18820
-eco-3,2026-12-23,fec_tile-eco3,final,15.1,0,1.8,,0,11215,47137
-eco-3,2026-12-23,fec_array-eco3,final,29.0,0,7.9,,0,70711,18820
+eco-3,2026-12-23,fec_tile-eco3,final,15.1,0,1.8,,0,11215,48089
+eco-3,2026-12-23,fec_array-eco3,final,29.0,0,7.9,,0,70711,19245
 release-4,2026-12-23,fec_tile,final,20.6,0,2.1,,0,11086,46885
 release-4,2026-12-23,fec_array,final,28.9,0,7.9,,0,70664,18820
 release-4,2026-12-23,fec_tile-eco1,final,15.1,0,1.8,,0,11109,47137
 release-4,2026-12-23,fec_array-eco1,final,28.9,0,7.9,,0,70664,18820
 release-4,2026-12-23,fec_tile-eco2,final,15.1,0,1.8,,0,11109,47137
 release-4,2026-12-23,fec_array-eco2,final,29.0,0,7.9,,0,70664,18820
-release-4,2026-12-23,fec_tile-eco3,final,15.1,0,1.8,,0,11215,47137
-release-4,2026-12-23,fec_array-eco3,final,29.0,0,7.9,,0,70711,18820
+release-4,2026-12-23,fec_tile-eco3,final,15.1,0,1.8,,0,11215,48089
+release-4,2026-12-23,fec_array-eco3,final,29.0,0,7.9,,0,70711,19245
