@@ -15,3 +15,11 @@ FIX_HOLE_MARGIN := 0.2
 # kept out of the fix, as in the spare stage
 FIX_SETUP_MARGIN := 10
 FIX_HOLD_MARGIN := 10
+
+# New wires keep this far (um) from the clock, port and near-critical
+# nets' wires within the window (um) around the fix's pins, and farther
+# from the last clock nets of the registers nearest the mean arrival
+FIX_WINDOW := 20
+FIX_KEEPOUT := 0.3
+FIX_REFERENCE_COUNT := 20
+FIX_REFERENCE_KEEPOUT := 2.0

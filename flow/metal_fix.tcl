@@ -211,6 +211,7 @@ set changed [dict create]
 set lost [dict create]
 set ties [dict create]
 set used_spares [dict create]
+set new_pins {}
 set record [open $reports/fix_edit.rpt w]
 proc fix_net {target} {
     if {[string match new:* $target]} {
@@ -239,6 +240,7 @@ foreach edit $edits {
     guard_net [$old getName]
     set net [fix_net $target]
     reconnect $iterm $net
+    lappend new_pins $iterm
     dict set changed [$old getName] 1
     dict set lost [$old getName] 1
     dict set changed [$net getName] 1
@@ -311,6 +313,7 @@ foreach edit $edits {
             dict set ties [$old getName] 1
         }
         reconnect $iterm $net
+        lappend new_pins $iterm
         dict set changed [$net getName] 1
         set reach "-"
         foreach other [$net getITerms] {
@@ -419,6 +422,7 @@ proc free_boxes {area holes} {
 }
 set blockages {}
 set route_top [lindex [split $::env(FIX_ROUTE_LAYERS) -] 1]
+set bottom_route [lindex [split $::env(FIX_ROUTE_LAYERS) -] 0]
 if {$top_layer ne $route_top} {
     set margin [expr {round($::env(FIX_HOLE_MARGIN) * $dbu)}]
     set holes [dict create]
@@ -452,6 +456,120 @@ if {$top_layer ne $route_top} {
     }
     puts "fix: [llength $blockages] blockages keep the new wires under $route_top"
 }
+# Keep the new wires clear of the clock nets, the port nets and the nets
+# within the margins of the worst slack, as the spare stage kept the
+# spares, and far clear of the last clock nets of the registers whose
+# arrival sets the port budgets' reference. Only wires near the fix count.
+set window_margin [expr {round($::env(FIX_WINDOW) * $dbu)}]
+set wx0 1e12
+set wy0 1e12
+set wx1 -1e12
+set wy1 -1e12
+foreach iterm $new_pins {
+    lassign [pin_place $iterm] px py
+    if {1} {
+        set wx0 [expr {min($wx0, $px - $window_margin)}]
+        set wy0 [expr {min($wy0, $py - $window_margin)}]
+        set wx1 [expr {max($wx1, $px + $window_margin)}]
+        set wy1 [expr {max($wy1, $py + $window_margin)}]
+    }
+}
+set guarded [dict create]
+foreach net [$block getNets] {
+    if {[dict exists $routed [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set guarded [$net getName] $::env(FIX_KEEPOUT)
+    } elseif {[llength [$net getBTerms]]} {
+        dict set guarded [$net getName] $::env(FIX_KEEPOUT)
+    }
+}
+foreach pin [get_pins -quiet -of_objects [get_cells *] -filter "direction == output"] {
+    if {[get_property $pin slack_max] < $worst_setup + $::env(FIX_SETUP_MARGIN)
+        || [get_property $pin slack_min] < $worst_hold + $::env(FIX_HOLD_MARGIN)} {
+        set sta_net [get_nets -quiet -of_objects $pin]
+        if {$sta_net ne ""} {
+            set name [[sta::sta_to_db_net $sta_net] getName]
+            if {![dict exists $routed $name]} {
+                dict set guarded $name $::env(FIX_KEEPOUT)
+            }
+        }
+    }
+}
+source /opt/signoff/sdc.tcl
+set offsets [dict create]
+dict for {corner pins} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+        dict lappend offsets $pin [expr {abs($time - $mean)}]
+    }
+}
+set ranked [lmap {pin gaps} $offsets {list [tcl::mathfunc::max {*}$gaps] $pin}]
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(FIX_REFERENCE_COUNT) - 1}]] {
+    set leaf [get_nets -quiet -of_objects [lindex $entry 1]]
+    if {$leaf eq ""} {
+        continue
+    }
+    dict set guarded [[sta::sta_to_db_net $leaf] getName] $::env(FIX_REFERENCE_KEEPOUT)
+    foreach driver [get_pins -quiet -of_objects $leaf -filter "direction == output"] {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            set branch [get_nets -quiet -of_objects $input]
+            if {$branch ne ""} {
+                dict set guarded [[sta::sta_to_db_net $branch] getName] $::env(FIX_REFERENCE_KEEPOUT)
+            }
+        }
+    }
+}
+set route_levels {}
+set levels_on 0
+foreach layer [$tech getLayers] {
+    if {[$layer getName] eq $bottom_route} {
+        set levels_on 1
+    }
+    if {$levels_on && [$layer getType] eq "ROUTING"} {
+        lappend route_levels [$layer getName]
+    }
+    if {[$layer getName] eq $route_top} {
+        break
+    }
+}
+set extended_boxes {}
+foreach name $extended {
+    foreach shape [dict get $start_wires $name] {
+        lappend extended_boxes {*}[shape_boxes $shape]
+    }
+}
+set kept_clear 0
+dict for {name keepout_um} $guarded {
+    set net [$block findNet $name]
+    set keepout [expr {round($keepout_um * $dbu)}]
+    foreach shape [dict get $start_wires $name] {
+        foreach box [shape_boxes $shape] {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer ni $route_levels || $x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} {
+                continue
+            }
+            set blocks_extended 0
+            foreach kept $extended_boxes {
+                lassign $kept kept_layer kx0 ky0 kx1 ky1
+                if {$kept_layer eq $layer && $kx0 < $x1 + $keepout && $kx1 > $x0 - $keepout
+                    && $ky0 < $y1 + $keepout && $ky1 > $y0 - $keepout} {
+                    set blocks_extended 1
+                    break
+                }
+            }
+            if {$blocks_extended} {
+                continue
+            }
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$x0 - $keepout}] [expr {$y0 - $keepout}] [expr {$x1 + $keepout}] [expr {$y1 + $keepout}]]
+            incr kept_clear
+        }
+    }
+}
+puts "fix: [dict size $guarded] nets kept clear, with $kept_clear blockages on [join $route_levels {, }] near the fix"
+
 set_routing_layers -signal $::env(FIX_ROUTE_LAYERS)
 set bottom_layer [lindex [split $::env(FIX_ROUTE_LAYERS) -] 0]
 set route_start [clock seconds]

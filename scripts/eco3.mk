@@ -186,12 +186,13 @@ HANDOFF_ECO3_FILES = \
 	htree/htree.tcl=flow/fec_array/htree.tcl \
 	htree/htree_routing.tcl=tools/hooks/htree_routing.tcl
 
-.PHONY: handoff
+.PHONY: handoff-1.3
+HANDOFF_13 ?= build/handoff-1.3
 # Copy every view of release 1.3 into one folder and list them with their checksums
-handoff: $(foreach pair,$(HANDOFF_ECO3_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF)/fec_array $(HANDOFF)/fec_tile $(HANDOFF)/htree $(HANDOFF)/MANIFEST.txt
-	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --release 1.3 --runs "$(HANDOFF_ECO3_RUNS)" \
+handoff-1.3: $(foreach pair,$(HANDOFF_ECO3_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_13)/fec_array $(HANDOFF_13)/fec_tile $(HANDOFF_13)/htree $(HANDOFF_13)/MANIFEST.txt
+	mkdir -p $(HANDOFF_13)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_13) --release 1.3 --runs "$(HANDOFF_ECO3_RUNS)" \
 	  --signoff-dir $(SIGNOFF_DIR) \
 	  --report fec_tile=$(SIGNOFF_DIR)/fec_tile-$(ECO3_NAME)/report.json --report fec_array=$(SIGNOFF_DIR)/fec_array-$(ECO3_NAME)/report.json \
 	  --level fec_tile-$(ECO3_NAME)=$(TILE_ECO3) --level fec_array-$(ECO3_NAME)=$(ARRAY_ECO3) \

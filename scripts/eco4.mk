@@ -56,6 +56,7 @@ $(ARRAY_ECO4)/5_route.odb: $(FIX_START) $(ARRAY_ECO3)/6_final.spef $(ARRAY_ECO3)
 	FIX_EDIT=$(FIX_EDIT) FIX_SPARE_MAP=$(ARRAY_ECO3)/reports/spare_map.txt \
 	FIX_ROUTE_LAYERS=$(FIX_ROUTE_LAYERS) FIX_CHANGED_LAYERS="$(FIX_CHANGED_LAYERS)" \
 	FIX_SETUP_MARGIN=$(FIX_SETUP_MARGIN) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_HOLE_MARGIN=$(FIX_HOLE_MARGIN) FIX_FAULT=$(FIX_FAULT) \
+	FIX_WINDOW=$(FIX_WINDOW) FIX_KEEPOUT=$(FIX_KEEPOUT) FIX_REFERENCE_COUNT=$(FIX_REFERENCE_COUNT) FIX_REFERENCE_KEEPOUT=$(FIX_REFERENCE_KEEPOUT) \
 	$(call layout,flow/metal_fix.tcl,$(ARRAY_ECO4)/logs/5_fix.log) \
 	  || { grep -E "^(FAIL|Error)" $(ARRAY_ECO4)/logs/5_fix.log; exit 1; }
 	grep -E "^(fix:|FAIL)" $(ARRAY_ECO4)/logs/5_fix.log
@@ -216,3 +217,43 @@ poly1-gates: $(ECO4_SOURCES)/applied $(ARRAY_ECO3)/6_final.v $(ARRAY_ECO4)/6_fin
 	  if [ "$$verdict" = "$$expected" ]; then echo "PASS  poly1_zero on the $$name netlists: $$verdict as it must"; \
 	  else echo "FAIL  poly1_zero on the $$name netlists: $${verdict:-no verdict}, $$expected expected"; status=1; fi; \
 	done; exit $$status
+
+# Hand-off of 1.4: the top's views, the tile's of 1.3, the spare maps with
+# the used spares marked, and the change list of the fix
+$(ARRAY_ECO4)/views/fec_array_%.sdc: $(ARRAY_ECO4)/6_final.odb $(ARRAY_ECO4)/6_final.spef $(TILE_ECO3)/views/fec_tile.lef \
+	  $(TILE_ECO3)/views/fec_tile_ss.lib $(call sources,array_eco4_mode_sdc,scripts/write_mode_sdc.tcl $(ARRAY_SDC))
+	mkdir -p $(ARRAY_ECO4)/views
+	SDC_FILE=constraints/fec_array.$*.sdc MODE_SDC=$@ \
+	$(call layout,scripts/write_mode_sdc.tcl,$(ARRAY_ECO4)/logs/mode_sdc_$*.log)
+
+HANDOFF_ECO4_RUNS ?= eco-4 (the fix and its sign-off), release-5 (make signoff of the release commit)
+HANDOFF_ECO4_FILES = \
+	$(call level_views,fec_array,$(ARRAY_ECO4)) \
+	$(call level_views,fec_tile,$(TILE_ECO3)) \
+	fec_array/fec_array.spares.txt=$(ARRAY_ECO4)/reports/spare_map.txt \
+	fec_array/fec_array.changes.txt=$(ARRAY_ECO4)/reports/fix_changes.txt \
+	fec_tile/fec_tile.spares.txt=$(TILE_ECO3)/reports/spare_map.txt \
+	fec_tile/fec_tile.budget.sdc=constraints/fec_tile.budget.sdc \
+	htree/htree.tcl=flow/fec_array/htree.tcl \
+	htree/htree_routing.tcl=tools/hooks/htree_routing.tcl
+
+.PHONY: handoff
+# Copy every view of release 1.4 into one folder and list them with their checksums
+handoff: $(foreach pair,$(HANDOFF_ECO4_FILES),$(lastword $(subst =, ,$(pair)))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)/fec_array $(HANDOFF)/fec_tile $(HANDOFF)/htree $(HANDOFF)/MANIFEST.txt
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --release 1.4 --runs "$(HANDOFF_ECO4_RUNS)" \
+	  --signoff-dir $(SIGNOFF_DIR) \
+	  --report fec_tile=$(SIGNOFF_DIR)/fec_tile-$(ECO3_NAME)/report.json --report fec_array=$(SIGNOFF_DIR)/fec_array-$(ECO4_NAME)/report.json \
+	  --level fec_tile-$(ECO3_NAME)=$(TILE_ECO3) --level fec_array-$(ECO4_NAME)=$(ARRAY_ECO4) \
+	  --missing "SRAM layouts: the kit's fakeram_256x64 and fakeram7_64x256 have no layout, so both GDS files hold them as empty cells" \
+	  --note "1.4: a configuration with polynomial 1 zero is rejected with code 2; the fix is made in metal only on the routed 1.3 top (M1 to M3, V1 and V2), with the pins, abstract and timing budgets of 1.3; the tile is the tile of 1.3" \
+	  --note "changes: fec_array.changes.txt lists the layers changed, each spare used (instance, master, place in um), each pin connected or moved, the tie nets that lost pins, and each net made, extended or routed again" \
+	  --note "spares: each level's spares.txt lists every spare and tie cell (instance, master, place in um, orientation, tie net); the top's last column says which spares the fix uses, and the rest have their inputs tied low and their outputs open" \
+	  --note "SPEF: each level is extracted once, with the kit's one extraction rule file (rcx_patterns.rules), and that SPEF serves SS, TT and FF" \
+	  --note "Liberty: each corner is written from the routed level in a session of that corner alone, from constraints without driving cells" \
+	  --note "SDC: each mode's constraints are read on the routed level and written back with the reference pin of the mean clock arrival resolved" \
+	  --note "fec_array: the GDS contains the tile's, and the netlist and SPEF hold the four tiles as instances of fec_tile, which the tile's own netlist and SPEF complete" \
+	  --note "fec_tile: the budget SDC states the budgets of each port group in both modes (set budget_mode to func or shift before reading it)" \
+	  --note "htree: the top's clock stage sources htree.tcl and then htree_routing.tcl on the placed top" \
+	  $(HANDOFF_ECO4_FILES)

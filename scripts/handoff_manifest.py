@@ -63,6 +63,8 @@ def classify(dest):
         return level, "SDC", match.group(1)
     if name.endswith(".spares.txt"):
         return level, "spare cells", "-"
+    if name.endswith(".changes.txt"):
+        return level, "change list", "-"
     fail(f"no view known for {dest}")
 
 
