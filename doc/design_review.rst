@@ -297,3 +297,62 @@ requirements and the sign-off's documented checks before the work began.
      - The README gives both figures against 1.1, and the check prints
        both.
      - ``make leakage-target`` in the release run of 1.3.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for a fix in metal only on the routed 1.3 top was read against the
+requirements, the records of 1.3 and the sign-off's documented checks before
+the work began. The review of 1.3 also found that ``runs/runs.csv`` counted
+the start netlist's cells in the routed rows of an ECO level, and that the
+section Spare cells offered a resize as a metal-only fix; both are
+corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - MF-1
+     - A new synthesis of the patched RTL matches the 1.3 netlist only at
+       its registers, gives no list of nets to change and builds the new
+       cone from cells that are not spare kinds, which changes the base
+       layers (1.1's ECO added 302 cells).
+     - high
+     - The fix is an explicit edit of the 1.3 netlist in spare kinds
+       (``eco/poly1-zero.fix``): a NOR2 and a NAND2 of one cluster OR the
+       existing zero detect of polynomial 1 into an existing code-2 cause.
+       The 1.4 sign-off's ``equiv`` proves the edited netlist equal to the
+       patched RTL's synthesis.
+     - ``equiv``, ``frozen`` (``base_layers``) and goals of the 1.4
+       sign-off; the edit table of run ``eco-4``.
+   * - MF-2
+     - Each spare group's inputs share one routed tie net. Held, its wires
+       reach a reused input pin; rerouted, the sign-off counts it.
+     - medium
+     - The tie net of the group used is routed again with the changed nets,
+       and the goal counts it: exactly five nets rerouted.
+     - Goals, routing and LVS checks of the 1.4 sign-off (run ``eco-4``).
+   * - MF-3
+     - A release run that holds 1.3 by sums has no 1.3 sign-off report or
+       flat timing, so the comparison of 1.4 with 1.3 cannot run.
+     - medium
+     - The release run signs off 1.3 and 1.4 and runs 1.3's flat timing
+       (``make flat-compare``). It holds only 1.0 to 1.2, by the committed
+       sums of their DEF files (``make release-sums``).
+     - ``make slack-compare`` and ``make flat-compare`` in run
+       ``release-5``.
+   * - MF-4
+     - Behind a turbo pair the earlier configuration is turbo, so a
+       codeword packet after a rejected configuration is rejected with
+       code 1 and cannot show the configuration kept.
+     - low
+     - Behind a turbo pair the next turbo pair is decoded under the earlier
+       turbo configuration; behind a Viterbi pair, the next codeword pair
+       under the earlier Viterbi configuration.
+     - Cases 6 and 7 of the bench's ``poly1_zero`` test, on RTL and both
+       netlists in the 1.4 sign-off.

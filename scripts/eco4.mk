@@ -257,3 +257,15 @@ handoff: $(foreach pair,$(HANDOFF_ECO4_FILES),$(lastword $(subst =, ,$(pair)))) 
 	  --note "fec_tile: the budget SDC states the budgets of each port group in both modes (set budget_mode to func or shift before reading it)" \
 	  --note "htree: the top's clock stage sources htree.tcl and then htree_routing.tcl on the placed top" \
 	  $(HANDOFF_ECO4_FILES)
+
+# Picture of the fix: the cells near it and the wires of the nets it routed
+.PHONY: fix-image
+fix-image: $(ARRAY_ECO4)/6_final.def $(ARRAY_ECO4)/5_route.odb scripts/fix_image.tcl
+	sed -n 's/^net [a-z]* //p' $(ARRAY_ECO4)/reports/fix_changes.txt > $(ARRAY_ECO4)/reports/fix_nets.txt
+	sed -n -e 's/^spare \([^ ]*\) .*/\1/p' -e 's|^move \([^/]*\)/.*|\1|p' $(ARRAY_ECO4)/reports/fix_changes.txt > $(ARRAY_ECO4)/reports/fix_cells.txt
+	DEF_FILE=$(ARRAY_ECO4)/6_final.def FIX_NETS=$(ARRAY_ECO4)/reports/fix_nets.txt FIX_CELLS=$(ARRAY_ECO4)/reports/fix_cells.txt \
+	FIX_IMAGE_MARGIN=4 IMAGE=doc/images/fec_array_fix_1.4.png \
+	ADDITIONAL_LEFS="$(TILE_ECO3)/views/fec_tile.lef" QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/fix_image.tcl > $(ARRAY_ECO4)/logs/fix_image.log 2>&1 \
+	  || { tail -n 5 $(ARRAY_ECO4)/logs/fix_image.log; exit 1; }
+	grep -E "^(image|FAIL)" $(ARRAY_ECO4)/logs/fix_image.log
