@@ -11,18 +11,18 @@ clocking and budgets in the specification.
 Hand-off views
 --------------
 
-You build every view of the current release, 1.3, with ``make handoff``.
+You build every view of the current release, 1.4, with ``make handoff``.
 The target depends on the stages of both levels, so on a clean checkout it
 first runs synthesis, layout, the GDS merge and the views of the tile and
-then of the top, then the ECO of 1.1, the threshold-voltage swap of 1.2 and
-the spare cells of 1.3 (sections Release 1.1 to Release 1.3 below). It then
-copies the views into ``build/handoff/`` and writes
-``build/handoff/MANIFEST.txt``. ``HANDOFF=DIR`` puts the folder elsewhere,
-``TILE_ECO3`` and ``ARRAY_ECO3`` name other build folders of the two levels,
-and ``SIGNOFF_DIR`` names the folder of the sign-off reports. ``make
-handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` build the views
-of the earlier releases into ``build/handoff-1.2/``, ``build/handoff-1.1/``
-and ``build/handoff-1.0/``.
+then of the top, then the ECO of 1.1, the threshold-voltage swap of 1.2,
+the spare cells of 1.3 and the fix of 1.4 (sections Release 1.1 to
+Release 1.4 below). It then copies the views into ``build/handoff/`` and
+writes ``build/handoff/MANIFEST.txt``. ``HANDOFF=DIR`` puts the folder
+elsewhere, ``TILE_ECO3`` and ``ARRAY_ECO4`` name other build folders of the
+two levels, and ``SIGNOFF_DIR`` names the folder of the sign-off reports.
+``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make
+handoff-1.0`` build the views of the earlier releases into
+``build/handoff-1.3/`` and so on.
 
 ========================================================= =====================================================
 File under ``build/handoff/``                             Contents
@@ -34,7 +34,8 @@ File under ``build/handoff/``                             Contents
 ``fec_array/fec_array.spef``                              Extracted parasitics of the top, for every corner
 ``fec_array/fec_array_func.sdc``, ``_shift.sdc``          Constraints of each mode
 ``fec_tile/``                                             The same views of the partition ``fec_tile``
-``fec_array/fec_array.spares.txt``                         Spare and tie cells: instance, master, place, tie net
+``fec_array/fec_array.spares.txt``                         Spare and tie cells: instance, master, place, tie net, use
+``fec_array/fec_array.changes.txt``                       Change list of the 1.4 fix in metal only
 ``fec_tile/fec_tile.budget.sdc``                          Port budgets of the partition in both modes
 ``htree/htree.tcl``, ``htree/htree_routing.tcl``          The H-tree script and its wire rules
 ``MANIFEST.txt``                                          Every file with its size, SHA-256 and source

@@ -207,7 +207,7 @@ poly1-gates: $(ECO4_SOURCES)/applied $(ARRAY_ECO3)/6_final.v $(ARRAY_ECO4)/6_fin
 	  designs/fec_array-eco4.json $(POLY1_GATES)/design.json
 	@status=0; for release in 1.3:$(ARRAY_ECO3):FAIL 1.4:$(ARRAY_ECO4):PASS; do \
 	  name=$${release%%:*}; rest=$${release#*:}; folder=$${rest%%:*}; expected=$${rest#*:}; \
-	  sed -e 's|^name = .*|name = "poly1-gates-'$$name'"|' -e 's|^design = .*|design = "$(POLY1_GATES)/design.json"|' \
+	  sed -e '0,/^name = .*/s||name = "poly1-gates-'$$name'"|' -e 's|^design = .*|design = "$(POLY1_GATES)/design.json"|' \
 	    -e 's|^synth = .*|synth = "'$$folder'/6_final.v"|' -e 's|^def = .*|def = "'$$folder'/6_final.def"|' \
 	    -e 's|^gds = .*|gds = "'$$folder'/6_final.gds"|' signoff/fec_array-eco4.toml > $(POLY1_GATES)/$$name.toml; \
 	  $(PIN) signoff run $(POLY1_GATES)/$$name.toml --only gatesim -j $(SIGNOFF_JOBS) --out $(POLY1_GATES)/$$name \
