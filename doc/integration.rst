@@ -361,6 +361,34 @@ nearest leaf of the right clock gate, which reroutes that leaf, so its
 registers' hold at FF and the port budgets' reference register must be
 checked again.
 
+Release 1.4
+-----------
+
+Release 1.4 rejects a configuration whose polynomial 1 is zero with error
+code 2, as the interface document states (section Configuration). Lengths,
+ordering, reset and the other codes are those of 1.3. The change is made in
+metal only on the routed 1.3 top (run ``eco-4``). For chip integration:
+
+- The top's pins, LEF abstract and timing budgets are those of 1.3; the LEF
+  is the same file byte for byte. The tile is the tile of 1.3, with the
+  same views.
+- Every cell of the 1.3 top, fill included, keeps its master and place, so
+  the base layers are those of 1.3. Only M1, M2, M3, V1 and V2 change, and
+  only in the wires of five nets.
+- The top's GDS, netlist, SPEF and Liberty views are new. Take them
+  together, with the function of 1.4.
+- ``fec_array.changes.txt`` is the change list: the layers changed, the two
+  spares used with their masters and places, each pin connected or moved,
+  the tie net that lost pins, and each net made, extended or routed again.
+  ``fec_array.spares.txt`` marks those spares as used.
+
+If you hold the 1.3 top in your own database, you can repeat the fix there
+from the change list: connect the listed pins, route the five nets with
+every other wire held and the extended net's wires kept, and compare your
+M1 to M3 and V1, V2 with the 1.4 GDS. Then time the paths through the
+changed nets (run ``eco-4`` lists them) and run your chip's checks on the
+new metal and via masks.
+
 Open items
 ----------
 

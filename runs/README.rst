@@ -58,5 +58,6 @@ Record                  Run
 ``leakage-1.rst``       Why the idle window leaks more than full load, and the idle state of a TDD frame
 ``eco-3.rst``           Spare cells of 1.3 in the routed 1.2 layout, the flop choice and the budgets' reference register
 ``spare-use-1.rst``     Two spare inverters taken into a net in metal only, judged with the base layers kept
+``eco-4.rst``           The 1.4 fix in metal only on the routed 1.3 top: the edit, its routing and sign-off
 ``release-4.rst``       Release 1.3: make signoff of all four releases with the release bars from a clean checkout
 ======================= ================================================================

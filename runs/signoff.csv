@@ -71,6 +71,24 @@ fec_array-eco3,setup_slack_ns,0.024389
 fec_array-eco3,synth_cells,18820
 fec_array-eco3,timed_endpoints,16096
 fec_array-eco3,wire_length_um,255354
+fec_array-eco4,bench_cycles,33614
+fec_array-eco4,bench_idle_end_ns,37344.6
+fec_array-eco4,bench_idle_start_ns,36900.2
+fec_array-eco4,bench_turbo_app_per_cycle,7.68
+fec_array-eco4,bench_viterbi_bits_per_cycle,1.93
+fec_array-eco4,cell_area_um2,2757.76
+fec_array-eco4,core_area_um2,80062.7
+fec_array-eco4,die_area_um2,80143.5
+fec_array-eco4,excepted_endpoints,14
+fec_array-eco4,exceptions,4
+fec_array-eco4,hold_slack_ns,0.013894
+fec_array-eco4,max_delays_ns,1.111
+fec_array-eco4,period_ns,1.111
+fec_array-eco4,power_mw,134.613
+fec_array-eco4,setup_slack_ns,0.024389
+fec_array-eco4,synth_cells,15328
+fec_array-eco4,timed_endpoints,16096
+fec_array-eco4,wire_length_um,255363
 fec_tile,bench_cycles,9063
 fec_tile,cell_area_um2,6656.75
 fec_tile,core_area_um2,16686.6
