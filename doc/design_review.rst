@@ -344,8 +344,9 @@ corrected.
      - The release run signs off 1.3 and 1.4 and runs 1.3's flat timing
        (``make flat-compare``). It holds only 1.0 to 1.2, by the committed
        sums of their DEF files (``make release-sums``).
-     - ``make slack-compare`` and ``make flat-compare`` in run
-       ``release-5``.
+     - ``make flat-compare`` in run ``eco-4``, which found the flat
+       setup loss that keeps 1.4 from release; ``make slack-compare`` in
+       the release run of 1.4, not yet made to its end.
    * - MF-4
      - Behind a turbo pair the earlier configuration is turbo, so a
        codeword packet after a rejected configuration is rejected with

@@ -11,7 +11,9 @@ clocking and budgets in the specification.
 Hand-off views
 --------------
 
-You build every view of the current release, 1.4, with ``make handoff``.
+You build every view of the newest layout, 1.4, with ``make handoff``.
+Release 1.3 is the current release, and ``make handoff-1.3`` builds its
+views; 1.4 is not released yet (section Open items).
 The target depends on the stages of both levels, so on a clean checkout it
 first runs synthesis, layout, the GDS merge and the views of the tile and
 then of the top, then the ECO of 1.1, the threshold-voltage swap of 1.2,
@@ -364,8 +366,8 @@ checked again.
 Release 1.4
 -----------
 
-Release 1.4 rejects a configuration whose polynomial 1 is zero with error
-code 2, as the interface document states (section Configuration). Lengths,
+Release 1.4, not released yet, rejects a configuration whose polynomial 1
+is zero with error code 2, as the interface document states (section Configuration). Lengths,
 ordering, reset and the other codes are those of 1.3. The change is made in
 metal only on the routed 1.3 top (run ``eco-4``). For chip integration:
 
@@ -392,6 +394,9 @@ new metal and via masks.
 Open items
 ----------
 
+- Release 1.4 is not released: its fix lowers the flat design's worst
+  setup slack in functional mode at SS from +29.0 ps to +25.8 ps, against a
+  bar of 0.1 ps (run ``eco-4``). Use the views of 1.3 until it is.
 - Both levels of release 1.3 are signed off with the release bars (SIGNOFF
   PASS in run ``release-4``), as are those of releases 1.0, 1.1 and 1.2
   (runs ``release-1`` to ``release-4``). The manifest of ``make handoff``

@@ -200,5 +200,45 @@ The mutants' survivors are those of 1.1 (4, 8, 27 and 94, analysed in runs
 ``mutants-4`` and ``mutants-5``). ``synth_cells`` now counts the synthesis
 of the patched top, 15,328 cells, which the layout does not use.
 
-Not run here: the sign-off of 1.3 and the flat timing of both releases,
-which the release run makes and compares.
+Own checks on the 1.4 layout
+----------------------------
+
+The own checks ran on the working build (``make eco4-check CHECK=NAME``,
+then ``make flat-compare``), whose 1.3 and 1.4 DEF files and 1.4 netlist
+are the same files, byte for byte, as those that a clean checkout of
+``8a90478`` built in the release run. All passed but one comparison:
+
+::
+
+    SCAN SHIFT PASS: fec_tile, 8 chains, lengths 4 x 920, 4 x 921
+    SCAN SHIFT PASS: fec_array, 36 chains, lengths 4 x 832, 16 x 920, 16 x 921
+    RESET X PASS: no unknown control output in 568 cycles
+    PASS  setup: WNS +25.8 ps, TNS 0.000 ns (func ss)
+              25.8 ps  u_parser.hdr_q[41]$_DFFE_PP_/QN -> u_parser.code_q[1]$_DFFE_PP_/D
+              29.0 ps  u_tile3/u_extrinsic.alpha0_q[7][1]$_DFFE_PP_/QN -> u_tile3/u_extrinsic.level1_corr_q[0][0][3][0]$_DFFE_PP_/D
+    PASS  hold: WNS +7.9 ps, TNS 0.000 ns (func ff)
+    PASS  setup: WNS +1368.1 ps, TNS 0.000 ns (shift ss)
+    PASS  idle standard-cell power is 8.09% of full load, limit 15.0%
+    PASS  tap_spread: 0.4 ps at SS (limit 15 ps)
+    EXTRINSIC UNIT PASS: 2 modes
+    FAIL  func_ss setup                                    +29.0 ->     +25.8 ps
+    FAIL  104 flat slacks compared (96 of links), 1 lost more than 0.1 ps
+
+The layout targets (utilization 55.6%, channels, outline, SLVT share,
+hold cells) are those of 1.3.
+
+The miss
+--------
+
+The flat design's worst setup slack in functional mode at SS falls from
++29.0 ps (the tiles' log-MAP correction, unchanged) to +25.8 ps: the fix's
+own path into ``u_parser.code_q[1]`` becomes the worst. That path passes
+through the zero detect of polynomial 1, an AND5x1 whose net the fix
+extends by 9.2 um of wire and a NOR2 input; the AND5 and the gates after it
+lose 17.6 ps. The sign-off of the top alone still gives +24.4 ps, set by an
+input path, so it did not show the loss; the release bar on flat timing
+(within 0.1 ps of 1.3's) does. To keep +28.9 ps the fix may cost that path
+at most 14.5 ps. Ways to try next: a tap on the detect's inputs that are
+not on the latest path, with the detect rebuilt from spares; or an
+insertion whose extra load falls on a net with more slack. 1.4 is not
+released until one of them meets the bar.

@@ -226,7 +226,7 @@ $(ARRAY_ECO4)/views/fec_array_%.sdc: $(ARRAY_ECO4)/6_final.odb $(ARRAY_ECO4)/6_f
 	SDC_FILE=constraints/fec_array.$*.sdc MODE_SDC=$@ \
 	$(call layout,scripts/write_mode_sdc.tcl,$(ARRAY_ECO4)/logs/mode_sdc_$*.log)
 
-HANDOFF_ECO4_RUNS ?= eco-4 (the fix and its sign-off), release-5 (make signoff of the release commit)
+HANDOFF_ECO4_RUNS ?= eco-4 (the fix and its sign-off)
 HANDOFF_ECO4_FILES = \
 	$(call level_views,fec_array,$(ARRAY_ECO4)) \
 	$(call level_views,fec_tile,$(TILE_ECO3)) \

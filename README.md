@@ -22,6 +22,23 @@ specification's section RTL freeze: tiles of 148.932 x 113.94 um and a die
 of 309.87 x 258.636 um (80,143 um2), which the locked limits now hold as
 goals.
 
+Release 1.4 is not released yet. Its change rejects a configuration whose
+polynomial 1 is zero with error code 2, as the interface document states,
+and keeps the ports, abstract and timing budgets of 1.3. The change is a
+patch of the parser (`eco/poly1-zero.patch`) and, in the layout, a fix in
+metal only on the routed 1.3 top: a NOR2 and a NAND2 of one spare cluster
+OR the existing zero detect of polynomial 1 into a code-2 cause, with five
+nets routed on M1 to M3 and every cell, fill included, left where 1.3 put
+it ([eco-4](runs/eco-4.rst)). The top's 1.4 sign-off gave SIGNOFF PASS,
+with `equiv` proving the edited netlist equal to the patched RTL's
+synthesis, the base layers and every layer from M4 up unchanged, and the
+sign-off's worst slacks, IR drop and power of 1.3. One bar of the release
+is missed: the flat design's worst setup slack in functional mode at SS
+falls from +29.0 ps to +25.8 ps, because the fix's extra load on the zero
+detect slows the latest path into `u_parser.code_q[1]`, which becomes the
+flat design's worst. 1.4 must keep it within 0.1 ps of 1.3's, so the fix
+needs another insertion or tap before it is released.
+
 Release 1.3 is commit `ae5dbdf`, tagged `v1.3`
 ([doc/release-1.3.rst](doc/release-1.3.rst)). It has the function, ports,
 abstract and timing budgets of 1.2 and carries spare cells, so that a later
@@ -75,25 +92,31 @@ exactly, and `make handoff-1.0` its views.
 
 ## Targets and results
 
-The results below are those of release 1.3 and come from run
-[release-4](runs/release-4.rst) on commit `ae5dbdf` unless another run is
-named; 1.2's are beside them in [eco-3](runs/eco-3.rst) and in
-[release-3](runs/release-3.rst), 1.1's in [release-2](runs/release-2.rst),
-1.0's in [release-1](runs/release-1.rst). Timing is at SS (0.63 V, 100 C)
-with 5% OCV and 33 ps of setup uncertainty, hold also at FF, on the
-extracted parasitics of the layout. Tap spread, hold buffers and idle power
-are measured on the 1.3 layout, idle power with the patched testbench's
-workload run (its Viterbi and turbo windows for full load, its idle window
-for idle).
+The results below are those of the 1.4 layout where run eco-4 is named,
+and otherwise those of release 1.3 from run [release-4](runs/release-4.rst) on
+commit `ae5dbdf`, which 1.4 keeps: its tile is 1.3's, and its top differs
+from 1.3's only in five nets' wires on M1 to M3. 1.2's results are in
+[eco-3](runs/eco-3.rst) and [release-3](runs/release-3.rst), 1.1's in
+[release-2](runs/release-2.rst), 1.0's in [release-1](runs/release-1.rst).
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup
+uncertainty, hold also at FF, on the extracted parasitics of the layout.
+Tap spread, hold buffers and idle power are measured with the patched
+testbench's workload run (its Viterbi and turbo windows for full load, its
+idle window for idle).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | with the release bars: 1.3 tile SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); 1.0, 1.1 and 1.2 at both levels SIGNOFF PASS in the same run | [release-4](runs/release-4.rst) |
+| Sign-off of the 1.4 layout | SIGNOFF PASS of the 1.4 top, its tile that of 1.3 | top `fec_array-eco4` SIGNOFF PASS (30 checks), after `fec_tile-eco3` SIGNOFF PASS (30 checks) in the same build | [eco-4](runs/eco-4.rst) |
+| Function of 1.4 | a configuration with polynomial 1 zero rejected with code 2 | test `poly1_zero` (nine cases) passes on the 1.4 RTL and both 1.4 netlists, fails on the 1.3 RTL and both 1.3 netlists; `equiv` proves the edited netlist equal to the patched RTL's synthesis | [eco-4](runs/eco-4.rst) |
+| Fix of 1.4 in metal only | base layers of 1.3 kept, at least M6 to M9, their vias and Pad unchanged; pins, abstract and budgets of 1.3 | 2 spares of one cluster (NOR2, NAND2), 5 nets rerouted, only M1, M2, M3, V1, V2 changed, 0 cells added, removed, moved or resized; LEF equal to 1.3's | [eco-4](runs/eco-4.rst) |
+| Paths through the fix | each at least the 1.3 top's worst slack | worst +25.8 ps at SS (1.3: +43.4 ps) against +11.8 ps | [eco-4](runs/eco-4.rst) |
+| Slack of 1.4 against 1.3 | no worst slack of the sign-off, of the flat design or of a link more than 0.1 ps below 1.3's | sign-off worst slacks equal to 1.3's (setup +24.4 ps, hold +13.9 ps); flat func SS setup +29.0 to +25.8 ps: **missed**; the other 7 flat figures and all 96 link figures within 0.1 ps | [eco-4](runs/eco-4.rst) |
 | Spares of 1.3 | spare gates, flops and clock gates at 1 to 2% of each level's standard-cell area, added with no cell moved and no wire of 1.2 changed | tile 616 spares and 336 tie cells in 56 clusters (1.59% of its area), top 275 and 150 in 25 (1.75%); 0 cells removed, moved or resized, exactly the 336 and 150 tie nets rerouted, M3 and up unchanged; a spare of each kind within 47 um of every tile cell, 25 um for 95% | [eco-3](runs/eco-3.rst), [release-4](runs/release-4.rst) |
 | Slack of 1.3 against 1.2 | no worst slack more than 0.1 ps below 1.2's | each level's 24 worst slacks, the flat design's and the links' equal to 1.2's | [eco-3](runs/eco-3.rst), [release-4](runs/release-4.rst) |
 | Leakage | whole design's standard-cell leakage at SS while idle at most 60% of 1.1's | 1.2: 60.02% (2.315 of 3.857 mW): missed; 1.3 with its spares: 60.15% (2.320 mW): missed | [release-4](runs/release-4.rst), [eco-2](runs/eco-2.rst) |
 | Spares' leakage | under 1% of 1.2's idle leakage | 4.5 uW at SS, 0.19% | [eco-3](runs/eco-3.rst) |
-| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +15.1 ps, hold +1.8 ps; top setup +24.4 ps, hold +13.9 ps | [release-4](runs/release-4.rst) |
+| Clock, both modes | 900 MHz func, 100 MHz shift | sign-off: tile setup +15.1 ps, hold +1.8 ps; top setup +24.4 ps, hold +13.9 ps, in 1.3 and 1.4 | [release-4](runs/release-4.rst), [eco-4](runs/eco-4.rst) |
 | Flat timing, func | clean at SS and FF | setup +29.0 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-4](runs/release-4.rst) |
 | Flat timing, shift | clean at SS and FF | setup +1368.1 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-4](runs/release-4.rst) |
 | Links between tiles | met flat | worst setup +227.0 ps (SS), hold +64.6 ps (FF) | [release-4](runs/release-4.rst) |
@@ -110,7 +133,7 @@ for idle).
 | Tap spread, flop skew, insertion delay | 15 ps, 100 ps, 600 ps at SS | 1.0 ps, 44.0 ps, 421.5 ps (flat, spare flops left out); H-tree rebuilt alone 0.4 ps | [release-4](runs/release-4.rst) |
 | Hold buffers | under 10% of cell area | 1.74% of the whole design, tile alone 1.77%, top alone 1.46% | [release-4](runs/release-4.rst), [hold-1](runs/hold-1.rst) |
 | Idle standard-cell power | at most 15% of full load | 8.09% (tiles 6.32%, top 19.53%); the idle window leaks more than full load because the power tool undercounts toggling cells' leakage | [release-4](runs/release-4.rst), [leakage-1](runs/leakage-1.rst) |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.21% (worst rail); top 1.17% (worst rail), and 1.16%, 1.13% for the second bump placement in 1.0 | [release-4](runs/release-4.rst), [grid-1](runs/grid-1.rst) |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.21% (worst rail); top 1.17% (worst rail) in 1.3 and 1.4, and 1.16%, 1.13% for the second bump placement in 1.0 | [release-4](runs/release-4.rst), [eco-4](runs/eco-4.rst), [grid-1](runs/grid-1.rst) |
 | Line and branch coverage | 90% | tile 100% and 100% with its own bench; top 99.91% and 99.89% | [release-4](runs/release-4.rst) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | tile 27 of 30, 19 of 20 with its own bench; top 27 of 30, 19 of 20 | [release-4](runs/release-4.rst), [le-scale-1](runs/le-scale-1.rst), [mutants-4](runs/mutants-4.rst), [mutants-5](runs/mutants-5.rst) |
 | Scan shift through every chain | every chain shifts | 8 tile chains, 36 at the top, in the 1.3 netlists; the 56 and 249 spare flops lie outside the chains | [release-4](runs/release-4.rst) |
@@ -133,6 +156,26 @@ would be tried next if a later change moved them.
 
 ## Open items
 
+- Release 1.4 is not released: the fix lowers the flat design's worst
+  setup slack in functional mode at SS from +29.0 ps to +25.8 ps (path
+  `u_parser.hdr_q[41]` to `u_parser.code_q[1]`, which had +43.4 ps in 1.3),
+  against a bar of 0.1 ps. The NOR2's input and 9.2 um of new wire load
+  the AND5 of the zero detect, a weak gate on that path
+  ([eco-4](runs/eco-4.rst)). The release run of 1.4 was started on a clean
+  checkout of `8a90478` and had not ended when this was written.
+- The 1.4 fix stage routes with blockages over the layers above M3 and
+  around the clock, port and near-critical wires, and the router then
+  reports the held wires against those blockages (163,853 such reports);
+  the stage counts only the violations of the routed nets and those without
+  a blockage, and the sign-off's DRC and LVS of the final layout judge the
+  result ([eco-4](runs/eco-4.rst)).
+- The 1.4 insertion point was found with a random simulation of the 1.3
+  netlist's cone by a scratch script outside the project, and is proved
+  only by the sign-off's `equiv`. The fix's paths were timed in functional
+  mode at SS and FF by `make fix-paths`; the shift mode and TT rest on the
+  sign-off's worst slacks.
+- Chip integration's own repetition of the fix from the change list is not
+  tested here.
 - The whole design's standard-cell leakage at SS while idle is 60.02% of
   1.1's in 1.2 (2.315 against 3.857 mW) and 60.15% in 1.3, whose spares add
   4.5 uW (2.320 mW), above the target of at most 60% (2.314 mW), so
@@ -201,16 +244,17 @@ test command, which CI runs on a clean checkout, is
 
     .ci/run
 
-It applies the patch of 1.1 to a copy of the sources and runs two lanes
-side by side. One runs the sign-off command's lock, design, testbench,
-mutants and coverage checks of 1.1 on both levels, each level with its own
-patched testbench. The other runs the patched model's self-check, the
+It applies the patches of 1.1 and 1.4 to copies of the sources and runs
+two lanes side by side. One runs the sign-off command's lock, design,
+testbench, mutants and coverage checks of the newest release: the 1.4 top
+with its patched testbench, and the tile, whose RTL and testbench are those
+of 1.1. The other runs the 1.4 model's self-check, the
 extrinsic unit bench, the four-state reset check, the tile's flow through
 placement with its floorplan and scan check, the equivalence check of the
 placed tile against the RTL, the scan shift through the placed tile's
 chains, and the early sign-off checks of both levels, the top's on a
 netlist synthesized with the tile as a black box. The function checks of
-1.0, whose RTL and benches are locked, run in `make signoff`. It ends with
+1.0, whose RTL and benches are locked, run in a sign-off of 1.0. It ends with
 a line `N passed, N failed`. From a clean checkout of commit `6e178d0`,
 with an empty home folder, it passed all 14 checks in 652 s on 15 cores,
 from one of the release commit `5141ff4` in 644 s (run
@@ -221,28 +265,31 @@ from one of `ae5dbdf` in 524 s, each beside a sign-off run (runs
     make signoff
 
 rebuilds 1.0 at both levels from the sources to GDS, applies the patch and
-the ECO of 1.1, the threshold-voltage swap of 1.2 and the spare cells of
-1.3, runs the sign-off of all four releases at both levels, and then the
-project's own checks on the 1.3 layout: the scan shift through every chain
+the ECO of 1.1, the threshold-voltage swap of 1.2, the spare cells of 1.3
+and the fix of 1.4, and holds 1.0 to 1.2 by comparing each level's DEF with
+the sum committed at its release (`make release-sums`); each of those
+releases still signs off with its own `signoff run`. It signs off 1.3 at
+both levels and the 1.4 top, whose tile is 1.3's, and then runs the
+project's own checks on the 1.4 layout: the scan shift through every chain
 of the final netlists, the four-state reset check, flat timing, the layout
 targets, idle power with its leakage split, the H-tree rebuilt alone and
-the extrinsic unit bench. It ends with the release checks: the byte
-comparison of the top's 1.1 files with 1.0's, the tile's 1.2 and 1.3
-abstracts against 1.1's and 1.2's, the kit's threshold-voltage variants of
-every swapped master, every worst slack of the 1.3 sign-off against 1.2's,
-the spares' reach, and the leakage target of 1.2 and 1.3 against new
-measurements of 1.1 and 1.2. It runs outside CI. From a clean checkout,
-with `SIGNOFF_FLAGS=--release` for the release bars, it took 122
-minutes on 15 cores ([release-4](runs/release-4.rst)).
+the extrinsic unit bench. It ends with the release checks: the sums, the
+tile's 1.3 abstract against 1.2's and the top's 1.4 abstract against 1.3's,
+every worst slack of the 1.4 top's sign-off against 1.3's, 1.3's flat
+timing and links against 1.4's, the paths through the fix, the spares'
+reach, and the leakage target of 1.3 and 1.4 against new measurements of
+1.1 and 1.3. It runs outside CI. From a clean checkout of 1.3's commit
+it took 122 minutes on 15 cores ([release-4](runs/release-4.rst)); the
+run of 1.4 has not been made to its end.
 `make signoff SIGNOFF_FLAGS=--record` renews the figures in
-`runs/signoff.csv` instead, and `make handoff` collects every view of 1.3
+`runs/signoff.csv` instead, and `make handoff` collects every view of 1.4
 that chip integration receives (see
 [doc/integration.rst](doc/integration.rst)). Single steps:
 
 | Command | What it does |
 |---|---|
 | `scripts/run_bench.sh [TEST...]` | Builds the testbench of 1.0 and runs its tests |
-| `scripts/run_model_check.sh` | Runs the reference model's self-check (`BENCH_DIR=build/eco1/tb` for 1.1) |
+| `scripts/run_model_check.sh` | Runs the reference model's self-check (`BENCH_DIR=build/eco1/tb` for 1.1, `build/eco4/tb` for 1.4) |
 | `scripts/run_bench_pmw.sh` | Runs the model and RTL at PM_W 10 and 13 |
 | `make tile-gds tile-views` | Takes the 1.0 tile to GDS and writes its abstract and Liberty views |
 | `make array-gds array-views` | Takes the 1.0 top to GDS, with its H-tree, and writes its abstract and Liberty views |
@@ -254,7 +301,12 @@ that chip integration receives (see
 | `make array-eco-unchanged` | Compares the top's 1.1 layout files with 1.0's, byte for byte |
 | `make eco3` | Adds the spare cells of 1.3 to the routed 1.2 tile and top, then writes their GDS and views |
 | `make eco3-check CHECK=NAME` | Runs one of the own checks below on the 1.3 layout |
-| `make slack-compare` | Compares every worst slack of both levels' 1.3 sign-off with 1.2's |
+| `make eco4` | Makes the fix of 1.4 in metal only on the routed 1.3 top, then its GDS and views |
+| `make eco4-check CHECK=NAME` | Runs one of the own checks below on the 1.4 layout |
+| `make fix-paths fix-image` | Times the paths through the 1.4 fix before and after it, and draws it |
+| `make poly1-gates` | Runs the test `poly1_zero` on the 1.3 and 1.4 netlists, where it must fail and pass |
+| `make slack-compare flat-compare` | Compares every worst slack of the 1.4 top's sign-off, and the flat timing and links, with 1.3's (`slack-compare-1.3` compares 1.3 with 1.2) |
+| `make release-sums` | Compares the DEF of every level of 1.0 to 1.3 with the sum committed at its release |
 | `make spare-reach spare-images` | Tabulates the distance from every cell to each kind of spare, and draws the spares |
 | `make spare-use` | Takes two spare inverters into a net in metal only on a scratch copy of the 1.3 tile, and judges it with the base layers kept |
 | `make tile-check tile-equivalence` | Checks the placed tile's floorplan and scan, and proves it equal to its RTL |
@@ -264,9 +316,10 @@ that chip integration receives (see
 | `make eco2` | Builds both levels of 1.2: the swap of the tile, then of the top, with their views and GDS |
 | `make eco2-check CHECK=NAME` | Runs one of the own checks below on the 1.2 layout |
 | `make vt-variants tile-eco2-abstract` | Compares the kit's variants of every swapped master, and the tile's 1.2 abstract with 1.1's |
-| `make leakage-target` | Measures 1.1 and 1.2 again and holds the idle leakage of 1.2 and 1.3 to 60% of 1.1's |
+| `make leakage-target` | Measures 1.1 and 1.3 again and holds the idle leakage of 1.3 and 1.4 to 60% of 1.1's (`leakage-target-1.3` for 1.2 and 1.3) |
 | `make vt-images` | Draws the tile of 1.1 and of 1.2 coloured by threshold voltage |
-| `make handoff` | Builds every hand-off view of 1.3 into `build/handoff/` with a manifest and a map of the spares |
+| `make handoff` | Builds every hand-off view of the 1.4 layout into `build/handoff/` with a manifest, the spare maps and the fix's change list |
+| `make handoff-1.3` | Builds those of 1.3 into `build/handoff-1.3/` |
 | `make handoff-1.2` | Builds those of 1.2 into `build/handoff-1.2/` |
 | `make handoff-1.1` | Builds those of 1.1 into `build/handoff-1.1/` |
 | `make handoff-1.0` | Builds those of 1.0 into `build/handoff-1.0/` |
