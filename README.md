@@ -161,8 +161,9 @@ would be tried next if a later change moved them.
   `u_parser.hdr_q[41]` to `u_parser.code_q[1]`, which had +43.4 ps in 1.3),
   against a bar of 0.1 ps. The NOR2's input and 9.2 um of new wire load
   the AND5 of the zero detect, a weak gate on that path
-  ([eco-4](runs/eco-4.rst)). The release run of 1.4 was started on a clean
-  checkout of `8a90478` and had not ended when this was written.
+  ([eco-4](runs/eco-4.rst)). A release run of 1.4 on a clean checkout of
+  `8a90478` rebuilt every level byte for byte and signed off the tile
+  (SIGNOFF PASS), and was stopped once this loss was found.
 - The 1.4 fix stage routes with blockages over the layers above M3 and
   around the clock, port and near-critical wires, and the router then
   reports the held wires against those blockages (163,853 such reports);
