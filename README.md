@@ -261,7 +261,8 @@ with an empty home folder, it passed all 14 checks in 652 s on 15 cores,
 from one of the release commit `5141ff4` in 644 s (run
 [release-2](runs/release-2.rst)), from one of `3aae4af` in 845 s, and
 from one of `ae5dbdf` in 524 s, each beside a sign-off run (runs
-[release-3](runs/release-3.rst) and [release-4](runs/release-4.rst)).
+[release-3](runs/release-3.rst) and [release-4](runs/release-4.rst)), and
+from one of `05d40bf`, with the checks of 1.4, in 768 s.
 
     make signoff
 
