@@ -130,8 +130,8 @@ First review
        then wiped, and ``m_axis_tvalid`` stays high in reset.
      - medium
      - Superseded by case 4 of the second review: the ports close through
-       registers on the first edge that sees ``rst_n`` low, before the
-       internal reset starts.
+       registers right after the second edge that sees ``rst_n`` low, one
+       cycle before the internal reset starts.
      - Testbench run ``reset``.
 
 Second review

@@ -41,9 +41,13 @@ Bits      Meaning of ``m_axis_tuser``
 ========= ====================================================================
 1:0       Kind: 0 Viterbi data, 1 turbo data, 2 survivor readback, 3 error
           report
-2         Stream (Viterbi: 0 or 1) or block (turbo: 0 for A, 1 for B)
-3         The block's input packet was malformed (see below)
-7:4       Tag from the packet header
+2         Stream (Viterbi: 0 or 1), block (turbo: 0 for A, 1 for B), or
+          the readback's stream. Zero in an error report.
+3         The block's input packet was malformed (see below). Zero in a
+          readback or error report.
+7:4       Tag of the stream or block from the packet header. In an error
+          report, header bits 59:56, which for a codeword or turbo packet are
+          the tag of stream 0 or block A. Zero in a readback.
 ========= ====================================================================
 
 Packets
@@ -70,15 +74,17 @@ Bits    Field
 38:32   Generator polynomial 2 (zero for rate 1/2 codes)
 31:29   Puncturing period minus one (period P = 1 to 8)
 28:5    Puncturing mask: bit 5 + 8j + p keeps the symbol of polynomial j
-        at phase p
+        at phase p when g_j is not zero
 4       Forced-label test mode (see the specification)
 ======= ==================================================================
 
 The registers take these values at reset: mode 0, max-log-MAP, one iteration,
 polynomials 0o171, 0o133 and 0, period 1, mask bits of polynomials 0 and 1
-set, forced label off. A configuration with mode 3, zero iterations,
-polynomial 0 equal to zero, or a mask that keeps no symbol in some phase, is
-rejected with error code 2 and leaves the registers unchanged. From
+set, forced label off. A configuration with mode 3, zero iterations or
+polynomial 0 equal to zero is rejected with error code 2 and leaves the
+registers unchanged. So is one with a phase p of the period (p = 0 to P - 1)
+in which no polynomial j has g_j not zero and mask bit 8j + p set. A mask bit
+of a zero polynomial therefore keeps nothing. From
 release 1.4 a configuration whose polynomial 1 is zero is rejected in the
 same way, whether polynomial 2 is zero or not, and one with polynomials 0
 and 1 both zero gives a single error beat. Release 1.3 and earlier releases
@@ -133,10 +139,15 @@ Bits    Field
 ======= ==================================================================
 
 A header whose K, f1 or f2 is out of range is rejected with error code 3 and
-the packet is discarded. Each block sends, for k = 0 to K-1, the systematic,
-parity-1 and parity-2 symbols of position k (three bytes), then twelve tail
-bytes: x(K), z(K), x(K+1), z(K+1), x(K+2), z(K+2) of encoder 1 and the same
-six of encoder 2. Parity 2 at position k is the second encoder's output at
+the packet is discarded. f1 and f2 must also make the interleaver
+pi(i) = (f1 i + f2 i^2) mod K a permutation of 0 to K - 1, as the pairs of
+3GPP TS 36.212, Table 5.1.3-3, do. The header check does not test this, so a pair such as K = 320, f1 = 1, f2 = 2 is accepted.
+Its decisions are not defined, although each block still gives K of them, and
+the packets after it are not affected.
+
+Each block sends, for k = 0 to K-1, the systematic, parity-1 and parity-2
+symbols of position k (three bytes), then twelve tail bytes: x(K), z(K),
+x(K+1), z(K+1), x(K+2), z(K+2) of encoder 1 and the same six of encoder 2. Parity 2 at position k is the second encoder's output at
 interleaved position k. Block B starts at the byte after block A's last tail
 byte. The last beat is padded with zero bytes.
 
@@ -174,6 +185,11 @@ Code Cause
 4    Configuration or readback packet longer than one beat; it is discarded
 ==== ======================================================================
 
+A packet that fits two codes gives one error beat. A configuration that is
+out of range and also longer than one beat gets code 4. A codeword or turbo
+packet in the wrong mode whose lengths, K, f1 or f2 are also out of range
+gets code 1.
+
 A codeword or turbo packet whose ``s_axis_tlast`` comes early is completed
 with zero symbols (erasures). One whose ``s_axis_tlast`` comes late has the
 extra beats discarded. In both cases the outputs of its blocks carry the
@@ -196,14 +212,19 @@ half-iteration's a-posteriori value is negative.
 Ordering
 --------
 
-Packets take effect in the order in which they arrive. A configuration,
-readback or rejected packet is held at the parser, with ``s_axis_tready``
-low, until every earlier block has left the array: its decoding, traceback
-and output are complete. The configuration then takes effect, or the
-readback or error beats are sent. A codeword pair can follow another pair at
-once, and its decoding overlaps the earlier pair's final traceback. A turbo
-pair can follow another turbo pair at once; its loading overlaps the earlier
-pair's output. Output beats of one stream or block keep their order.
+``s_axis_tready`` is high whenever the parser can take a beat, whether or not
+``s_axis_tvalid`` is high. Packets take effect in the order in which they
+arrive. A configuration, readback or rejected packet is held at the parser,
+with ``s_axis_tready`` low, until every earlier block has left the array: its
+decoding, traceback and output are complete. The configuration then takes effect, or the
+readback or error beats are sent. A readback keeps ``s_axis_tready`` low
+until it has read its last column, and the next packet is taken as soon as it
+has, without waiting for the readback's beats to leave. The readback thus
+returns the columns as they were before any later codeword pair, and no beat
+of a later packet leaves before the readback's last beat. A codeword pair can
+follow another pair at once, and its decoding overlaps the earlier pair's
+final traceback. A turbo pair can follow another turbo pair at once; its
+loading overlaps the earlier pair's output. Output beats of one stream or block keep their order.
 
 Reset
 -----

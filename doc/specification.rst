@@ -503,6 +503,14 @@ K        Cycles    APP values a cycle
 2048     4211      7.78
 ======== ========= ===================
 
+At the ports, the turbo rate of the targets is counted as the 4 I K APP values
+of a pair over the cycles from its last input beat to its first output beat.
+For a pair sent at the full input rate after the earlier pairs have left, with
+``m_axis_tready`` high, the first output beat follows the last input beat by
+(4 I - 1) P + W + L + G + 78 cycles, or one cycle more when decoding has to
+wait for an even run cycle. At K = 2048 and four iterations that is 4266 or
+4267 cycles, which gives 7.68 APP values a cycle.
+
 The border value at nL (n = 1 to 7) of block b for constituent c is kept in
 entry 14 b + 7 c + n - 1, and its beta edges in entry 28 + 2 b + c. The
 command fields follow these rules.
@@ -538,7 +546,8 @@ are zero. Every other sub-block idles in these cycles. Window N - 1 then
 starts with ``tx_init`` 2, so tile 3 slot 1 continues from beta(K) and every
 other sub-block starts from its edge latch.
 
-Decisions are read out 16 cycles after the pair's last backward command. For
+Decisions are read out 16 + G cycles after the pair's last backward command,
+because the period's padding follows that command. For
 block b and sub-block s, the top reads offset pairs j = 0, 2, 4 and so on
 from tile s / 2 with ``tb_rd_kind`` 1 and ``tb_rd_addr`` = 128 b + j / 2,
 one read a cycle, and keeps the two decisions of slot s mod 2. Block A is

@@ -60,4 +60,5 @@ Record                  Run
 ``spare-use-1.rst``     Two spare inverters taken into a net in metal only, judged with the base layers kept
 ``eco-4.rst``           The 1.4 fix in metal only on the routed 1.3 top: the edit, its routing and sign-off
 ``release-4.rst``       Release 1.3: make signoff of all four releases with the release bars from a clean checkout
+``interface-1.rst``     Interface points settled in simulation: turbo latency at the ports, readback order, sideband
 ======================= ================================================================

@@ -49,3 +49,4 @@ release-4,2026-12-23,fec_array-eco2,final,29.0,0,7.9,,0,70664,18820
 release-4,2026-12-23,fec_tile-eco3,final,15.1,0,1.8,,0,11215,48089
 release-4,2026-12-23,fec_array-eco3,final,29.0,0,7.9,,0,70711,19245
 eco-4,2026-12-23,fec_array-eco4,final,25.8,0,7.9,,0,70711,19245
+interface-1,2026-12-24,fec_array,rtl,,,,,,,

@@ -121,7 +121,7 @@ idle window for idle).
 | Flat timing, shift | clean at SS and FF | setup +1368.1 ps (SS), hold +7.9 ps (FF), TNS 0 | [release-4](runs/release-4.rst) |
 | Links between tiles | met flat | worst setup +227.0 ps (SS), hold +64.6 ps (FF) | [release-4](runs/release-4.rst) |
 | Viterbi throughput | at least 1.9 bits a cycle | 1.93, with the patched bench | testbench `workload`, [le-scale-1](runs/le-scale-1.rst) |
-| Turbo throughput | at least 7.5 APP values a cycle | 7.68, with the patched bench | testbench `workload`, [le-scale-1](runs/le-scale-1.rst) |
+| Turbo throughput | at least 7.5 APP values a cycle | 7.68, with the patched bench: 4IK APP values of each pair over the cycles from its last input beat to its first output beat, 4267 and 4266 cycles for the two pairs at K = 2048 and four iterations | testbench `workload`, [le-scale-1](runs/le-scale-1.rst), [interface-1](runs/interface-1.rst) |
 | Max-log-MAP extrinsic scale | 11/16 since 1.1 (3/4 in 1.0) | Le checked bit for bit at both levels' ports and in the unit bench, on odd and negative products and both edges of sat_E; the patched benches fail on the 1.0 RTL | [le-scale-1](runs/le-scale-1.rst) |
 | Path-metric width | 10 to 13, nearest the planned size | 10 | [counts-1](runs/counts-1.rst) |
 | Cells of a tile | planned as measured, 41,209 at PM_W 10 in 1.0 (first estimate about 27,000, limit 54,000) | 41,258 at synthesis of the patched copy, 47,137 placed | [release-2](runs/release-2.rst), [counts-2](runs/counts-2.rst) |
